@@ -1,0 +1,195 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for integrating the block into the switch ASIC
+.. ============================================================================
+
+=============================
+RODEZ-HBMC Integration Notes
+=============================
+
+1 Block
+=======
+
+``hbmc_top`` is a hard block of four HBM3 pseudo-channel controllers. The
+switch ASIC places 16 of them along its two HBM3 PHYs, one block per four
+pseudo-channels. The outline is a 3:1 rectangle with its long edge on the
+PHY side, first estimated at 477 x 160 um and fixed at RTL freeze. The block
+has pins on its north edge (traffic manager), south edge (PHY) and west edge
+(AXI4-Lite, clocks, resets and scan), and none on its east edge. It uses all
+metal layers, M1 to M7 for signals and M8 and M9 for its power grid, and no
+chip-level signal can cross it. Its supply connects on its M9 straps.
+
+2 Clocks
+========
+
+``clk`` runs at 850 MHz. ``aclk`` is ``clk`` divided by two outside the block,
+from the same source, with its rising edges aligned with those of ``clk``. The
+block times all paths between the two as synchronous, with no exception. The
+chip must deliver both to the block pins with their rising edges aligned
+within its own clock skew. In ``shift`` mode the tester drives both at
+100 MHz.
+
+The block's insertion delay, from its clock pin to every flip-flop and macro
+clock pin, is 590 ps or less, and its port registers are clocked 565 ps to
+590 ps after the pin at the slow corner. The neighbouring blocks' port
+flip-flops sit at 590 ps on the same chip tree, so the chip must drive this
+block's clock pin at the same point of its tree as the neighbours' clock
+pins.
+
+3 Resets
+========
+
+``rst_n`` resets the core (``clk``) domain and ``aresetn`` the AXI4-Lite
+(``aclk``) domain. Both are active low and asserted asynchronously, and each
+is released inside the block through four flip-flops of its clock. A reset
+must be held low for at least two cycles of its clock, with the clock
+running. The two can be asserted and released in any order.
+
+The start-up sequence is the following.
+
+1. Start both clocks, assert both resets, and release them.
+2. Let the PHY initialize and train the HBM3 stack. While its enable is 0
+   the block sends only the PREA that follows a core reset, and the PHY must
+   drop commands until its own initialization is done.
+3. If the timing defaults do not fit the stack, write the timing registers.
+4. Write CTRL with enable = 1 and apply = 1, which loads the timing values and
+   then enables the controller.
+5. Fill the free lists through the recycle port. This can start as soon as
+   the core reset has ended, before or after the enable.
+
+A core reset alone loses all stored and in-flight cells, empties the free
+lists and clears the enable. The TM must then treat all its pointers as free
+and fill the lists again, and software must set the enable again. The shadow
+is loaded from the staged registers during the reset, and any staged value
+that was not applied is in force afterwards. An AXI reset alone does not
+touch traffic or the values in force. It returns the staged registers to
+their defaults, and software must write them again before its next apply.
+
+4 Traffic Manager
+=================
+
+The TM drives the north ports. The rules of the ports are in the Ports and
+Registers document, and the TM's duties are the following.
+
+- Keep the free lists filled. Each of the 64 lists (16 banks of four
+  pseudo-channels) holds up to 16 pointers, and 1,024 pointers fill them all.
+  The TM owns the rest of the pointer space, 2,097,152 cells of 256 bytes in
+  each pseudo-channel, and recycles pointers as cells are freed. A bank with
+  an empty list takes no writes, and a recycle into a full list waits, so
+  recycles in counting order spread best, because the bank fields are the
+  lowest pointer bits.
+- Accept each pointer returned on ``tm_wrN_ptr``, which has no ``ready``.
+- Recycle a pointer only when no read of it is outstanding, and never put a
+  pointer into the lists twice. The block does not check either.
+- Write the reserved pointer bits as 0.
+- When stalling a read port, wait only for cells that are earlier in request
+  order. Waiting on a later cell can deadlock.
+- Keep the enable set while the DRAM holds cells that are still needed,
+  because refresh stops while it is clear.
+
+5 PHY
+=====
+
+Each ``dfiN_`` port connects to pseudo-channel N of the PHY, and all four run
+on ``clk``. The PHY must keep the PHY contract of the specification (section
+4.7), which covers the order and spacing of commands, write data and the
+range of the read latency. Initialization, mode-register writes and
+training are the PHY's and must be done while the block's enable is 0,
+because the block has no way to give up command slots. The block never issues
+all-bank refresh.
+
+6 Port Timing
+=============
+
+The port budgets by edge are listed in the following table. A budget is an
+input or output delay counted from the mean clock arrival at the block's
+registers. The chip side of each path must fit in its budget.
+
+=====  ==========================  ========  ========
+Edge   Ports                       Clock     Budget
+=====  ==========================  ========  ========
+North  ``tm_wr*``, ``tm_rd*``      ``clk``   640 ps
+North  ``tm_rreq*``, ``tm_rcy*``   ``clk``   530 ps
+South  ``dfi*``                    ``clk``   420 ps
+West   ``axi_*``                   ``aclk``  1,180 ps
+West   ``scan_*``, in ``shift``    both      5 ns
+=====  ==========================  ========  ========
+
+Hold is checked with an external delay of 0 ps on all ports. The block is
+signed off with its inputs driven by ``BUFx4_ASAP7_75t_R`` and its outputs
+loaded with 10 fF. A port has at most one buffer between it and its
+register, and each output comes from a flip-flop.
+
+7 Pins
+======
+
+The pins are placed by edge in the order given in the following table. Within
+a port the signals follow the order of its table in the Ports and Registers
+document, and each vector runs from bit 0 upward.
+
+=====  ========================================================  =====
+Edge   Order                                                     Pins
+=====  ========================================================  =====
+North  ``tm_wr0_``, ``tm_rd0_``, ``tm_rreq_``, ``tm_rcy_``,      1,170
+       ``tm_rd1_``, ``tm_wr1_``, from west to east
+South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,192
+       slice and in bump order
+West   ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``,        135
+       ``clk``, ``aclk``, ``aresetn``, then the ``axi_*``
+       ports, from south to north
+East   none                                                      0
+=====  ========================================================  =====
+
+The ``dfiN_`` fields follow the bump order of the Ports and Registers
+document, and each ``dfiN_`` group lies directly over the ``dfi_`` pins of
+``u_sliceN``, 548 pins in about 113 um. The north and south pins are on M5
+and the west pins on M4. The west pins all lie beside the north strip, clear
+of slice 0.
+
+8 Scan
+======
+
+The block has 12 scan chains, which never mix ``clk`` and ``aclk``. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``, with the contents given in the
+following table.
+
+======  ========  ====================================
+Chain   Clock     Contents
+======  ========  ====================================
+0       ``aclk``  AXI4-Lite slave and staged registers
+1 to 3  ``clk``   top logic
+4, 5    ``clk``   ``u_slice0``
+6, 7    ``clk``   ``u_slice1``
+8, 9    ``clk``   ``u_slice2``
+10, 11  ``clk``   ``u_slice3``
+======  ========  ====================================
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. The first
+two flip-flops of each reset synchronizer are not on a chain. The SRAM macros
+have no test logic.
+
+9 Hand-off Views
+================
+
+``make handoff`` builds the views listed in the following table into
+``build/handoff/`` from the routed database of both levels.
+
+=======  ========================================  ==================================
+View     Files                                     Contents
+=======  ========================================  ==================================
+GDS      ``hbmc_top.gds``                          assembled layout, slices merged
+LEF      ``hbmc_top.lef``                          abstract with pins, blockages and
+                                                   supply straps
+Liberty  ``hbmc_top_ss.lib``, ``hbmc_top_ff.lib``  timing model of the ports in
+                                                   ``func`` at the slow and fast
+                                                   corners
+Netlist  ``hbmc_top.v``                            hierarchical Verilog netlist with
+                                                   ``hbmc_slice``
+SPEF     ``hbmc_top.spef``, ``hbmc_slice.spef``    extracted parasitics of both
+                                                   levels
+SDC      ``hbmc_top_func.sdc``,                    the block constraints by mode
+         ``hbmc_top_shift.sdc``
+=======  ========================================  ==================================
+
+The macros have a typical-only Liberty, so the block's timing model and its
+paths through the macros are estimates at the slow and fast corners.

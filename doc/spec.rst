@@ -1,0 +1,836 @@
+.. ============================================================================
+.. spec.rst
+.. Specification, floorplan and clocking of the controller
+.. ============================================================================
+
+==============================
+RODEZ-HBMC Specification
+==============================
+
+1 Design
+========
+
+RODEZ-HBMC is a packet-buffer controller for four HBM3 pseudo-channels
+(PC0 to PC3), built in ASAP7 for 850 MHz (1.176 ns) at the SS corner (0.63 V,
+100 C). The traffic manager (TM) writes 256-byte cells into it and reads them
+back in the order of its read requests. The switch ASIC carries 16 of these
+blocks, which together cover the 64 pseudo-channels of two HBM3 stacks at
+6.4 Gb/s.
+
+The block ``hbmc_top`` contains shared top logic and four instances
+``u_slice0`` to ``u_slice3`` of the hardened partition ``hbmc_slice``, one per
+pseudo-channel. The top logic allocates a pointer to each written cell,
+keeps the per-bank free lists and credits, sends cells to the slices and
+gathers read data onto two read ports. Each slice buffers and schedules the
+traffic of its pseudo-channel and drives its PHY port.
+
+1.1 Cells and Pointers
+----------------------
+
+A cell is eight beats of 256 bits. One beat is one HBM3 column burst (BL8 on
+32 DQ, 32 bytes), and a cell takes eight column commands to one bank. A 1 KB
+row holds four cells. A cell is written or read with one ACT and eight
+columns, the eighth with auto-precharge, and no row is left open between cells.
+
+A pointer names one cell in the DRAM. Its fields are given in the following
+table. Because the bank fields are the lowest bits, pointers handed back in
+counting order are spread over all 64 free lists.
+
+=========  ==========  ================================================
+Bits       Field       Notes
+=========  ==========  ================================================
+[1:0]      PC          pseudo-channel, selects the slice
+[3:2]      BG          bank group
+[5:4]      bank        bank within the group
+[20:6]     row         15 bits
+[22:21]    cell        cell within the row
+[31:23]    reserved    written as 0 by the block, ignored on input
+=========  ==========  ================================================
+
+The DRAM column of beat b of a cell is cell x 8 + b, five bits.
+
+1.2 Levels and Size
+-------------------
+
+The planned size is shown in the following table. The figures are estimates
+until the first synthesis. The size lever is ``QUEUE_DEPTH``, the depth of each
+bank request queue (planned 4, accepted 3 to 5).
+
+================  =========  =================  ======  ============
+Level             Instances  Cells (estimate)   Macros  Cell ceiling
+================  =========  =================  ======  ============
+``hbmc_slice``    4          25,000 each        8       50,000
+``hbmc_top`` own  1          30,000             4       32,000
+Whole block                  130,000            36
+================  =========  =================  ======  ============
+
+The top estimate contains 16,384 gather-slot flip-flops (section 3.2) on top
+of the 16,000 cells of the first plan. Together with the output selection of
+those slots, this puts the top close to its ceiling, and the whole block
+above the first figure of 116,000 cells. The first synthesis decides whether
+the gather slots stay in flip-flops.
+
+Every macro is the kit's two-port ``fakeregfile_128x64`` (128 words of 64 bits,
+one read and one write port, bit write mask, 8.36 x 33.6 um, pins on the left
+edge on M4, typical Liberty only). It is used only through the wrapper
+``hbmc_sram_128x64``, which ties both macro clocks to ``clk``. A read returns
+the old contents when the same word is written at the same edge.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed in the following table. ``aclk`` is divided
+by two from the same source outside the block and has its rising edges
+aligned with ``clk``, so the two are timed together with no exception.
+
+========  ==================  ===================  =====================================
+Clock     Period in ``func``  Period in ``shift``  Logic
+========  ==================  ===================  =====================================
+``clk``   1.176 ns            10 ns                everything except the AXI4-Lite slave
+``aclk``  2.352 ns            10 ns                AXI4-Lite slave and staged registers
+========  ==================  ===================  =====================================
+
+The uncertainty is 35 ps for setup and 10 ps for hold in both modes, with 5%
+OCV on cells and nets.
+
+2.2 Resets
+----------
+
+Each clock has its own reset, ``rst_n`` for ``clk`` and ``aresetn`` for
+``aclk``. Both are active low and asserted asynchronously. Each enters a
+synchronizer ``hbmc_reset_sync`` of four flip-flops. The first two clear
+asynchronously and release through the clock, and the last two are plain
+flip-flops. Only the output of the fourth flip-flop is used as a reset, and
+every other flip-flop of the block resets synchronously from it or not at
+all, because ASAP7 scan flip-flops have no asynchronous reset. The two plain
+stages align the assertion of the reset with the clock as well as its
+release, so both edges are timed paths. The core reset is registered once
+more next to each slice and again at the slice's ``rst_n`` port.
+
+A reset pulse of any length that clears the first two flip-flops gives at
+least two cycles of aligned reset. A transfer accepted after ``rst_n`` is
+asserted but before the aligned reset reaches the logic is lost with the rest
+of the traffic.
+
+A core reset alone does the following:
+
+- clears all traffic state, including the free lists, credits, queues,
+  buffers and the read order, and loses all stored and in-flight cells
+- holds ``ready`` low on every TM port while it is active and in the first
+  cycle after it ends, and holds ``awready``, ``wready`` and ``arready`` low
+  while it is active
+- clears ``CTRL.enable`` and the status counters, and loads the timing
+  shadow from the staged registers in each cycle of the reset
+- makes each slice run the reset sequence of section 4.6 after it ends, and
+  drop read data that arrives with no read outstanding.
+
+An AXI reset alone returns the staged timing registers to their defaults and
+clears the AXI4-Lite slave. It leaves the shadow, ``CTRL.enable``, the
+counters and all traffic untouched, and a running scheduler is not
+disturbed. Because reads of the timing registers return the shadow, the
+values read back after an AXI reset are still those in force.
+
+2.3 Modes
+---------
+
+The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and both clock pins are driven at 100 MHz by the tester. Capture is not a
+timed mode of this block.
+
+3 Data Flow
+===========
+
+The top logic contains the units listed in the following table.
+
+=====================  =====================================================
+Unit                   Function
+=====================  =====================================================
+``hbmc_wr_xbar``       write holding buffers, cell routing to the slices
+                       through two pipeline stages along the north strip
+``hbmc_alloc``         cell striping allocator, recycle holding register
+``hbmc_freelist`` (4)  per-bank free lists of one pseudo-channel in one macro
+``hbmc_credit``        bank, write-buffer and reorder credits, per-slice read
+                       queues and the request channel to each slice
+``hbmc_rd_gather``     read-request holding register, order FIFO, gather
+                       slots and the two read ports
+``hbmc_axi_regs``      AXI4-Lite slave, staged registers, shadow, counters
+=====================  =====================================================
+
+3.1 Write
+---------
+
+Each write port ends in a two-entry holding buffer of one beat per entry. Its
+``ready`` is a flip-flop output that depends only on state. A one-entry
+buffer with a registered ``ready`` would pass one beat every other cycle, and
+each port must carry 0.8 beats per cycle at the target rate.
+
+When beat 0 of a cell reaches the head of a holding buffer, the allocator
+picks the pseudo-channel, bank group and bank with the lowest queue occupancy
+among the eligible banks. A bank is eligible when it has a queue credit and a
+free pointer, and its slice has a write-buffer credit and is not receiving
+another cell. Within a packet the pseudo-channel rotates from cell to cell.
+The rotation is a preference only, and when the next pseudo-channel has no
+eligible bank the least-occupied eligible bank elsewhere is taken. Both write
+ports are allocated together in each cycle, and the second port never takes
+the slice or bank of the first.
+
+The allocator pops the prefetched head pointer of the chosen bank, returns it
+on ``tm_wrN_ptr``, and posts the write request to the slice on its in-order
+request channel, no later than the cycle in which beat 0 reaches the slice.
+The beats follow through the crossbar. Each free list keeps a prefetched head
+pointer per bank in flip-flops, which keeps the distance to the free-list
+macro off the allocation loop.
+
+In the slice the request enters its bank queue with a write-buffer slot, and
+the beats are written into that slot. A write cell becomes eligible for
+scheduling only when all eight beats are in the write buffer.
+
+3.2 Read
+--------
+
+A read request leaves its one-entry holding register for a per-slice read
+queue in the top (four entries), and the index of its slice is pushed onto the
+order FIFO (128 entries). A slice whose reorder slots are all in use therefore
+never stops requests for the others. From the read queue the request goes to
+its slice when its bank has a queue credit and the slice has a reorder credit.
+Writes from the allocator go first on the request channel.
+
+The slice gives each read a reorder slot in request order, issues it, and
+writes the returning beats into the reorder buffer. It drains cells in slot
+order. The gather in the top holds two whole-cell slots per slice, selected by
+the parity of the cell's position in that slice's read order. The slice sends
+a beat of a cell only when the cell's gather slot is free, and it may
+interleave the beats of its two oldest undelivered cells, tagged with the slot
+bit. A slot is freed back to its slice when all eight beats have been read
+out to a TM port.
+
+Cell n of the request stream leaves on read port n mod 2, and no beat of a
+cell leaves before beat 0 of the cell ahead of it. Either port can read any
+slot. A stalled read port therefore stops only its own cell, and the oldest
+undelivered cell of the block can always finish.
+
+Each bank queue keeps arrival order and the write request travels on the
+same channel as reads, ahead of its data. A read accepted after its pointer
+was returned on a write port therefore always gets that write's cell.
+
+3.3 Recycle
+-----------
+
+The free lists are empty after a core reset and are filled by the TM through
+the recycle port, which ends in a one-entry holding register. A recycled
+pointer goes to the list of its bank (pointer bits [5:0]). Each list holds up
+to 16 pointers, two per macro word, written by half-word mask and stored as
+the 17-bit pair of row and cell. A pointer that is recycled into the word
+being read out in the same cycle is forwarded. While a recycle
+waits because its list is full, the allocator prefers that bank. This keeps
+the recycle port from waiting on a write that waits on the recycle port.
+
+4 Slice
+=======
+
+The slice contains the units listed in the following table.
+
+===================  =======================================================
+Unit                 Function
+===================  =======================================================
+``hbmc_wbuf``        write buffer, four macros, 16 cells of 8 beats
+``hbmc_bank_queue``  16 bank request queues of ``QUEUE_DEPTH`` entries
+``hbmc_sched``       scheduler, one row and one column command per cycle
+``hbmc_refresh``     per-bank refresh planner
+``hbmc_reorder``     reorder buffer, four macros, 16 cells, request order
+``hbmc_dfi``         PHY port registers and the read-return FIFO
+===================  =======================================================
+
+Every slice port is registered inside the slice with no logic between the pin
+and its flip-flop, and each top net into a slice is driven by a flip-flop.
+
+4.1 Scheduler
+-------------
+
+Each cycle the scheduler issues at most one row command (ACT, REFpb, or PREA
+after reset) and at most one column command (RD or WR, with auto-precharge on
+the eighth). The pick across the 16 bank queues against bank-group,
+turnaround and refresh state is a loop of one cycle. Per-bank eligibility is
+computed a cycle ahead from the timers, and the loop applies only the effect
+of the current issue: bank group, bus direction, activate window and tRRD. It
+also masks the bank of the previous cycle's row command and counts the
+current column in the column window.
+
+Two column engines each stream one cell. With two cells in different bank
+groups they alternate every cycle, so consecutive columns are tCCD_S apart and
+each bank group sees its columns two cycles apart with a column to the other
+group between them. A lone engine uses tCCD_L. The next ACT of a bank is timed
+from the actual cycle of its eighth column, not from the ACT.
+
+4.2 Batching
+------------
+
+The scheduler is always in a read batch or a write batch. Within a batch it
+starts cells (ACT) only of its own direction and chooses among banks only.
+Each bank queue is served in arrival order, and a bank whose head is of the
+other direction waits. The batch switches when no head of its direction is
+eligible and a head of the other direction waits, or when it has started
+``BATCHWR`` (or ``BATCHRD``) cells while the other direction waits. Ending a
+batch on the first ineligible head keeps reads from waiting behind a full
+write batch, which matters because one late read holds back delivery for all
+slices.
+
+4.3 Refresh
+-----------
+
+A refresh step falls due every ``TREFI`` cycles. Each bank is refreshed
+once in each round of 16 steps, and within a round the planner
+prefers banks with no queued request. A due step may be postponed while its
+bank is busy. At most four steps may be owed at once, after which the owed
+bank has priority and no new ACT is issued to another bank until it has been
+refreshed. REFpb goes only to a precharged bank.
+
+4.4 Enable
+----------
+
+While the enable in force is 0, no ACT, column or REFpb is issued and requests
+are kept. PREA after reset is still issued. Refresh stops with the enable, so
+the enable is meant to be cleared only while the DRAM holds no cells that are
+still needed, or for less than four refresh steps.
+
+4.5 Timing Parameters
+---------------------
+
+The defaults are derived from the HBM3 figures of the document "HBM Memory
+Controller Analysis: Bank, Row, Column, Address Mapping, Scheduling",
+sections "DRAM command interface" and "Read-write turnaround". That document
+heads its table with a 3.2 GHz clock, but its tCCD_S of two clocks equals one
+BL8 burst at 6.4 Gb/s (1.25 ns) only for a clock of 1.6 GHz. The project
+therefore reads its clock counts at tCK = 0.625 ns.
+
+A row command leaves the PHY at the first tCK at or after its core edge, so a
+spacing of k core cycles can reach the DRAM as short as
+floor(k x 1.176 / 0.625) x 0.625 ns. Each default is the smallest k for which
+that value still meets the figure. The defaults are shown in the following
+table. The worst case at the DRAM is the rounded value, except for the two
+turnarounds, which include the lag of the PHY's queue (see below).
+
+=========  =======  =========  ===============  ===========  ==================
+Parameter  Default  Core (ns)  At DRAM (ns)     Figure (ns)  Basis
+=========  =======  =========  ===============  ===========  ==================
+tRCD       13       15.288     15.000           15           reference
+tRP        13       15.288     15.000           15           reference
+tRAS       28       32.928     32.500           32           reference
+tRC        41       48.216     48.125           47           reference
+tWR        16       18.816     18.750           18           reference
+tFAW       26       30.576     30.000           30           reference
+tCCD_S     1        1.176      1.250 (PHY)      1.25         reference, PHY
+tCCD_L     3        3.528      3.125, see note  2.5          reference
+tRTW       6        7.056      5.625            5.0          reference, +1
+tWTR       29       34.104     32.500           32           reference, +1
+tRRD       2        2.352      1.875            1.875        assumption
+tRREFD     7        8.232      8.125            8.125        assumption
+tRTP       5        5.880      5.625            5.625        assumption
+tRFCpb     136      159.936    159.375          159.375      assumption
+TREFI      207      243.432    243.432          243.75 max   reference
+=========  =======  =========  ===============  ===========  ==================
+
+The notes on the table are as follows.
+
+- tRC is 41 because 40 cycles (47.04 ns) can reach the DRAM as 46.875 ns.
+- tCCD_S needs no spacing of its own because the PHY keeps any two columns at
+  least one burst apart. For the same reason two columns to one bank group
+  with a column to another group between them are 2.5 ns apart, and that
+  spacing is 2 cycles.
+- tRTW is the reference's 8 clocks (5 ns) and tWTR its write-to-read figure of
+  32 ns. Both carry one added cycle. After a stream of 15 columns in 16
+  cycles the PHY's queue lags the core by up to 1.66 ns (2.66 tCK), so the
+  last column of a batch can leave later than its core edge suggests. With 28
+  and 5 cycles the first column of the other direction can follow it by
+  31.875 ns and 4.375 ns. With 29 and 6 cycles the worst spacings are 32.5 ns
+  and 5.625 ns.
+- The reference gives no tRRD, tRREFD, tRTP or tRFCpb. These defaults are
+  the project's assumptions, and each covers any DRAM figure up to the value
+  in the figure column. A stack with a larger figure needs a larger register
+  value.
+- TREFI is one step of a round of 16 per-bank refreshes in the reference's
+  refresh interval of 3.9 us (section "Per-bank refresh"), so 3.9 us / 16 =
+  243.75 ns, and 207 is the largest value that does not exceed it.
+- tRAS is met through the auto-precharge, which the DRAM starts no earlier
+  than tRAS after the ACT, and through tRC, which covers tRAS + tRP.
+- WL is 5 cycles and RL 24 cycles. WL sets the write-recovery timer only, and
+  RL sets only the hold-off after reset. RL is the latency of the bench's PHY
+  model. The slice does not depend on the PHY's read latency otherwise.
+- The column window allows 15 columns in any 16 cycles, because the bus
+  carries one burst every 1.25 ns.
+
+The lag of the PHY's queue also affects tCCD_L, which is an open point
+(section 12).
+
+All timing parameters, the column window and the batch limits are registers
+(Ports and Registers, section 2).
+
+4.6 Command Rules
+-----------------
+
+The slice keeps the rules in the following table, counted in core cycles.
+RDA and WRA name the eighth column of a cell.
+
+=============================================  ================================
+Between                                        Minimum
+=============================================  ================================
+ACT and first column, same bank                tRCD
+ACT and ACT, same bank                         tRC
+RDA and ACT or REFpb, same bank                tRTP + tRP + 1
+WRA and ACT or REFpb, same bank                WL + 4 + tWR + tRP + 1
+REFpb and any command, same bank               tRFCpb
+ACT or REFpb and ACT or REFpb, other bank      tRRD
+REFpb and ACT, other bank, either order        tRREFD
+ACT and REFpb in any tFAW window               at most 4
+Row commands                                   one per cycle, never to the
+                                               bank of the previous one
+Columns                                        one per cycle, tCCD_S apart
+Columns, same bank group                       tCCD_L, or 2 with a column to
+                                               another group between
+Columns in any 16 consecutive cycles           at most ``COLWIN``
+Last WR and first RD                           tWTR
+Last RD and first WR                           tRTW
+=============================================  ================================
+
+The added cycle in the rules after RDA and WRA covers the PHY's rate change.
+REFpb goes only to a bank with no open row whose precharge time has been met.
+After a core reset ends, the slice issues PREA once and then no ACT or REFpb
+for max(tRFCpb, RL) cycles.
+
+4.7 PHY Contract
+----------------
+
+The PHY port is DFI-style and runs on ``clk``. The PHY owns the rate change
+and keeps the following contract with the slice.
+
+- It takes commands on the core clock and moves each to the 1.6 GHz command
+  clock (tCK 0.625 ns) in order.
+- A row command leaves at the first tCK at or after its core edge.
+- Column commands leave in order and at least one burst (2 tCK) apart. A
+  column command can be delayed by this queue.
+- Write data is sent WL tCK after its WR at the DRAM. The slice presents it
+  with the WR command, in the same cycle.
+- Read data returns one beat per RD, in RD order, after the PHY's latency,
+  which can be any value from 8 to 40 core cycles.
+- The PHY initializes and trains the stack. The block issues no mode-register,
+  calibration or all-bank refresh commands.
+
+5 Performance
+=============
+
+The requirement is one cell per ten cycles per slice with random addresses
+and an even read and write mix, which is 0.05 write cells and 0.05 read cells
+per slice per cycle. The bench measures it as ``FIGURE slice_cycles_per_cell``
+(section 10.1). The figures in this section are planned values derived from
+the parameters above.
+
+5.1 Column Rate and Batch Size
+------------------------------
+
+The bus carries one burst every 1.25 ns, which is longer than the 1.176 ns
+core cycle. The column window of 15 in 16 cycles therefore sets the column
+rate, and a cell takes at least 8 x 16 / 15 = 8.53 cycles on the bus. A round
+of N write cells and N read cells, with one turnaround each way, then takes
+
+   17.07 N + tWTR + tRTW = 17.07 N + 35 cycles
+
+for 2N cells. The round meets 10 cycles per cell when 17.07 N + 35 <= 20 N,
+which is N >= 12 (9.99 cycles per cell). With N = 11 it gives 10.12. The
+write buffer and the reorder buffer hold 16 cells each, and N can reach 16,
+which gives 9.63 cycles per cell. The margin is small, and ``BATCHWR`` and
+``BATCHRD`` default to 16.
+
+With a tRC of 41 cycles against 8.53 cycles per cell, about five of the 16
+banks are busy at a time, and four ACTs take 34 cycles against a tFAW of 26,
+so neither limit adds to the column-rate bound. Refresh takes each bank for
+tRFCpb in each period of 16 x TREFI cycles, which is 4.1% of its time. It costs no
+column slots while the planner finds idle banks, and its cost to reads is
+covered in section 5.2.
+
+5.2 Read Delivery
+-----------------
+
+Each slice must complete 0.05 reads per cycle with 16 reorder slots, so a slot
+may be held for 320 cycles on average. A slot is held until all earlier cells
+of the whole block have been delivered. A read that waits behind a write batch
+or a refreshing bank holds back delivery for all slices. This is why batches
+end on the first ineligible head and refresh prefers banks with no queued
+request.
+
+The four slices together need 0.2 read cells per cycle. The two read ports
+carry one beat per cycle each, which is 0.25 cells per cycle, and the ports are
+80% busy at the target. At full rate a cell starts every 4 cycles,
+alternating between the ports.
+
+A gather slot is refilled only after its cell's last beat has left. The slot
+credit returns to the slice and the next cell's beat 0 comes back through the
+slice output register and the two strip stages, so beat 0 reaches the port
+about 7 cycles later than a back-to-back cell would. A slot is reused by its
+slice's next cell but one. When that cell is only two positions later in the
+block order, on the same port (probability 1/16 under random traffic), it
+starts about 7 cycles late. When it is three positions later (probability
+3/32), it starts about 3 cycles late. The expected loss is
+7/16 + 9/32 = 0.72 cycles per cell, so the ports deliver at most
+1 / 4.72 = 0.212 cells per cycle. This leaves about 6% over the target
+before any stall of the slices' own reads is counted. The workload run
+measures the combined effect.
+
+Two cells in a row from one slice (one pair in four) are delivered on both
+ports at once from their slots, which the slice has filled ahead. With a
+single stream per slice and no slots, such a pair would take 16 cycles instead
+of 8, and the time per pair of cells would rise from 8 to 10 cycles, which
+is exactly the target with no headroom.
+
+5.3 Read Latency
+----------------
+
+The read path from the PHY read-data port to the TM read port takes at most 8
+cycles for the next in-order cell, from any slice. The exact rule and its
+conditions are part of the read-port definition in the Ports and Registers
+document (section 1.4). The stages are listed in the following table, for a
+beat at the PHY port in cycle a.
+
+=====  ==========================================  ======
+Cycle  Stage                                       Level
+=====  ==========================================  ======
+a+1    PHY read-data input register                slice
+a+2    reorder macro write                         slice
+a+3    reorder macro read                          slice
+a+4    slice read output register (``xb_rd_``)     slice
+a+5    strip stage 1                               top
+a+6    strip stage 2                               top
+a+7    gather slot                                 top
+a+8    TM read port register                       top
+=====  ==========================================  ======
+
+A cell that is next in order may bypass the reorder macro, which the budget
+does not need. The two strip stages carry the distance from the farthest
+slice to the read ports.
+
+6 Floorplan
+===========
+
+The figures in this section are first estimates. The first synthesis replaces
+them, and the outline is then fixed.
+
+6.1 Outline
+-----------
+
+The die is a 3:1 rectangle with its long edge along the PHY. The four slices
+stand side by side along the south edge, PC0 at the west, all placed R0 from
+one abstract, so that each slice's ``dfi_`` pins sit directly over the top's
+``dfiN_`` pins. The top logic lies in a strip along the north edge and in a
+band along the south edge. The fixed heights and widths are given in the
+following table.
+
+==============  ========  ====================================================
+Item            Size      Reason
+==============  ========  ====================================================
+North strip     45 um     at least, routing at the middle cut (section 6.3)
+South band      4.32 um   one buffer per ``dfiN_`` port (section 6.3)
+Channels        6.48 um   wires and grid only, within the 12 um limit
+Core margin     0.54 um   two rows, at both levels
+Edge margin     0.864 um  west and east die edges
+==============  ========  ====================================================
+
+Utilization is the area of cells and macros over the core area. A slice of
+25,000 cells at an average of 0.17 um^2 (4,285 um^2) with its 8 macros
+(2,247 um^2) needs 12,096 um^2 of core at 54%. Because the die is three times
+as wide as it is high, and its height is the slice height plus the strip, the
+band and the margins, the slice shape follows from that area. Four slice
+widths w, three channels and the margins make the die width, which is three
+times the die height, and the core area fixes the product of width and height.
+This gives a quadratic in w with the result shown in the following table.
+
+==================  ================  ========================================
+Item                Size              Derivation
+==================  ================  ========================================
+Slice core          112.8 x 108.0 um  12,096 um^2 and the 3:1 die, on the
+                                      0.432 um and 2.16 um grids
+Slice die           113.8 x 109.1 um  core plus 0.54 um each side
+Die                 477.4 x 159.8 um  4 slices, 3 channels and the edge
+                                      margins, height a third of the width
+North strip         45.9 um           what the die height leaves above the
+                                      slices and the band
+==================  ================  ========================================
+
+The average of 0.17 um^2 per placed cell is an assumption (a scan flip-flop
+is 0.36 um^2, a NAND2 0.06 um^2). The flow sizes the slice from its
+synthesized area by the same rule, so these figures move with the first
+synthesis.
+
+6.2 Slice
+---------
+
+Each slice has two macro lanes. The write-buffer macros form a lane on the
+west side and the reorder macros a lane on the east side. Each lane is two
+columns of two macros, because four stacked macros (134.4 um) would not fit
+the slice height. A lane is 21.04 um wide (two 8.36 um columns and a 4.32 um
+gap) and 69.12 um high (two 33.6 um macros with 1.08 um between them, on the
+2.16 um grid). The pins face the logic that uses them, and the west lane is
+mirrored for that. The macros block M1 to M4, and the outer column reaches
+the logic on M5 and M6 through the gap and over the inner column. The
+scheduler and bank queues lie between the lanes, about 70 um wide.
+
+A slice has 712 ``xb_`` signal pins on its north edge and 548 ``dfi_`` pins on
+its south edge, both on M5, plus clock, reset and scan. The north pins run
+from the write data at the west, over the write-buffer lane, to the read data
+at the east, over the reorder lane. Its supply pins are on M6.
+
+6.3 Top Strip and South Band
+----------------------------
+
+The north strip holds the TM port logic, the allocator, credits, crossbar
+stages, gather and AXI4-Lite slave. Each crossbar and gather stage lies over
+the slice that it feeds. About 1,100 signals cross the middle of the strip,
+which is its busiest cut. East-west traffic uses M2, M4 and M6, which give
+64.2 tracks per um (pitches 36, 48 and 64 nm), or about 2,890 tracks across
+45 um. The crossing signals take 38% of them, and the rest is left for the
+cells' own wiring, rails and the escape of 2,848 slice pins. A free-list macro
+in the middle would leave 11.4 um of the strip, about 730 tracks, for the same
+signals. The four free-list macros therefore stand at the strip's two ends,
+over the outer halves of slices 0 and 3. At 30,000 cells of 0.17 um^2 and its
+four macros, the strip is about 29% utilized.
+
+The south band holds one buffer per ``dfiN_`` port in bump order, because
+sign-off needs a buffer on each switching port and only a buffer may stand
+between a port and its register. A slice has 548 such ports over about
+113 um. At 0.38 um per ``BUFx4_ASAP7_75t_R`` one row would need 207 um, so the
+band needs at least two rows. At 4.32 um it has 16 rows, which leaves room
+for the placer.
+
+6.4 Layers
+----------
+
+The routing layers are assigned as shown in the following table.
+
+=========  ===========  ====================================================
+Level      Layers       Use
+=========  ===========  ====================================================
+Slice      M1 to M6     signals, supply pins on M6
+Top        M1 to M7     signals, M7 crossing the slices north to south
+Top grid   M8, M9       power grid, down to the slices' M6 supply pins
+=========  ===========  ====================================================
+
+6.5 Port Budgets
+----------------
+
+The top port budgets are input and output delays counted from the mean clock
+arrival at the block's registers, and they are listed by edge in the
+Integration Notes (section 6). After 35 ps of setup uncertainty they leave 501
+ps inside the block for the cell ports, 611 ps for the read-request and
+recycle ports, 721 ps for the PHY ports and 1,137 ps of the ``aclk`` period
+for AXI4-Lite.
+
+Every input goes to a flip-flop, through a holding register or a register
+enable with at most a few gates, and each output comes from a flip-flop.
+
+The slice has one set of port budgets, valid in all four placements, given
+in the following table. The top drives each ``xb_`` input from a flip-flop
+placed above the slice and registers each ``xb_`` output there, up to 40 um
+from the pin, and its trunk adds skew against the slice tree, so the top side
+gets 700 ps. The top's share of a ``dfi_`` path adds 50 ps for the band buffer
+and its wire to the 420 ps of the PHY.
+
+=====================  ========  =================
+Slice ports            Budget    Left in the slice
+=====================  ========  =================
+``xb_*`` in and out    700 ps    441 ps
+``dfi_*`` in and out   470 ps    671 ps
+=====================  ========  =================
+
+7 Clock Tree
+============
+
+``clk`` enters on the west edge. A top trunk drives one clock pin at the north
+edge of each slice and the top's own clusters. The targets are given in the
+following table, at every corner unless stated.
+
+====================================  ==========================================
+Target                                Value
+====================================  ==========================================
+Insertion, pin to every flip-flop     590 ps or less
+and macro clock pin
+Skew                                  100 ps or less
+Port registers, both levels           565 ps to 590 ps at the slow corner
+Port registers, both levels           within 25 ps of their mean
+Budget                                300 ps top trunk, 250 ps in a slice,
+                                      40 ps margin
+====================================  ==========================================
+
+The neighbouring blocks' port flip-flops sit at 590 ps on the same chip tree.
+A port register of this block that is much earlier would launch data that
+reaches a neighbour's flip-flop before that flip-flop's clock edge has passed,
+which fails hold. The lower bound of 565 ps keeps each port register within
+25 ps of the neighbours' port flip-flops, which a clock-to-output delay and
+the wire between the blocks cover. A slice tree of 250 ps under a 300 ps trunk
+puts the slice port registers near 550 ps, so the flow pads the top trunk to
+reach the window. Macro clock pins are balanced with the flip-flops of the
+same tree. ``aclk`` drives only the AXI4-Lite logic and is balanced to the
+same insertion as ``clk``.
+
+8 Power
+=======
+
+The static IR drop limit is 3% per rail, shared between the levels because
+their drops add. The split is shown in the following table for the slow
+corner's 0.63 V.
+
+=======  =====  =======
+Level    Share  Drop
+=======  =====  =======
+Top      2.5%   15.8 mV
+Slice    0.5%   3.2 mV
+Total    3.0%   18.9 mV
+=======  =====  =======
+
+The macro power is taken as 1.5 mW per macro, an estimate, which is 54 mW or
+86 mA for the 36 macros. The standard-cell power comes from the activity of
+the workload run. The top grid on M8 and M9 reaches the slices' M6 supply
+pins, and each slice carries its own grid on M1 to M6.
+
+9 Test
+======
+
+Scan replaces all flip-flops except the first two of each reset
+synchronizer. Chains never mix ``clk`` and ``aclk``. The top has 12 chains,
+assigned as shown in the following table.
+
+=======  ==========  ====================================
+Chain    Clock       Contents
+=======  ==========  ====================================
+0        ``aclk``    AXI4-Lite slave and staged registers
+1 to 3   ``clk``     top logic
+4 + 2s   ``clk``     slice s, its ``scan_in[0]`` chain
+5 + 2s   ``clk``     slice s, its ``scan_in[1]`` chain
+=======  ==========  ====================================
+
+Clock gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) behind the wrapper
+``hbmc_clock_gate``, with the test enable on ``scan_en``. They gate wide
+registers that are written rarely (gather slots, holding buffers,
+configuration), which then need no hold multiplexer. The macros have
+no test logic and are outside the scan test.
+
+10 Verification
+===============
+
+10.1 Testbench
+--------------
+
+The self-checking top-level testbench ``hbmc_tb`` is written from this
+specification and the Ports and Registers document by someone other than the
+RTL's author. Slices are tested where they stand. Each run has the following
+checks on:
+
+- a DFI and HBM3 protocol checker, which passes the commands through a model
+  of the PHY's rate change and checks the rules of section 4.6 in 0.625 ns
+  clocks at the DRAM
+- the read-latency assertion of the Ports and Registers document (section 1.4)
+- the scoreboard against the reference model in ``model/``.
+
+The runs are listed in the following table. Together they take at most 40 s.
+
+=======================  =====================================================
+Run                      Content
+=======================  =====================================================
+``+test=workload``       sustained random traffic, even mix, default registers,
+                         refresh on, prints ``FIGURE slice_cycles_per_cell``
+``+test=reset_core``     core reset alone in mid-traffic with reads
+                         outstanding, and an access in the first cycle after
+``+test=reset_axi``      AXI reset alone in mid-traffic, and an access in the
+                         first cycle after
+``+test=backpressure``   random ``ready`` drops on both read ports, also in
+                         mid-cell, and one port held until the other's cell
+                         ends
+``+test=fill_order``     lists filled in counting order then full-rate
+                         writes, and one bank at a time then multi-cell
+                         packets on both ports
+``+test=collide``        the collision cases of the Ports and Registers
+                         document (section 5)
+``+test=refresh``        refresh under load, reads forced onto refreshing
+                         banks
+``+test=single``         single cells with gaps, lone cells per bank group
+``+test=regs``           registers, unmapped addresses, apply and enable,
+                         counters, AXI access during core reset
+``+test=full``           full and empty free lists, bank queues, write buffer
+                         and reorder slots
+``+test=turnaround``     full-rate write burst then reads, and the reverse
+=======================  =====================================================
+
+The workload figure X is the number of cycles in the measurement window
+divided by the fewest cells that any one slice completed in it. A completed
+cell is a write issued to the PHY or a read delivered on a TM read port. The
+limit is 10, checked as ``bench_slice_cycles_per_cell``. The run also writes
+the activity for the power analysis.
+
+A short four-state simulation checks that no control output (``ready``,
+``valid``, the ``dfi`` command valids and the AXI4-Lite handshakes) is unknown
+from the eighth rising ``clk`` edge after both resets are asserted. A scan
+shift simulation shifts a pattern through each chain in ``shift`` mode.
+
+10.2 Models
+-----------
+
+The read ordering and credit protocol and the scheduler's issue pipeline are
+model-checked in Murphi before their RTL is written (``make model``, outside
+CI). The message model (``model/murphi/read_order.m``) covers requests,
+credits, reorder slots, gather slots, the order FIFO and the recycle path. It
+runs at the smallest size at which requests collide: two slices, two banks
+and three pointers, two of which share a bank so that credits and lists
+collide, with one-entry bank queues, lists and read queues, two reorder slots
+and two beats per cell. A message that a state does not expect is an error.
+The pipeline model follows the scheduler cycle by cycle with its eligibility
+tables and only the stalls and bypasses stated here. Both check ownership of
+pointers and slots, data, order and deadlock. Their results, what their
+writer had to decide and what each model leaves out are recorded in this
+section when they have run, and each counterexample becomes a bench run.
+
+10.3 Layout and Sign-off
+------------------------
+
+The layout checks and the runs that cover the review cases are listed in the
+Design Review document. Sign-off covers both levels in both modes at the slow
+and fast corners, with extracted parasitics and 5% OCV. Figures that rest on
+the macros' abstract or on their typical-only Liberty are estimates.
+
+11 Targets
+==========
+
+The targets of the block are listed in the following table. The measured
+results are kept in the README and in ``runs/``.
+
+===================================  ======================================
+Target                               Value
+===================================  ======================================
+Setup and hold, flat, both levels    met in ``func`` and ``shift``, with
+                                     extracted parasitics
+Clock insertion                      590 ps or less, skew 100 ps or less
+Port registers                       565 ps to 590 ps at the slow corner
+Partition utilization                54% to start
+Channels between partitions          12 um or less
+SLVT cells                           25% or less
+Static IR drop                       3% per rail (2.5% top, 0.5% slice)
+Slice throughput                     10 cycles per cell or less
+Read latency, next in-order cell     8 cycles or less
+===================================  ======================================
+
+12 Open Points
+==============
+
+The following points were found while deriving the figures above and are
+not yet resolved. The bench's protocol checker will flag both.
+
+- tCCD_L of 3 cycles is safe only while the PHY's queue is empty. A lone
+  column that follows, 3 cycles later and with no column between, the last
+  column of a full-rate stream in its own bank group can reach the DRAM
+  1.875 ns after it, under 2.5 ns. Either tCCD_L becomes 4 (3.125 ns at
+  worst) or the PHY contract keeps two columns to one bank group 4 tCK apart.
+- The PREA after a core reset comes a few cycles after the last command
+  before the reset. It can therefore fall within tRAS of an ACT, within the
+  write recovery of a WR, within tRTP of a RD or within tRFCpb of a REFpb
+  issued before the reset. Holding all commands, PREA included, for
+  max(tRFCpb, RL) cycles after the reset and then holding ACT and REFpb for
+  tRP after the PREA would meet all of them.
