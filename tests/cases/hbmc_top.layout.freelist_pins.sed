@@ -1,0 +1,6 @@
+# ============================================================================
+# hbmc_top.layout.freelist_pins.sed
+# Deliberate bad input: a west free-list macro left unmirrored
+# ============================================================================
+
+/^    - g_fl\\\[0\\\]\.u_freelist\.u_macro fakeregfile_128x64 /s/) FN ;/) N ;/
