@@ -79,7 +79,7 @@ package hbmc_pkg;
   localparam logic [7:0]  DEF_T_RRD    = 8'd2;
   localparam logic [7:0]  DEF_T_FAW    = 8'd26;
   localparam logic [7:0]  DEF_T_CCD_S  = 8'd1;
-  localparam logic [7:0]  DEF_T_CCD_L  = 8'd3;
+  localparam logic [7:0]  DEF_T_CCD_L  = 8'd4;
   localparam logic [7:0]  DEF_T_RFCPB  = 8'd136;
   localparam logic [7:0]  DEF_T_RTP    = 8'd5;
   localparam logic [7:0]  DEF_T_RREFD  = 8'd7;

@@ -14,17 +14,17 @@ module hbmc_bank_queue #(
   input  logic [3:0]   push_bank,
   input  logic [14:0]  push_row,
   input  logic [1:0]   push_cell,
-  input  logic [3:0]   push_slot,
+  input  logic [5:0]   push_tag,
 
   input  logic         pop_valid,
   input  logic [3:0]   pop_bank,
   output logic [14:0]  pop_row,
   output logic [1:0]   pop_cell,
-  output logic [3:0]   pop_slot,
+  output logic [5:0]   pop_tag,
 
   output logic [15:0]  head_valid,
   output logic [15:0]  head_write,
-  output logic [63:0]  head_slot,
+  output logic [95:0]  head_tag,
   output logic [15:0]  read_behind,
 
   output logic         bank_free,
@@ -38,14 +38,14 @@ module hbmc_bank_queue #(
     logic        write;
     logic [14:0] row;
     logic [1:0]  row_cell;
-    logic [3:0]  slot;
+    logic [5:0]  tag;
   } entry_t;
 
   entry_t                push_entry;
   entry_t                entry [BANKS][QUEUE_DEPTH];
   logic [COUNT_BITS-1:0] count [BANKS];
 
-  assign push_entry = '{write: push_write, row: push_row, row_cell: push_cell, slot: push_slot};
+  assign push_entry = '{write: push_write, row: push_row, row_cell: push_cell, tag: push_tag};
 
   // --------------------------------------------------------------------------
   // Queues
@@ -87,7 +87,7 @@ module hbmc_bank_queue #(
       end
     end
 
-    // A read waiting behind the head holds its reorder slot and every later one
+    // A read waiting behind a write holds up the in-order drain
     always_comb begin
       read_behind[bank] = 1'b0;
       for (int index = 1; index < QUEUE_DEPTH; index++) begin
@@ -99,7 +99,7 @@ module hbmc_bank_queue #(
 
     assign head_valid[bank]       = (count[bank] != '0);
     assign head_write[bank]       = entry[bank][0].write;
-    assign head_slot[4*bank +: 4] = entry[bank][0].slot;
+    assign head_tag[6*bank +: 6]  = entry[bank][0].tag;
   end
 
   // --------------------------------------------------------------------------
@@ -107,7 +107,7 @@ module hbmc_bank_queue #(
   // --------------------------------------------------------------------------
   assign pop_row  = entry[pop_bank][0].row;
   assign pop_cell = entry[pop_bank][0].row_cell;
-  assign pop_slot = entry[pop_bank][0].slot;
+  assign pop_tag  = entry[pop_bank][0].tag;
 
   // --------------------------------------------------------------------------
   // Queue credit return

@@ -10,13 +10,17 @@ module hbmc_sched (
 
   input  logic [15:0]  head_valid,
   input  logic [15:0]  head_write,
-  input  logic [63:0]  head_slot,
+  input  logic [95:0]  head_tag,
   input  logic [15:0]  read_behind,
   output logic         pop_valid,
   output logic [3:0]   pop_bank,
   input  logic [14:0]  pop_row,
   input  logic [1:0]   pop_cell,
-  input  logic [3:0]   pop_slot,
+  input  logic [5:0]   pop_tag,
+
+  output logic         read_activate,
+  input  logic [3:0]   read_slot,
+  input  logic         read_slot_return,
 
   input  logic [15:0]  slot_full,
   output logic         wbuf_rd_en,
@@ -76,7 +80,7 @@ module hbmc_sched (
   logic [7:0]  refresh_load;
   logic [9:0]  read_close_load;
   logic [9:0]  write_close_load;
-  logic [8:0]  holdoff_load;
+  logic [8:0]  quiet_load;
   logic [7:0]  rcd_load;
   logic [7:0]  faw_load;
 
@@ -87,7 +91,7 @@ module hbmc_sched (
     refresh_load     <= less_one(cfg.t_rfcpb);
     read_close_load  <= 10'(cfg.t_rtp) + 10'(cfg.t_rp);
     write_close_load <= 10'(cfg.wl) + 10'(cfg.t_wr) + 10'(cfg.t_rp) + 10'd4;
-    holdoff_load     <= (cfg.t_rfcpb > cfg.rl) ? 9'(cfg.t_rfcpb) : 9'(cfg.rl);
+    quiet_load       <= (cfg.t_rfcpb > cfg.rl) ? 9'(cfg.t_rfcpb) : 9'(cfg.rl);
     rcd_load         <= (cfg.t_rcd == 8'd0) ? 8'd1 : cfg.t_rcd;
     faw_load         <= less_one(cfg.t_faw);
   end
@@ -114,6 +118,7 @@ module hbmc_sched (
   logic             write_batch;
   logic [7:0]       batch_started;
   logic             prea_pending;
+  logic             quiet_done;
   logic [8:0]       holdoff;
   logic             enable;
 
@@ -247,7 +252,7 @@ module hbmc_sched (
   assign act_engine = group_fits[preferred][act_group] ? preferred : !preferred;
   assign act_way    = way_after(current[act_engine], engine_load[act_engine]);
 
-  assign prea_go = prea_pending;
+  assign prea_go = prea_pending && quiet_done;
   assign ref_go  = !prea_pending && enable && refresh_ready && ref_allowed;
   assign act_go  = !prea_pending && enable && !refresh_ready && !ref_urgent
                    && act_allowed && (act_candidates != '0);
@@ -321,6 +326,10 @@ module hbmc_sched (
   logic             fill_pending;
   logic             fill_engine;
   logic [1:0]       fill_way;
+  logic             stage_valid;
+  logic [1:0]       stage_cmd;
+  logic [3:0]       stage_bank;
+  logic             stage_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -370,7 +379,7 @@ module hbmc_sched (
 
         if (fill_pending && (fill_engine == 1'(e)) && (fill_way == 2'(w))) begin
           slot_cell[e][w]   <= pop_cell;
-          slot_buffer[e][w] <= pop_slot;
+          slot_buffer[e][w] <= stage_write ? pop_tag[3:0] : read_slot;
         end
       end
     end
@@ -381,11 +390,6 @@ module hbmc_sched (
   // --------------------------------------------------------------------------
   // Stage one holds the pick and pops the queue, stage two adds the row
   // address from the popped entry.
-  logic        stage_valid;
-  logic [1:0]  stage_cmd;
-  logic [3:0]  stage_bank;
-  logic        stage_write;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid  <= 1'b0;
@@ -414,8 +418,9 @@ module hbmc_sched (
     end
   end
 
-  assign pop_valid = stage_valid && (stage_cmd == hbmc_pkg::ROW_ACT);
-  assign pop_bank  = stage_bank;
+  assign pop_valid     = stage_valid && (stage_cmd == hbmc_pkg::ROW_ACT);
+  assign pop_bank      = stage_bank;
+  assign read_activate = pop_valid && !stage_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -529,12 +534,19 @@ module hbmc_sched (
   // --------------------------------------------------------------------------
   // Oldest read
   // --------------------------------------------------------------------------
-  // Reorder slots are handed out in request order, so read_base is the slot
-  // of the oldest read not yet activated. Cells leave the slice in that
-  // order, so a late read holds every reorder slot behind it.
-  logic [15:0]      read_started;
-  logic [3:0]       read_base;
+  // Reads carry their index in the slice's read order. read_base is the
+  // oldest index not yet activated, and cells leave the slice in that
+  // order, so a late read holds up every cell behind it. Only reads less
+  // than READ_WINDOW places behind read_base are activated, because a young
+  // read holds its reorder slot until every older one has been delivered.
+  localparam int RING        = 64;
+  localparam int READ_WINDOW = hbmc_pkg::ROB_SLOTS;
+
+  logic [RING-1:0]  read_started;
+  logic [5:0]       read_base;
   logic [BANKS-1:0] read_oldest;
+  logic [BANKS-1:0] read_first;
+  logic [BANKS-1:0] read_window;
   logic [BANKS-1:0] oldest_ready;
 
   always_ff @(posedge clk) begin
@@ -542,18 +554,46 @@ module hbmc_sched (
       read_started <= '0;
       read_base    <= '0;
     end else begin
-      for (int i = 0; i < 16; i++) begin
-        if (pop_valid && !stage_write && (pop_slot == 4'(i))) begin
+      for (int i = 0; i < RING; i++) begin
+        if (read_activate && (pop_tag == 6'(i))) begin
           read_started[i] <= 1'b1;
-        end else if (read_started[read_base] && (read_base == 4'(i))) begin
+        end else if (read_started[read_base] && (read_base == 6'(i))) begin
           read_started[i] <= 1'b0;
         end
       end
       if (read_started[read_base]) begin
-        read_base <= read_base + 4'd1;
+        read_base <= read_base + 6'd1;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Reorder slot reserve
+  // --------------------------------------------------------------------------
+  // The count drops at the pick and rises a cycle after the reorder buffer
+  // has taken a slot back, so it never exceeds the free slots. The last
+  // free slot goes only to the oldest read not yet activated: every older
+  // read then holds a slot, so the in-order drain cannot wait on a read
+  // that is waiting for a slot.
+  logic [4:0] slots_left;
+  logic       act_read;
+  logic       reserve_one;
+  logic       reserve_two;
+  logic       reserve_three;
+
+  assign act_read = act_go && !write_batch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_left <= 5'(hbmc_pkg::ROB_SLOTS);
+    end else begin
+      slots_left <= slots_left - 5'(act_read) + 5'(read_slot_return);
+    end
+  end
+
+  assign reserve_one   = (slots_left >= 5'd1);
+  assign reserve_two   = (slots_left >= 5'd2);
+  assign reserve_three = (slots_left >= 5'd3);
 
   // --------------------------------------------------------------------------
   // Head age
@@ -595,9 +635,11 @@ module hbmc_sched (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [3:0] distance;
-      distance        = head_slot[4*b +: 4] - read_base;
-      read_oldest[b]  = head_valid[b] && !head_write[b] && (distance < 4'd2);
+      logic [5:0] distance;
+      distance        = head_tag[6*b +: 6] - read_base;
+      read_oldest[b]  = head_valid[b] && !head_write[b] && (distance < 6'd2);
+      read_first[b]   = (distance == 6'd0);
+      read_window[b]  = (distance < 6'(READ_WINDOW));
       oldest_ready[b] = read_oldest[b] && bank_free[b]
                         && (group_fits[0][b / 4] || group_fits[1][b / 4]);
     end
@@ -618,10 +660,15 @@ module hbmc_sched (
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         logic full;
-        full = slot_full[head_slot[4*b +: 4]];
-        waiting_read[b]   <= head_valid[b] && !head_write[b];
+        logic reserve_now;
+        logic reserve_next;
+        full         = slot_full[head_tag[6*b +: 4]];
+        reserve_now  = reserve_two || (reserve_one && read_first[b]);
+        reserve_next = act_read ? (reserve_three || (reserve_two && read_first[b])) : reserve_now;
+        waiting_read[b]   <= head_valid[b] && !head_write[b] && reserve_now && read_window[b];
         waiting_write[b]  <= head_valid[b] && head_write[b] && full;
-        eligible_read[b]  <= head_valid[b] && !head_write[b] && bank_free_next[b]
+        eligible_read[b]  <= head_valid[b] && !head_write[b] && bank_free_next[b] && reserve_next
+                             && read_window[b]
                              && (read_oldest[b] || (oldest_ready == '0))
                              && (head_aged[b] || (aged_ready == '0) || (oldest_ready != '0));
         eligible_write[b] <= head_valid[b] && head_write[b] && full && bank_free_next[b]
@@ -669,14 +716,27 @@ module hbmc_sched (
   // --------------------------------------------------------------------------
   // Reset sequence
   // --------------------------------------------------------------------------
+  // No command leaves for max(tRFCpb, RL) cycles after reset, so whatever
+  // was sent before it has finished at the DRAM. PREA then closes every
+  // bank, and ACT and REFpb wait tRP behind it.
+  logic [8:0] quiet;
+
+  assign quiet_done = (quiet >= quiet_load);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prea_pending <= 1'b1;
-      holdoff      <= '1;
+      quiet        <= '0;
+      holdoff      <= '0;
     end else begin
-      prea_pending <= 1'b0;
       if (prea_go) begin
-        holdoff <= holdoff_load - 9'd1;
+        prea_pending <= 1'b0;
+      end
+      if (prea_pending && !quiet_done) begin
+        quiet <= quiet + 9'd1;
+      end
+      if (prea_go) begin
+        holdoff <= 9'(less_one(cfg.t_rp));
       end else if (holdoff != 9'd0) begin
         holdoff <= holdoff - 9'd1;
       end

@@ -88,7 +88,7 @@ module hbmc_slice #(
   logic        wbuf_alloc;
   logic [3:0]  wbuf_alloc_slot;
   logic        rob_alloc;
-  logic [3:0]  rob_alloc_slot;
+  logic [5:0]  rob_alloc_index;
 
   assign wbuf_alloc = req_valid && req_write;
   assign rob_alloc  = req_valid && !req_write;
@@ -100,10 +100,10 @@ module hbmc_slice #(
   logic [3:0]  pop_bank;
   logic [14:0] pop_row;
   logic [1:0]  pop_cell;
-  logic [3:0]  pop_slot;
+  logic [5:0]  pop_tag;
   logic [15:0] head_valid;
   logic [15:0] head_write;
-  logic [63:0] head_slot;
+  logic [95:0] head_tag;
   logic [15:0] read_behind;
 
   hbmc_bank_queue #(
@@ -116,15 +116,15 @@ module hbmc_slice #(
     .push_bank    (req_bank),
     .push_row     (req_row),
     .push_cell    (req_cell),
-    .push_slot    (req_write ? wbuf_alloc_slot : rob_alloc_slot),
+    .push_tag     (req_write ? {2'b00, wbuf_alloc_slot} : rob_alloc_index),
     .pop_valid    (pop_valid),
     .pop_bank     (pop_bank),
     .pop_row      (pop_row),
     .pop_cell     (pop_cell),
-    .pop_slot     (pop_slot),
+    .pop_tag      (pop_tag),
     .head_valid   (head_valid),
     .head_write   (head_write),
-    .head_slot    (head_slot),
+    .head_tag     (head_tag),
     .read_behind  (read_behind),
     .bank_free    (xb_bank_free),
     .bank_free_id (xb_bank_free_id)
@@ -157,6 +157,9 @@ module hbmc_slice #(
   // Scheduler
   // --------------------------------------------------------------------------
   logic [15:0] slot_full;
+  logic        read_activate;
+  logic [3:0]  read_slot;
+  logic        read_slot_return;
   logic        wbuf_rd_en;
   logic [3:0]  wbuf_rd_slot;
   logic [2:0]  wbuf_rd_beat;
@@ -177,42 +180,45 @@ module hbmc_slice #(
   logic [3:0]  col_slot;
 
   hbmc_sched u_sched (
-    .clk            (clk),
-    .rst_n          (rst_n_q),
-    .cfg            (cfg),
-    .head_valid     (head_valid),
-    .head_write     (head_write),
-    .head_slot      (head_slot),
-    .read_behind    (read_behind),
-    .pop_valid      (pop_valid),
-    .pop_bank       (pop_bank),
-    .pop_row        (pop_row),
-    .pop_cell       (pop_cell),
-    .pop_slot       (pop_slot),
-    .slot_full      (slot_full),
-    .wbuf_rd_en     (wbuf_rd_en),
-    .wbuf_rd_slot   (wbuf_rd_slot),
-    .wbuf_rd_beat   (wbuf_rd_beat),
-    .wbuf_free_en   (wbuf_free_en),
-    .wbuf_free_slot (wbuf_free_slot),
-    .ref_due        (ref_due),
-    .ref_urgent     (ref_urgent),
-    .ref_bank       (ref_bank),
-    .ref_issue      (ref_issue),
-    .ref_issue_bank (ref_issue_bank),
-    .bank_idle      (bank_idle),
-    .row_valid      (row_valid),
-    .row_cmd        (row_cmd),
-    .row_bg         (row_bg),
-    .row_bank       (row_bank),
-    .row_addr       (row_addr),
-    .col_valid      (col_valid),
-    .col_write      (col_write),
-    .col_ap         (col_ap),
-    .col_bg         (col_bg),
-    .col_bank       (col_bank),
-    .col_addr       (col_addr),
-    .col_slot       (col_slot)
+    .clk              (clk),
+    .rst_n            (rst_n_q),
+    .cfg              (cfg),
+    .head_valid       (head_valid),
+    .head_write       (head_write),
+    .head_tag         (head_tag),
+    .read_behind      (read_behind),
+    .pop_valid        (pop_valid),
+    .pop_bank         (pop_bank),
+    .pop_row          (pop_row),
+    .pop_cell         (pop_cell),
+    .pop_tag          (pop_tag),
+    .read_activate    (read_activate),
+    .read_slot        (read_slot),
+    .read_slot_return (read_slot_return),
+    .slot_full        (slot_full),
+    .wbuf_rd_en       (wbuf_rd_en),
+    .wbuf_rd_slot     (wbuf_rd_slot),
+    .wbuf_rd_beat     (wbuf_rd_beat),
+    .wbuf_free_en     (wbuf_free_en),
+    .wbuf_free_slot   (wbuf_free_slot),
+    .ref_due          (ref_due),
+    .ref_urgent       (ref_urgent),
+    .ref_bank         (ref_bank),
+    .ref_issue        (ref_issue),
+    .ref_issue_bank   (ref_issue_bank),
+    .bank_idle        (bank_idle),
+    .row_valid        (row_valid),
+    .row_cmd          (row_cmd),
+    .row_bg           (row_bg),
+    .row_bank         (row_bank),
+    .row_addr         (row_addr),
+    .col_valid        (col_valid),
+    .col_write        (col_write),
+    .col_ap           (col_ap),
+    .col_bg           (col_bg),
+    .col_bank         (col_bank),
+    .col_addr         (col_addr),
+    .col_slot         (col_slot)
   );
 
   // --------------------------------------------------------------------------
@@ -293,7 +299,11 @@ module hbmc_slice #(
     .rst_n          (rst_n_q),
     .scan_en        (scan_en),
     .alloc          (rob_alloc),
-    .alloc_slot     (rob_alloc_slot),
+    .alloc_index    (rob_alloc_index),
+    .activate       (read_activate),
+    .activate_index (pop_tag),
+    .activate_slot  (read_slot),
+    .slot_return    (read_slot_return),
     .beat_valid     (beat_valid),
     .beat_slot      (beat_slot),
     .beat_idx       (beat_idx),
