@@ -8,11 +8,14 @@ module hbmc_sched (
   input  logic         rst_n,
   input  hbmc_pkg::cfg_t cfg,
 
-  input  logic [15:0]  head_valid,
-  input  logic [15:0]  head_write,
-  input  logic [95:0]  head_tag,
-  input  logic [15:0]  read_behind,
+  input  logic [15:0]  queued,
+  input  logic [15:0]  read_valid,
+  input  logic [95:0]  read_tag,
+  input  logic [15:0]  read_blocked,
+  input  logic [15:0]  write_valid,
+  input  logic [63:0]  write_slot,
   output logic         pop_valid,
+  output logic         pop_write,
   output logic [3:0]   pop_bank,
   input  logic [14:0]  pop_row,
   input  logic [1:0]   pop_cell,
@@ -50,18 +53,11 @@ module hbmc_sched (
   output logic [3:0]   col_slot
 );
 
-  localparam int BANKS   = hbmc_pkg::NUM_BANKS;
-  localparam int ENGINES = 2;
-  localparam int WAYS    = 3;
+  localparam int BANKS = hbmc_pkg::NUM_BANKS;
+  localparam int CELLS = 6;
 
   function automatic logic [7:0] saturate_increment(input logic [7:0] value);
     return (value == 8'hFF) ? value : value + 8'd1;
-  endfunction
-
-  function automatic logic [1:0] way_after(input logic [1:0] way, input logic [1:0] steps);
-    logic [2:0] sum;
-    sum = 3'(way) + 3'(steps);
-    return (sum >= 3'(WAYS)) ? 2'(sum - 3'(WAYS)) : 2'(sum);
   endfunction
 
   function automatic logic [7:0] less_one(input logic [7:0] value);
@@ -97,20 +93,21 @@ module hbmc_sched (
   end
 
   // --------------------------------------------------------------------------
-  // Engine slots
+  // Cell slots
   // --------------------------------------------------------------------------
-  // Each column engine owns a ring of slots, the cell it streams and the
-  // activated cells behind it. The bank is set at the pick and the rest of
-  // the entry a cycle later, from the popped queue head (filled).
-  logic [WAYS-1:0]  slot_valid  [ENGINES];
-  logic [WAYS-1:0]  slot_filled [ENGINES];
-  logic [WAYS-1:0]  slot_write  [ENGINES];
-  logic [3:0]       slot_bank   [ENGINES][WAYS];
-  logic [1:0]       slot_cell   [ENGINES][WAYS];
-  logic [3:0]       slot_buffer [ENGINES][WAYS];
-  logic [7:0]       slot_rcd    [ENGINES][WAYS];
-  logic [1:0]       current     [ENGINES];
-  logic [2:0]       beat        [ENGINES];
+  // Every activated cell holds a slot until its eighth column. The bank is
+  // set at the pick and the rest of the entry a cycle later, from the popped
+  // queue entry (filled). slot_older[i][j] is set when slot j was activated
+  // before slot i.
+  logic [CELLS-1:0] slot_valid;
+  logic [CELLS-1:0] slot_filled;
+  logic [CELLS-1:0] slot_write;
+  logic [CELLS-1:0] slot_older  [CELLS];
+  logic [3:0]       slot_bank   [CELLS];
+  logic [1:0]       slot_cell   [CELLS];
+  logic [3:0]       slot_buffer [CELLS];
+  logic [7:0]       slot_rcd    [CELLS];
+  logic [2:0]       slot_beat   [CELLS];
 
   // --------------------------------------------------------------------------
   // Shared state
@@ -155,7 +152,6 @@ module hbmc_sched (
   logic [7:0]       since_read;
   logic [14:0]      col_history;
   logic [4:0]       col_count;
-  logic             last_engine;
 
   // The refresh interval is used by the planner
   logic unused_refi;
@@ -167,57 +163,47 @@ module hbmc_sched (
   end
 
   // --------------------------------------------------------------------------
-  // Engine summary
+  // Slot summary
   // --------------------------------------------------------------------------
-  logic [ENGINES-1:0] engine_has_room;
-  logic [1:0]         engine_load   [ENGINES];
-  logic [3:0]         engine_groups [ENGINES];
-  logic [3:0]         group_fits    [ENGINES];
-  logic               leftover;
-  logic               preferred;
+  logic             leftover;
+  logic             slot_room;
+  logic [2:0]       free_slot;
+  logic [3:0]       groups_active;
+  logic [BANKS-1:0] banks_spread;
 
   always_comb begin
-    leftover = 1'b0;
-    for (int e = 0; e < ENGINES; e++) begin
-      engine_has_room[e] = !(&slot_valid[e]);
-      engine_load[e]     = '0;
-      engine_groups[e]   = '0;
-      for (int w = 0; w < WAYS; w++) begin
-        if (slot_valid[e][w]) begin
-          engine_load[e] = engine_load[e] + 2'd1;
-          engine_groups[e][slot_bank[e][w][3:2]] = 1'b1;
-          if (slot_write[e][w] != write_batch) begin
-            leftover = 1'b1;
-          end
+    leftover      = 1'b0;
+    free_slot     = '0;
+    groups_active = '0;
+    for (int i = CELLS - 1; i >= 0; i--) begin
+      if (!slot_valid[i]) begin
+        free_slot = 3'(i);
+      end
+    end
+    for (int i = 0; i < CELLS; i++) begin
+      if (slot_valid[i]) begin
+        groups_active[slot_bank[i][3:2]] = 1'b1;
+        if (slot_write[i] != write_batch) begin
+          leftover = 1'b1;
         end
       end
     end
-
-    for (int e = 0; e < ENGINES; e++) begin
-      group_fits[e] = engine_has_room[e] ? ~engine_groups[1 - e] : 4'b0000;
+    for (int b = 0; b < BANKS; b++) begin
+      banks_spread[b] = !groups_active[b / 4];
     end
   end
 
-  // The engine with fewer cells is filled first, then the one nearer the
-  // end of its current cell
-  always_comb begin
-    if (engine_load[0] != engine_load[1]) begin
-      preferred = (engine_load[1] < engine_load[0]);
-    end else begin
-      preferred = (beat[1] > beat[0]);
-    end
-  end
+  assign slot_room = !(&slot_valid);
 
   // --------------------------------------------------------------------------
   // Row pick
   // --------------------------------------------------------------------------
   logic [BANKS-1:0] act_candidates;
+  logic [BANKS-1:0] act_spread;
+  logic [BANKS-1:0] act_pool;
   logic [BANKS-1:0] act_masked;
   logic [BANKS-1:0] act_onehot;
   logic [3:0]       act_index;
-  logic [1:0]       act_group;
-  logic             act_engine;
-  logic [1:0]       act_way;
   logic             act_go;
   logic             ref_go;
   logic             prea_go;
@@ -225,16 +211,20 @@ module hbmc_sched (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      act_candidates[b] = (write_batch ? eligible_write[b] : eligible_read[b])
-                          && (group_fits[0][b / 4] || group_fits[1][b / 4]);
+      act_candidates[b] = (write_batch ? eligible_write[b] : eligible_read[b]) && slot_room;
     end
   end
 
+  // Banks of a group with no activated cell go first, so a lone cell soon
+  // has a partner in another group and the columns can alternate.
+  assign act_spread = act_candidates & banks_spread;
+  assign act_pool   = (act_spread != '0) ? act_spread : act_candidates;
+
   // Round robin over banks, starting after the last bank activated
   always_comb begin
-    act_masked = act_candidates & rotate_mask;
+    act_masked = act_pool & rotate_mask;
     if (act_masked == '0) begin
-      act_masked = act_candidates;
+      act_masked = act_pool;
     end
     act_onehot = act_masked & (~act_masked + 16'd1);
   end
@@ -248,10 +238,6 @@ module hbmc_sched (
     end
   end
 
-  assign act_group  = act_index[3:2];
-  assign act_engine = group_fits[preferred][act_group] ? preferred : !preferred;
-  assign act_way    = way_after(current[act_engine], engine_load[act_engine]);
-
   assign prea_go = prea_pending && quiet_done;
   assign ref_go  = !prea_pending && enable && refresh_ready && ref_allowed;
   assign act_go  = !prea_pending && enable && !refresh_ready && !ref_urgent
@@ -264,68 +250,63 @@ module hbmc_sched (
   // --------------------------------------------------------------------------
   // Column pick
   // --------------------------------------------------------------------------
-  logic [ENGINES-1:0] col_legal;
-  logic               col_engine;
-  logic               col_go;
-  logic [1:0]         col_way;
-  logic [3:0]         col_index;
-  logic               col_is_write;
-  logic               col_last;
-
-  logic [ENGINES-1:0] current_ready;
-  logic [ENGINES-1:0] current_write;
-  logic [3:0]         current_bank   [ENGINES];
-  logic [1:0]         current_cell   [ENGINES];
-  logic [3:0]         current_buffer [ENGINES];
-
-  always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      current_ready[e]  = 1'b0;
-      current_write[e]  = 1'b0;
-      current_bank[e]   = '0;
-      current_cell[e]   = '0;
-      current_buffer[e] = '0;
-      for (int w = 0; w < WAYS; w++) begin
-        if (current[e] == 2'(w)) begin
-          current_ready[e]  = slot_valid[e][w] && slot_filled[e][w] && (slot_rcd[e][w] == 8'd0);
-          current_write[e]  = slot_write[e][w];
-          current_bank[e]   = slot_bank[e][w];
-          current_cell[e]   = slot_cell[e][w];
-          current_buffer[e] = slot_buffer[e][w];
-        end
-      end
-    end
-  end
+  // The oldest slot that may issue this cycle goes. When the oldest cell is
+  // held by tCCD_L, a younger cell of another group fills the gap, so two
+  // cells in different groups alternate at tCCD_S.
+  logic [CELLS-1:0] col_legal;
+  logic [CELLS-1:0] col_onehot;
+  logic             col_go;
+  logic [3:0]       col_index;
+  logic             col_is_write;
+  logic [1:0]       col_cell;
+  logic [2:0]       col_beat;
+  logic [3:0]       col_buffer;
+  logic             col_last;
 
   // After a batch switch the new direction waits until the cells of the old
   // one have finished, so the bus turns around once.
   always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      col_legal[e] = enable
-                     && current_ready[e]
-                     && group_allowed[current_bank[e][3:2]]
+    for (int i = 0; i < CELLS; i++) begin
+      col_legal[i] = enable
+                     && slot_valid[i]
+                     && slot_filled[i]
+                     && (slot_rcd[i] == 8'd0)
+                     && group_allowed[slot_bank[i][3:2]]
                      && ccds_allowed
                      && window_allowed
-                     && (current_write[e] ? write_allowed : read_allowed)
-                     && !(leftover && (current_write[e] == write_batch));
+                     && (slot_write[i] ? write_allowed : read_allowed)
+                     && !(leftover && (slot_write[i] == write_batch));
+    end
+    for (int i = 0; i < CELLS; i++) begin
+      col_onehot[i] = col_legal[i] && ((col_legal & slot_older[i]) == '0);
     end
   end
 
-  // Engines alternate when both can go, so each group sees a column of the
-  // other group between two of its own.
-  assign col_engine   = (col_legal == 2'b11) ? !last_engine : col_legal[1];
-  assign col_go       = |col_legal;
-  assign col_way      = current[col_engine];
-  assign col_index    = current_bank[col_engine];
-  assign col_is_write = current_write[col_engine];
-  assign col_last     = (beat[col_engine] == 3'd7);
+  always_comb begin
+    col_index    = '0;
+    col_is_write = 1'b0;
+    col_cell     = '0;
+    col_beat     = '0;
+    col_buffer   = '0;
+    for (int i = 0; i < CELLS; i++) begin
+      if (col_onehot[i]) begin
+        col_index    = col_index | slot_bank[i];
+        col_is_write = col_is_write | slot_write[i];
+        col_cell     = col_cell | slot_cell[i];
+        col_beat     = col_beat | slot_beat[i];
+        col_buffer   = col_buffer | slot_buffer[i];
+      end
+    end
+  end
+
+  assign col_go   = |col_legal;
+  assign col_last = (col_beat == 3'd7);
 
   // --------------------------------------------------------------------------
-  // Engine slot update
+  // Slot update
   // --------------------------------------------------------------------------
   logic             fill_pending;
-  logic             fill_engine;
-  logic [1:0]       fill_way;
+  logic [2:0]       fill_slot;
   logic             stage_valid;
   logic [1:0]       stage_cmd;
   logic [3:0]       stage_bank;
@@ -333,54 +314,49 @@ module hbmc_sched (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < ENGINES; e++) begin
-        slot_valid[e]  <= '0;
-        slot_filled[e] <= '0;
-        current[e]     <= '0;
-        beat[e]        <= '0;
+      slot_valid  <= '0;
+      slot_filled <= '0;
+      for (int i = 0; i < CELLS; i++) begin
+        slot_older[i] <= '0;
+        slot_beat[i]  <= '0;
       end
-      last_engine <= 1'b0;
     end else begin
-      if (col_go) begin
-        beat[col_engine] <= beat[col_engine] + 3'd1;
-        last_engine      <= col_engine;
-        if (col_last) begin
-          current[col_engine] <= way_after(col_way, 2'd1);
+      for (int i = 0; i < CELLS; i++) begin
+        if (col_go && col_onehot[i]) begin
+          slot_beat[i] <= slot_beat[i] + 3'd1;
+          if (col_last) begin
+            slot_valid[i]  <= 1'b0;
+            slot_filled[i] <= 1'b0;
+          end
         end
-      end
 
-      for (int e = 0; e < ENGINES; e++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (col_go && col_last && (col_engine == 1'(e)) && (col_way == 2'(w))) begin
-            slot_valid[e][w]  <= 1'b0;
-            slot_filled[e][w] <= 1'b0;
-          end
-          if (act_go && (act_engine == 1'(e)) && (act_way == 2'(w))) begin
-            slot_valid[e][w] <= 1'b1;
-          end
-          if (fill_pending && (fill_engine == 1'(e)) && (fill_way == 2'(w))) begin
-            slot_filled[e][w] <= 1'b1;
-          end
+        if (act_go && (free_slot == 3'(i))) begin
+          slot_valid[i] <= 1'b1;
+          slot_older[i] <= slot_valid;
+        end else if (act_go) begin
+          slot_older[i][free_slot] <= 1'b0;
+        end
+
+        if (fill_pending && (fill_slot == 3'(i))) begin
+          slot_filled[i] <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        if (act_go && (act_engine == 1'(e)) && (act_way == 2'(w))) begin
-          slot_bank[e][w]  <= act_index;
-          slot_write[e][w] <= write_batch;
-          slot_rcd[e][w]   <= rcd_load;
-        end else if (slot_rcd[e][w] != 8'd0) begin
-          slot_rcd[e][w] <= slot_rcd[e][w] - 8'd1;
-        end
+    for (int i = 0; i < CELLS; i++) begin
+      if (act_go && (free_slot == 3'(i))) begin
+        slot_bank[i]  <= act_index;
+        slot_write[i] <= write_batch;
+        slot_rcd[i]   <= rcd_load;
+      end else if (slot_rcd[i] != 8'd0) begin
+        slot_rcd[i] <= slot_rcd[i] - 8'd1;
+      end
 
-        if (fill_pending && (fill_engine == 1'(e)) && (fill_way == 2'(w))) begin
-          slot_cell[e][w]   <= pop_cell;
-          slot_buffer[e][w] <= stage_write ? pop_tag[3:0] : read_slot;
-        end
+      if (fill_pending && (fill_slot == 3'(i))) begin
+        slot_cell[i]   <= pop_cell;
+        slot_buffer[i] <= stage_write ? pop_tag[3:0] : read_slot;
       end
     end
   end
@@ -397,14 +373,12 @@ module hbmc_sched (
       stage_bank   <= '0;
       stage_write  <= 1'b0;
       fill_pending <= 1'b0;
-      fill_engine  <= 1'b0;
-      fill_way     <= '0;
+      fill_slot    <= '0;
     end else begin
       stage_valid  <= row_go;
       stage_write  <= write_batch;
       fill_pending <= act_go;
-      fill_engine  <= act_engine;
-      fill_way     <= act_way;
+      fill_slot    <= free_slot;
       if (prea_go) begin
         stage_cmd  <= hbmc_pkg::ROW_PREA;
         stage_bank <= '0;
@@ -419,6 +393,7 @@ module hbmc_sched (
   end
 
   assign pop_valid     = stage_valid && (stage_cmd == hbmc_pkg::ROW_ACT);
+  assign pop_write     = stage_write;
   assign pop_bank      = stage_bank;
   assign read_activate = pop_valid && !stage_write;
 
@@ -461,8 +436,8 @@ module hbmc_sched (
         col_ap    <= col_last;
         col_bg    <= col_index[3:2];
         col_bank  <= col_index[1:0];
-        col_addr  <= {current_cell[col_engine], beat[col_engine]};
-        col_slot  <= current_buffer[col_engine];
+        col_addr  <= {col_cell, col_beat};
+        col_slot  <= col_buffer;
       end
     end
   end
@@ -539,8 +514,10 @@ module hbmc_sched (
   // order, so a late read holds up every cell behind it. Only reads less
   // than READ_WINDOW places behind read_base are activated, because a young
   // read holds its reorder slot until every older one has been delivered.
+  // The window is kept below the 16 slots so that young reads cannot take
+  // the slots while the oldest ones wait for a write batch.
   localparam int RING        = 64;
-  localparam int READ_WINDOW = hbmc_pkg::ROB_SLOTS;
+  localparam int READ_WINDOW = 12;
 
   logic [RING-1:0]  read_started;
   logic [5:0]       read_base;
@@ -596,29 +573,29 @@ module hbmc_sched (
   assign reserve_three = (slots_left >= 5'd3);
 
   // --------------------------------------------------------------------------
-  // Head age
+  // Queue age
   // --------------------------------------------------------------------------
-  // Round robin alone can pass over a bank whose group rarely fits an
-  // engine, so a head that has waited AGE_LIMIT cycles is served first. So
-  // is a write with a read queued behind it, because that read holds its
-  // reorder slot and every later one until it is delivered.
+  // The group preference and the round robin can pass over a bank for a
+  // long time, so a bank whose oldest entry has waited AGE_LIMIT cycles is
+  // served first. So is a write while a read of the same cell waits on it,
+  // because that read holds up every later read of the slice.
   localparam int AGE_LIMIT = 48;
 
-  logic [5:0]       head_age [BANKS];
-  logic [BANKS-1:0] head_aged;
+  logic [5:0]       queue_age [BANKS];
+  logic [BANKS-1:0] queue_aged;
   logic [BANKS-1:0] aged_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        head_age[b] <= '0;
+        queue_age[b] <= '0;
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (!head_valid[b] || (pop_valid && (pop_bank == 4'(b)))) begin
-          head_age[b] <= '0;
-        end else if (!head_aged[b]) begin
-          head_age[b] <= head_age[b] + 6'd1;
+        if (!queued[b] || (pop_valid && (pop_bank == 4'(b)))) begin
+          queue_age[b] <= '0;
+        end else if (!queue_aged[b]) begin
+          queue_age[b] <= queue_age[b] + 6'd1;
         end
       end
     end
@@ -626,22 +603,22 @@ module hbmc_sched (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      head_aged[b]  = (head_age[b] >= 6'(AGE_LIMIT)) || (head_write[b] && read_behind[b]);
-      aged_ready[b] = head_aged[b] && bank_free[b]
-                      && (head_write[b] == write_batch)
-                      && (group_fits[0][b / 4] || group_fits[1][b / 4]);
+      queue_aged[b]  = (queue_age[b] >= 6'(AGE_LIMIT)) || (write_valid[b] && read_blocked[b]);
+      aged_ready[b] = queue_aged[b] && bank_free[b]
+                      && (write_batch ? write_valid[b] : read_valid[b])
+                      && slot_room;
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [5:0] distance;
-      distance        = head_tag[6*b +: 6] - read_base;
-      read_oldest[b]  = head_valid[b] && !head_write[b] && (distance < 6'd2);
+      distance        = read_tag[6*b +: 6] - read_base;
+      read_oldest[b]  = read_valid[b] && (distance < 6'd2);
       read_first[b]   = (distance == 6'd0);
       read_window[b]  = (distance < 6'(READ_WINDOW));
       oldest_ready[b] = read_oldest[b] && bank_free[b]
-                        && (group_fits[0][b / 4] || group_fits[1][b / 4]);
+                        && slot_room;
     end
   end
 
@@ -662,17 +639,17 @@ module hbmc_sched (
         logic full;
         logic reserve_now;
         logic reserve_next;
-        full         = slot_full[head_tag[6*b +: 4]];
+        full         = slot_full[write_slot[4*b +: 4]];
         reserve_now  = reserve_two || (reserve_one && read_first[b]);
         reserve_next = act_read ? (reserve_three || (reserve_two && read_first[b])) : reserve_now;
-        waiting_read[b]   <= head_valid[b] && !head_write[b] && reserve_now && read_window[b];
-        waiting_write[b]  <= head_valid[b] && head_write[b] && full;
-        eligible_read[b]  <= head_valid[b] && !head_write[b] && bank_free_next[b] && reserve_next
+        waiting_read[b]   <= read_valid[b] && reserve_now && read_window[b];
+        waiting_write[b]  <= write_valid[b] && full;
+        eligible_read[b]  <= read_valid[b] && bank_free_next[b] && reserve_next
                              && read_window[b]
                              && (read_oldest[b] || (oldest_ready == '0))
-                             && (head_aged[b] || (aged_ready == '0) || (oldest_ready != '0));
-        eligible_write[b] <= head_valid[b] && head_write[b] && full && bank_free_next[b]
-                             && (head_aged[b] || (aged_ready == '0));
+                             && (queue_aged[b] || (aged_ready == '0) || (oldest_ready != '0));
+        eligible_write[b] <= write_valid[b] && full && bank_free_next[b]
+                             && (queue_aged[b] || (aged_ready == '0));
       end
 
       if (act_go) begin

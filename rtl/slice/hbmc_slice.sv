@@ -97,14 +97,17 @@ module hbmc_slice #(
   // Bank queues
   // --------------------------------------------------------------------------
   logic        pop_valid;
+  logic        pop_write;
   logic [3:0]  pop_bank;
   logic [14:0] pop_row;
   logic [1:0]  pop_cell;
   logic [5:0]  pop_tag;
-  logic [15:0] head_valid;
-  logic [15:0] head_write;
-  logic [95:0] head_tag;
-  logic [15:0] read_behind;
+  logic [15:0] queued;
+  logic [15:0] read_valid;
+  logic [95:0] read_tag;
+  logic [15:0] read_blocked;
+  logic [15:0] write_valid;
+  logic [63:0] write_slot;
 
   hbmc_bank_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -118,14 +121,17 @@ module hbmc_slice #(
     .push_cell    (req_cell),
     .push_tag     (req_write ? {2'b00, wbuf_alloc_slot} : rob_alloc_index),
     .pop_valid    (pop_valid),
+    .pop_write    (pop_write),
     .pop_bank     (pop_bank),
     .pop_row      (pop_row),
     .pop_cell     (pop_cell),
     .pop_tag      (pop_tag),
-    .head_valid   (head_valid),
-    .head_write   (head_write),
-    .head_tag     (head_tag),
-    .read_behind  (read_behind),
+    .queued       (queued),
+    .read_valid   (read_valid),
+    .read_tag     (read_tag),
+    .read_blocked (read_blocked),
+    .write_valid  (write_valid),
+    .write_slot   (write_slot),
     .bank_free    (xb_bank_free),
     .bank_free_id (xb_bank_free_id)
   );
@@ -145,7 +151,7 @@ module hbmc_slice #(
     .rst_n          (rst_n_q),
     .t_refi         (cfg.t_refi),
     .bank_idle      (bank_idle),
-    .bank_queued    (head_valid),
+    .bank_queued    (queued),
     .ref_issue      (ref_issue),
     .ref_issue_bank (ref_issue_bank),
     .ref_due        (ref_due),
@@ -183,11 +189,14 @@ module hbmc_slice #(
     .clk              (clk),
     .rst_n            (rst_n_q),
     .cfg              (cfg),
-    .head_valid       (head_valid),
-    .head_write       (head_write),
-    .head_tag         (head_tag),
-    .read_behind      (read_behind),
+    .queued           (queued),
+    .read_valid       (read_valid),
+    .read_tag         (read_tag),
+    .read_blocked     (read_blocked),
+    .write_valid      (write_valid),
+    .write_slot       (write_slot),
     .pop_valid        (pop_valid),
+    .pop_write        (pop_write),
     .pop_bank         (pop_bank),
     .pop_row          (pop_row),
     .pop_cell         (pop_cell),
