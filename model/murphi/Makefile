@@ -1,0 +1,40 @@
+# ============================================================================
+# Makefile
+# Build and run the Murphi models
+# ============================================================================
+
+RUMUR      ?= rumur
+CC         ?= cc
+THREADS    ?= 4
+TIME_LIMIT ?= 300
+BUILD      ?= ../../build/model
+MODELS     := read_order sched_pipe
+
+.PHONY: all clean rumur-present $(addprefix run-,$(MODELS))
+.SECONDARY:
+
+all: $(addprefix run-,$(MODELS))
+
+rumur-present:
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found"; exit 1; }
+
+$(BUILD)/%.c: %.m | rumur-present
+	mkdir -p $(BUILD)
+	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) -O2 -mcx16 -o $@ $< -lpthread
+
+# A run that times out or ends without the verifier's all-clear fails.
+$(addprefix run-,$(MODELS)): run-%: $(BUILD)/% | rumur-present
+	@status=0; \
+	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || status=$$?; \
+	grep -v "^	 " $(BUILD)/$*.log | grep -v "^$$" | tail -n 40; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
+	  echo "model $*: FAIL (exit $$status)"; \
+	  exit 1; \
+	fi; \
+	echo "model $*: PASS"
+
+clean:
+	rm -f $(addprefix $(BUILD)/,$(MODELS) $(MODELS:=.c) $(MODELS:=.log))
