@@ -95,7 +95,7 @@ module hbmc_rd_gather
   assign tm_rreq_ready = request_ready_q;
   assign rd_req_valid  = request_full & order_room;
   assign rd_req_slice  = request_ptr[PTR_PC_LSB +: 2];
-  assign rd_req_bank   = request_ptr[PTR_BG_LSB +: 4];
+  assign rd_req_bank   = {request_ptr[PTR_BG_LSB +: 2], request_ptr[PTR_BANK_LSB +: 2]};
   assign rd_req_row    = request_ptr[PTR_ROW_LSB +: ROW_BITS];
   assign rd_req_cell   = request_ptr[PTR_CELL_LSB +: CELL_BITS];
 
