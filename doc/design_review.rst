@@ -22,11 +22,13 @@ No.  Case                            Severity  Fix                             C
 ===  ==============================  ========  ==============================  ====================  ===========
 R1   A read of pointer P accepted    serious   The write request goes to the   ``collide``, message  not yet run
      in the cycle after P was                  slice at allocation on the      model
-     returned reached its bank                 in-order request channel, bank
-     queue before the write request            queues keep arrival order,
-     and returned the old cell.                batches choose among banks
-                                               only, and WR columns wait for
-                                               all eight beats.
+     returned reached its bank                 in-order request channel and
+     queue before the write request            wins it over reads. In a bank
+     and returned the old cell.                queue no request passes an
+                                               older one of the other
+                                               direction to the same cell,
+                                               and WR columns wait for all
+                                               eight beats.
 R2   Lists filled in address order   serious   The pseudo-channel rotation is  ``fill_order``,       not yet run
      after reset fill PC0 bank 0               a preference, and allocation    message model
      first, its full list holds the            prefers the bank whose full
@@ -34,8 +36,10 @@ R2   Lists filled in address order   serious   The pseudo-channel rotation is  `
      packet then waits for a PC1
      pointer behind that recycle.
 R3   With ACT at cycle 0 and the     serious   The next ACT is timed from the  protocol checker      not yet run
-     eighth column pushed to cycle             actual eighth column, and
-     28 by the column window, tRC              tRTP, WL and RL are registers.
+     eighth column pushed to cycle             actual eighth column, from
+     28 by the column window, tRC              whichever cell slot issues it,
+                                               and tRTP, WL and RL are
+                                               registers.
      allowed the next ACT at 47.0
      ns while the precharge ended
      at 47.9 ns.
@@ -94,11 +98,14 @@ R15  One scan pair could not serve   minor     12 chains, chain 0 on           s
      chains.
 R16  In block-wide order a read      serious   Refresh once per round of 16    ``workload``,         not yet run
      behind a 16-cell write batch              steps, preferring idle banks,   ``refresh``
-     or a refreshing bank stalls               batches end on the first
-     all slices, and one slice out             ineligible head, and per-slice
-     of reorder slots stopped all              read queues.
-     requests.
-R17  A lone cell with columns 2      serious   tCCD_L of 3, or 2 with a        ``single``, protocol  not yet run
+     or a refreshing bank stalls               batches end when their own
+     all slices, and one slice out             requests run out, per-slice
+     of reorder slots stopped all              read queues, reorder slots
+     requests.                                 taken at ACT with a reserve
+                                               for the oldest read, and reads
+                                               activated only within 12 of
+                                               the oldest.
+R17  A lone cell with columns 2      serious   tCCD_L of 4 (P1), or 2 with a   ``single``, protocol  not yet run
      cycles apart in one bank group            column to another group         checker
      reached the DRAM 2.352 ns                 between, and the PHY keeps
      apart, under tCCD_L.                      columns a burst apart.
@@ -170,5 +177,44 @@ S6   An AXI write of enable or       moderate  ``awready``, ``wready`` and     `
      reset.
 ===  ==============================  ========  ==============================  ====================  ===========
 
-Two further points that were found while deriving the specification's
-figures are open and listed in its section 12.
+3 Cases Found in Design
+=======================
+
+The following cases were found while deriving the specification's figures
+and while building and testing the RTL. They are listed with their fixes in
+the following table. The slice bench is a single-slice bench with the HBM3,
+data and order checks on.
+
+===  ==============================  ========  ==============================  ====================  ==================
+No.  Case                            Severity  Fix                             Covered by            Result
+===  ==============================  ========  ==============================  ====================  ==================
+P1   A lone column 3 cycles after    serious   tCCD_L defaults to 4 cycles,    ``single``,           not yet run
+     the last column of a full-rate            which reaches the DRAM as       ``turnaround``,
+     stream in its own bank group              3.125 ns at worst.              protocol checker
+     reached the DRAM 1.875 ns
+     after it, under tCCD_L of
+     2.5 ns, because the PHY queue
+     lags by up to 1.66 ns.
+P2   The PREA a few cycles after a   serious   No command for max(tRFCpb, RL)  ``reset_core``,       slice bench
+     core reset could fall within              cycles after the reset, then    protocol checker      passed, top not
+     tRAS of an ACT, the write                 PREA, then no ACT or REFpb for  across the reset      yet run
+     recovery of a WR, tRTP of a RD            tRP.
+     or tRFCpb of a REFpb issued
+     before the reset.
+P3   tRFCpb of 136 cycles reached    serious   tRFCpb defaults to 137 cycles,  ``refresh``,          not yet run
+     the DRAM as 159.375 ns, under             160.625 ns at worst.            protocol checker
+     160 ns. The bench's HBM3
+     checker flagged it.
+P4   The gather sent read requests   serious   The gather sends {bank group,   ``collide``,          not yet run
+     with the bank fields swapped,             bank}.                          ``workload``,
+     so every read went to the                                                 scoreboard
+     wrong bank. The testbench
+     found it.
+P5   With the plan's in-order bank   serious   Bank queues offer their oldest  slice bench,          open, 10.97 in the
+     queues and two column engines             read and oldest write, six      ``workload``          slice bench (4
+     the slice bench gave 12.2 to              cell slots issue by age, and                          seeds, read credit
+     12.7 cycles per cell against              ``BATCHRD`` is 32. The limit                          64)
+     10, and taking reorder slots              is not yet met.
+     at ACT alone gave 12.1 to
+     12.4.
+===  ==============================  ========  ==============================  ====================  ==================

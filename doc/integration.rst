@@ -13,7 +13,9 @@ RODEZ-HBMC Integration Notes
 ``hbmc_top`` is a hard block of four HBM3 pseudo-channel controllers. The
 switch ASIC places 16 of them along its two HBM3 PHYs, one block per four
 pseudo-channels. The outline is a 3:1 rectangle with its long edge on the
-PHY side, first estimated at 477 x 160 um and fixed at RTL freeze. The block
+PHY side, first estimated at 477 x 160 um and fixed at RTL freeze. The top
+logic has synthesized well above its planned size (specification, section
+1.2), so the estimate can still change before then. The block
 has pins on its north edge (traffic manager), south edge (PHY) and west edge
 (AXI4-Lite, clocks, resets and scan), and none on its east edge. It uses all
 metal layers, M1 to M7 for signals and M8 and M9 for its power grid, and no
@@ -49,9 +51,12 @@ The start-up sequence is the following.
 
 1. Start both clocks, assert both resets, and release them.
 2. Let the PHY initialize and train the HBM3 stack. While its enable is 0
-   the block sends only the PREA that follows a core reset, and the PHY must
+   the block sends only the PREA that follows a core reset, max(tRFCpb, RL)
+   cycles after the reset ends (137 cycles at the defaults). The PHY must
    drop commands until its own initialization is done.
 3. If the timing defaults do not fit the stack, write the timing registers.
+   The defaults cover the DRAM figures listed in the specification (section
+   4.5), among them a tRFCpb of up to 160 ns.
 4. Write CTRL with enable = 1 and apply = 1, which loads the timing values and
    then enables the controller.
 5. Fill the free lists through the recycle port. This can start as soon as
@@ -84,6 +89,8 @@ Registers document, and the TM's duties are the following.
 - Write the reserved pointer bits as 0.
 - When stalling a read port, wait only for cells that are earlier in request
   order. Waiting on a later cell can deadlock.
+- Send every beat of a write cell once its beat 0 has been sent, without
+  waiting for a read port. A read of that cell waits for the write.
 - Keep the enable set while the DRAM holds cells that are still needed,
   because refresh stops while it is clear.
 

@@ -67,7 +67,9 @@ Port                  Dir  Width  Description
 A cell is exactly eight beats. Beats are counted per port, and the first beat
 accepted after a core reset is beat 0 of a cell. ``tm_wrN_sop`` marks the
 first cell of a packet and is read only on beat 0. ``valid`` may drop between
-beats. Each port ends in a two-entry holding buffer, and ``tm_wrN_ready`` is
+beats, but the TM must send every beat of a cell that it has started without
+waiting for a read port. A write that waits for its beats holds its bank queue
+entry, and a read of the same cell waits behind it. Each port ends in a two-entry holding buffer, and ``tm_wrN_ready`` is
 high when it has room.
 
 The block returns exactly one pointer per cell on the cell's own port, in
@@ -235,15 +237,15 @@ Address  Name      Access  Reset  Contents
 0x02C    TRRD      RW      2      [7:0]
 0x030    TFAW      RW      26     [7:0]
 0x034    TCCDS     RW      1      [7:0]
-0x038    TCCDL     RW      3      [7:0]
-0x03C    TRFCPB    RW      136    [7:0]
+0x038    TCCDL     RW      4      [7:0]
+0x03C    TRFCPB    RW      137    [7:0]
 0x040    TRTP      RW      5      [7:0]
 0x044    TRREFD    RW      7      [7:0]
 0x048    WL        RW      5      [7:0]
 0x04C    RL        RW      24     [7:0]
 0x050    COLWIN    RW      15     [7:0] columns allowed in any 16 cycles
 0x054    BATCHWR   RW      16     [7:0] most write cells in one batch while reads wait
-0x058    BATCHRD   RW      16     [7:0] most read cells in one batch while writes wait
+0x058    BATCHRD   RW      32     [7:0] most read cells in one batch while writes wait
 0x05C    TREFI     RW      207    [11:0] cycles per refresh step
 0x080    CNT_WR    RO      0      cells allocated on both write ports
 0x084    CNT_RD    RO      0      cells delivered (last beat accepted) on both read
@@ -328,7 +330,7 @@ Port                 Dir  Width  Description
 ``xb_bank_free``     out  1      pulse, one entry has left a bank queue
 ``xb_bank_free_id``  out  4      {bg, bank} of that queue
 ``xb_wbuf_free``     out  1      pulse, one write-buffer slot freed
-``xb_rob_free``      out  1      pulse, one reorder slot freed (its cell fully sent)
+``xb_rob_free``      out  1      pulse, one read credit returned, in read order
 ``xb_rd_valid``      out  1      read beat valid
 ``xb_rd_slot``       out  1      gather slot of the beat
 ``xb_rd_data``       out  256    read beat
@@ -345,16 +347,23 @@ no request reaches a slice in reset.
 The top keeps one credit counter per resource, and the slice returns each
 credit with a one-cycle pulse. The top never sends a request without a credit
 of its bank queue (``QUEUE_DEPTH`` per bank), a write without a write-buffer
-credit (16 per slice), or a read without a reorder credit (16 per slice).
-``xb_bank_free`` returns a bank credit when an entry leaves its queue,
-``xb_wbuf_free`` returns a write-buffer credit once the eighth WR column of a
-cell has read its data, and ``xb_rob_free`` returns a reorder credit when all
-eight beats of a cell have been sent on ``xb_rd_``. Each pulse returns one
-credit.
+credit (16 per slice), or a read without a read credit (32 per slice,
+``READ_CREDITS``). ``xb_bank_free`` returns a bank credit when an entry leaves
+its queue, and ``xb_wbuf_free`` returns a write-buffer credit once the eighth
+WR column of a cell has read its data. Each pulse returns one credit.
 
-The write request of a cell reaches ``xb_req_`` no later than the cycle in
-which its beat 0 is on ``xb_wr_``. The beats of write cells arrive in request
-order, eight per cell, and ``xb_wr_valid`` may drop between them.
+``xb_rob_free`` returns a read credit once all eight beats of a cell have been
+sent on ``xb_rd_``, in the slice's read order. When the second-oldest cell
+finishes before the oldest, its pulse comes in the cycle after the oldest
+cell's pulse. The slice numbers its reads in a ring of 64, and the top may
+reuse a ring position as soon as its credit has returned.
+
+When a write and a read are both ready for one slice's request channel in
+the same cycle, the write is sent. The write request of a cell reaches
+``xb_req_`` no later than the cycle in which its beat 0 is on ``xb_wr_``, and
+when both arrive in one cycle, beat 0 goes into the write-buffer slot given
+to that request. The beats of write cells arrive in request order, eight per
+cell, and ``xb_wr_valid`` may drop between them.
 
 3.2 Read Beats and Gather Slots
 -------------------------------
@@ -389,8 +398,8 @@ TM ``ready`` outputs        low during the reset and in   no effect
                             the first cycle after
 TM ``valid`` outputs        low, held beats and cells     no effect
                             are lost
-``dfiN_`` outputs           valids low, then PREA once    no effect
-                            and the hold-off
+``dfiN_`` outputs           valids low, then the reset    no effect
+                            sequence with one PREA
 ``dfiN_rddata``             ignored, data with no RD      no effect
                             outstanding dropped
 AXI ready outputs           low during the reset          low during the reset
@@ -463,7 +472,7 @@ C13  A read and a write on a bank's  Exactly one takes the credit and the other
      cycle                           first is free. A bank queue never holds more
                                      than ``QUEUE_DEPTH`` entries.
 C14  Read request for a slice whose  It waits in that slice's read queue in the
-     reorder slots are all in use    top, and requests for the other slices go
+     read credits are all in use     top, and requests for the other slices go
                                      on. When that queue (4 entries) is full, the
                                      request waits in the holding register and
                                      ``tm_rreq_ready`` stays low.
@@ -488,4 +497,9 @@ C19  An AXI4-Lite read and write of  The read returns the old or the new value,
      same cycle
 C20  A counter read in the cycle of  Returns the value before or after the
      an increment                    increment, which is free.
+C21  A read and a write of one cell  They are issued to the DRAM in the order in
+     in its bank queue at once       which they were accepted. A request to
+                                     another cell of the bank may be issued
+                                     ahead of either, which is free and not
+                                     seen at the TM ports.
 ===  ==============================  ============================================

@@ -52,23 +52,37 @@ The DRAM column of beat b of a cell is cell x 8 + b, five bits.
 1.2 Levels and Size
 -------------------
 
-The planned size is shown in the following table. The figures are estimates
-until the first synthesis. The size lever is ``QUEUE_DEPTH``, the depth of each
-bank request queue (planned 4, accepted 3 to 5).
+The size lever is ``QUEUE_DEPTH``, the depth of each bank request queue
+(planned 4, accepted 3 to 5). The sizes at ``QUEUE_DEPTH`` 4 are given in the
+following table. The slice figure is from its synthesis and first placement,
+at a utilization of 55.7%. The top figure is the sum of the unit synthesis
+estimates listed further below.
 
-================  =========  =================  ======  ============
-Level             Instances  Cells (estimate)   Macros  Cell ceiling
-================  =========  =================  ======  ============
-``hbmc_slice``    4          25,000 each        8       50,000
-``hbmc_top`` own  1          30,000             4       32,000
-Whole block                  130,000            36
-================  =========  =================  ======  ============
+================  =========  ==============  ======  ============
+Level             Instances  Cells           Macros  Cell ceiling
+================  =========  ==============  ======  ============
+``hbmc_slice``    4          25,246 each     8       50,000
+``hbmc_top`` own  1          about 56,800    4       32,000
+Whole block                  about 158,000   36
+================  =========  ==============  ======  ============
 
-The top estimate contains 16,384 gather-slot flip-flops (section 3.2) on top
-of the 16,000 cells of the first plan. Together with the output selection of
-those slots, this puts the top close to its ceiling, and the whole block
-above the first figure of 116,000 cells. The first synthesis decides whether
-the gather slots stay in flip-flops.
+The top's own logic is far over the 16,000 cells of the first plan and over
+the ceiling of 32,000 cells in its limits. The unit synthesis estimates are
+given in the following table.
+
+=======================================================  ============
+Unit                                                     Cells
+=======================================================  ============
+``hbmc_rd_gather``                                       about 33,500
+``hbmc_alloc``, ``hbmc_freelist`` and ``hbmc_credit``    about 16,800
+``hbmc_wr_xbar``                                         about 4,800
+``hbmc_axi_regs``                                        about 1,700
+=======================================================  ============
+
+Most of the excess is in the gather. Its two whole-cell slots per slice
+(section 3.2), which case S4 of the Design Review called for, are 16,384
+flip-flops, and their output selection onto two ports adds to them. The
+ceiling is therefore not met, and this is an open point (section 12).
 
 Every macro is the kit's two-port ``fakeregfile_128x64`` (128 words of 64 bits,
 one read and one write port, bit write mask, 8.36 x 33.6 um, pins on the left
@@ -152,7 +166,7 @@ Unit                   Function
                        through two pipeline stages along the north strip
 ``hbmc_alloc``         cell striping allocator, recycle holding register
 ``hbmc_freelist`` (4)  per-bank free lists of one pseudo-channel in one macro
-``hbmc_credit``        bank, write-buffer and reorder credits, per-slice read
+``hbmc_credit``        bank, write-buffer and read credits, per-slice read
                        queues and the request channel to each slice
 ``hbmc_rd_gather``     read-request holding register, order FIFO, gather
                        slots and the two read ports
@@ -169,7 +183,10 @@ each port must carry 0.8 beats per cycle at the target rate.
 
 When beat 0 of a cell reaches the head of a holding buffer, the allocator
 picks the pseudo-channel, bank group and bank with the lowest queue occupancy
-among the eligible banks. A bank is eligible when it has a queue credit and a
+among the eligible banks. Each slice offers one candidate bank from a search
+kept two cycles ahead. A slice allocated in either of the two previous cycles
+is not offered, because its candidate was found before that allocation, and
+the bank credit is checked again in the allocation cycle. A bank is eligible when it has a queue credit and a
 free pointer, and its slice has a write-buffer credit and is not receiving
 another cell. Within a packet the pseudo-channel rotates from cell to cell.
 The rotation is a preference only, and when the next pseudo-channel has no
@@ -179,8 +196,11 @@ the slice or bank of the first.
 
 The allocator pops the prefetched head pointer of the chosen bank, returns it
 on ``tm_wrN_ptr``, and posts the write request to the slice on its in-order
-request channel, no later than the cycle in which beat 0 reaches the slice.
-The beats follow through the crossbar. Each free list keeps a prefetched head
+request channel. A posted write always takes the channel ahead of the read
+queue head of that slice. The request reaches the slice no later than the
+cycle in which beat 0 does, and when both arrive in one cycle, beat 0 is
+written into the write-buffer slot being given to the request. The beats
+follow through the crossbar. Each free list keeps a prefetched head
 pointer per bank in flip-flops, which keeps the distance to the free-list
 macro off the allocation loop.
 
@@ -193,28 +213,38 @@ scheduling only when all eight beats are in the write buffer.
 
 A read request leaves its one-entry holding register for a per-slice read
 queue in the top (four entries), and the index of its slice is pushed onto the
-order FIFO (128 entries). A slice whose reorder slots are all in use therefore
-never stops requests for the others. From the read queue the request goes to
-its slice when its bank has a queue credit and the slice has a reorder credit.
-Writes from the allocator go first on the request channel.
+order FIFO (128 entries). From the read queue the request goes to its slice
+when its bank has a queue credit, the slice has a read credit and no write is
+posted to that slice in the same cycle. Each slice has 32 read credits
+(``READ_CREDITS``), one for each read that has been sent to it and not yet
+fully sent back. A slice whose credits are all in use therefore never stops
+requests for the others.
 
-The slice gives each read a reorder slot in request order, issues it, and
-writes the returning beats into the reorder buffer. It drains cells in slot
-order. The gather in the top holds two whole-cell slots per slice, selected by
-the parity of the cell's position in that slice's read order. The slice sends
-a beat of a cell only when the cell's gather slot is free, and it may
-interleave the beats of its two oldest undelivered cells, tagged with the slot
-bit. A slot is freed back to its slice when all eight beats have been read
-out to a TM port.
+The slice numbers each read in its own read order and keeps the reads in a
+ring of 64 entries in that order. A read takes one of the 16 reorder slots
+only when its cell is activated, and the returning beats are written into
+that slot. The slice drains cells in ring order, and it returns the read
+credit of each cell (``xb_rob_free``) in ring order as well. A cell that is
+sent ahead of an older one returns its credit in the cycle after the older
+one's, because the top may reuse a ring position as soon as it is credited.
+
+The gather in the top holds two whole-cell slots per slice, selected by the
+parity of the cell's position in that slice's read order. The slice sends a
+beat of a cell only when the cell's gather slot is free, and it may interleave
+the beats of its two oldest undelivered cells, tagged with the slot bit. A
+slot is freed back to its slice when all eight beats have been read out to a
+TM port.
 
 Cell n of the request stream leaves on read port n mod 2, and no beat of a
 cell leaves before beat 0 of the cell ahead of it. Either port can read any
 slot. A stalled read port therefore stops only its own cell, and the oldest
 undelivered cell of the block can always finish.
 
-Each bank queue keeps arrival order and the write request travels on the
-same channel as reads, ahead of its data. A read accepted after its pointer
-was returned on a write port therefore always gets that write's cell.
+A write request travels on the same channel as reads, ahead of its data, and
+a request never passes an older request of the other direction to the same
+cell in its bank queue (section 4.2). A read accepted after its pointer was
+returned on a write port therefore always gets that write's cell, and a write
+never overwrites a cell before an earlier read of it has been issued.
 
 3.3 Recycle
 -----------
@@ -238,9 +268,11 @@ Unit                 Function
 ===================  =======================================================
 ``hbmc_wbuf``        write buffer, four macros, 16 cells of 8 beats
 ``hbmc_bank_queue``  16 bank request queues of ``QUEUE_DEPTH`` entries
-``hbmc_sched``       scheduler, one row and one column command per cycle
+``hbmc_sched``       scheduler, six cell slots, one row and one column
+                     command per cycle
 ``hbmc_refresh``     per-bank refresh planner
-``hbmc_reorder``     reorder buffer, four macros, 16 cells, request order
+``hbmc_reorder``     reorder buffer, four macros, 16 cells, 64-entry read
+                     order ring
 ``hbmc_dfi``         PHY port registers and the read-return FIFO
 ===================  =======================================================
 
@@ -255,35 +287,64 @@ after reset) and at most one column command (RD or WR, with auto-precharge on
 the eighth). The pick across the 16 bank queues against bank-group,
 turnaround and refresh state is a loop of one cycle. Per-bank eligibility is
 computed a cycle ahead from the timers, and the loop applies only the effect
-of the current issue: bank group, bus direction, activate window and tRRD. It
-also masks the bank of the previous cycle's row command and counts the
-current column in the column window.
+of the current issue: bank group, bus direction, activate window, tRRD and
+tRREFD. It also masks the bank of the previous cycle's row command and counts
+the current column in the column window.
 
-Two column engines each stream one cell. With two cells in different bank
-groups they alternate every cycle, so consecutive columns are tCCD_S apart and
-each bank group sees its columns two cycles apart with a column to the other
-group between them. A lone engine uses tCCD_L. The next ACT of a bank is timed
-from the actual cycle of its eighth column, not from the ACT.
+An ACT places its cell in one of six cell slots, where it stays until its
+eighth column. Each cycle the oldest slot, in order of activation, whose next
+column is legal issues that column. A column is legal when tRCD has passed
+since its ACT, its bank group differs from that of the previous column or
+tCCD_L has passed, and tCCD_S, the column window and the turnaround allow it.
+When the oldest cell waits for tCCD_L, a younger cell in another bank group
+takes the cycle, so two cells in different groups alternate at tCCD_S. For
+the same reason ACT prefers a bank in a bank group that holds no activated
+cell. Among the eligible banks ACT goes round robin, starting after the last
+bank activated. The next ACT or REFpb of a bank is timed from the actual
+cycle of its eighth column, not from the ACT.
 
-4.2 Batching
-------------
+A read is activated only while at least two reorder slots are free, or one is
+free and it is the oldest read of the slice not yet activated. Every older
+read then holds a slot, and the in-order drain cannot wait for a read that
+waits for a slot. A read more than 12 places (``READ_WINDOW``) behind the
+oldest read not yet activated is not activated, which keeps young reads from
+taking the slots while the oldest ones wait. When one of the two oldest reads
+not yet activated is eligible, only those two are offered.
+
+A bank whose queue has held requests for 48 cycles without being served is
+served first, and so is a write that a read of the same cell waits for. The
+bank-group preference and the round robin can otherwise pass over a bank for
+a long time.
+
+4.2 Bank Queues and Batching
+----------------------------
+
+Each bank queue keeps its entries in arrival order and offers the scheduler
+its oldest read and its oldest write. A request never passes an older request
+of the other direction to the same cell. The queue compares only the low four
+row bits and the cell bits for this. A false match between two rows therefore
+only keeps arrival order. Requests of one direction keep arrival order within
+a bank.
 
 The scheduler is always in a read batch or a write batch. Within a batch it
-starts cells (ACT) only of its own direction and chooses among banks only.
-Each bank queue is served in arrival order, and a bank whose head is of the
-other direction waits. The batch switches when no head of its direction is
-eligible and a head of the other direction waits, or when it has started
-``BATCHWR`` (or ``BATCHRD``) cells while the other direction waits. Ending a
-batch on the first ineligible head keeps reads from waiting behind a full
-write batch, which matters because one late read holds back delivery for all
-slices.
+starts cells (ACT) only of its own direction. A write is eligible only when
+all eight beats are in the write buffer. The batch switches when a request of
+the other direction waits and either no request of its own direction is
+eligible or waiting for a closing bank, or the batch has started ``BATCHWR``
+(or ``BATCHRD``) cells. A bank in refresh does not hold a batch open, since it
+can take tRFCpb. After a switch the columns of the new direction wait until
+the cells of the old direction have finished, and the bus turns around once.
+Ending a batch when its own requests run out keeps reads from waiting behind
+a full write batch, which matters because one late read holds back delivery
+for all slices.
 
 4.3 Refresh
 -----------
 
 A refresh step falls due every ``TREFI`` cycles. Each bank is refreshed
-once in each round of 16 steps, and within a round the planner
-prefers banks with no queued request. A due step may be postponed while its
+once in each round of 16 steps. Within a round the planner takes the banks
+left in this order of preference: idle with no request queued, no request
+queued, idle, any. A due step may be postponed while its
 bank is busy. At most four steps may be owed at once, after which the owed
 bank has priority and no new ACT is issued to another bank until it has been
 refreshed. REFpb goes only to a precharged bank.
@@ -310,8 +371,8 @@ A row command leaves the PHY at the first tCK at or after its core edge, so a
 spacing of k core cycles can reach the DRAM as short as
 floor(k x 1.176 / 0.625) x 0.625 ns. Each default is the smallest k for which
 that value still meets the figure. The defaults are shown in the following
-table. The worst case at the DRAM is the rounded value, except for the two
-turnarounds, which include the lag of the PHY's queue (see below).
+table. The worst case at the DRAM is the rounded value, except for tCCD_L and
+the two turnarounds, which include the lag of the PHY's queue (see below).
 
 =========  =======  =========  ===============  ===========  ==================
 Parameter  Default  Core (ns)  At DRAM (ns)     Figure (ns)  Basis
@@ -323,13 +384,13 @@ tRC        41       48.216     48.125           47           reference
 tWR        16       18.816     18.750           18           reference
 tFAW       26       30.576     30.000           30           reference
 tCCD_S     1        1.176      1.250 (PHY)      1.25         reference, PHY
-tCCD_L     3        3.528      3.125, see note  2.5          reference
+tCCD_L     4        4.704      3.125            2.5          reference, +1
 tRTW       6        7.056      5.625            5.0          reference, +1
 tWTR       29       34.104     32.500           32           reference, +1
 tRRD       2        2.352      1.875            1.875        assumption
 tRREFD     7        8.232      8.125            8.125        assumption
 tRTP       5        5.880      5.625            5.625        assumption
-tRFCpb     136      159.936    159.375          159.375      assumption
+tRFCpb     137      161.112    160.625          160          assumption
 TREFI      207      243.432    243.432          243.75 max   reference
 =========  =======  =========  ===============  ===========  ==================
 
@@ -347,6 +408,12 @@ The notes on the table are as follows.
   and 5 cycles the first column of the other direction can follow it by
   31.875 ns and 4.375 ns. With 29 and 6 cycles the worst spacings are 32.5 ns
   and 5.625 ns.
+- tCCD_L carries one added cycle for the same lag. A lone column that
+  follows the last column of a full-rate stream in its own bank group, with
+  no column between, can reach the DRAM 1.875 ns after it with 3 cycles and
+  3.125 ns after it with 4 cycles, against 2.5 ns.
+- tRFCpb is 137 because 136 cycles (159.936 ns) can reach the DRAM as
+  159.375 ns, under 160 ns.
 - The reference gives no tRRD, tRREFD, tRTP or tRFCpb. These defaults are
   the project's assumptions, and each covers any DRAM figure up to the value
   in the figure column. A stack with a larger figure needs a larger register
@@ -361,9 +428,6 @@ The notes on the table are as follows.
   model. The slice does not depend on the PHY's read latency otherwise.
 - The column window allows 15 columns in any 16 cycles, because the bus
   carries one burst every 1.25 ns.
-
-The lag of the PHY's queue also affects tCCD_L, which is an open point
-(section 12).
 
 All timing parameters, the column window and the batch limits are registers
 (Ports and Registers, section 2).
@@ -385,8 +449,8 @@ REFpb and any command, same bank               tRFCpb
 ACT or REFpb and ACT or REFpb, other bank      tRRD
 REFpb and ACT, other bank, either order        tRREFD
 ACT and REFpb in any tFAW window               at most 4
-Row commands                                   one per cycle, never to the
-                                               bank of the previous one
+Row commands                                   none in the cycle after a row
+                                               command, whatever TRRD holds
 Columns                                        one per cycle, tCCD_S apart
 Columns, same bank group                       tCCD_L, or 2 with a column to
                                                another group between
@@ -397,8 +461,17 @@ Last RD and first WR                           tRTW
 
 The added cycle in the rules after RDA and WRA covers the PHY's rate change.
 REFpb goes only to a bank with no open row whose precharge time has been met.
-After a core reset ends, the slice issues PREA once and then no ACT or REFpb
-for max(tRFCpb, RL) cycles.
+A row command in the cycle after another would be checked against
+eligibility registers that have not yet seen the first one. In the pipeline
+model this let a REFpb and an ACT to another bank issue one cycle apart with
+TRRD at 1 (Protocol Models, section 5, case S-1). The rule also covers the
+previous command's bank and the activate window.
+
+After a core reset ends, the slice issues no command for max(tRFCpb, RL)
+cycles (137 cycles at the defaults). It then issues PREA once and no ACT or
+REFpb for tRP cycles after it. Every command issued before the reset has
+then finished at the DRAM, including its tRAS, tRTP, write recovery and
+tRFCpb.
 
 4.7 PHY Contract
 ----------------
@@ -424,8 +497,9 @@ and keeps the following contract with the slice.
 The requirement is one cell per ten cycles per slice with random addresses
 and an even read and write mix, which is 0.05 write cells and 0.05 read cells
 per slice per cycle. The bench measures it as ``FIGURE slice_cycles_per_cell``
-(section 10.1). The figures in this section are planned values derived from
-the parameters above.
+(section 10.1). The figures in sections 5.1 to 5.3 are planned values derived
+from the parameters above, and section 5.4 gives what has been measured. The
+target is not yet met.
 
 5.1 Column Rate and Batch Size
 ------------------------------
@@ -439,9 +513,11 @@ of N write cells and N read cells, with one turnaround each way, then takes
 
 for 2N cells. The round meets 10 cycles per cell when 17.07 N + 35 <= 20 N,
 which is N >= 12 (9.99 cycles per cell). With N = 11 it gives 10.12. The
-write buffer and the reorder buffer hold 16 cells each, and N can reach 16,
-which gives 9.63 cycles per cell. The margin is small, and ``BATCHWR`` and
-``BATCHRD`` default to 16.
+write buffer holds 16 cells, and a write batch can reach 16, which gives 9.63
+cycles per cell. ``BATCHWR`` therefore defaults to 16. A read batch is not
+bounded by the reorder buffer, because a read takes its reorder slot only at
+activation and cells drain while the batch runs. ``BATCHRD`` defaults to 32,
+the value of the last slice bench run (section 5.4).
 
 With a tRC of 41 cycles against 8.53 cycles per cell, about five of the 16
 banks are busy at a time, and four ACTs take 34 cycles against a tFAW of 26,
@@ -453,12 +529,14 @@ covered in section 5.2.
 5.2 Read Delivery
 -----------------
 
-Each slice must complete 0.05 reads per cycle with 16 reorder slots, so a slot
-may be held for 320 cycles on average. A slot is held until all earlier cells
-of the whole block have been delivered. A read that waits behind a write batch
-or a refreshing bank holds back delivery for all slices. This is why batches
-end on the first ineligible head and refresh prefers banks with no queued
-request.
+Each slice must complete 0.05 reads per cycle with 16 reorder slots, so a
+slot may be held for 320 cycles on average, from the ACT of its cell until the
+cell has been delivered. A slot is held until all earlier cells of the whole
+block have been delivered. A read that waits behind a write batch or a
+refreshing bank holds back delivery for all slices. This is why batches end
+when their own requests run out, refresh prefers banks with no queued request,
+and reads are activated in a window of 12 behind the oldest read not yet
+activated.
 
 The four slices together need 0.2 read cells per cycle. The two read ports
 carry one beat per cycle each, which is 0.25 cells per cycle, and the ports are
@@ -510,11 +588,40 @@ A cell that is next in order may bypass the reorder macro, which the budget
 does not need. The two strip stages carry the distance from the farthest
 slice to the read ports.
 
+5.4 Measured Throughput
+-----------------------
+
+The slice bench measures a single slice with an even mix and the HBM3, data
+and order checks on. Its results for the three designs of the slice are given
+in the following table, against a limit of 10 cycles per cell.
+
+=================================================  ============  ==================
+Design                                             Read credit   Cycles per cell
+=================================================  ============  ==================
+In-order bank queues, slot taken at arrival,       16            12.2 to 12.7
+two column engines
+Slot taken at activation                           16 to 24      12.1 to 12.4
+Bank-queue bypass and six cell slots,              64            10.97 (4 seeds)
+``BATCHRD`` 32
+=================================================  ============  ==================
+
+Taking the slots at activation did not help, because the slots were not the
+limit. In the first design a bank whose head was of the other direction was
+hidden from the batch, and the two fixed column engines did not use a second
+bank group whenever one was activated. The bank-queue bypass and the cell
+slots remove both, and they brought the slice to 10.97 cycles per cell, which
+is still above the limit.
+
+The slice throughput target is therefore open (section 12). The built top
+gives each slice 32 read credits, not the 64 of the last slice bench run, and
+the project's figure is the one that the top-level ``workload`` run will
+give.
+
 6 Floorplan
 ===========
 
-The figures in this section are first estimates. The first synthesis replaces
-them, and the outline is then fixed.
+The figures in this section are first estimates. They are replaced by the
+synthesized sizes, and the outline is then fixed at RTL freeze.
 
 6.1 Outline
 -----------
@@ -559,8 +666,8 @@ North strip         45.9 um           what the die height leaves above the
 
 The average of 0.17 um^2 per placed cell is an assumption (a scan flip-flop
 is 0.36 um^2, a NAND2 0.06 um^2). The flow sizes the slice from its
-synthesized area by the same rule, so these figures move with the first
-synthesis.
+synthesized area by the same rule. The first placement of the slice held
+25,246 cells at a utilization of 55.7%.
 
 6.2 Slice
 ---------
@@ -592,8 +699,11 @@ which is its busiest cut. East-west traffic uses M2, M4 and M6, which give
 cells' own wiring, rails and the escape of 2,848 slice pins. A free-list macro
 in the middle would leave 11.4 um of the strip, about 730 tracks, for the same
 signals. The four free-list macros therefore stand at the strip's two ends,
-over the outer halves of slices 0 and 3. At 30,000 cells of 0.17 um^2 and its
-four macros, the strip is about 29% utilized.
+over the outer halves of slices 0 and 3. The strip was planned for 30,000
+cells of 0.17 um^2 and its four macros, about 29% utilized. At the recount of
+about 56,800 cells (section 1.2), with the 16,384 gather-slot flip-flops at
+0.36 um^2 and the rest at 0.17 um^2, it is about 64% utilized. This is an
+estimate, and it is part of the open point on the top's size.
 
 The south band holds one buffer per ``dfiN_`` port in bump order, because
 sign-off needs a buffer on each switching port and only a buffer may stand
@@ -775,18 +885,33 @@ shift simulation shifts a pattern through each chain in ``shift`` mode.
 -----------
 
 The read ordering and credit protocol and the scheduler's issue pipeline are
-model-checked in Murphi before their RTL is written (``make model``, outside
-CI). The message model (``model/murphi/read_order.m``) covers requests,
-credits, reorder slots, gather slots, the order FIFO and the recycle path. It
-runs at the smallest size at which requests collide: two slices, two banks
-and three pointers, two of which share a bank so that credits and lists
-collide, with one-entry bank queues, lists and read queues, two reorder slots
-and two beats per cell. A message that a state does not expect is an error.
-The pipeline model follows the scheduler cycle by cycle with its eligibility
-tables and only the stalls and bypasses stated here. Both check ownership of
-pointers and slots, data, order and deadlock. Their results, what their
-writer had to decide and what each model leaves out are recorded in this
-section when they have run, and each counterexample becomes a bench run.
+model-checked in Murphi (``make model``, outside CI). The message model
+(``model/murphi/read_order.m``) covers requests, credits, reorder slots,
+gather slots, the order FIFO and the recycle path at two slices and three
+pointers. The pipeline model (``model/murphi/sched_pipe.m``) follows the
+scheduler cycle by cycle with its eligibility tables and only the stalls and
+bypasses stated here. Both check ownership of pointers and slots, data, order
+and deadlock. Their sizes, results, decisions and what each leaves out are
+recorded in the Protocol Models document.
+
+The models found four cases, and each is now a rule of this specification
+and a case of a testbench run. They are listed in the following table.
+
+=====  ===================================================  ==============
+Case   Rule                                                 Section
+=====  ===================================================  ==============
+R-1    Read credits return in ring order                    3.2
+R-2    A write request reaches the slice no later than      3.1
+       its first beat
+R-3    A posted write wins the slice request channel        3.1
+S-1    No row command in the cycle after a row command,     4.6
+       whatever TRRD holds
+=====  ===================================================  ==============
+
+As recorded in the Protocol Models document, the pipeline model has the two
+column engines of the first scheduler, and the bank queues of the message
+model hold one entry, where no request can pass another. The cell slots
+and the bank-queue bypass are therefore checked only by the benches.
 
 10.3 Layout and Sign-off
 ------------------------
@@ -820,17 +945,11 @@ Read latency, next in-order cell     8 cycles or less
 12 Open Points
 ==============
 
-The following points were found while deriving the figures above and are
-not yet resolved. The bench's protocol checker will flag both.
+The following points are not yet resolved.
 
-- tCCD_L of 3 cycles is safe only while the PHY's queue is empty. A lone
-  column that follows, 3 cycles later and with no column between, the last
-  column of a full-rate stream in its own bank group can reach the DRAM
-  1.875 ns after it, under 2.5 ns. Either tCCD_L becomes 4 (3.125 ns at
-  worst) or the PHY contract keeps two columns to one bank group 4 tCK apart.
-- The PREA after a core reset comes a few cycles after the last command
-  before the reset. It can therefore fall within tRAS of an ACT, within the
-  write recovery of a WR, within tRTP of a RD or within tRFCpb of a REFpb
-  issued before the reset. Holding all commands, PREA included, for
-  max(tRFCpb, RL) cycles after the reset and then holding ACT and REFpb for
-  tRP after the PREA would meet all of them.
+- The slice throughput is above its limit of 10 cycles per cell. The last
+  slice bench run gave 10.97 (section 5.4), and the top-level ``workload``
+  run will give the project's figure with 32 read credits per slice.
+- The top's own logic is about 56,800 cells against a ceiling of 32,000
+  (section 1.2), mostly because of the gather-slot flip-flops. The strip
+  utilization rises from about 29% to about 64% (section 6.3).

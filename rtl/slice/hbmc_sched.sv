@@ -750,7 +750,9 @@ module hbmc_sched (
 
   assign faw_ok_next      = act_or_ref ? (faw_busy < 3'd3) : (faw_busy < 3'd4);
   assign holdoff_ok_next  = !prea_go && !prea_pending && (holdoff <= 9'd1);
-  assign rrd_ok_next      = row_go ? (cfg.t_rrd <= 8'd1) : (since_row >= less_one(cfg.t_rrd));
+  // Two row commands never issue in adjacent cycles, whatever TRRD holds,
+  // because the eligibility registers do not see the first one in time.
+  assign rrd_ok_next      = row_go ? 1'b0 : (since_row >= less_one(cfg.t_rrd));
   assign act_spacing_next = ref_go ? (cfg.t_rrefd <= 8'd1) : (since_ref >= less_one(cfg.t_rrefd));
   assign ref_spacing_next = act_go ? (cfg.t_rrefd <= 8'd1) : (since_act >= less_one(cfg.t_rrefd));
 
