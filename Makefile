@@ -1,0 +1,221 @@
+# ============================================================================
+# Makefile
+# Build of the slice and the top through placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run settings
+# ----------------------------------------------------------------------------
+# The thread count is pinned so that runs repeat exactly.
+THREADS ?= 4
+BUILD   := build
+SLICE   := hbmc_slice
+TOP     := hbmc_top
+LEVELS  := $(SLICE) $(TOP)
+MODES   := func shift
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth place views report early equiv ci tools-check clean FORCE \
+        $(foreach level,$(LEVELS),$(foreach step,synth floorplan pdn place report,$(level)-$(step)) early-$(level))
+
+all: $(BUILD)/$(SLICE)/4_place.odb $(BUILD)/$(TOP)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(FLOW_HOME)/platforms/asap7
+LIB_DIR   := $(KIT)/lib/NLDM
+VT_TAGS   := RVT LVT SLVT
+
+# Liberty of one corner (SS, TT or FF) for every threshold flavour
+corner_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+export SLOW_LIBS    := $(strip $(call corner_libs,SS))
+export TYPICAL_LIBS := $(strip $(call corner_libs,TT))
+export FAST_LIBS    := $(strip $(call corner_libs,FF))
+export MACRO_LIBS   := $(LIB_DIR)/fakeregfile_128x64.lib
+export TECH_LEF     := $(KIT)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS    := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS   := $(KIT)/lef/fakeregfile_128x64.lef
+export KIT_DIR      := $(KIT)
+export SIGNOFF_SDC_DIR := /opt/signoff
+export THREADS
+
+# Weak drive strengths, flops without a scan twin, falling-edge flops and
+# latches are barred. Scan flops come in after the floorplan.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The slice's files are those of its design file. The top adds the rest.
+SLICE_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hbmc_slice.json"))["files"]))')
+RTL_COMMON   := rtl/common/hbmc_pkg.sv $(filter-out %/hbmc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+TOP_RTL      ?= $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+$(SLICE)_RTL := $(SLICE_RTL)
+$(TOP)_RTL   := $(TOP_RTL)
+
+# The top is built with the slice as a black box and placed with its views.
+$(TOP)_BLACKBOX := $(SLICE)
+$(SLICE)_RESETS := rst_n
+$(TOP)_RESETS   := rst_n aresetn
+CORNERS         := SS TT FF
+SLICE_VIEWS     := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib)
+$(TOP)_VIEWS    := $(SLICE_VIEWS)
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Content signatures
+# ----------------------------------------------------------------------------
+# A stage runs again when the content of its inputs or settings changes, not
+# their dates. A signature file is rewritten only when its sum moves.
+define signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+define level_rules
+
+# Synthesis
+$(BUILD)/$(1)/synth.sig: $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl FORCE
+	$$(call signature,$$(SYNTHESIZE) $$(THREADS) $$($(1)_BLACKBOX) $$($(1)_RESETS) $$(DONT_USE_CELLS) $$($(1)_RTL))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	@mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" SYNTH_RESETS="$$($(1)_RESETS)" $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1
+
+# Floorplan, macros, pins, taps and scan flops
+$(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+                             $$($(1)_VIEWS) FORCE
+	$$(call signature,$$(LAYOUT))
+
+$(BUILD)/$(1)/2_floorplan.odb: STAGE = floorplan
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sig
+	LEVEL=$(1) BUILD_DIR=$$(@D) $$(LAYOUT) flow/$(1)/floorplan.tcl > /dev/null
+	$$(LAYOUT_CHECK)
+
+# Power grid
+$(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl FORCE
+	$$(call signature,$$(LAYOUT))
+
+$(BUILD)/$(1)/3_pdn.odb: STAGE = pdn
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.sig
+	LEVEL=$(1) BUILD_DIR=$$(@D) $$(LAYOUT) flow/$(1)/pdn.tcl > /dev/null
+	$$(LAYOUT_CHECK)
+
+# Global placement, scan stitching and repair
+$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/3_pdn.odb $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
+                         constraints/$(1).func.sdc FORCE
+	$$(call signature,$$(LAYOUT))
+
+$(BUILD)/$(1)/4_place.odb: STAGE = place
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sig
+	LEVEL=$(1) BUILD_DIR=$$(@D) $$(LAYOUT) flow/$(1)/place.tcl > /dev/null
+	$$(LAYOUT_CHECK)
+
+# Placed timing, one session a mode
+$(BUILD)/$(1)/report.sig: $(BUILD)/$(1)/4_place.odb flow/common.tcl flow/report.tcl \
+                          $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) FORCE
+	$$(call signature,$$(LAYOUT))
+
+$(BUILD)/$(1)/reports/place_%_summary.txt: STAGE = report_$$*
+$(BUILD)/$(1)/reports/place_%_summary.txt: $(BUILD)/$(1)/report.sig
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$$* $$(LAYOUT) flow/report.tcl > /dev/null
+	$$(LAYOUT_CHECK)
+
+$(BUILD)/$(1)/reports/place_summary.txt: $(foreach mode,$(MODES),$(BUILD)/$(1)/reports/place_$(mode)_summary.txt)
+	cat $$^ > $$@
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+# The abstract and each corner's timing model are written in sessions of
+# their own, since a session with several corners loaded gives every view
+# the slow clock-to-output.
+$(BUILD)/$(SLICE)/views.sig: $(BUILD)/$(SLICE)/4_place.odb flow/common.tcl flow/$(SLICE)/views.tcl \
+                             constraints/$(SLICE).func.sdc FORCE
+	$(call signature,$(LAYOUT) $(CORNERS))
+
+$(BUILD)/$(SLICE)/$(SLICE).lef: STAGE = views_lef
+$(BUILD)/$(SLICE)/$(SLICE).lef: $(BUILD)/$(SLICE)/views.sig
+	LEVEL=$(SLICE) BUILD_DIR=$(@D) VIEW=lef $(LAYOUT) flow/$(SLICE)/views.tcl > /dev/null
+	$(LAYOUT_CHECK)
+
+$(BUILD)/$(SLICE)/$(SLICE)_%.lib: STAGE = views_$*
+$(BUILD)/$(SLICE)/$(SLICE)_%.lib: $(BUILD)/$(SLICE)/views.sig
+	LEVEL=$(SLICE) BUILD_DIR=$(@D) VIEW=$* $(LAYOUT) flow/$(SLICE)/views.tcl > /dev/null
+	$(LAYOUT_CHECK)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed slice against the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level down.
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/$(SLICE)/equiv
+
+$(BUILD)/$(SLICE)/equiv.sig: $(BUILD)/$(SLICE)/4_place.odb $(SLICE_RTL) flow/equiv_netlist.tcl FORCE
+	$(call signature,$(EQUIV) $(EQUIV_REFERENCE))
+
+$(BUILD)/$(SLICE)/equiv/pass: STAGE = equiv_netlist
+$(BUILD)/$(SLICE)/equiv/pass: $(BUILD)/$(SLICE)/equiv.sig
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	LEVEL=$(SLICE) BUILD_DIR=$(BUILD)/$(SLICE) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) flow/equiv_netlist.tcl > /dev/null
+	$(LAYOUT_CHECK)
+	$(call equiv_slice,$(SLICE_RTL))
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+synth:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+place:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
+views:  $(SLICE_VIEWS)
+report: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place_summary.txt)
+equiv:  $(BUILD)/$(SLICE)/equiv/pass
+
+# Per level, for runs by hand and for CI
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-pdn: $(BUILD)/$(level)/3_pdn.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/4_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-report: $(BUILD)/$(level)/reports/place_summary.txt))
+
+# Constraints and taps of each level, judged by sign-off before routing. The
+# slice is judged on its placed design, the top on its netlist.
+early: early-$(SLICE) early-$(TOP)
+
+early-$(SLICE): $(BUILD)/$(SLICE)/4_place.odb
+	signoff run -j $(THREADS) signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/4_place.def --out $(BUILD)/signoff/$(SLICE).early
+
+early-$(TOP): $(BUILD)/$(TOP)/synth.v $(SLICE_VIEWS)
+	signoff run -j $(THREADS) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/signoff/$(TOP).early
+
+# Floorplan and scan checks of the placed levels
+include checks/checks.mk
+
+# Everything that CI runs on a landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff/*.early

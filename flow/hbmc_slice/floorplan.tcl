@@ -1,0 +1,114 @@
+# ============================================================================
+# floorplan.tcl
+# Slice outline, macro lanes, pins, taps and scan flops
+# ============================================================================
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/hbmc_slice/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+read_views SS
+read_verilog $build_dir/synth.v
+link_design $level
+
+# Scan flops are swapped before sizing, so that utilization counts them.
+set swapped [swap_scan_flops scan_en]
+puts "scan flops: $swapped"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core is sized for the starting utilization of the partition. Its
+# shape follows from the top: with four slices across a 3:1 die, the slice
+# height is 4/3 of its width plus a constant K, set by the north strip, the
+# band, the channels and the margins, which gives a quadratic in the width.
+lassign [cell_areas] cell_area macro_area
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set edge        [expr {2 * $core_margin}]
+set shape_k     [expr {(3 * $top_channel + 2 * $top_edge + 4 * $edge) / 3.0 - $top_band - $top_strip - $top_margin - $edge}]
+set core_width  [snap_up [expr {(-$shape_k + sqrt($shape_k * $shape_k + 16.0 / 3 * $core_area)) / (8.0 / 3)}] 0.432]
+set core_height [snap_up [expr {$core_area / $core_width}] 2.16]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_left   $core_margin
+set core_right  [expr {$core_margin + $core_width}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right [expr {$core_margin + $core_height}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macro lanes
+# ----------------------------------------------------------------------------
+# Each lane is two columns of two macros. Pins sit on the macro's left edge,
+# so the west lane is mirrored (MY) and the east lane is not, and both face
+# the scheduler between them. The outer column reaches the logic over the
+# inner one on M5 and M6 through the gap between the columns.
+set macros       [macros_of $macro_master]
+set write_lane   [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] *wbuf*]
+set reorder_lane [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] *reorder*]
+if {[llength $write_lane] != 4 || [llength $reorder_lane] != 4} {
+  error "expected four write-buffer and four reorder macros, found [llength $write_lane] and [llength $reorder_lane]"
+}
+
+set master       [[ord::get_db] findMaster $macro_master]
+set macro_width  [microns [$master getWidth]]
+set macro_height [microns [$master getHeight]]
+set lane_height  [expr {2 * [snap_up [expr {$macro_height + $stack_gap}] 2.16]}]
+set lane_bottom  [snap_down [expr {$core_margin + ($core_height - $lane_height) / 2}] 2.16]
+set lane_top     [snap_up [expr {$lane_bottom + $macro_height + $stack_gap}] 2.16]
+
+set west_outer   $core_left
+set west_inner   [expr {$core_left + $macro_width + $lane_gap}]
+set east_outer   [expr {$core_right - $macro_width}]
+set east_inner   [expr {$east_outer - $lane_gap - $macro_width}]
+
+foreach name $write_lane x [list $west_outer $west_outer $west_inner $west_inner] y [list $lane_bottom $lane_top $lane_bottom $lane_top] {
+  place_macro -macro_name $name -location [list $x $y] -orientation MY
+}
+foreach name $reorder_lane x [list $east_outer $east_outer $east_inner $east_inner] y [list $lane_bottom $lane_top $lane_bottom $lane_top] {
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+}
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+check_macros
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_low  [expr {$core_left + $pin_inset}]
+set pin_high [expr {$core_right - $pin_inset}]
+spread_ports_on_edge [ordered_ports $north_pins] $pin_layer [expr {$die_height - 0.096}] $pin_low $pin_high
+spread_ports_on_edge [ordered_ports $south_pins] $pin_layer 0.096 $pin_low $pin_high
+check_all_ports_placed
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# The halo cuts the rows around the macros and keeps cells out of the gap
+# between the columns of a lane.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Report and save
+# ----------------------------------------------------------------------------
+set report [open $build_dir/floorplan.txt w]
+puts $report [format "die          %.3f x %.3f um" $die_width $die_height]
+puts $report [format "core         %.3f x %.3f um" $core_width $core_height]
+puts $report [format "cell area    %.1f um2" $cell_area]
+puts $report [format "macro area   %.1f um2" $macro_area]
+puts $report [format "utilization  %.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "scan flops   %d" $swapped]
+foreach inst $macros {
+  set box [$inst getBBox]
+  puts $report [format "macro        %-48s %s %.3f %.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+close $report
+
+save_stage 2_floorplan

@@ -1,0 +1,66 @@
+# ============================================================================
+# setup.tcl
+# Slice settings by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization    0.54
+set core_margin    0.54
+
+# The top puts four slices side by side under a north strip of this height,
+# in a 3:1 die, with these channels, south band and margins. The strip holds
+# the top's first synthesis (12,400 um2, about 16,000 um2 once scanned and
+# repaired) and four free-list macros at about 60% utilization.
+set top_strip      60.0
+set top_channel    6.48
+set top_band       4.32
+set top_margin     0.54
+set top_edge       0.864
+set macro_master   fakeregfile_128x64
+set lane_gap       4.32
+set stack_gap      1.08
+set macro_halo     2.16
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set pin_layer      M5
+set pin_inset      1.08
+
+# North edge, west to east. Write data feeds the write-buffer lane on the
+# west side and read data leaves the reorder lane on the east side, with
+# requests, credits, configuration, clock and scan in between.
+set north_pins {
+  xb_wr_valid xb_wr_data
+  xb_req_valid xb_req_write xb_req_bg xb_req_bank xb_req_row xb_req_cell
+  xb_bank_free xb_bank_free_id xb_wbuf_free
+  rst_n scan_en scan_in clk scan_out
+  xb_cfg xb_rd_free xb_rob_free
+  xb_rd_valid xb_rd_slot xb_rd_data
+}
+
+# South edge, west to east, in the PHY's bump order
+set south_pins {
+  dfi_row_valid dfi_row_cmd dfi_row_bg dfi_row_bank dfi_row_addr
+  dfi_col_valid dfi_col_write dfi_col_ap dfi_col_bg dfi_col_bank dfi_col_addr
+  dfi_wrdata_en dfi_wrdata
+  dfi_rddata_valid dfi_rddata
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width     0.018
+set rail_pitch     0.54
+set strap_pitch    5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set place_density  0.62
+set port_buffer    BUFx4_ASAP7_75t_R
+set scan_chains    {{clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}}

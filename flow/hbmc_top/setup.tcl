@@ -1,0 +1,75 @@
+# ============================================================================
+# setup.tcl
+# Top settings by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+set block_master   hbmc_slice
+set block_views    build/hbmc_slice/hbmc_slice
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set aspect         3.0
+set core_margin    0.54
+set channel        6.48
+set band_top       4.32
+set slice_halo_x   3.78
+set slice_halo_y   0.54
+set macro_master   fakeregfile_128x64
+set lane_gap       4.32
+set macro_halo     2.16
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set edge_layer     M5
+set side_layer     M4
+set pin_inset      2.16
+
+# North edge, west to east. Each write port lies over the slices that it
+# reaches first, and each read port over the slices it gathers from.
+set north_pins {
+  tm_wr0_valid tm_wr0_ready tm_wr0_sop tm_wr0_data tm_wr0_ptr_valid tm_wr0_ptr
+  tm_rd0_valid tm_rd0_ready tm_rd0_last tm_rd0_data
+  tm_rreq_valid tm_rreq_ready tm_rreq_ptr
+  tm_rcy_valid tm_rcy_ready tm_rcy_ptr
+  tm_rd1_valid tm_rd1_ready tm_rd1_last tm_rd1_data
+  tm_wr1_valid tm_wr1_ready tm_wr1_sop tm_wr1_data tm_wr1_ptr_valid tm_wr1_ptr
+}
+
+# West edge, south to north, beside the north strip
+set west_pins {
+  scan_en scan_in scan_out
+  rst_n clk aclk aresetn
+  axi_awvalid axi_awready axi_awaddr
+  axi_wvalid axi_wready axi_wdata axi_wstrb
+  axi_bvalid axi_bready axi_bresp
+  axi_arvalid axi_arready axi_araddr
+  axi_rvalid axi_rready axi_rdata axi_rresp
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width     0.018
+set rail_pitch     0.54
+set strap_pitch    5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set top_strap_width 1.6
+set top_strap_pitch 21.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set place_density  0.62
+set port_buffer    BUFx4_ASAP7_75t_R
+set scan_chains {
+  {aclk {scan_in[0]} {scan_out[0]}}
+  {clk  {scan_in[1] scan_in[2] scan_in[3]} {scan_out[1] scan_out[2] scan_out[3]}}
+}
