@@ -19,6 +19,7 @@ package hbmc_pkg;
   localparam int ROB_SLOTS    = 16;
   localparam int READ_CREDITS = 32;
   localparam int LIST_DEPTH   = 16;
+  localparam int QUEUE_DEPTH  = 4;
   localparam int SCAN_TOP     = 12;
   localparam int SCAN_SLICE   = 2;
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module hbmc_slice #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = hbmc_pkg::QUEUE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

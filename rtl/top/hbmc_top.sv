@@ -3,9 +3,7 @@
 // Four-pseudo-channel HBM3 packet-buffer controller
 // ============================================================================
 
-module hbmc_top #(
-  parameter int QUEUE_DEPTH = 4
-) (
+module hbmc_top (
   input  logic         clk,
   input  logic         aclk,
   input  logic         rst_n,
@@ -246,7 +244,7 @@ module hbmc_top #(
   // Allocation
   // --------------------------------------------------------------------------
   hbmc_alloc #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .QUEUE_DEPTH (hbmc_pkg::QUEUE_DEPTH)
   ) u_alloc (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -301,7 +299,7 @@ module hbmc_top #(
   // Credits and request channels
   // --------------------------------------------------------------------------
   hbmc_credit #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .QUEUE_DEPTH (hbmc_pkg::QUEUE_DEPTH)
   ) u_credit (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -398,9 +396,7 @@ module hbmc_top #(
   // --------------------------------------------------------------------------
   // Slices
   // --------------------------------------------------------------------------
-  hbmc_slice #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_slice0 (
+  hbmc_slice u_slice0 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q[0]),
     .scan_en          (scan_en),
@@ -442,9 +438,7 @@ module hbmc_top #(
     .dfi_rddata        (dfi0_rddata)
   );
 
-  hbmc_slice #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_slice1 (
+  hbmc_slice u_slice1 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q[1]),
     .scan_en          (scan_en),
@@ -486,9 +480,7 @@ module hbmc_top #(
     .dfi_rddata        (dfi1_rddata)
   );
 
-  hbmc_slice #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_slice2 (
+  hbmc_slice u_slice2 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q[2]),
     .scan_en          (scan_en),
@@ -530,9 +522,7 @@ module hbmc_top #(
     .dfi_rddata        (dfi2_rddata)
   );
 
-  hbmc_slice #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_slice3 (
+  hbmc_slice u_slice3 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q[3]),
     .scan_en          (scan_en),
