@@ -1,0 +1,1005 @@
+// ============================================================================
+// hbmc_tb.sv
+// Self-checking top-level testbench of hbmc_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hbmc_tb;
+
+  import hbmc_pkg::*;
+  import hbmc_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic clk     = 1'b0;
+  logic aclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic aresetn = 1'b0;
+
+  logic        scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  // --------------------------------------------------------------------------
+  // TM ports
+  // --------------------------------------------------------------------------
+  logic         tm_wr0_valid;
+  logic         tm_wr0_ready;
+  logic [255:0] tm_wr0_data;
+  logic         tm_wr0_sop;
+  logic         tm_wr0_ptr_valid;
+  logic [31:0]  tm_wr0_ptr;
+  logic         tm_wr1_valid;
+  logic         tm_wr1_ready;
+  logic [255:0] tm_wr1_data;
+  logic         tm_wr1_sop;
+  logic         tm_wr1_ptr_valid;
+  logic [31:0]  tm_wr1_ptr;
+  logic         tm_rd0_valid;
+  logic         tm_rd0_ready;
+  logic [255:0] tm_rd0_data;
+  logic         tm_rd0_last;
+  logic         tm_rd1_valid;
+  logic         tm_rd1_ready;
+  logic [255:0] tm_rd1_data;
+  logic         tm_rd1_last;
+  logic         tm_rreq_valid;
+  logic         tm_rreq_ready;
+  logic [31:0]  tm_rreq_ptr;
+  logic         tm_rcy_valid;
+  logic         tm_rcy_ready;
+  logic [31:0]  tm_rcy_ptr;
+
+  // --------------------------------------------------------------------------
+  // PHY ports, slice s in [s*W +: W]
+  // --------------------------------------------------------------------------
+  logic [3:0]    dfi_row_valid;
+  logic [7:0]    dfi_row_cmd;
+  logic [7:0]    dfi_row_bg;
+  logic [7:0]    dfi_row_bank;
+  logic [59:0]   dfi_row_addr;
+  logic [3:0]    dfi_col_valid;
+  logic [3:0]    dfi_col_write;
+  logic [3:0]    dfi_col_ap;
+  logic [7:0]    dfi_col_bg;
+  logic [7:0]    dfi_col_bank;
+  logic [19:0]   dfi_col_addr;
+  logic [3:0]    dfi_wrdata_en;
+  logic [1023:0] dfi_wrdata;
+  logic [3:0]    dfi_rddata_valid;
+  logic [1023:0] dfi_rddata;
+  logic [127:0]  return_ptr;
+  logic [11:0]   return_beat;
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite
+  // --------------------------------------------------------------------------
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  hbmc_top dut (
+    .clk               (clk),
+    .aclk              (aclk),
+    .rst_n             (rst_n),
+    .aresetn           (aresetn),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .tm_wr0_valid      (tm_wr0_valid),
+    .tm_wr0_ready      (tm_wr0_ready),
+    .tm_wr0_data       (tm_wr0_data),
+    .tm_wr0_sop        (tm_wr0_sop),
+    .tm_wr0_ptr_valid  (tm_wr0_ptr_valid),
+    .tm_wr0_ptr        (tm_wr0_ptr),
+    .tm_wr1_valid      (tm_wr1_valid),
+    .tm_wr1_ready      (tm_wr1_ready),
+    .tm_wr1_data       (tm_wr1_data),
+    .tm_wr1_sop        (tm_wr1_sop),
+    .tm_wr1_ptr_valid  (tm_wr1_ptr_valid),
+    .tm_wr1_ptr        (tm_wr1_ptr),
+    .tm_rd0_valid      (tm_rd0_valid),
+    .tm_rd0_ready      (tm_rd0_ready),
+    .tm_rd0_data       (tm_rd0_data),
+    .tm_rd0_last       (tm_rd0_last),
+    .tm_rd1_valid      (tm_rd1_valid),
+    .tm_rd1_ready      (tm_rd1_ready),
+    .tm_rd1_data       (tm_rd1_data),
+    .tm_rd1_last       (tm_rd1_last),
+    .tm_rreq_valid     (tm_rreq_valid),
+    .tm_rreq_ready     (tm_rreq_ready),
+    .tm_rreq_ptr       (tm_rreq_ptr),
+    .tm_rcy_valid      (tm_rcy_valid),
+    .tm_rcy_ready      (tm_rcy_ready),
+    .tm_rcy_ptr        (tm_rcy_ptr),
+    .dfi0_row_valid    (dfi_row_valid[0]),
+    .dfi0_row_cmd      (dfi_row_cmd[1:0]),
+    .dfi0_row_bg       (dfi_row_bg[1:0]),
+    .dfi0_row_bank     (dfi_row_bank[1:0]),
+    .dfi0_row_addr     (dfi_row_addr[14:0]),
+    .dfi0_col_valid    (dfi_col_valid[0]),
+    .dfi0_col_write    (dfi_col_write[0]),
+    .dfi0_col_ap       (dfi_col_ap[0]),
+    .dfi0_col_bg       (dfi_col_bg[1:0]),
+    .dfi0_col_bank     (dfi_col_bank[1:0]),
+    .dfi0_col_addr     (dfi_col_addr[4:0]),
+    .dfi0_wrdata_en    (dfi_wrdata_en[0]),
+    .dfi0_wrdata       (dfi_wrdata[255:0]),
+    .dfi0_rddata_valid (dfi_rddata_valid[0]),
+    .dfi0_rddata       (dfi_rddata[255:0]),
+    .dfi1_row_valid    (dfi_row_valid[1]),
+    .dfi1_row_cmd      (dfi_row_cmd[3:2]),
+    .dfi1_row_bg       (dfi_row_bg[3:2]),
+    .dfi1_row_bank     (dfi_row_bank[3:2]),
+    .dfi1_row_addr     (dfi_row_addr[29:15]),
+    .dfi1_col_valid    (dfi_col_valid[1]),
+    .dfi1_col_write    (dfi_col_write[1]),
+    .dfi1_col_ap       (dfi_col_ap[1]),
+    .dfi1_col_bg       (dfi_col_bg[3:2]),
+    .dfi1_col_bank     (dfi_col_bank[3:2]),
+    .dfi1_col_addr     (dfi_col_addr[9:5]),
+    .dfi1_wrdata_en    (dfi_wrdata_en[1]),
+    .dfi1_wrdata       (dfi_wrdata[511:256]),
+    .dfi1_rddata_valid (dfi_rddata_valid[1]),
+    .dfi1_rddata       (dfi_rddata[511:256]),
+    .dfi2_row_valid    (dfi_row_valid[2]),
+    .dfi2_row_cmd      (dfi_row_cmd[5:4]),
+    .dfi2_row_bg       (dfi_row_bg[5:4]),
+    .dfi2_row_bank     (dfi_row_bank[5:4]),
+    .dfi2_row_addr     (dfi_row_addr[44:30]),
+    .dfi2_col_valid    (dfi_col_valid[2]),
+    .dfi2_col_write    (dfi_col_write[2]),
+    .dfi2_col_ap       (dfi_col_ap[2]),
+    .dfi2_col_bg       (dfi_col_bg[5:4]),
+    .dfi2_col_bank     (dfi_col_bank[5:4]),
+    .dfi2_col_addr     (dfi_col_addr[14:10]),
+    .dfi2_wrdata_en    (dfi_wrdata_en[2]),
+    .dfi2_wrdata       (dfi_wrdata[767:512]),
+    .dfi2_rddata_valid (dfi_rddata_valid[2]),
+    .dfi2_rddata       (dfi_rddata[767:512]),
+    .dfi3_row_valid    (dfi_row_valid[3]),
+    .dfi3_row_cmd      (dfi_row_cmd[7:6]),
+    .dfi3_row_bg       (dfi_row_bg[7:6]),
+    .dfi3_row_bank     (dfi_row_bank[7:6]),
+    .dfi3_row_addr     (dfi_row_addr[59:45]),
+    .dfi3_col_valid    (dfi_col_valid[3]),
+    .dfi3_col_write    (dfi_col_write[3]),
+    .dfi3_col_ap       (dfi_col_ap[3]),
+    .dfi3_col_bg       (dfi_col_bg[7:6]),
+    .dfi3_col_bank     (dfi_col_bank[7:6]),
+    .dfi3_col_addr     (dfi_col_addr[19:15]),
+    .dfi3_wrdata_en    (dfi_wrdata_en[3]),
+    .dfi3_wrdata       (dfi_wrdata[1023:768]),
+    .dfi3_rddata_valid (dfi_rddata_valid[3]),
+    .dfi3_rddata       (dfi_rddata[1023:768]),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp)
+  );
+
+  // --------------------------------------------------------------------------
+  // PHY models and command checkers
+  // --------------------------------------------------------------------------
+  for (genvar s = 0; s < 4; s++) begin : g_channel
+    hbmc_tb_phy u_phy (
+      .clk              (clk),
+      .channel          (2'(s)),
+      .dfi_row_valid    (dfi_row_valid[s]),
+      .dfi_row_cmd      (dfi_row_cmd[s*2 +: 2]),
+      .dfi_row_bg       (dfi_row_bg[s*2 +: 2]),
+      .dfi_row_bank     (dfi_row_bank[s*2 +: 2]),
+      .dfi_row_addr     (dfi_row_addr[s*15 +: 15]),
+      .dfi_col_valid    (dfi_col_valid[s]),
+      .dfi_col_write    (dfi_col_write[s]),
+      .dfi_col_ap       (dfi_col_ap[s]),
+      .dfi_col_bg       (dfi_col_bg[s*2 +: 2]),
+      .dfi_col_bank     (dfi_col_bank[s*2 +: 2]),
+      .dfi_col_addr     (dfi_col_addr[s*5 +: 5]),
+      .dfi_wrdata_en    (dfi_wrdata_en[s]),
+      .dfi_wrdata       (dfi_wrdata[s*256 +: 256]),
+      .dfi_rddata_valid (dfi_rddata_valid[s]),
+      .dfi_rddata       (dfi_rddata[s*256 +: 256]),
+      .return_ptr       (return_ptr[s*32 +: 32]),
+      .return_beat      (return_beat[s*3 +: 3])
+    );
+
+    hbmc_tb_slice_check u_slice_check (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .channel       (2'(s)),
+      .dfi_row_valid (dfi_row_valid[s]),
+      .dfi_row_cmd   (dfi_row_cmd[s*2 +: 2]),
+      .dfi_row_bg    (dfi_row_bg[s*2 +: 2]),
+      .dfi_row_bank  (dfi_row_bank[s*2 +: 2]),
+      .dfi_col_valid (dfi_col_valid[s]),
+      .dfi_col_write (dfi_col_write[s]),
+      .dfi_col_ap    (dfi_col_ap[s]),
+      .dfi_col_bg    (dfi_col_bg[s*2 +: 2]),
+      .dfi_col_bank  (dfi_col_bank[s*2 +: 2]),
+      .dfi_col_addr  (dfi_col_addr[s*5 +: 5])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Traffic manager and AXI master
+  // --------------------------------------------------------------------------
+  hbmc_tb_tm u_tm (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .tm_wr0_valid     (tm_wr0_valid),
+    .tm_wr0_ready     (tm_wr0_ready),
+    .tm_wr0_data      (tm_wr0_data),
+    .tm_wr0_sop       (tm_wr0_sop),
+    .tm_wr0_ptr_valid (tm_wr0_ptr_valid),
+    .tm_wr0_ptr       (tm_wr0_ptr),
+    .tm_wr1_valid     (tm_wr1_valid),
+    .tm_wr1_ready     (tm_wr1_ready),
+    .tm_wr1_data      (tm_wr1_data),
+    .tm_wr1_sop       (tm_wr1_sop),
+    .tm_wr1_ptr_valid (tm_wr1_ptr_valid),
+    .tm_wr1_ptr       (tm_wr1_ptr),
+    .tm_rd0_valid     (tm_rd0_valid),
+    .tm_rd0_ready     (tm_rd0_ready),
+    .tm_rd0_data      (tm_rd0_data),
+    .tm_rd0_last      (tm_rd0_last),
+    .tm_rd1_valid     (tm_rd1_valid),
+    .tm_rd1_ready     (tm_rd1_ready),
+    .tm_rd1_data      (tm_rd1_data),
+    .tm_rd1_last      (tm_rd1_last),
+    .tm_rreq_valid    (tm_rreq_valid),
+    .tm_rreq_ready    (tm_rreq_ready),
+    .tm_rreq_ptr      (tm_rreq_ptr),
+    .tm_rcy_valid     (tm_rcy_valid),
+    .tm_rcy_ready     (tm_rcy_ready),
+    .tm_rcy_ptr       (tm_rcy_ptr),
+    .dfi_row_valid    (dfi_row_valid),
+    .dfi_row_cmd      (dfi_row_cmd),
+    .dfi_row_bg       (dfi_row_bg),
+    .dfi_row_bank     (dfi_row_bank),
+    .dfi_row_addr     (dfi_row_addr),
+    .dfi_col_valid    (dfi_col_valid),
+    .dfi_col_write    (dfi_col_write),
+    .dfi_col_bg       (dfi_col_bg),
+    .dfi_col_bank     (dfi_col_bank),
+    .dfi_col_addr     (dfi_col_addr),
+    .dfi_wrdata       (dfi_wrdata),
+    .dfi_rddata_valid (dfi_rddata_valid),
+    .return_ptr       (return_ptr),
+    .return_beat      (return_beat)
+  );
+
+  hbmc_tb_axi u_axi (
+    .aclk        (aclk),
+    .aresetn     (aresetn),
+    .rst_n       (rst_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clock generation
+  // --------------------------------------------------------------------------
+  // aclk toggles in the same step as every other rising edge of clk, so the
+  // two clocks rise together.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0);
+    forever begin
+      #(period_ns / 2.0);
+      edge_count++;
+      edge_ps = longint'((real'(edge_count) - 0.5) * period_ns * 1000.0);
+      clk  = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk  = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run control
+  // --------------------------------------------------------------------------
+  string       test_name = "workload";
+  int unsigned seed      = 1;
+  longint      max_cycles;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    max_cycles = 60000;
+
+    start_up();
+    case (test_name)
+      "workload":    test_workload();
+      "reset_core":  test_reset_core();
+      "reset_axi":   test_reset_axi();
+      "backpressure": test_backpressure();
+      "fill_order":  test_fill_order();
+      "collide":     test_collide();
+      "refresh":     test_refresh();
+      "single":      test_single();
+      "regs":        test_regs();
+      "full":        test_full();
+      "turnaround":  test_turnaround();
+      default:       fail("tb", $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (now_cycle() > max_cycles) begin
+      fail("tb", $sformatf("watchdog: test %s still running at cycle %0d", test_name, now_cycle()));
+      finish_run();
+    end
+    if (error_count >= error_limit) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    if (u_tm.cells_read > 0 && u_tm.latency_checked == 0) fail("tb", "the read latency bound was never applicable");
+    $display("test %s: %0d cells written, %0d read, %0d latency checks (%0d not applicable), %0d errors",
+             test_name, u_tm.cells_written, u_tm.cells_read, u_tm.latency_checked, u_tm.latency_void,
+             error_count);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common steps
+  // --------------------------------------------------------------------------
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic start_up();
+    rst_n   = 1'b0;
+    aresetn = 1'b0;
+    cycles(10);
+    armed = 1;
+    cycles(10);
+    #(period_ns * 0.3);
+    aresetn = 1'b1;
+    cycles(2);
+    #(period_ns * 0.6);
+    rst_n     = 1'b1;
+    cfg_force = cfg_staged;
+    cycles(8);
+  endtask
+
+  task automatic core_reset(int length);
+    #(period_ns * 0.37);
+    rst_n            = 1'b0;
+    enable_allowed   = 0;
+    enable_off_cycle = now_cycle();
+    cycles(length);
+    cfg_force = cfg_staged;
+    cfg_force.enable = 1'b0;
+    #(period_ns * 0.55);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset(int length);
+    @(posedge aclk);
+    #(period_ns * 0.8);
+    aresetn    = 1'b0;
+    cfg_staged = CFG_DEFAULT;
+    repeat (length) @(posedge aclk);
+    #(period_ns * 1.3);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [1:0] expected = RESP_OKAY,
+                           logic [3:0] strb = 4'hf);
+    logic [1:0] resp;
+    u_axi.write(addr, data, strb, resp);
+    if (resp !== expected) fail("axi", $sformatf("write %03h: response %b, expected %b", addr, resp, expected));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] resp;
+    u_axi.read(addr, data, resp);
+    if (resp !== expected) fail("axi", $sformatf("read %03h: response %b, expected %b", addr, resp, expected));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) fail("axi", $sformatf("%s (%03h) reads %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  task automatic set_enable(bit enable, bit apply = 0);
+    if (enable) begin
+      enable_allowed = 1;
+      if (apply) cfg_force = cfg_staged;
+    end
+    reg_write(REG_CTRL, {30'd0, apply, enable});
+    if (!enable) begin
+      enable_allowed   = 0;
+      enable_off_cycle = now_cycle();
+      if (apply) begin
+        cycles(4);
+        cfg_force = cfg_staged;
+      end
+    end
+    cfg_force.enable = enable;
+  endtask
+
+  // Staged register write, mirrored for the checkers.
+  task automatic stage(logic [11:0] addr, int value);
+    reg_write(addr, value);
+    case (addr)
+      REG_TRCD:    cfg_staged.t_rcd    = value;
+      REG_TRP:     cfg_staged.t_rp     = value;
+      REG_TRAS:    cfg_staged.t_ras    = value;
+      REG_TRC:     cfg_staged.t_rc     = value;
+      REG_TWR:     cfg_staged.t_wr     = value;
+      REG_TWTR:    cfg_staged.t_wtr    = value;
+      REG_TRTW:    cfg_staged.t_rtw    = value;
+      REG_TRRD:    cfg_staged.t_rrd    = value;
+      REG_TFAW:    cfg_staged.t_faw    = value;
+      REG_TCCDS:   cfg_staged.t_ccd_s  = value;
+      REG_TCCDL:   cfg_staged.t_ccd_l  = value;
+      REG_TRFCPB:  cfg_staged.t_rfcpb  = value;
+      REG_TRTP:    cfg_staged.t_rtp    = value;
+      REG_TRREFD:  cfg_staged.t_rrefd  = value;
+      REG_WL:      cfg_staged.wl       = value;
+      REG_RL:      cfg_staged.rl       = value;
+      REG_COLWIN:  cfg_staged.col_win  = value;
+      REG_BATCHWR: cfg_staged.batch_wr = value;
+      REG_BATCHRD: cfg_staged.batch_rd = value;
+      REG_TREFI:   cfg_staged.t_refi   = value;
+      default: ;
+    endcase
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_CNT_WR, u_tm.model.count_alloc, "CNT_WR");
+    reg_expect(REG_CNT_RD, u_tm.model.count_delivered, "CNT_RD");
+    reg_expect(REG_CNT_RCY, u_tm.model.count_recycle, "CNT_RCY");
+    reg_expect(REG_CNT_RREQ, u_tm.model.count_request, "CNT_RREQ");
+  endtask
+
+  // Default traffic: both write ports, random reads of written pointers.
+  task automatic traffic_on();
+    u_tm.wr_on[0]     = 1;
+    u_tm.wr_on[1]     = 1;
+    u_tm.wr_budget[0] = -1;
+    u_tm.wr_budget[1] = -1;
+    u_tm.rreq_mode    = u_tm.READ_RANDOM;
+    u_tm.read_budget  = -1;
+    u_tm.rcy_on       = 1;
+  endtask
+
+  // Stop new cells, read every written pointer, then wait for quiet ports.
+  task automatic drain(int limit = 20000);
+    longint start;
+    @(negedge clk);
+    u_tm.wr_on[0]     = 0;
+    u_tm.wr_on[1]     = 0;
+    u_tm.rreq_mode    = u_tm.READ_RANDOM;
+    u_tm.rreq_gap_pct = 0;
+    u_tm.read_min_age = 0;
+    u_tm.read_budget  = -1;
+    u_tm.reread_pct   = 0;
+    u_tm.rcy_on       = 1;
+    start = now_cycle();
+    while (!(u_tm.writers_idle() && u_tm.readable.size() == 0 && u_tm.reads_idle())) begin
+      cycles(16);
+      if (now_cycle() - start > limit) begin
+        fail("tb", $sformatf("drain incomplete after %0d cycles: %0d+%0d cells unallocated, %0d unread, %0d reads open",
+                             limit, u_tm.model.pending[0].size(), u_tm.model.pending[1].size(),
+                             u_tm.readable.size(), u_tm.model.next_request - u_tm.model.oldest));
+        return;
+      end
+    end
+    @(negedge clk);
+    u_tm.rcy_on = 0;
+    cycles(200);
+    check_counters();
+    @(negedge clk);
+    u_tm.rcy_on = 1;
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // workload: sustained random traffic and the throughput figure
+  // --------------------------------------------------------------------------
+  int warm_cycles   = 4000;
+  int window_cycles = 30000;
+
+  task automatic test_workload();
+    int fewest;
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    set_enable(1);
+    u_tm.wr_gap_pct   = 2;
+    u_tm.read_min_age = 64;
+    u_tm.mix_limit    = 256;
+    traffic_on();
+    cycles(warm_cycles);
+
+    @(negedge clk);
+    u_tm.window_cells = '{0, 0, 0, 0};
+    u_tm.window_start = now_cycle();
+    u_tm.measuring    = 1;
+    cycles(window_cycles);
+    @(negedge clk);
+    u_tm.measuring  = 0;
+    u_tm.window_end = now_cycle();
+
+    fewest = u_tm.window_cells[0];
+    for (int s = 1; s < 4; s++) if (u_tm.window_cells[s] < fewest) fewest = u_tm.window_cells[s];
+    $display("window %0d cycles, cells per slice %0d %0d %0d %0d", u_tm.window_end - u_tm.window_start,
+             u_tm.window_cells[0], u_tm.window_cells[1], u_tm.window_cells[2], u_tm.window_cells[3]);
+    if (fewest == 0) fail("workload", "a slice completed no cell in the window");
+    else $display("FIGURE slice_cycles_per_cell %0.2f", real'(u_tm.window_end - u_tm.window_start) / fewest);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: core reset alone with reads in flight at the PHY
+  // --------------------------------------------------------------------------
+  task automatic test_reset_core();
+    longint waited;
+    phy_rl = 40;
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    stage(REG_RL, 40);
+    set_enable(1, 1);
+    u_tm.read_min_age = 32;
+    traffic_on();
+    cycles(2500);
+
+    // reset a few cycles after an RD, so its data comes back after reset
+    waited = 0;
+    while (!(|(dfi_col_valid & ~dfi_col_write))) begin
+      cycles(1);
+      if (++waited > 2000) begin
+        fail("reset_core", "no RD seen before the reset");
+        break;
+      end
+    end
+    cycles(3);
+    if (u_tm.model.next_request == u_tm.model.oldest) fail("reset_core", "no read outstanding at the reset");
+    u_tm.probe_after_reset = 1;
+    core_reset(16);
+
+    // enable is written while the core is still in its aligned reset
+    set_enable(1);
+    reg_expect(REG_RL, 40, "RL after core reset");
+    reg_expect(REG_CTRL, 1, "CTRL after core reset");
+    cycles(3000);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_axi: AXI reset alone; enable and shadow survive
+  // --------------------------------------------------------------------------
+  task automatic test_reset_axi();
+    int unsigned progress_mark;
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    stage(REG_TRCD, 14);
+    stage(REG_TRAS, 29);
+    set_enable(1, 1);
+    traffic_on();
+    cycles(1500);
+    stage(REG_TRCD, 20);
+
+    axi_reset(6);
+    reg_expect(REG_TRCD, 14, "TRCD shadow after AXI reset");
+    reg_expect(REG_CTRL, 1, "CTRL after AXI reset");
+    reg_expect(REG_STATUS, 2, "STATUS after AXI reset");
+    progress_mark = u_tm.cells_read + u_tm.cells_written;
+    cycles(600);
+    if (u_tm.cells_read + u_tm.cells_written == progress_mark) fail("reset_axi", "traffic stopped after the AXI reset");
+
+    // the staged copy went back to its defaults
+    set_enable(0);
+    cycles(50);
+    set_enable(1, 1);
+    reg_expect(REG_TRCD, DEF_T_RCD, "TRCD after apply of the reset staged copy");
+    reg_expect(REG_TRAS, DEF_T_RAS, "TRAS after apply of the reset staged copy");
+    cycles(1500);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: read ports drop ready, in mid-cell too
+  // --------------------------------------------------------------------------
+  task automatic test_backpressure();
+    phy_rl = 8;
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    set_enable(1);
+    traffic_on();
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
+    u_tm.ready_drop_pct = '{25, 25};
+    cycles(2500);
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_IN_ORDER, u_tm.READY_IN_ORDER};
+    u_tm.ready_drop_pct = '{10, 10};
+    cycles(2000);
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_IN_ORDER};
+    u_tm.ready_drop_pct = '{40, 0};
+    cycles(1500);
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
+    cycles(1500);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fill_order: counting order, then one bank at a time with packets
+  // --------------------------------------------------------------------------
+  task automatic test_fill_order();
+    longint start;
+    u_tm.pool_counting(2048);
+    u_tm.rcy_in_order = 1;
+    set_enable(1);
+    start = now_cycle();
+    while (u_tm.listed_total() < 1024 && now_cycle() - start < 4000) cycles(16);
+    if (u_tm.listed_total() < 1024) fail("fill_order", $sformatf("only %0d pointers listed", u_tm.listed_total()));
+    @(negedge clk);
+    u_tm.wr_gap_pct = 0;
+    traffic_on();
+    cycles(2500);
+    drain();
+
+    @(negedge clk);
+    u_tm.rcy_on = 0;
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_BANK_MAJOR);
+    core_reset(20);
+    u_tm.rcy_in_order = 1;
+    u_tm.packet_min   = 2;
+    u_tm.wr_gap_pct   = 0;
+    traffic_on();
+    set_enable(1);
+    cycles(3000);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // collide: requests meeting on one bank, pointer or credit
+  // --------------------------------------------------------------------------
+  task automatic test_collide();
+    int bank6;
+    bank6 = $urandom_range(63, 0);
+    u_tm.pool_one_bank(bank6, 40);
+    set_enable(1);
+    u_tm.wr_gap_pct = 0;
+    traffic_on();
+    u_tm.rreq_mode = u_tm.READ_IMMEDIATE;
+    cycles(2000);
+
+    // the last queue credit of the bank
+    for (int round = 0; round < 3; round++) begin
+      set_enable(0);
+      cycles(300);
+      set_enable(1);
+      cycles(400);
+    end
+    drain();
+
+    u_tm.pool_one_bank(bank6 ^ 6'h10, 24);
+    traffic_on();
+    u_tm.rreq_mode  = u_tm.READ_IMMEDIATE;
+    u_tm.reread_pct = 10;
+    cycles(1500);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // refresh: frequent refresh under load, reads aimed at refreshed banks
+  // --------------------------------------------------------------------------
+  task automatic test_refresh();
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    stage(REG_TREFI, 100);
+    set_enable(1, 1);
+    traffic_on();
+    u_tm.rreq_mode = u_tm.READ_REFRESHED;
+    cycles(5000);
+    if (g_channel[0].u_slice_check.ref_count < 40 || g_channel[1].u_slice_check.ref_count < 40 ||
+        g_channel[2].u_slice_check.ref_count < 40 || g_channel[3].u_slice_check.ref_count < 40) begin
+      fail("refresh", "fewer than 40 REFpb in a pseudo-channel");
+    end
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // single: lone cells with gaps
+  // --------------------------------------------------------------------------
+  task automatic test_single();
+    u_tm.pool_random(8, 4'hf, u_tm.ORDER_SHUFFLED);
+    set_enable(1);
+    u_tm.packet_max   = 1;
+    u_tm.rreq_mode    = u_tm.READ_RANDOM;
+    u_tm.read_min_age = 60;
+    for (int count = 0; count < 48; count++) begin
+      int port;
+      port = $urandom_range(1, 0);
+      @(negedge clk);
+      u_tm.wr_budget[port] = 1;
+      u_tm.wr_on[port]     = 1;
+      cycles($urandom_range(160, 40));
+    end
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // regs: register file, apply and enable rules, AXI held off in core reset
+  // --------------------------------------------------------------------------
+  logic [11:0] timing_addr [20] = '{REG_TRCD, REG_TRP, REG_TRAS, REG_TRC, REG_TWR, REG_TWTR, REG_TRTW,
+                                    REG_TRRD, REG_TFAW, REG_TCCDS, REG_TCCDL, REG_TRFCPB, REG_TRTP,
+                                    REG_TRREFD, REG_WL, REG_RL, REG_COLWIN, REG_BATCHWR, REG_BATCHRD,
+                                    REG_TREFI};
+  int          timing_default [20] = '{DEF_T_RCD, DEF_T_RP, DEF_T_RAS, DEF_T_RC, DEF_T_WR, DEF_T_WTR, DEF_T_RTW,
+                                    DEF_T_RRD, DEF_T_FAW, DEF_T_CCD_S, DEF_T_CCD_L, DEF_T_RFCPB, DEF_T_RTP,
+                                    DEF_T_RREFD, DEF_WL, DEF_RL, DEF_COL_WIN, DEF_BATCH_WR, DEF_BATCH_RD,
+                                    DEF_T_REFI};
+  int          timing_slow [20]    = '{15, 14, 30, 44, 17, 31, 7, 3, 28, 1, 5, 140, 6, 8, 5, 24, 14, 8, 12, 150};
+  logic [11:0] unmapped_addr [6]   = '{12'h008, 12'h00c, 12'h060, 12'h07c, 12'h090, 12'hffc};
+
+  task automatic test_regs();
+    int          written [20];
+    logic [31:0] data;
+    longint      write_done;
+    longint      release_cycle;
+
+    // reset values
+    for (int i = 0; i < 20; i++) reg_expect(timing_addr[i], timing_default[i], "default");
+    reg_expect(REG_CTRL, 0, "CTRL after reset");
+    reg_expect(REG_STATUS, 0, "STATUS after reset");
+    for (int i = 0; i < 4; i++) reg_expect(REG_CNT_WR + 4 * i, 0, "counter after reset");
+
+    // unmapped addresses
+    for (int i = 0; i < 6; i++) begin
+      reg_write(unmapped_addr[i], 32'hffff_ffff, RESP_SLVERR);
+      reg_read(unmapped_addr[i], data, RESP_SLVERR);
+      if (data !== 0) fail("regs", $sformatf("unmapped %03h reads %08h", unmapped_addr[i], data));
+    end
+
+    // staged writes do not reach the shadow while enabled
+    set_enable(1);
+    for (int i = 0; i < 20; i++) begin
+      written[i] = (i == 19) ? $urandom_range(4095, 1) : $urandom_range(255, 1);
+      reg_write(timing_addr[i], 32'h5a5a_0000 | written[i]);
+    end
+    reg_write(REG_CTRL, 32'h3);
+    for (int i = 0; i < 20; i++) reg_expect(timing_addr[i], timing_default[i], "shadow while enabled");
+    reg_expect(REG_CTRL, 1, "CTRL reads apply as 0");
+    reg_expect(REG_STATUS, 2, "STATUS enable in force");
+
+    // apply while disabled
+    set_enable(0);
+    reg_write(REG_CTRL, 32'h2);
+    for (int i = 0; i < 20; i++) reg_expect(timing_addr[i], written[i], "shadow after apply");
+    reg_expect(REG_CTRL, 0, "CTRL after apply");
+    reg_expect(REG_STATUS, 0, "STATUS disabled");
+
+    // byte strobes
+    reg_write(REG_TREFI, 32'h0000_0abc, RESP_OKAY, 4'b0001);
+    reg_write(REG_CTRL, 32'h2);
+    reg_expect(REG_TREFI, (written[19] & 32'hf00) | 32'hbc, "TREFI after low-byte write");
+    reg_write(REG_TREFI, 32'h0000_0a00, RESP_OKAY, 4'b0010);
+    reg_write(REG_TRCD, 32'h0000_0077, RESP_OKAY, 4'b1110);
+    reg_write(REG_CTRL, 32'h2);
+    reg_expect(REG_TREFI, 32'ha00 | 32'hbc, "TREFI after second-byte write");
+    reg_expect(REG_TRCD, written[0], "TRCD after a write without byte 0");
+
+    // read-only registers ignore writes
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_write(REG_CNT_WR, 32'h1234_5678);
+    reg_expect(REG_STATUS, 0, "STATUS after write");
+    reg_expect(REG_CNT_WR, 0, "CNT_WR after write");
+
+    // traffic with slower timing than the defaults
+    for (int i = 0; i < 20; i++) stage(timing_addr[i], timing_slow[i]);
+    set_enable(1, 1);
+    for (int i = 0; i < 20; i++) reg_expect(timing_addr[i], timing_slow[i], "slow timing in force");
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    traffic_on();
+    cycles(2500);
+    drain();
+
+    // AXI write during core reset is held off, then takes effect
+    fork
+      begin
+        core_reset(40);
+        release_cycle = now_cycle();
+      end
+      begin
+        cycles(8);
+        reg_write(REG_CTRL, 32'h1);
+        write_done = now_cycle();
+      end
+    join
+    enable_allowed = 1;
+    if (write_done < release_cycle - 1) begin
+      fail("regs", $sformatf("AXI write completed at cycle %0d during core reset (released %0d)", write_done,
+                             release_cycle));
+    end
+    reg_expect(REG_CTRL, 1, "CTRL written during core reset");
+    for (int i = 0; i < 20; i++) reg_expect(timing_addr[i], timing_slow[i], "shadow after core reset");
+    traffic_on();
+    cycles(1500);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // full: empty and full free lists, queues, write buffer, reorder slots
+  // --------------------------------------------------------------------------
+  task automatic test_full();
+    int bank6;
+    int unsigned allocated;
+
+    // empty free list holds the writers
+    bank6 = $urandom_range(63, 0);
+    @(negedge clk);
+    u_tm.rcy_on = 0;
+    u_tm.pool_one_bank(bank6, 48);
+    set_enable(1);
+    @(negedge clk);
+    u_tm.wr_on[0] = 1;
+    u_tm.wr_on[1] = 1;
+    cycles(300);
+    if (u_tm.model.count_alloc != 0) fail("full", "allocation with empty free lists");
+    traffic_on();
+    u_tm.rreq_mode = u_tm.READ_IMMEDIATE;
+    cycles(800);
+
+    // full bank queue: nothing issues, so only four cells are allocated
+    drain();
+    set_enable(0);
+    @(negedge clk);
+    u_tm.rreq_mode = u_tm.READ_OFF;
+    u_tm.wr_on[0]  = 1;
+    u_tm.wr_on[1]  = 1;
+    allocated = u_tm.model.count_alloc;
+    cycles(400);
+    if (u_tm.model.count_alloc - allocated != 4) begin
+      fail("full", $sformatf("%0d cells allocated to one bank while disabled, queue depth is 4",
+                             u_tm.model.count_alloc - allocated));
+    end
+    @(negedge clk);
+    u_tm.rreq_mode = u_tm.READ_RANDOM;
+    cycles(200);
+    set_enable(1);
+    cycles(800);
+    drain();
+
+    // full free lists of one pseudo-channel
+    @(negedge clk);
+    u_tm.rcy_on    = 0;
+    u_tm.wr_on[0]  = 0;
+    u_tm.wr_on[1]  = 0;
+    u_tm.rreq_mode = u_tm.READ_OFF;
+    core_reset(20);
+    set_enable(1);
+    @(negedge clk);
+    u_tm.pool_random(24, 4'b0001, u_tm.ORDER_INTERLEAVED);
+    u_tm.rcy_in_order = 1;
+    u_tm.rcy_on       = 1;
+    cycles(1200);
+    if (u_tm.listed_total() != 257) fail("full", $sformatf("%0d pointers accepted into 16 full lists and the holding register",
+                                                         u_tm.listed_total()));
+
+    // full write buffer and reorder slots while disabled
+    set_enable(0);
+    @(negedge clk);
+    u_tm.wr_on[0] = 1;
+    u_tm.wr_on[1] = 1;
+    u_tm.wr_budget = '{16, 16};
+    allocated = u_tm.model.count_alloc;
+    cycles(400);
+    if (u_tm.model.count_alloc - allocated != 16) begin
+      fail("full", $sformatf("%0d cells allocated to one slice while disabled, write buffer holds 16",
+                             u_tm.model.count_alloc - allocated));
+    end
+    @(negedge clk);
+    u_tm.rreq_mode    = u_tm.READ_RANDOM;
+    u_tm.read_min_age = 0;
+    cycles(400);
+    set_enable(1);
+    cycles(1500);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // turnaround: write bursts then reads, read bursts then writes
+  // --------------------------------------------------------------------------
+  task automatic test_turnaround();
+    longint start;
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    set_enable(1);
+    u_tm.wr_gap_pct = 0;
+    for (int round = 0; round < 3; round++) begin
+
+      // write burst
+      @(negedge clk);
+      u_tm.rreq_mode = u_tm.READ_OFF;
+      u_tm.wr_budget = '{40, 40};
+      u_tm.wr_on     = '{1, 1};
+      start = now_cycle();
+      while (!(u_tm.writers_idle() && u_tm.cells_written == u_tm.model.count_alloc)) begin
+        cycles(8);
+        if (now_cycle() - start > 5000) begin
+          fail("turnaround", "write burst not issued after 5000 cycles");
+          break;
+        end
+      end
+
+      // read burst, with writes joining part way
+      @(negedge clk);
+      u_tm.rreq_mode    = u_tm.READ_RANDOM;
+      u_tm.rreq_gap_pct = 0;
+      u_tm.read_min_age = 0;
+      cycles(40 + 30 * round);
+      @(negedge clk);
+      u_tm.wr_budget = '{20, 20};
+      cycles(600);
+    end
+    drain();
+    for (int s = 0; s < 4; s++) begin
+      int unsigned turns;
+      case (s)
+        0: turns = g_channel[0].u_phy.u_check.write_to_read + g_channel[0].u_phy.u_check.read_to_write;
+        1: turns = g_channel[1].u_phy.u_check.write_to_read + g_channel[1].u_phy.u_check.read_to_write;
+        2: turns = g_channel[2].u_phy.u_check.write_to_read + g_channel[2].u_phy.u_check.read_to_write;
+        default: turns = g_channel[3].u_phy.u_check.write_to_read + g_channel[3].u_phy.u_check.read_to_write;
+      endcase
+      if (turns < 6) fail("turnaround", $sformatf("only %0d bus turnarounds on pc%0d", turns, s));
+    end
+  endtask
+
+endmodule

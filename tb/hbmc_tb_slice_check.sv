@@ -1,0 +1,323 @@
+// ============================================================================
+// hbmc_tb_slice_check.sv
+// Slice command rules in core cycles
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hbmc_tb_slice_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [1:0]  channel,
+
+  input logic        dfi_row_valid,
+  input logic [1:0]  dfi_row_cmd,
+  input logic [1:0]  dfi_row_bg,
+  input logic [1:0]  dfi_row_bank,
+  input logic        dfi_col_valid,
+  input logic        dfi_col_write,
+  input logic        dfi_col_ap,
+  input logic [1:0]  dfi_col_bg,
+  input logic [1:0]  dfi_col_bank,
+  input logic [4:0]  dfi_col_addr
+);
+
+  import hbmc_pkg::*;
+  import hbmc_tb_pkg::*;
+
+  localparam longint NEVER = -1000000;
+
+  // --------------------------------------------------------------------------
+  // Bank state
+  // --------------------------------------------------------------------------
+  bit       open_bank   [16];
+  longint   act_cycle   [16];
+  longint   ref_cycle   [16];
+  longint   ap_ready    [16];
+  int       col_count   [16];
+  bit       col_write   [16];
+  int       col_cell    [16];
+  bit [7:0] col_beats   [16];
+
+  // --------------------------------------------------------------------------
+  // Channel state
+  // --------------------------------------------------------------------------
+  longint   row_hist_cycle [$];
+  int       row_hist_bank  [$];
+  int       row_hist_kind  [$];
+  longint   last_row_cycle;
+  int       last_row_bank;
+  longint   col_cycle_any;
+  longint   col_cycle_bg   [4];
+  bit       other_between  [4];
+  longint   wr_cycle;
+  longint   rd_cycle;
+  bit [15:0] col_window;
+
+  bit       need_prea;
+  bit       prea_seen;
+  longint   prea_cycle;
+  longint   release_cycle;
+  int       reset_edges;
+  int       released_edges;
+  bit [15:0] round_mask;
+  int unsigned refs_since_reset;
+  longint   enabled_cycles;
+  bit       owed_reported;
+
+  int unsigned ref_count;
+
+  function automatic void clear();
+    for (int b = 0; b < 16; b++) begin
+      open_bank[b] = 0;
+      act_cycle[b] = NEVER;
+      ref_cycle[b] = NEVER;
+      ap_ready[b]  = NEVER;
+      col_count[b] = 0;
+      col_beats[b] = '0;
+    end
+    for (int g = 0; g < 4; g++) begin
+      col_cycle_bg[g]  = NEVER;
+      other_between[g] = 0;
+    end
+    row_hist_cycle.delete();
+    row_hist_bank.delete();
+    row_hist_kind.delete();
+    last_row_cycle   = NEVER;
+    last_row_bank    = -1;
+    col_cycle_any    = NEVER;
+    wr_cycle         = NEVER;
+    rd_cycle         = NEVER;
+    col_window       = '0;
+    need_prea        = 1;
+    prea_seen        = 0;
+    prea_cycle       = NEVER;
+    round_mask       = '0;
+    refs_since_reset = 0;
+    enabled_cycles   = 0;
+    owed_reported    = 0;
+  endfunction
+
+  initial clear();
+
+  function automatic void error(string message);
+    fail($sformatf("slice pc%0d", channel), message);
+  endfunction
+
+  function automatic string where_text(string kind, int bank, longint cycle);
+    return $sformatf("%s bg %0d bank %0d at cycle %0d", kind, bank / 4, bank % 4, cycle);
+  endfunction
+
+  function automatic void spacing(string kind, int bank, longint cycle, string rule, longint from,
+                                  int span);
+    if (from != NEVER && cycle - from < span) begin
+      error($sformatf("%s: %s is %0d cycles, needs %0d", where_text(kind, bank, cycle), rule, cycle - from,
+                      span));
+    end
+  endfunction
+
+  function automatic int max2(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // ACT and REFpb against the other banks
+  // --------------------------------------------------------------------------
+  function automatic void row_rules(string kind, int code, int bank, longint cycle);
+    if (last_row_cycle == cycle - 1 && last_row_bank == bank) begin
+      error($sformatf("%s: row command to the bank of the previous cycle", where_text(kind, bank, cycle)));
+    end
+    if (prea_seen) begin
+      spacing(kind, bank, cycle, "PREA after reset -> ACT/REFpb (tRP)", prea_cycle, cfg_force.t_rp);
+    end
+    foreach (row_hist_cycle[i]) begin
+      if (row_hist_bank[i] != bank) begin
+        spacing(kind, bank, cycle, $sformatf("row command to bank %0d -> this (tRRD)", row_hist_bank[i]),
+                row_hist_cycle[i], cfg_force.t_rrd);
+        if (row_hist_kind[i] != code) begin
+          spacing(kind, bank, cycle, $sformatf("REFpb/ACT to bank %0d -> this (tRREFD)", row_hist_bank[i]),
+                  row_hist_cycle[i], cfg_force.t_rrefd);
+        end
+      end
+    end
+    if (row_hist_cycle.size() == 4) begin
+      spacing(kind, bank, cycle, "fifth ACT/REFpb (tFAW)", row_hist_cycle[0], cfg_force.t_faw);
+      void'(row_hist_cycle.pop_front());
+      void'(row_hist_bank.pop_front());
+      void'(row_hist_kind.pop_front());
+    end
+    row_hist_cycle.push_back(cycle);
+    row_hist_bank.push_back(bank);
+    row_hist_kind.push_back(code);
+  endfunction
+
+  always @(posedge clk) begin
+    longint cycle;
+    bit     allowed;
+    cycle = now_cycle();
+
+    // reset windows
+    if (!rst_n) begin
+      reset_edges++;
+      released_edges = 0;
+    end
+    else begin
+      if (released_edges == 0) begin
+        clear();
+        release_cycle = cycle;
+      end
+      reset_edges = 0;
+      released_edges++;
+    end
+    allowed = enable_allowed || (cycle <= enable_off_cycle + 8);
+    if (enable_allowed && released_edges > 0 && cycle > 0) enabled_cycles++;
+
+    if (armed) begin
+
+      // nothing while the slice is held in reset
+      if (!rst_n && reset_edges > 8 && (dfi_row_valid || dfi_col_valid)) begin
+        error($sformatf("command at cycle %0d while the core is in reset", cycle));
+      end
+
+      // row command
+      if (dfi_row_valid && (rst_n || reset_edges <= 8)) begin
+        int bank;
+        bank = {dfi_row_bg, dfi_row_bank};
+        if (dfi_row_cmd == ROW_PREA) begin
+          if (!need_prea) begin
+            error($sformatf("second PREA at cycle %0d", cycle));
+          end
+          else if (rst_n) begin
+            spacing("PREA", 0, cycle, "end of reset -> PREA, max(tRFCpb, RL)", release_cycle,
+                    max2(cfg_force.t_rfcpb, cfg_force.rl));
+          end
+          need_prea  = 0;
+          prea_seen  = 1;
+          prea_cycle = cycle;
+          for (int b = 0; b < 16; b++) begin
+            open_bank[b] = 0;
+            col_count[b] = 0;
+            col_beats[b] = '0;
+          end
+          last_row_cycle = cycle;
+          last_row_bank  = -1;
+        end
+        else if (need_prea && rst_n) begin
+          error($sformatf("%s before the PREA that follows reset", where_text("row command", bank, cycle)));
+        end
+        else if (dfi_row_cmd == ROW_ACT) begin
+          if (!allowed) error($sformatf("%s while enable is 0", where_text("ACT", bank, cycle)));
+          if (open_bank[bank]) error($sformatf("%s: bank is open", where_text("ACT", bank, cycle)));
+          spacing("ACT", bank, cycle, "8th column -> ACT (auto-precharge)", ap_ready[bank], 0);
+          spacing("ACT", bank, cycle, "ACT -> ACT (tRC)", act_cycle[bank], cfg_force.t_rc);
+          spacing("ACT", bank, cycle, "REFpb -> ACT (tRFCpb)", ref_cycle[bank], cfg_force.t_rfcpb);
+          row_rules("ACT", ROW_ACT, bank, cycle);
+          open_bank[bank] = 1;
+          act_cycle[bank] = cycle;
+          col_count[bank] = 0;
+          col_beats[bank] = '0;
+          last_row_cycle  = cycle;
+          last_row_bank   = bank;
+        end
+        else if (dfi_row_cmd == ROW_REFPB) begin
+          ref_count++;
+          if (!allowed) error($sformatf("%s while enable is 0", where_text("REFpb", bank, cycle)));
+          if (open_bank[bank]) error($sformatf("%s: bank is open", where_text("REFpb", bank, cycle)));
+          spacing("REFpb", bank, cycle, "8th column -> REFpb (auto-precharge)", ap_ready[bank], 0);
+          spacing("REFpb", bank, cycle, "REFpb -> REFpb (tRFCpb)", ref_cycle[bank], cfg_force.t_rfcpb);
+          row_rules("REFpb", ROW_REFPB, bank, cycle);
+          ref_cycle[bank] = cycle;
+          last_row_cycle  = cycle;
+          last_row_bank   = bank;
+          if (round_mask[bank]) begin
+            error($sformatf("%s: bank refreshed twice in one round of 16 steps", where_text("REFpb", bank, cycle)));
+          end
+          round_mask[bank] = 1'b1;
+          if (round_mask == 16'hffff) round_mask = '0;
+          refs_since_reset++;
+        end
+      end
+
+      // column command
+      if (dfi_col_valid && (rst_n || reset_edges <= 8)) begin
+        int    bank;
+        int    bg;
+        int    window_count;
+        string kind;
+        bank = {dfi_col_bg, dfi_col_bank};
+        bg   = dfi_col_bg;
+        kind = dfi_col_write ? "WR" : "RD";
+        if (need_prea && rst_n) error($sformatf("%s before the PREA that follows reset", where_text(kind, bank, cycle)));
+        if (!allowed) error($sformatf("%s while enable is 0", where_text(kind, bank, cycle)));
+        if (!open_bank[bank]) error($sformatf("%s: bank is not open", where_text(kind, bank, cycle)));
+        spacing(kind, bank, cycle, "ACT -> column (tRCD)", act_cycle[bank], cfg_force.t_rcd);
+        spacing(kind, bank, cycle, "column -> column (tCCD_S)", col_cycle_any, cfg_force.t_ccd_s);
+        if (col_cycle_bg[bg] != NEVER && cycle - col_cycle_bg[bg] < cfg_force.t_ccd_l) begin
+          if (!other_between[bg] || cycle - col_cycle_bg[bg] < 2) begin
+            error($sformatf("%s: same bank group %0d cycles after the last column%s, needs %0d",
+                            where_text(kind, bank, cycle), cycle - col_cycle_bg[bg],
+                            other_between[bg] ? "" : " with none to another group between", cfg_force.t_ccd_l));
+          end
+        end
+        if (dfi_col_write) spacing(kind, bank, cycle, "RD -> WR (tRTW)", rd_cycle, cfg_force.t_rtw);
+        else spacing(kind, bank, cycle, "WR -> RD (tWTR)", wr_cycle, cfg_force.t_wtr);
+        window_count = $countones(col_window[14:0]) + 1;
+        if (window_count > cfg_force.col_win) begin
+          error($sformatf("%s: %0d columns in 16 cycles, at most %0d", where_text(kind, bank, cycle),
+                          window_count, cfg_force.col_win));
+        end
+
+        // the eight columns of one cell
+        if (col_count[bank] == 0) begin
+          col_write[bank] = dfi_col_write;
+          col_cell[bank]  = dfi_col_addr[4:3];
+        end
+        else if (col_write[bank] != dfi_col_write || col_cell[bank] != dfi_col_addr[4:3]) begin
+          error($sformatf("%s: column of another cell or direction before the open cell's eighth",
+                          where_text(kind, bank, cycle)));
+        end
+        if (col_beats[bank][dfi_col_addr[2:0]]) begin
+          error($sformatf("%s: beat %0d of the cell issued twice", where_text(kind, bank, cycle), dfi_col_addr[2:0]));
+        end
+        col_beats[bank][dfi_col_addr[2:0]] = 1'b1;
+        col_count[bank]++;
+        if (dfi_col_ap != (col_count[bank] == 8)) begin
+          error($sformatf("%s: auto-precharge %b on column %0d of the cell", where_text(kind, bank, cycle),
+                          dfi_col_ap, col_count[bank]));
+        end
+        if (dfi_col_ap || col_count[bank] == 8) begin
+          open_bank[bank] = 0;
+          col_count[bank] = 0;
+          col_beats[bank] = '0;
+          if (dfi_col_write) begin
+            ap_ready[bank] = cycle + cfg_force.wl + 4 + cfg_force.t_wr + cfg_force.t_rp + 1;
+          end
+          else begin
+            ap_ready[bank] = cycle + cfg_force.t_rtp + cfg_force.t_rp + 1;
+          end
+        end
+
+        for (int g = 0; g < 4; g++) begin
+          if (g != bg) other_between[g] = 1;
+        end
+        other_between[bg] = 0;
+        col_cycle_bg[bg]  = cycle;
+        col_cycle_any     = cycle;
+        if (dfi_col_write) wr_cycle = cycle;
+        else rd_cycle = cycle;
+      end
+      col_window = {col_window[14:0], dfi_col_valid === 1'b1 && (rst_n || reset_edges <= 8)};
+
+      // refresh steps owed
+      if (rst_n && cfg_force.t_refi != 0) begin
+        longint due;
+        due = enabled_cycles / cfg_force.t_refi;
+        if (due > longint'(refs_since_reset) + 5 && !owed_reported) begin
+          owed_reported = 1;
+          error($sformatf("%0d refresh steps owed at cycle %0d (at most 4)", due - refs_since_reset, cycle));
+        end
+      end
+    end
+  end
+
+endmodule

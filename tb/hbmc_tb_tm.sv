@@ -1,0 +1,717 @@
+// ============================================================================
+// hbmc_tb_tm.sv
+// Traffic manager agents and scoreboard
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hbmc_tb_tm (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  output logic          tm_wr0_valid,
+  input  logic          tm_wr0_ready,
+  output logic [255:0]  tm_wr0_data,
+  output logic          tm_wr0_sop,
+  input  logic          tm_wr0_ptr_valid,
+  input  logic [31:0]   tm_wr0_ptr,
+  output logic          tm_wr1_valid,
+  input  logic          tm_wr1_ready,
+  output logic [255:0]  tm_wr1_data,
+  output logic          tm_wr1_sop,
+  input  logic          tm_wr1_ptr_valid,
+  input  logic [31:0]   tm_wr1_ptr,
+
+  input  logic          tm_rd0_valid,
+  output logic          tm_rd0_ready,
+  input  logic [255:0]  tm_rd0_data,
+  input  logic          tm_rd0_last,
+  input  logic          tm_rd1_valid,
+  output logic          tm_rd1_ready,
+  input  logic [255:0]  tm_rd1_data,
+  input  logic          tm_rd1_last,
+
+  output logic          tm_rreq_valid,
+  input  logic          tm_rreq_ready,
+  output logic [31:0]   tm_rreq_ptr,
+  output logic          tm_rcy_valid,
+  input  logic          tm_rcy_ready,
+  output logic [31:0]   tm_rcy_ptr,
+
+  input  logic [3:0]    dfi_row_valid,
+  input  logic [7:0]    dfi_row_cmd,
+  input  logic [7:0]    dfi_row_bg,
+  input  logic [7:0]    dfi_row_bank,
+  input  logic [59:0]   dfi_row_addr,
+  input  logic [3:0]    dfi_col_valid,
+  input  logic [3:0]    dfi_col_write,
+  input  logic [7:0]    dfi_col_bg,
+  input  logic [7:0]    dfi_col_bank,
+  input  logic [19:0]   dfi_col_addr,
+  input  logic [1023:0] dfi_wrdata,
+  input  logic [3:0]    dfi_rddata_valid,
+  input  logic [127:0]  return_ptr,
+  input  logic [11:0]   return_beat
+);
+
+  import hbmc_pkg::*;
+  import hbmc_tb_pkg::*;
+  import hbmc_ref_model_pkg::*;
+
+  hbmc_ref_model model = new();
+
+  // --------------------------------------------------------------------------
+  // Knobs set by the test sequences
+  // --------------------------------------------------------------------------
+  bit wr_on           [2];
+  int wr_budget       [2] = '{-1, -1};
+  int wr_gap_pct          = 10;
+  int wr_gap_max          = 3;
+  int packet_min          = 1;
+  int packet_max          = 4;
+
+  int rreq_mode;
+  int rreq_gap_pct;
+  int read_min_age;
+  int read_budget         = -1;
+  int reread_pct;
+
+  bit rcy_on              = 1;
+  bit rcy_in_order;
+
+  int ready_mode      [2];
+  int ready_drop_pct  [2];
+  int ready_burst_max     = 12;
+
+  int stall_limit         = 5000;
+  int mix_limit;
+
+  // A read of a pointer that was never allocated returns undefined data in
+  // request order. It probes tm_rreq in the first cycle after a core reset.
+  localparam int unsigned PROBE_PTR = 32'h007f_ffc0;
+
+  bit probe_after_reset;
+  bit probe_pending;
+
+  localparam int READ_OFF       = 0;
+  localparam int READ_RANDOM    = 1;
+  localparam int READ_IMMEDIATE = 2;
+  localparam int READ_REFRESHED = 3;
+
+  localparam int ORDER_SHUFFLED    = 0;
+  localparam int ORDER_BANK_MAJOR  = 1;
+  localparam int ORDER_INTERLEAVED = 2;
+
+  localparam int READY_ALWAYS   = 0;
+  localparam int READY_RANDOM   = 1;
+  localparam int READY_IN_ORDER = 2;
+
+  // --------------------------------------------------------------------------
+  // Pointers owned by the TM
+  // --------------------------------------------------------------------------
+  int unsigned universe       [$];
+  int unsigned to_recycle     [$];
+  int unsigned readable       [$];
+  longint      alloc_cycle    [int unsigned];
+  int          reading        [int unsigned];
+  int unsigned just_allocated [$];
+
+  // --------------------------------------------------------------------------
+  // Statistics and the throughput window
+  // --------------------------------------------------------------------------
+  bit          measuring;
+  longint      window_start;
+  longint      window_end;
+  int unsigned window_cells [4];
+  int unsigned cells_written;
+  int unsigned cells_read;
+  int unsigned latency_checked;
+  int unsigned latency_void;
+  longint      last_progress;
+  longint      last_refresh_cycle;
+  int          last_refresh_bank = -1;
+
+  // --------------------------------------------------------------------------
+  // Port state
+  // --------------------------------------------------------------------------
+  logic         wr_valid  [2];
+  logic [255:0] wr_data   [2];
+  logic         wr_sop    [2];
+  logic         wr_ready  [2];
+  logic         ptr_valid [2];
+  logic [31:0]  ptr_value [2];
+  logic         rd_valid  [2];
+  logic         rd_ready  [2];
+  logic [255:0] rd_data   [2];
+  logic         rd_last   [2];
+
+  bit           cell_active [2];
+  int unsigned  cell_tag    [2];
+  int           cell_beat   [2];
+  bit           cell_sop    [2];
+  int           packet_left [2];
+  int           gap_left    [2];
+  int unsigned  next_tag = 1;
+  int unsigned  cells_started;
+  int unsigned  reads_chosen;
+
+  int           ready_hold [2];
+  logic         prev_rd_valid [2];
+  logic         prev_rd_ready [2];
+  logic [255:0] prev_rd_data  [2];
+  logic         prev_rd_last  [2];
+
+  logic [14:0]  open_row [4][16];
+
+  int           reset_edges;
+  int           release_edges = 100;
+
+  typedef struct {
+    longint index;
+    int     beat;
+    longint arrive;
+    int     port;
+    bit     voided;
+  } latency_t;
+  latency_t latency_pending [$];
+
+  assign tm_wr0_valid = wr_valid[0];
+  assign tm_wr0_data  = wr_data[0];
+  assign tm_wr0_sop   = wr_sop[0];
+  assign tm_wr1_valid = wr_valid[1];
+  assign tm_wr1_data  = wr_data[1];
+  assign tm_wr1_sop   = wr_sop[1];
+  assign tm_rd0_ready = rd_ready[0];
+  assign tm_rd1_ready = rd_ready[1];
+
+  assign wr_ready[0]  = tm_wr0_ready;
+  assign wr_ready[1]  = tm_wr1_ready;
+  assign ptr_valid[0] = tm_wr0_ptr_valid;
+  assign ptr_valid[1] = tm_wr1_ptr_valid;
+  assign ptr_value[0] = tm_wr0_ptr;
+  assign ptr_value[1] = tm_wr1_ptr;
+  assign rd_valid[0]  = tm_rd0_valid;
+  assign rd_valid[1]  = tm_rd1_valid;
+  assign rd_data[0]   = tm_rd0_data;
+  assign rd_data[1]   = tm_rd1_data;
+  assign rd_last[0]   = tm_rd0_last;
+  assign rd_last[1]   = tm_rd1_last;
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      wr_valid[p] = 1'b0;
+      wr_data[p]  = '0;
+      wr_sop[p]   = 1'b0;
+      rd_ready[p] = 1'b0;
+    end
+    tm_rreq_valid = 1'b0;
+    tm_rreq_ptr   = '0;
+    tm_rcy_valid  = 1'b0;
+    tm_rcy_ptr    = '0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointer sets
+  // --------------------------------------------------------------------------
+  function automatic int unsigned make_ptr(int bank6, int row, int cell_in_row);
+    int unsigned ptr;
+    ptr = 0;
+    ptr[5:0]   = bank6[5:0];
+    ptr[20:6]  = row[14:0];
+    ptr[22:21] = cell_in_row[1:0];
+    return ptr;
+  endfunction
+
+  function automatic void shuffle_universe();
+    for (int i = universe.size() - 1; i > 0; i--) begin
+      int j;
+      int unsigned swap;
+      j = $urandom_range(i, 0);
+      swap        = universe[i];
+      universe[i] = universe[j];
+      universe[j] = swap;
+    end
+  endfunction
+
+  // Random rows, per_bank pointers in each bank whose PC is in pc_mask.
+  function automatic void pool_random(int per_bank, bit [3:0] pc_mask, int order);
+    bit          used [int unsigned];
+    int unsigned by_bank [64][$];
+    universe.delete();
+    for (int bank6 = 0; bank6 < 64; bank6++) begin
+      if (pc_mask[bank6 % 4]) begin
+        int made;
+        made = 0;
+        while (made < per_bank) begin
+          int unsigned ptr;
+          ptr = make_ptr(bank6, $urandom_range(32766, 0), $urandom_range(3, 0));
+          if (!used.exists(ptr)) begin
+            used[ptr] = 1;
+            universe.push_back(ptr);
+            by_bank[bank6].push_back(ptr);
+            made++;
+          end
+        end
+      end
+    end
+    if (order == ORDER_SHUFFLED) shuffle_universe();
+    if (order == ORDER_INTERLEAVED) begin
+      universe.delete();
+      for (int i = 0; i < per_bank; i++) begin
+        for (int bank6 = 0; bank6 < 64; bank6++) begin
+          if (pc_mask[bank6 % 4]) universe.push_back(by_bank[bank6][i]);
+        end
+      end
+    end
+    restart_pool();
+  endfunction
+
+  function automatic void pool_counting(int count);
+    universe.delete();
+    for (int i = 0; i < count; i++) universe.push_back(i);
+    restart_pool();
+  endfunction
+
+  function automatic void pool_one_bank(int bank6, int count);
+    universe.delete();
+    for (int i = 0; i < count; i++) universe.push_back(make_ptr(bank6, 100 + i / 4, i % 4));
+    restart_pool();
+  endfunction
+
+  function automatic void restart_pool();
+    to_recycle = universe;
+    readable.delete();
+    alloc_cycle.delete();
+    reading.delete();
+    just_allocated.delete();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Queries for the test sequences
+  // --------------------------------------------------------------------------
+  function automatic bit writers_idle();
+    return !cell_active[0] && !cell_active[1] && model.pending[0].size() == 0 &&
+           model.pending[1].size() == 0;
+  endfunction
+
+  function automatic bit reads_idle();
+    return model.oldest == model.next_request && !tm_rreq_valid;
+  endfunction
+
+  function automatic int listed_total();
+    int total;
+    total = 0;
+    foreach (model.listed_per_bank[b]) total += model.listed_per_bank[b];
+    return total;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write port driver
+  // --------------------------------------------------------------------------
+  function automatic void drive_write(int p);
+    if (cell_active[p] && wr_valid[p] && wr_ready[p]) begin
+      if (cell_beat[p] == 0) model.write_start(p, cell_tag[p]);
+      cell_beat[p]++;
+      last_progress = now_cycle();
+      if (cell_beat[p] == 8) cell_active[p] = 0;
+      if ($urandom_range(99, 0) < wr_gap_pct) gap_left[p] = $urandom_range(wr_gap_max, 1);
+    end
+    else if (wr_valid[p] && !wr_ready[p]) begin
+      return;
+    end
+
+    // An even mix: writes may lead the reads by at most mix_limit cells.
+    if (!cell_active[p] && wr_on[p] && wr_budget[p] != 0 &&
+        (mix_limit == 0 || cells_started - reads_chosen < mix_limit)) begin
+      cells_started++;
+      cell_active[p] = 1;
+      cell_tag[p]    = next_tag;
+      cell_beat[p]   = 0;
+      next_tag++;
+      if (wr_budget[p] > 0) wr_budget[p]--;
+      if (packet_left[p] == 0) begin
+        packet_left[p] = $urandom_range(packet_max, packet_min);
+        cell_sop[p]    = 1;
+      end
+      else begin
+        cell_sop[p] = 0;
+      end
+      packet_left[p]--;
+    end
+
+    if (cell_active[p] && gap_left[p] == 0) begin
+      wr_valid[p] <= 1'b1;
+      wr_data[p]  <= beat_data(cell_tag[p], cell_beat[p]);
+      wr_sop[p]   <= (cell_beat[p] == 0) ? cell_sop[p] : 1'($urandom_range(1, 0));
+    end
+    else begin
+      if (gap_left[p] > 0) gap_left[p]--;
+      wr_valid[p] <= 1'b0;
+      wr_sop[p]   <= 1'($urandom_range(1, 0));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read request driver
+  // --------------------------------------------------------------------------
+  function automatic int pick_readable(longint tick);
+    int low;
+    int high;
+    if (readable.size() == 0) return -1;
+    if (rreq_mode == READ_IMMEDIATE && just_allocated.size() > 0) begin
+      int unsigned ptr;
+      ptr = just_allocated[$];
+      foreach (readable[i]) if (readable[i] == ptr) return i;
+    end
+    if (rreq_mode == READ_REFRESHED && last_refresh_bank >= 0 && tick - last_refresh_cycle < 150) begin
+      foreach (readable[i]) begin
+        if (readable[i][5:0] == last_refresh_bank[5:0]) return i;
+      end
+    end
+
+    // readable is in allocation order: pick among those old enough
+    low  = 0;
+    high = readable.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (tick - alloc_cycle[readable[middle]] >= read_min_age) low = middle + 1;
+      else high = middle;
+    end
+    if (low == 0) return -1;
+    return $urandom_range(low - 1, 0);
+  endfunction
+
+  function automatic void drive_request(longint tick);
+    if (tm_rreq_valid && tm_rreq_ready) begin
+      void'(model.request(tm_rreq_ptr));
+      last_progress = tick;
+      tm_rreq_valid <= 1'b0;
+    end
+    else if (tm_rreq_valid) begin
+      return;
+    end
+
+    if (probe_pending) begin
+      probe_pending = 0;
+      tm_rreq_valid <= 1'b1;
+      tm_rreq_ptr   <= PROBE_PTR;
+    end
+    else if (rreq_mode != READ_OFF && read_budget != 0 && $urandom_range(99, 0) >= rreq_gap_pct) begin
+      int unsigned ptr;
+      int          index;
+      bit          chosen;
+      chosen = 0;
+      if (reread_pct > 0 && reading.num() > 0 && $urandom_range(99, 0) < reread_pct) begin
+        void'(reading.first(ptr));
+        chosen = 1;
+      end
+      else begin
+        index = pick_readable(tick);
+        if (index >= 0) begin
+          ptr = readable[index];
+          readable.delete(index);
+          chosen = 1;
+        end
+      end
+      if (chosen) begin
+        if (reading.exists(ptr)) reading[ptr]++;
+        else reading[ptr] = 1;
+        if (read_budget > 0) read_budget--;
+        reads_chosen++;
+        tm_rreq_valid <= 1'b1;
+        tm_rreq_ptr   <= ptr;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Recycle driver
+  // --------------------------------------------------------------------------
+  function automatic void drive_recycle(longint tick);
+    if (tm_rcy_valid && tm_rcy_ready) begin
+      model.error = "";
+      if (!model.recycle(tm_rcy_ptr)) fail("tm_rcy", model.error);
+      last_progress = tick;
+      tm_rcy_valid <= 1'b0;
+    end
+    else if (tm_rcy_valid) begin
+      return;
+    end
+
+    if (rcy_on && to_recycle.size() > 0) begin
+      int index;
+      index = rcy_in_order ? 0 : $urandom_range(to_recycle.size() - 1, 0);
+      tm_rcy_valid <= 1'b1;
+      tm_rcy_ptr   <= to_recycle[index];
+      to_recycle.delete(index);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read port ready
+  // --------------------------------------------------------------------------
+  function automatic void drive_ready(int p);
+    bit ready;
+    ready = 1;
+    if (ready_mode[p] == READY_IN_ORDER) begin
+      // Take cell n only once cell n-1 on the other port has ended.
+      ready = model.next_on_port[1-p] >= model.next_on_port[p];
+    end
+    if (ready_mode[p] != READY_ALWAYS) begin
+      if (ready_hold[p] > 0) begin
+        ready_hold[p]--;
+        ready = 0;
+      end
+      else if ($urandom_range(99, 0) < ready_drop_pct[p]) begin
+        ready_hold[p] = $urandom_range(ready_burst_max, 1) - 1;
+        ready = 0;
+      end
+    end
+    rd_ready[p] <= ready;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset: the block loses every cell and every listed pointer
+  // --------------------------------------------------------------------------
+  function automatic void reset_traffic();
+    model.reset();
+    restart_pool();
+    cells_started = 0;
+    reads_chosen  = 0;
+    latency_pending.delete();
+    for (int p = 0; p < 2; p++) begin
+      cell_active[p]   = 0;
+      packet_left[p]   = 0;
+      gap_left[p]      = 0;
+      ready_hold[p]    = 0;
+      prev_rd_valid[p] = 0;
+      wr_valid[p]     <= 1'b0;
+      rd_ready[p]     <= 1'b1;
+    end
+    tm_rreq_valid <= 1'b0;
+    tm_rcy_valid  <= 1'b0;
+    probe_pending  = probe_after_reset;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Every core tick: monitors first, then drivers
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    longint tick;
+    tick = now_cycle();
+
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges == 1) reset_traffic();
+      if (armed && reset_edges > 4 && (tm_wr0_ready || tm_wr1_ready || tm_rreq_ready || tm_rcy_ready)) begin
+        fail("tm", $sformatf("ready high during core reset (wr0 %b wr1 %b rreq %b rcy %b)", tm_wr0_ready,
+                             tm_wr1_ready, tm_rreq_ready, tm_rcy_ready));
+      end
+      last_progress = tick;
+    end
+    else if (armed) begin
+      reset_edges = 0;
+      release_edges++;
+      if (release_edges <= 5 && (tm_wr0_ready || tm_wr1_ready || tm_rreq_ready || tm_rcy_ready)) begin
+        fail("tm", $sformatf("ready high in cycle %0d after core reset (wr0 %b wr1 %b rreq %b rcy %b)",
+                             release_edges, tm_wr0_ready, tm_wr1_ready, tm_rreq_ready, tm_rcy_ready));
+      end
+      monitor_returns(tick);
+      monitor_read_ports(tick);
+      monitor_latency(tick);
+      monitor_dfi(tick);
+      monitor_allocations(tick);
+      for (int p = 0; p < 2; p++) drive_write(p);
+      drive_request(tick);
+      drive_recycle(tick);
+      for (int p = 0; p < 2; p++) drive_ready(p);
+      just_allocated.delete();
+      if (!(writers_idle() && reads_idle() && !tm_rcy_valid)) begin
+        if (tick - last_progress > stall_limit) begin
+          fail("tm", $sformatf("no progress on any TM port for %0d cycles", stall_limit));
+          last_progress = tick;
+        end
+      end
+      else begin
+        last_progress = tick;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // PHY read data: start of the read latency bound
+  // --------------------------------------------------------------------------
+  function automatic void monitor_returns(longint tick);
+    for (int s = 0; s < 4; s++) begin
+      if (dfi_rddata_valid[s] === 1'b1) begin
+        longint index;
+        index = model.phy_return(return_ptr[s*32 +: 32], return_beat[s*3 +: 3]);
+        if (index >= 0 && index == model.oldest) begin
+          latency_t entry;
+          entry.index  = index;
+          entry.beat   = return_beat[s*3 +: 3];
+          entry.arrive = tick;
+          entry.port   = model.port_of(index);
+          entry.voided = 0;
+          latency_pending.push_back(entry);
+        end
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read ports: order, data, last, stream rules, start rule
+  // --------------------------------------------------------------------------
+  function automatic void monitor_read_ports(longint tick);
+    longint index [2];
+    for (int p = 0; p < 2; p++) begin
+      index[p] = -1;
+      if (prev_rd_valid[p] === 1'b1 && prev_rd_ready[p] !== 1'b1) begin
+        if (rd_valid[p] !== 1'b1 || rd_data[p] !== prev_rd_data[p] || rd_last[p] !== prev_rd_last[p]) begin
+          fail($sformatf("tm_rd%0d", p), "valid, data or last changed before ready");
+        end
+      end
+      if (rd_valid[p] === 1'bx) fail($sformatf("tm_rd%0d", p), "valid is unknown");
+      if (rd_valid[p] === 1'b1 && rd_ready[p] === 1'b1) begin
+        bit done;
+        model.error = "";
+        index[p] = model.deliver(p, rd_data[p], rd_last[p], tick, done);
+        if (model.error != "") fail($sformatf("tm_rd%0d", p), model.error);
+        last_progress = tick;
+        if (done) begin
+          int unsigned ptr;
+          ptr = model.reads[index[p]].ptr;
+          cells_read++;
+          if (measuring) window_cells[ptr[1:0]]++;
+          if (reading.exists(ptr)) begin
+            reading[ptr]--;
+            if (reading[ptr] == 0) begin
+              reading.delete(ptr);
+              model.release_pointer(ptr);
+              to_recycle.push_back(ptr);
+            end
+          end
+        end
+      end
+      prev_rd_valid[p] = rd_valid[p];
+      prev_rd_ready[p] = rd_ready[p];
+      prev_rd_data[p]  = rd_data[p];
+      prev_rd_last[p]  = rd_last[p];
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (index[p] >= 0 && !model.start_rule_ok(index[p], tick)) begin
+        fail($sformatf("tm_rd%0d", p), $sformatf("beat of read %0d sent before beat 0 of read %0d", index[p],
+                                                 index[p] - 1));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read latency bound, PHY port to TM port
+  // --------------------------------------------------------------------------
+  function automatic void monitor_latency(longint tick);
+    int i;
+    i = 0;
+    while (i < latency_pending.size()) begin
+      latency_t entry;
+      bit       remove;
+      entry  = latency_pending[i];
+      remove = 0;
+      if (!model.reads.exists(entry.index)) begin
+        remove = 1;
+      end
+      else if (model.reads[entry.index].beat_edge[entry.beat] >= 0) begin
+        if (!entry.voided) latency_checked++;
+        else latency_void++;
+        remove = 1;
+      end
+      else begin
+        if (rd_ready[entry.port] !== 1'b1) entry.voided = 1;
+        if (entry.beat > 0 && tick == entry.arrive + 7 &&
+            model.reads[entry.index].beat_edge[entry.beat - 1] < 0) begin
+          entry.voided = 1;
+        end
+        if (tick >= entry.arrive + 8) begin
+          if (!entry.voided) begin
+            fail($sformatf("tm_rd%0d", entry.port),
+                 $sformatf("read %0d beat %0d (pointer %08h) at the PHY in cycle %0d has not left by cycle %0d",
+                           entry.index, entry.beat, model.reads[entry.index].ptr, entry.arrive,
+                           entry.arrive + 8));
+          end
+          else begin
+            latency_void++;
+          end
+          remove = 1;
+        end
+      end
+      if (remove) latency_pending.delete(i);
+      else begin
+        latency_pending[i] = entry;
+        i++;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // PHY commands: written data and issued reads
+  // --------------------------------------------------------------------------
+  function automatic void monitor_dfi(longint tick);
+    for (int s = 0; s < 4; s++) begin
+      if (dfi_row_valid[s] === 1'b1) begin
+        int bank;
+        bank = {dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]};
+        if (dfi_row_cmd[s*2 +: 2] == ROW_ACT) open_row[s][bank] = dfi_row_addr[s*15 +: 15];
+        if (dfi_row_cmd[s*2 +: 2] == ROW_REFPB) begin
+          last_refresh_bank  = {dfi_row_bank[s*2 +: 2], dfi_row_bg[s*2 +: 2], s[1:0]};
+          last_refresh_cycle = tick;
+        end
+      end
+      if (dfi_col_valid[s] === 1'b1) begin
+        int          bank;
+        int unsigned ptr;
+        int          beat;
+        bank = {dfi_col_bg[s*2 +: 2], dfi_col_bank[s*2 +: 2]};
+        ptr  = {9'd0, dfi_col_addr[s*5+3 +: 2], open_row[s][bank], dfi_col_bank[s*2 +: 2],
+                dfi_col_bg[s*2 +: 2], s[1:0]};
+        beat = dfi_col_addr[s*5 +: 3];
+        last_progress = tick;
+        model.error = "";
+        if (dfi_col_write[s]) begin
+          bit complete;
+          if (!model.phy_write(ptr, beat, dfi_wrdata[s*256 +: 256], complete)) fail($sformatf("dfi%0d", s), model.error);
+          if (complete) begin
+            cells_written++;
+            if (measuring) window_cells[s]++;
+          end
+        end
+        else begin
+          if (!model.phy_read(ptr, beat)) fail($sformatf("dfi%0d", s), model.error);
+        end
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Allocated pointers
+  // --------------------------------------------------------------------------
+  function automatic void monitor_allocations(longint tick);
+    for (int p = 0; p < 2; p++) begin
+      if (ptr_valid[p] === 1'bx) fail($sformatf("tm_wr%0d", p), "ptr_valid is unknown");
+      if (ptr_valid[p] === 1'b1) begin
+        model.error = "";
+        if (!model.allocate(p, ptr_value[p])) begin
+          fail($sformatf("tm_wr%0d", p), model.error);
+        end
+        else begin
+          readable.push_back(ptr_value[p]);
+          alloc_cycle[ptr_value[p]] = tick;
+          just_allocated.push_back(ptr_value[p]);
+        end
+        last_progress = tick;
+      end
+    end
+  endfunction
+
+endmodule
