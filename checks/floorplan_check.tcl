@@ -125,7 +125,7 @@ set units [$block getDbUnitsPerMicron]
 puts "$level: $design"
 
 # ----------------------------------------------------------------------------
-# Geometry and netlist helpers
+# Geometry and netlist queries
 # ----------------------------------------------------------------------------
 proc um {dbu} {
   expr {double($dbu) / $::units}
@@ -226,7 +226,7 @@ proc pin_side {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Port helpers
+# Port queries
 # ----------------------------------------------------------------------------
 proc port_edge {bterm} {
   if {[llength [$bterm getBPins]] == 0} {
@@ -321,7 +321,7 @@ proc report_bump_order {item prefix} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan helpers
+# Scan queries
 # ----------------------------------------------------------------------------
 # The clock port behind a clock pin, through buffers and clock gates
 proc clock_source {iterm} {

@@ -57,7 +57,7 @@ package hbmc_tb_pkg;
   int phy_rl = 24;
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Utility functions
   // --------------------------------------------------------------------------
   function automatic longint now_cycle();
     return edge_count;
