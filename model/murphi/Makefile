@@ -8,7 +8,7 @@ CC         ?= cc
 THREADS    ?= 4
 TIME_LIMIT ?= 300
 BUILD      ?= ../../build/model
-MODELS     := read_order sched_pipe
+MODELS     := read_order sched_pipe sched_refresh
 
 .PHONY: all clean rumur-present $(addprefix run-,$(MODELS))
 .SECONDARY:
@@ -20,6 +20,15 @@ rumur-present:
 
 $(BUILD)/%.c: %.m | rumur-present
 	mkdir -p $(BUILD)
+	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
+
+# The refresh run of the pipeline model holds at most two requests.
+$(BUILD)/sched_refresh.m: sched_pipe.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  REFRESH         : false;/  REFRESH         : true;/' \
+	    -e 's/^  OUTSTANDING     : BANKS + CELLS;/  OUTSTANDING     : 2;/' $< > $@
+
+$(BUILD)/sched_refresh.c: $(BUILD)/sched_refresh.m | rumur-present
 	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
@@ -37,4 +46,4 @@ $(addprefix run-,$(MODELS)): run-%: $(BUILD)/% | rumur-present
 	echo "model $*: PASS"
 
 clean:
-	rm -f $(addprefix $(BUILD)/,$(MODELS) $(MODELS:=.c) $(MODELS:=.log))
+	rm -f $(addprefix $(BUILD)/,$(MODELS) $(MODELS:=.c) $(MODELS:=.log) sched_refresh.m)

@@ -1,44 +1,62 @@
 -- ============================================================================
 -- read_order.m
--- Read ordering, credit and recycle message model
+-- Read ordering, reorder slot and credit message model
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 const
-  SLICES       : 2;
+  SLICES       : 1;
   BANKS        : 2;
-  POINTERS     : 3;
-  QUEUE_DEPTH  : 1;
+  POINTERS     : 4;
+  QUEUE_DEPTH  : 2;
   WBUF_SLOTS   : 1;
   ROB_SLOTS    : 2;
+  READ_RING    : 4;
   READ_QUEUE   : 1;
-  LIST_DEPTH   : 1;
   BEATS        : 2;
+  BATCH        : 1;
 
-  -- Set to false to allocate reorder slots by a running count and return
-  -- the reorder credit as soon as a cell is sent, which loses cells.
+  -- Set to false to return the read credit as soon as a cell is sent, not
+  -- in ring order, which gives out a ring entry still in use.
   ROB_FREE_IN_ORDER : true;
 
   -- Set to false to let beat 0 of a write reach the slice before its
   -- request, which is an unexpected message.
   REQUEST_BEFORE_DATA : true;
 
+  -- Set to false to let the read queue head enter the slice ahead of a
+  -- posted write, which returns stale data.
+  POSTED_WRITE_FIRST : true;
+
+  -- Set to false to activate a read whenever one reorder slot is free,
+  -- which deadlocks the in-order drain.
+  READ_RESERVE : true;
+
+  -- Set to true to let a read pass an older write to the same cell, which
+  -- returns stale data.
+  READ_PASSES_WRITE : false;
+
+  -- Set to true to compare only the low row bits, as the bank queue does.
+  PARTIAL_ROW_MATCH : false;
+
 type
   SliceId   : 0..SLICES-1;
   BankId    : 0..BANKS-1;
   Pointer   : 0..POINTERS-1;
-  Data      : 0..1;
+  Data      : boolean;
   PortId    : 0..1;
   GatherId  : 0..1;
   WbufId    : 0..WBUF_SLOTS-1;
   RobId     : 0..ROB_SLOTS-1;
+  RingId    : 0..READ_RING-1;
+  EntryId   : 0..QUEUE_DEPTH-1;
   BeatCount : 0..BEATS;
 
-  OwnerState : enum { TM_OWNED, TM_RECYCLING, TM_FREE, TM_WRITTEN, TM_READING };
+  OwnerState : enum { TM_OWNED, TM_FREE, TM_WRITTEN, TM_READING };
   TmPolicy   : enum { PORTS_INDEPENDENT, PORT1_WAITS_PORT0 };
-  RobState   : enum { ROB_FREE, ROB_ISSUE, ROB_SEND, ROB_DONE };
+  RingState  : enum { RING_FREE, RING_WAIT, RING_ACTIVE, RING_DONE };
   WbufState  : enum { WBUF_FREE, WBUF_WAIT, WBUF_FULL };
 
   PointerReg : record
@@ -46,15 +64,16 @@ type
     ptr   : Pointer;
   end;
 
+  -- tag is the write-buffer slot of a write or the ring index of a read
   QueueEntry : record
     write : boolean;
     ptr   : Pointer;
-    slot  : 0..3;
+    tag   : RingId;
   end;
 
   BankQueue : record
     count   : 0..QUEUE_DEPTH;
-    entries : array [0..QUEUE_DEPTH-1] of QueueEntry;
+    entries : array [EntryId] of QueueEntry;
   end;
 
   ReadQueue : record
@@ -62,22 +81,21 @@ type
     ptrs  : array [0..READ_QUEUE-1] of Pointer;
   end;
 
-  WriteFlight : record
-    valid : boolean;
-    data  : Data;
-  end;
-
   WbufSlot : record
     state : WbufState;
-    data  : Data;
+  end;
+
+  RingEntry : record
+    state  : RingState;
+    ptr    : Pointer;
+    gather : GatherId;
+    slot   : RobId;
   end;
 
   RobSlot : record
-    state  : RobState;
-    data   : Data;
-    ptr    : Pointer;
-    gather : GatherId;
-    sent   : BeatCount;
+    busy  : boolean;
+    data  : Data;
+    sent  : BeatCount;
   end;
 
   GatherSlot : record
@@ -108,50 +126,53 @@ type
 -- State
 -- ----------------------------------------------------------------------------
 var
-  -- traffic manager and ghost data
+  -- traffic manager
   policy       : TmPolicy;
   owner        : array [Pointer] of OwnerState;
-  written      : array [Pointer] of Data;
 
   -- top
-  in_list      : array [Pointer] of boolean;
-  recycle_hold : PointerReg;
-  request_hold : PointerReg;
   bank_credit  : array [SliceId] of array [BankId] of 0..QUEUE_DEPTH;
   wbuf_credit  : array [SliceId] of 0..WBUF_SLOTS;
-  rob_credit   : array [SliceId] of 0..ROB_SLOTS;
+  read_credit  : array [SliceId] of 0..READ_RING;
   read_queue   : array [SliceId] of ReadQueue;
   posted_write : array [SliceId] of PointerReg;
-  write_flight : array [SliceId] of WriteFlight;
+  write_flight : array [SliceId] of boolean;
   order        : OrderFifo;
   order_gather : array [SliceId] of GatherId;
   next_port    : PortId;
   gather       : array [SliceId] of array [GatherId] of GatherSlot;
   port         : array [PortId] of ReadPort;
 
-  -- credit returns in flight
-  bank_free    : array [SliceId] of array [BankId] of 0..QUEUE_DEPTH;
+  -- cell credit returns in flight
   gather_free  : array [SliceId] of array [GatherId] of boolean;
 
   -- slices
   bank_queue   : array [SliceId] of array [BankId] of BankQueue;
   wbuf         : array [SliceId] of array [WbufId] of WbufSlot;
-  rob          : array [SliceId] of array [RobId] of RobSlot;
-  rob_head     : array [SliceId] of RobId;
-  rob_alloc    : array [SliceId] of RobId;
+  ring         : array [SliceId] of array [RingId] of RingEntry;
+  ring_head    : array [SliceId] of RingId;
+  ring_alloc   : array [SliceId] of RingId;
   read_index   : array [SliceId] of GatherId;
+  rob          : array [SliceId] of array [RobId] of RobSlot;
   cell_credit  : array [SliceId] of array [GatherId] of boolean;
+  batch_write  : array [SliceId] of boolean;
+  batch_count  : array [SliceId] of 0..BATCH;
+
+  -- Data is true when it is the last write allocated to its pointer. A
+  -- pointer's old data is never read after its next allocation, so this
+  -- stands for the data value itself.
   memory       : array [Pointer] of Data;
 
 -- ----------------------------------------------------------------------------
 -- Pointer map
 -- ----------------------------------------------------------------------------
 
--- Two pointers share slice 0 bank 0 so that credits and lists collide, and
--- the last pointer sits in slice 1 so that the order crosses slices.
+-- Pointers 0 and 1 share bank 0 and pointers 2 and 3 share bank 1, so
+-- that two reads can be activated ahead of the two oldest. Any further
+-- pointer goes to slice 1.
 function slice_of(p : Pointer) : SliceId;
 begin
-  if p = POINTERS - 1 then
+  if p >= 4 then
     return 1;
   end;
   return 0;
@@ -159,56 +180,50 @@ end;
 
 function bank_of(p : Pointer) : BankId;
 begin
-  if p >= 2 & p < POINTERS - 1 then
+  return (p % 4) / 2;
+end;
+
+-- Pointer 1 lies in row 16, with the same cell index as pointer 0 in row 0.
+function row_of(p : Pointer) : 0..16;
+begin
+  if p % 4 = 1 then
+    return 16;
+  end;
+  return 0;
+end;
+
+function cell_of(p : Pointer) : 0..1;
+begin
+  if p % 4 = 3 then
     return 1;
   end;
   return 0;
 end;
 
-function list_count(s : SliceId; b : BankId) : 0..POINTERS;
-var n : 0..POINTERS;
+function same_cell(a : Pointer; b : Pointer) : boolean;
 begin
-  n := 0;
-  for p : Pointer do
-    if in_list[p] & slice_of(p) = s & bank_of(p) = b then
-      n := n + 1;
-    end;
-  endfor;
-  return n;
+  if slice_of(a) != slice_of(b) | bank_of(a) != bank_of(b) | cell_of(a) != cell_of(b) then
+    return false;
+  end;
+  if PARTIAL_ROW_MATCH then
+    return row_of(a) % 16 = row_of(b) % 16;
+  end;
+  return row_of(a) = row_of(b);
 end;
 
 function can_allocate(p : Pointer) : boolean;
 begin
-  return in_list[p]
+  return owner[p] = TM_FREE
        & bank_credit[slice_of(p)][bank_of(p)] > 0
        & wbuf_credit[slice_of(p)] > 0
-       & !write_flight[slice_of(p)].valid
+       & !write_flight[slice_of(p)]
        & !posted_write[slice_of(p)].valid;
 end;
 
--- A recycle held on a full list makes its bank the preferred one.
-function preferred_elsewhere(p : Pointer) : boolean;
-var held : Pointer;
-begin
-  if !recycle_hold.valid then
-    return false;
-  end;
-  held := recycle_hold.ptr;
-  if list_count(slice_of(held), bank_of(held)) < LIST_DEPTH then
-    return false;
-  end;
-  if slice_of(p) = slice_of(held) & bank_of(p) = bank_of(held) then
-    return false;
-  end;
-  return exists q : Pointer do
-    can_allocate(q) & slice_of(q) = slice_of(held) & bank_of(q) = bank_of(held)
-  endexists;
-end;
-
 -- ----------------------------------------------------------------------------
--- Queue helpers
+-- Queue operations
 -- ----------------------------------------------------------------------------
-procedure push_bank(s : SliceId; b : BankId; write : boolean; p : Pointer; slot : 0..3);
+procedure push_bank(s : SliceId; b : BankId; write : boolean; p : Pointer; tag : RingId);
 var n : 0..QUEUE_DEPTH;
 begin
   n := bank_queue[s][b].count;
@@ -217,15 +232,16 @@ begin
   end;
   bank_queue[s][b].entries[n].write := write;
   bank_queue[s][b].entries[n].ptr := p;
-  bank_queue[s][b].entries[n].slot := slot;
+  bank_queue[s][b].entries[n].tag := tag;
   bank_queue[s][b].count := n + 1;
 end;
 
-procedure pop_bank(s : SliceId; b : BankId);
+-- An entry leaves from any place and the younger ones move up.
+procedure pop_bank(s : SliceId; b : BankId; i : EntryId);
 begin
-  for i := 0 to QUEUE_DEPTH - 1 do
-    if i + 1 < QUEUE_DEPTH then
-      bank_queue[s][b].entries[i] := bank_queue[s][b].entries[i + 1];
+  for j : EntryId do
+    if j >= i & j + 1 < QUEUE_DEPTH then
+      bank_queue[s][b].entries[j] := bank_queue[s][b].entries[j + 1];
     end;
   endfor;
   bank_queue[s][b].count := bank_queue[s][b].count - 1;
@@ -254,10 +270,83 @@ begin
   undefine order.entries[order.count];
 end;
 
-procedure free_rob_slot(s : SliceId; r : RobId);
+-- ----------------------------------------------------------------------------
+-- Scheduler eligibility
+-- ----------------------------------------------------------------------------
+function free_slots(s : SliceId) : 0..ROB_SLOTS;
+var n : 0..ROB_SLOTS;
 begin
-  undefine rob[s][r];
-  rob[s][r].state := ROB_FREE;
+  n := 0;
+  for r : RobId do
+    if !rob[s][r].busy then
+      n := n + 1;
+    end;
+  endfor;
+  return n;
+end;
+
+-- Ring index of the oldest read not yet activated, or READ_RING if none
+function oldest_waiting(s : SliceId) : 0..READ_RING;
+var i : RingId;
+begin
+  for k : RingId do
+    i := (ring_head[s] + k) % READ_RING;
+    if ring[s][i].state = RING_WAIT then
+      return i;
+    end;
+  endfor;
+  return READ_RING;
+end;
+
+function blocked(s : SliceId; b : BankId; i : EntryId) : boolean;
+var e : QueueEntry;
+begin
+  e := bank_queue[s][b].entries[i];
+  if READ_PASSES_WRITE & !e.write then
+    return false;
+  end;
+  return exists j : EntryId do
+    j < i & bank_queue[s][b].entries[j].write != e.write
+    & same_cell(bank_queue[s][b].entries[j].ptr, e.ptr)
+  endexists;
+end;
+
+-- The oldest entry of one direction in a bank, if it may be activated now,
+-- else QUEUE_DEPTH.
+function candidate(s : SliceId; b : BankId; write : boolean) : 0..QUEUE_DEPTH;
+var e : QueueEntry;
+    n : 0..ROB_SLOTS;
+begin
+  for i : EntryId do
+    if i < bank_queue[s][b].count then
+      e := bank_queue[s][b].entries[i];
+      if e.write = write then
+        if blocked(s, b, i) then
+          return QUEUE_DEPTH;
+        end;
+        if write then
+          if wbuf[s][e.tag].state != WBUF_FULL then
+            return QUEUE_DEPTH;
+          end;
+          return i;
+        end;
+        n := free_slots(s);
+        if n = 0 then
+          return QUEUE_DEPTH;
+        end;
+        if READ_RESERVE & n = 1 & oldest_waiting(s) != e.tag then
+          return QUEUE_DEPTH;
+        end;
+        return i;
+      end;
+    end;
+  endfor;
+  return QUEUE_DEPTH;
+end;
+
+function waiting(s : SliceId; write : boolean) : boolean;
+begin
+  return exists b : BankId do candidate(s, b, write) != QUEUE_DEPTH endexists;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -271,15 +360,9 @@ begin
 
   for p : Pointer do
     owner[p] := TM_OWNED;
-    written[p] := 0;
-    memory[p] := 0;
-    in_list[p] := false;
+    memory[p] := true;
   endfor;
 
-  undefine recycle_hold;
-  recycle_hold.valid := false;
-  undefine request_hold;
-  request_hold.valid := false;
   undefine order;
   order.count := 0;
   next_port := 0;
@@ -287,18 +370,16 @@ begin
   for s : SliceId do
     for b : BankId do
       bank_credit[s][b] := QUEUE_DEPTH;
-      bank_free[s][b] := 0;
       undefine bank_queue[s][b];
       bank_queue[s][b].count := 0;
     endfor;
     wbuf_credit[s] := WBUF_SLOTS;
-    rob_credit[s] := ROB_SLOTS;
+    read_credit[s] := READ_RING;
     undefine read_queue[s];
     read_queue[s].count := 0;
     undefine posted_write[s];
     posted_write[s].valid := false;
-    undefine write_flight[s];
-    write_flight[s].valid := false;
+    write_flight[s] := false;
     order_gather[s] := 0;
     for g : GatherId do
       undefine gather[s][g];
@@ -310,12 +391,19 @@ begin
       undefine wbuf[s][w];
       wbuf[s][w].state := WBUF_FREE;
     endfor;
-    for r : RobId do
-      free_rob_slot(s, r);
+    for i : RingId do
+      undefine ring[s][i];
+      ring[s][i].state := RING_FREE;
     endfor;
-    rob_head[s] := 0;
-    rob_alloc[s] := 0;
+    for r : RobId do
+      undefine rob[s][r];
+      rob[s][r].busy := false;
+    endfor;
+    ring_head[s] := 0;
+    ring_alloc[s] := 0;
     read_index[s] := 0;
+    batch_write[s] := false;
+    batch_count[s] := 0;
   endfor;
 
   for q : PortId do
@@ -331,27 +419,36 @@ endruleset;
 ruleset p : Pointer do
 
   rule "tm recycles pointer"
-    owner[p] = TM_OWNED & !recycle_hold.valid
+    owner[p] = TM_OWNED
   ==>
   begin
-    owner[p] := TM_RECYCLING;
-    recycle_hold.valid := true;
-    recycle_hold.ptr := p;
+    owner[p] := TM_FREE;
   end;
 
   rule "tm requests read"
-    owner[p] = TM_WRITTEN & !request_hold.valid
+    owner[p] = TM_WRITTEN & read_queue[slice_of(p)].count < READ_QUEUE
   ==>
+  var s : SliceId;
+      n : 0..POINTERS;
   begin
+    s := slice_of(p);
     owner[p] := TM_READING;
-    request_hold.valid := true;
-    request_hold.ptr := p;
+
+    n := order.count;
+    order.entries[n].slice := s;
+    order.entries[n].gather := order_gather[s];
+    order.entries[n].ptr := p;
+    order.count := n + 1;
+    order_gather[s] := 1 - order_gather[s];
+
+    read_queue[s].ptrs[read_queue[s].count] := p;
+    read_queue[s].count := read_queue[s].count + 1;
   end;
 
   -- Allocation of a write cell returns the pointer to the TM, posts the
   -- write request and starts the cell's beats through the crossbar.
   rule "write cell allocated"
-    can_allocate(p) & !preferred_elsewhere(p)
+    can_allocate(p)
   ==>
   var s : SliceId;
       b : BankId;
@@ -361,65 +458,17 @@ ruleset p : Pointer do
     if owner[p] != TM_FREE then
       error "allocated pointer is not free";
     end;
-    in_list[p] := false;
     owner[p] := TM_WRITTEN;
-    written[p] := 1 - written[p];
+    memory[p] := false;
 
     bank_credit[s][b] := bank_credit[s][b] - 1;
     wbuf_credit[s] := wbuf_credit[s] - 1;
     posted_write[s].valid := true;
     posted_write[s].ptr := p;
-    write_flight[s].valid := true;
-    write_flight[s].data := written[p];
+    write_flight[s] := true;
   end;
 
 endruleset;
-
--- ----------------------------------------------------------------------------
--- Recycle and free lists
--- ----------------------------------------------------------------------------
-rule "recycle enters list"
-  recycle_hold.valid
-  & list_count(slice_of(recycle_hold.ptr), bank_of(recycle_hold.ptr)) < LIST_DEPTH
-==>
-var p : Pointer;
-begin
-  p := recycle_hold.ptr;
-  if owner[p] != TM_RECYCLING | in_list[p] then
-    error "recycled pointer is already owned elsewhere";
-  end;
-  in_list[p] := true;
-  owner[p] := TM_FREE;
-  undefine recycle_hold;
-  recycle_hold.valid := false;
-end;
-
--- ----------------------------------------------------------------------------
--- Read request and order FIFO
--- ----------------------------------------------------------------------------
-rule "read request accepted"
-  request_hold.valid
-  & read_queue[slice_of(request_hold.ptr)].count < READ_QUEUE
-==>
-var p : Pointer;
-    s : SliceId;
-    n : 0..POINTERS;
-begin
-  p := request_hold.ptr;
-  s := slice_of(p);
-
-  n := order.count;
-  order.entries[n].slice := s;
-  order.entries[n].gather := order_gather[s];
-  order.entries[n].ptr := p;
-  order.count := n + 1;
-  order_gather[s] := 1 - order_gather[s];
-
-  read_queue[s].ptrs[read_queue[s].count] := p;
-  read_queue[s].count := read_queue[s].count + 1;
-  undefine request_hold;
-  request_hold.valid := false;
-end;
 
 -- ----------------------------------------------------------------------------
 -- Request channel to each slice
@@ -450,37 +499,36 @@ ruleset s : SliceId do
     posted_write[s].valid := false;
   end;
 
-  -- The posted write has priority, so a read never passes the write that
-  -- was allocated before it was accepted.
+  -- A read takes a ring entry in request order and carries its index in
+  -- the bank queue. Its reorder slot comes later, at activation.
   rule "read request enters slice"
-    !posted_write[s].valid
+    (!POSTED_WRITE_FIRST | !posted_write[s].valid)
     & read_queue[s].count > 0
     & bank_credit[s][bank_of(read_queue[s].ptrs[0])] > 0
-    & rob_credit[s] > 0
+    & read_credit[s] > 0
   ==>
   var p : Pointer;
-      r : RobId;
+      i : RingId;
   begin
     p := read_queue[s].ptrs[0];
     bank_credit[s][bank_of(p)] := bank_credit[s][bank_of(p)] - 1;
-    rob_credit[s] := rob_credit[s] - 1;
+    read_credit[s] := read_credit[s] - 1;
     pop_read_queue(s);
 
-    r := rob_alloc[s];
-    if rob[s][r].state != ROB_FREE then
-      error "reorder slot given out while in use";
+    i := ring_alloc[s];
+    if ring[s][i].state != RING_FREE then
+      error "ring entry given out while in use";
     end;
-    rob[s][r].state := ROB_ISSUE;
-    rob[s][r].ptr := p;
-    rob[s][r].gather := read_index[s];
-    rob[s][r].sent := 0;
-    rob_alloc[s] := (r + 1) % ROB_SLOTS;
+    ring[s][i].state := RING_WAIT;
+    ring[s][i].ptr := p;
+    ring[s][i].gather := read_index[s];
+    ring_alloc[s] := (i + 1) % READ_RING;
     read_index[s] := 1 - read_index[s];
-    push_bank(s, bank_of(p), false, p, r);
+    push_bank(s, bank_of(p), false, p, i);
   end;
 
   rule "write data reaches slice"
-    write_flight[s].valid
+    write_flight[s]
     & (!REQUEST_BEFORE_DATA | !posted_write[s].valid)
   ==>
   var found : boolean;
@@ -489,15 +537,13 @@ ruleset s : SliceId do
     for w : WbufId do
       if !found & wbuf[s][w].state = WBUF_WAIT then
         wbuf[s][w].state := WBUF_FULL;
-        wbuf[s][w].data := write_flight[s].data;
         found := true;
       end;
     endfor;
     if !found then
       error "write data with no write request in the slice";
     end;
-    undefine write_flight[s];
-    write_flight[s].valid := false;
+    write_flight[s] := false;
   end;
 
 endruleset;
@@ -506,53 +552,88 @@ endruleset;
 -- Slice scheduler and PHY
 -- ----------------------------------------------------------------------------
 
--- Any bank head may go, because batching chooses among banks and never
--- within one. A write waits until its whole cell is buffered.
-ruleset s : SliceId; b : BankId do
-  rule "bank head issued"
-    bank_queue[s][b].count > 0
-    & (!bank_queue[s][b].entries[0].write
-       | wbuf[s][bank_queue[s][b].entries[0].slot].state = WBUF_FULL)
+-- An activation stands for the ACT and all columns of the cell, because a
+-- bank holds one open cell and its next cell waits for the precharge.
+ruleset s : SliceId; b : BankId; write : boolean do
+  rule "cell activated"
+    batch_write[s] = write
+    & candidate(s, b, write) != QUEUE_DEPTH
+    & !(batch_count[s] = BATCH & waiting(s, !write))
   ==>
-  var e : QueueEntry;
+  var i : EntryId;
+      e : QueueEntry;
+      r : RobId;
+      found : boolean;
   begin
-    e := bank_queue[s][b].entries[0];
-    pop_bank(s, b);
-    bank_free[s][b] := bank_free[s][b] + 1;
+    i := candidate(s, b, write);
+    e := bank_queue[s][b].entries[i];
+    pop_bank(s, b, i);
+    if bank_credit[s][b] = QUEUE_DEPTH then
+      error "bank credit above its size";
+    end;
+    bank_credit[s][b] := bank_credit[s][b] + 1;
+    if batch_count[s] < BATCH then
+      batch_count[s] := batch_count[s] + 1;
+    end;
 
-    if e.write then
-      memory[e.ptr] := wbuf[s][e.slot].data;
-      undefine wbuf[s][e.slot];
-      wbuf[s][e.slot].state := WBUF_FREE;
+    if write then
+      memory[e.ptr] := true;
+      undefine wbuf[s][e.tag];
+      wbuf[s][e.tag].state := WBUF_FREE;
       wbuf_credit[s] := wbuf_credit[s] + 1;
     else
-      if rob[s][e.slot].state != ROB_ISSUE then
-        error "read issued into a reorder slot that does not expect it";
+      if ring[s][e.tag].state != RING_WAIT | ring[s][e.tag].ptr != e.ptr then
+        error "read activated for a ring entry that does not expect it";
       end;
-      rob[s][e.slot].state := ROB_SEND;
-      rob[s][e.slot].data := memory[e.ptr];
+      found := false;
+      for k : RobId do
+        if !found & !rob[s][k].busy then
+          r := k;
+          found := true;
+        end;
+      endfor;
+      if !found then
+        error "read activated with no free reorder slot";
+      end;
+      rob[s][r].busy := true;
+      rob[s][r].data := memory[e.ptr];
+      rob[s][r].sent := 0;
+      ring[s][e.tag].state := RING_ACTIVE;
+      ring[s][e.tag].slot := r;
     end;
   end;
-endruleset;
 
+  rule "batch switches"
+    batch_write[s] != write
+    & waiting(s, write)
+    & (!waiting(s, !write) | batch_count[s] = BATCH)
+  ==>
+  begin
+    batch_write[s] := write;
+    batch_count[s] := 0;
+  end;
+endruleset;
 
 -- ----------------------------------------------------------------------------
 -- Reorder drain into the gather
 -- ----------------------------------------------------------------------------
 
--- The slice interleaves its two oldest unsent cells. Beat 0 of a cell needs
--- the cell credit of its gather slot.
+-- The slice interleaves the two oldest ring entries. Beat 0 of a cell needs
+-- the cell credit of its gather slot, the parity of its read order. The
+-- parity is kept in the entry, so that the ring size need not be even.
 ruleset s : SliceId; k : 0..1 do
   rule "reorder beat sent"
-    rob[s][(rob_head[s] + k) % ROB_SLOTS].state = ROB_SEND
-    & (rob[s][(rob_head[s] + k) % ROB_SLOTS].sent > 0
-       | cell_credit[s][rob[s][(rob_head[s] + k) % ROB_SLOTS].gather])
+    ring[s][(ring_head[s] + k) % READ_RING].state = RING_ACTIVE
+    & (rob[s][ring[s][(ring_head[s] + k) % READ_RING].slot].sent > 0
+       | cell_credit[s][ring[s][(ring_head[s] + k) % READ_RING].gather])
   ==>
-  var r : RobId;
+  var i : RingId;
+      r : RobId;
       g : GatherId;
   begin
-    r := (rob_head[s] + k) % ROB_SLOTS;
-    g := rob[s][r].gather;
+    i := (ring_head[s] + k) % READ_RING;
+    r := ring[s][i].slot;
+    g := ring[s][i].gather;
 
     if rob[s][r].sent = 0 then
       cell_credit[s][g] := false;
@@ -560,28 +641,33 @@ ruleset s : SliceId; k : 0..1 do
         error "cell sent into a gather slot that is in use";
       end;
       gather[s][g].data := rob[s][r].data;
-      gather[s][g].ptr := rob[s][r].ptr;
+      gather[s][g].ptr := ring[s][i].ptr;
     end;
-    if gather[s][g].ptr != rob[s][r].ptr then
+    if gather[s][g].ptr != ring[s][i].ptr then
       error "beat of another cell in a gather slot";
     end;
     gather[s][g].beats := gather[s][g].beats + 1;
     rob[s][r].sent := rob[s][r].sent + 1;
 
+    -- last beat returns the reorder slot at once and the read credit in
+    -- ring order
     if rob[s][r].sent = BEATS then
+      undefine rob[s][r];
+      rob[s][r].busy := false;
       if ROB_FREE_IN_ORDER then
-        undefine rob[s][r];
-        rob[s][r].state := ROB_DONE;
-        while rob[s][rob_head[s]].state = ROB_DONE do
-          rob[s][rob_head[s]].state := ROB_FREE;
-          rob_credit[s] := rob_credit[s] + 1;
-          rob_head[s] := (rob_head[s] + 1) % ROB_SLOTS;
+        undefine ring[s][i];
+        ring[s][i].state := RING_DONE;
+        while ring[s][ring_head[s]].state = RING_DONE do
+          ring[s][ring_head[s]].state := RING_FREE;
+          read_credit[s] := read_credit[s] + 1;
+          ring_head[s] := (ring_head[s] + 1) % READ_RING;
         endwhile;
       else
-        free_rob_slot(s, r);
-        rob_credit[s] := rob_credit[s] + 1;
-        while rob[s][rob_head[s]].state = ROB_FREE & rob_head[s] != rob_alloc[s] do
-          rob_head[s] := (rob_head[s] + 1) % ROB_SLOTS;
+        undefine ring[s][i];
+        ring[s][i].state := RING_FREE;
+        read_credit[s] := read_credit[s] + 1;
+        while ring[s][ring_head[s]].state = RING_FREE & ring_head[s] != ring_alloc[s] do
+          ring_head[s] := (ring_head[s] + 1) % READ_RING;
         endwhile;
       end;
     end;
@@ -591,19 +677,6 @@ endruleset;
 -- ----------------------------------------------------------------------------
 -- Credit returns
 -- ----------------------------------------------------------------------------
-ruleset s : SliceId; b : BankId do
-  rule "bank credit returns"
-    bank_free[s][b] > 0
-  ==>
-  begin
-    if bank_credit[s][b] = QUEUE_DEPTH then
-      error "bank credit above its size";
-    end;
-    bank_free[s][b] := bank_free[s][b] - 1;
-    bank_credit[s][b] := bank_credit[s][b] + 1;
-  end;
-endruleset;
-
 ruleset s : SliceId; g : GatherId do
   rule "cell credit returns"
     gather_free[s][g]
@@ -654,7 +727,7 @@ ruleset q : PortId do
     s := port[q].slice;
     g := port[q].gather;
     p := gather[s][g].ptr;
-    if gather[s][g].data != written[p] then
+    if !gather[s][g].data then
       error "read returned data other than the last write";
     end;
     port[q].sent := port[q].sent + 1;
@@ -676,19 +749,16 @@ endruleset;
 -- ----------------------------------------------------------------------------
 -- Ownership
 -- ----------------------------------------------------------------------------
-invariant "pointer in a free list only when free"
-  forall p : Pointer do
-    in_list[p] = (owner[p] = TM_FREE)
-  endforall;
-
-invariant "pointer in the recycle register only when recycling"
-  forall p : Pointer do
-    (owner[p] = TM_RECYCLING) = (recycle_hold.valid & recycle_hold.ptr = p)
-  endforall;
-
-invariant "free list within its depth"
-  forall s : SliceId do forall b : BankId do
-    list_count(s, b) <= LIST_DEPTH
+invariant "reorder slot held by exactly one active read"
+  forall s : SliceId do forall r : RobId do
+    (rob[s][r].busy ? 1 : 0)
+      = (exists i : RingId do
+           ring[s][i].state = RING_ACTIVE & ring[s][i].slot = r
+         endexists ? 1 : 0)
+    & forall i : RingId do forall j : RingId do
+        (i != j & ring[s][i].state = RING_ACTIVE & ring[s][j].state = RING_ACTIVE)
+          -> ring[s][i].slot != ring[s][j].slot
+      endforall endforall
   endforall endforall;
 
 -- ----------------------------------------------------------------------------
@@ -708,7 +778,7 @@ end;
 
 invariant "bank credits conserved"
   forall s : SliceId do forall b : BankId do
-    bank_credit[s][b] + bank_free[s][b] + bank_use(s, b) = QUEUE_DEPTH
+    bank_credit[s][b] + bank_use(s, b) = QUEUE_DEPTH
   endforall endforall;
 
 function wbuf_use(s : SliceId) : 0..WBUF_SLOTS;
@@ -723,12 +793,12 @@ begin
   return n;
 end;
 
-function rob_use(s : SliceId) : 0..ROB_SLOTS;
-var n : 0..ROB_SLOTS;
+function ring_use(s : SliceId) : 0..READ_RING;
+var n : 0..READ_RING;
 begin
   n := 0;
-  for r : RobId do
-    if rob[s][r].state != ROB_FREE then
+  for i : RingId do
+    if ring[s][i].state != RING_FREE then
       n := n + 1;
     end;
   endfor;
@@ -741,17 +811,17 @@ invariant "write-buffer credits conserved"
       + (posted_write[s].valid ? 1 : 0) = WBUF_SLOTS
   endforall;
 
-invariant "reorder credits conserved"
+invariant "read credits conserved"
   forall s : SliceId do
-    rob_credit[s] + rob_use(s) = ROB_SLOTS
+    read_credit[s] + ring_use(s) = READ_RING
   endforall;
 
 invariant "cell credit held in exactly one place"
   forall s : SliceId do forall g : GatherId do
     (cell_credit[s][g] ? 1 : 0) + (gather_free[s][g] ? 1 : 0)
-      + (gather[s][g].beats > 0 | exists r : RobId do
-           rob[s][r].state = ROB_SEND & !isundefined(rob[s][r].sent)
-           & rob[s][r].gather = g & rob[s][r].sent > 0 endexists ? 1 : 0)
+      + (gather[s][g].beats > 0 | exists i : RingId do
+           ring[s][i].state = RING_ACTIVE & ring[s][i].gather = g
+           & rob[s][ring[s][i].slot].sent > 0 endexists ? 1 : 0)
       = 1
   endforall endforall;
 
@@ -763,6 +833,6 @@ invariant "cell credit held in exactly one place"
 liveness "every accepted read is delivered and every write lands"
   forall p : Pointer do owner[p] != TM_READING endforall
   & forall s : SliceId do
-      !posted_write[s].valid & !write_flight[s].valid
+      !posted_write[s].valid & !write_flight[s]
       & forall b : BankId do bank_queue[s][b].count = 0 endforall
     endforall;
