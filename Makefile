@@ -219,3 +219,22 @@ ci:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff/*.early
+
+# ----------------------------------------------------------------------------
+# Layout picture of the README
+# ----------------------------------------------------------------------------
+# The picture is generated and committed; this rule remakes it.
+picture: $(BUILD)/$(TOP)/4_place.odb $(SLICE_VIEWS) scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD)/$(TOP)/4_place.def PICTURE_PNG=$(CURDIR)/doc/figures/hbmc_top_placed.png \
+	PICTURE_WIDTH=900 BLOCK_LEFS=$(BUILD)/$(SLICE)/$(SLICE).lef QT_QPA_PLATFORM=offscreen \
+	openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
+.PHONY: picture
+
+# ----------------------------------------------------------------------------
+# Protocol models, run outside CI
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -C model/murphi
+
+.PHONY: model

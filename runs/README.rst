@@ -1,0 +1,55 @@
+.. ============================================================================
+.. README.rst
+.. Table of layout and bench runs
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Layout Runs
+=============
+
+Each layout run is listed in the following table with the stage it reached.
+Slack is at the SS corner in mode ``func`` with placement parasitics, ideal
+clocks, 5% derates and 35 ps of setup uncertainty. Overflow is the global
+placer's final density overflow. No run has been routed, so no DRC count
+exists yet.
+
+=====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
+Run    Level        Commit   Stage       WNS (ps)   TNS      Hold (ps)  Overflow  DRC   Cells (placed)   Area, utilization
+=====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
+L01    hbmc_slice   e9d34f6  placement   +87.6      0        +25.5      0.099     --    25,245           3,726 um2, 55.6%
+L02    hbmc_top     e9d34f6  placement   +38.9      0        +25.3      0.099     --    80,111           15,400 um2, 79.7% of strip
+L03    hbmc_slice   bb19829  placement   +87.6      0        +25.5      0.099     --    25,245           3,726 um2, 55.6%
+L04    hbmc_top     bb19829  placement   +38.9      0        +25.3      0.099     --    80,111           15,400 um2, 79.7% of strip
+=====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
+
+L01 and L02 placed the top from a netlist edited by hand to drop the
+slices' parameter override. L03 and L04 are the same design built by make
+from commit bb19829, which removed the override in the RTL.
+
+2 Throughput Runs
+=================
+
+The workload figure (cycles of the measurement window over the fewest cells
+that one slice completed) is given in the following table for each design
+point that was measured. The limit is 10. The slice bench is a slice-level
+bench outside the repository with in-order delivery within the slice only.
+The top bench is ``tb/hbmc_tb.sv``, run ``+test=workload``, seed 1.
+
+=====  =======  ==========  =================================================  =============
+Run    Commit   Bench       Design point                                       Cycles/cell
+=====  =======  ==========  =================================================  =============
+T01    52713e3  slice       Plan's rules: arrival order, two column engines    12.2 to 12.7
+T02    cf5ec20  slice       Reorder slots taken at activation, credit 16-24    12.1 to 12.4
+T03    7424d06  slice       Bank-queue bypass, six cell slots, BATCHRD 32      10.97
+T04    4e47735  top         As T03, read credit 32, order FIFO 128             14.76
+T05    4e47735  top         T04 with read credit 64, order FIFO 256            14.41
+T06    4e47735  top         T05 with BATCHWR 8                                 13.54
+T07    4e47735  top         T05 with BATCHWR 4                                 14.36
+T08    4e47735  top         T06 with an urgent-read hint from the gather       14.04
+T09    4e47735  top         T04 with BATCHWR 8 (chosen default)                13.72
+=====  =======  ==========  =================================================  =============
+
+Records: ``R01_first_placement.rst``, ``R02_throughput.rst``.
