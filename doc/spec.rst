@@ -514,7 +514,11 @@ of N write cells and N read cells, with one turnaround each way, then takes
 for 2N cells. The round meets 10 cycles per cell when 17.07 N + 35 <= 20 N,
 which is N >= 12 (9.99 cycles per cell). With N = 11 it gives 10.12. The
 write buffer holds 16 cells, and a write batch can reach 16, which gives 9.63
-cycles per cell. ``BATCHWR`` therefore defaults to 16. A read batch is not
+cycles per cell for one slice alone. In the block, however, the four slices
+are coupled by in-order delivery: a read that has finished waits for older
+reads in a slice that is still in a write batch. The top-level workload run
+gave 14.76 cycles per cell with write batches of up to 16 and 13.72 with up
+to 8 (runs T04 and T09), so ``BATCHWR`` defaults to 8. A read batch is not
 bounded by the reorder buffer, because a read takes its reorder slot only at
 activation and cells drain while the batch runs. ``BATCHRD`` defaults to 32,
 the value of the last slice bench run (section 5.4).
