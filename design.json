@@ -71,7 +71,8 @@
       "+test=single",
       "+test=regs",
       "+test=full",
-      "+test=turnaround"
+      "+test=turnaround",
+      "+test=stress +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

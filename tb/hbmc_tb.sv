@@ -369,6 +369,7 @@ module hbmc_tb;
       "regs":        test_regs();
       "full":        test_full();
       "turnaround":  test_turnaround();
+      "stress":      test_stress();
       default:       fail("tb", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -882,6 +883,9 @@ module hbmc_tb;
   task automatic test_full();
     int bank6;
     int unsigned allocated;
+    int listed;
+    int unsigned written_base;
+    longint start;
 
     // empty free list holds the writers
     bank6 = $urandom_range(63, 0);
@@ -934,6 +938,30 @@ module hbmc_tb;
     if (u_tm.listed_total() != 257) fail("full", $sformatf("%0d pointers accepted into 16 full lists and the holding register",
                                                          u_tm.listed_total()));
 
+    // a held recycle steers the next allocation to its full list
+    written_base = u_tm.cells_written - u_tm.model.count_alloc;
+    for (int round = 0; round < 4; round++) begin
+      int held;
+      held      = -1;
+      allocated = u_tm.model.count_alloc;
+      foreach (u_tm.model.listed_per_bank[b]) if (u_tm.model.listed_per_bank[b] > 16) held = b;
+      if (held < 0) begin
+        fail("full", "no recycle held by a full list");
+        break;
+      end
+      @(negedge clk);
+      u_tm.wr_budget[0] = 1;
+      u_tm.wr_on[0]     = 1;
+      while (u_tm.model.count_alloc == allocated && now_cycle() < max_cycles) cycles(1);
+      if (u_tm.last_allocated[5:0] != 6'(held)) begin
+        fail("full", $sformatf("cell allocated to bank %0d while a recycle waits on the full list of bank %0d",
+                               u_tm.last_allocated[5:0], held));
+      end
+      cycles(40);
+    end
+    start = now_cycle();
+    while (u_tm.cells_written - written_base != u_tm.model.count_alloc && now_cycle() - start < 2000) cycles(8);
+
     // full write buffer and reorder slots while disabled
     set_enable(0);
     @(negedge clk);
@@ -952,6 +980,25 @@ module hbmc_tb;
     cycles(400);
     set_enable(1);
     cycles(1500);
+    drain();
+
+    // every listed pointer is given out again
+    @(negedge clk);
+    u_tm.rcy_on = 0;
+    cycles(4);
+    listed = u_tm.listed_total() + int'(tm_rcy_valid);
+    @(negedge clk);
+    u_tm.wr_budget    = '{listed / 2, listed - listed / 2};
+    u_tm.wr_on        = '{1, 1};
+    u_tm.rreq_mode    = u_tm.READ_RANDOM;
+    u_tm.rreq_gap_pct = 0;
+    u_tm.read_min_age = 0;
+    start = now_cycle();
+    while (!(u_tm.writers_idle() && u_tm.listed_total() == 0 && !tm_rcy_valid) && now_cycle() - start < 8000) cycles(8);
+    if (u_tm.listed_total() != 0 || tm_rcy_valid) begin
+      fail("full", $sformatf("%0d of %0d listed pointers not allocated to %0d cells", u_tm.listed_total() + int'(tm_rcy_valid),
+                             listed, listed));
+    end
     drain();
   endtask
 
@@ -1000,6 +1047,135 @@ module hbmc_tb;
       endcase
       if (turns < 6) fail("turnaround", $sformatf("only %0d bus turnarounds on pc%0d", turns, s));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stress: piled-up queues, allocation choice, hot banks, refresh order
+  // --------------------------------------------------------------------------
+  // Core reset between phases, so no pointer of the last pool stays listed
+  task automatic fresh_start();
+    @(negedge clk);
+    u_tm.rcy_on = 0;
+    core_reset(20);
+    set_enable(1);
+    @(negedge clk);
+  endtask
+
+  task automatic test_stress();
+    longint start;
+    u_tm.pool_random(8, 4'hf, u_tm.ORDER_SHUFFLED);
+    set_enable(1);
+
+    // stored cells to read back later
+    @(negedge clk);
+    u_tm.wr_gap_pct = 0;
+    u_tm.rreq_mode  = u_tm.READ_OFF;
+    u_tm.wr_budget  = '{64, 64};
+    u_tm.wr_on      = '{1, 1};
+    start = now_cycle();
+    while (!(u_tm.writers_idle() && u_tm.cells_written == u_tm.model.count_alloc) && now_cycle() - start < 5000) cycles(8);
+
+    // reads and writes pile up in the bank queues, then start at once
+    for (int round = 0; round < 3; round++) begin
+      set_enable(0);
+      @(negedge clk);
+      u_tm.rreq_mode    = u_tm.READ_RANDOM;
+      u_tm.rreq_gap_pct = 0;
+      u_tm.read_min_age = 0;
+      u_tm.read_budget  = 48;
+      u_tm.wr_budget    = '{24, 24};
+      cycles(500);
+      set_enable(1);
+      cycles(700);
+    end
+    drain();
+
+    // packets on one port rotate over the pseudo-channels
+    fresh_start();
+    u_tm.pool_random(4, 4'hf, u_tm.ORDER_SHUFFLED);
+    u_tm.rcy_on = 1;
+    start = now_cycle();
+    while (u_tm.listed_total() < 256 && now_cycle() - start < 2000) cycles(8);
+    @(negedge clk);
+    u_tm.packet_min     = 2;
+    u_tm.packet_max     = 6;
+    u_tm.wr_gap_pct     = 20;
+    u_tm.rotation_check = 1;
+    traffic_on();
+    u_tm.wr_on[1]     = 0;
+    u_tm.read_min_age = 0;
+    cycles(2500);
+    drain();
+    if (u_tm.rotation_checks < 50) fail("stress", $sformatf("only %0d cells checked for rotation", u_tm.rotation_checks));
+    @(negedge clk);
+    u_tm.rotation_check = 0;
+    u_tm.packet_min     = 1;
+    u_tm.packet_max     = 4;
+
+    // lone cells go to the least-occupied bank while nothing issues
+    fresh_start();
+    u_tm.pool_banks(64'h0000_0000_0000_f000, 4);
+    u_tm.rreq_mode  = u_tm.READ_OFF;
+    u_tm.packet_max = 1;
+    u_tm.rcy_on     = 1;
+    cycles(100);
+    set_enable(0);
+    begin
+      int occupancy [4];
+      occupancy = '{0, 0, 0, 0};
+      for (int count = 0; count < 16; count++) begin
+        int unsigned allocated;
+        int          fewest;
+        fewest = occupancy[0];
+        for (int pc = 1; pc < 4; pc++) if (occupancy[pc] < fewest) fewest = occupancy[pc];
+        allocated = u_tm.model.count_alloc;
+        @(negedge clk);
+        u_tm.wr_budget[0] = 1;
+        u_tm.wr_on[0]     = 1;
+        start = now_cycle();
+        while (u_tm.model.count_alloc == allocated && now_cycle() - start < 500) cycles(1);
+        if (u_tm.model.count_alloc == allocated) begin
+          fail("stress", $sformatf("lone cell %0d not allocated, %0d pointers listed, %0d %0d %0d %0d queued", count,
+                                   u_tm.listed_total(), occupancy[0], occupancy[1], occupancy[2], occupancy[3]));
+          break;
+        end
+        if (occupancy[u_tm.last_allocated[1:0]] != fewest) begin
+          fail("stress", $sformatf("cell allocated to pc%0d with %0d cells queued in its only bank, another holds %0d",
+                                   u_tm.last_allocated[1:0], occupancy[u_tm.last_allocated[1:0]], fewest));
+        end
+        occupancy[u_tm.last_allocated[1:0]]++;
+        cycles(30);
+      end
+    end
+    set_enable(1);
+    drain();
+    u_tm.packet_max = 4;
+
+    // a few hot banks in every slice
+    fresh_start();
+    u_tm.pool_banks(64'h0f00_0000_f000_00f0, 24);
+    traffic_on();
+    u_tm.read_min_age = 0;
+    u_tm.wr_gap_pct   = 30;
+    cycles(4000);
+    drain();
+
+    // refresh rounds with busy banks, one bank of light traffic and idle banks
+    stage(REG_TREFI, 48);
+    fresh_start();
+    u_tm.pool_banks(64'hff00_ff00_ff00_f000, 16);
+    for (int pc = 0; pc < 4; pc++) begin
+      for (int i = 0; i < 3; i++) u_tm.universe.push_back(u_tm.make_ptr(8 + pc, 300 + i, i));
+    end
+    u_tm.shuffle_universe();
+    u_tm.restart_pool();
+    traffic_on();
+    u_tm.read_min_age = 100;
+    u_tm.wr_gap_pct   = 10;
+    cycles(8000);
+    drain();
+    if (u_tm.refresh_order_checks < 20) fail("stress", $sformatf("only %0d REFpb to banks with requests queued",
+                                                                 u_tm.refresh_order_checks));
   endtask
 
 endmodule

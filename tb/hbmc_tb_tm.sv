@@ -86,6 +86,11 @@ module hbmc_tb_tm (
   int stall_limit         = 5000;
   int mix_limit;
 
+  // Only for traffic on one write port, where no other cell competes for
+  // the next pseudo-channel.
+  bit          rotation_check;
+  int unsigned rotation_checks;
+
   // A read of a pointer that was never allocated returns undefined data in
   // request order. It probes tm_rreq in the first cycle after a core reset.
   localparam int unsigned PROBE_PTR = 32'h007f_ffc0;
@@ -115,6 +120,7 @@ module hbmc_tb_tm (
   longint      alloc_cycle    [int unsigned];
   int          reading        [int unsigned];
   int unsigned just_allocated [$];
+  int unsigned last_allocated;
 
   // --------------------------------------------------------------------------
   // Statistics and the throughput window
@@ -162,6 +168,22 @@ module hbmc_tb_tm (
   logic         prev_rd_last  [2];
 
   logic [14:0]  open_row [4][16];
+  bit           cell_sop_queue [2][$];
+  bit [1:0]     last_pc [2];
+
+  // --------------------------------------------------------------------------
+  // Requests not yet started at the DRAM, for the refresh order
+  // --------------------------------------------------------------------------
+  typedef struct {
+    int unsigned ptr;
+    bit          write;
+    longint      tick;
+  } waiting_t;
+  waiting_t     waiting    [4][16][$];
+  longint       last_act   [4][16];
+  bit [15:0]    refreshed  [4];
+  bit [7:0]     col_seen   [4][16];
+  int unsigned  refresh_order_checks;
 
   int           reset_edges;
   int           release_edges = 100;
@@ -272,6 +294,18 @@ module hbmc_tb_tm (
     restart_pool();
   endfunction
 
+  // per_bank pointers in each bank of bank_mask, in random order
+  function automatic void pool_banks(bit [63:0] bank_mask, int per_bank);
+    universe.delete();
+    for (int bank6 = 0; bank6 < 64; bank6++) begin
+      if (bank_mask[bank6]) begin
+        for (int i = 0; i < per_bank; i++) universe.push_back(make_ptr(bank6, 200 + 16 * i + bank6 % 16, i % 4));
+      end
+    end
+    shuffle_universe();
+    restart_pool();
+  endfunction
+
   function automatic void pool_one_bank(int bank6, int count);
     universe.delete();
     for (int i = 0; i < count; i++) universe.push_back(make_ptr(bank6, 100 + i / 4, i % 4));
@@ -310,7 +344,10 @@ module hbmc_tb_tm (
   // --------------------------------------------------------------------------
   function automatic void drive_write(int p);
     if (cell_active[p] && wr_valid[p] && wr_ready[p]) begin
-      if (cell_beat[p] == 0) model.write_start(p, cell_tag[p]);
+      if (cell_beat[p] == 0) begin
+        model.write_start(p, cell_tag[p]);
+        cell_sop_queue[p].push_back(cell_sop[p]);
+      end
       cell_beat[p]++;
       last_progress = now_cycle();
       if (cell_beat[p] == 8) cell_active[p] = 0;
@@ -385,6 +422,7 @@ module hbmc_tb_tm (
   function automatic void drive_request(longint tick);
     if (tm_rreq_valid && tm_rreq_ready) begin
       void'(model.request(tm_rreq_ptr));
+      note_request(tm_rreq_ptr, 0, tick);
       last_progress = tick;
       tm_rreq_valid <= 1'b0;
     end
@@ -492,6 +530,15 @@ module hbmc_tb_tm (
     tm_rreq_valid <= 1'b0;
     tm_rcy_valid  <= 1'b0;
     probe_pending  = probe_after_reset;
+    for (int p = 0; p < 2; p++) cell_sop_queue[p].delete();
+    for (int s = 0; s < 4; s++) begin
+      refreshed[s] = '0;
+      for (int b = 0; b < 16; b++) begin
+        waiting[s][b].delete();
+        last_act[s][b] = -1000;
+        col_seen[s][b] = '0;
+      end
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -662,8 +709,13 @@ module hbmc_tb_tm (
       if (dfi_row_valid[s] === 1'b1) begin
         int bank;
         bank = {dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]};
-        if (dfi_row_cmd[s*2 +: 2] == ROW_ACT) open_row[s][bank] = dfi_row_addr[s*15 +: 15];
+        if (dfi_row_cmd[s*2 +: 2] == ROW_ACT) begin
+          open_row[s][bank] = dfi_row_addr[s*15 +: 15];
+          last_act[s][bank] = tick;
+          col_seen[s][bank] = '0;
+        end
         if (dfi_row_cmd[s*2 +: 2] == ROW_REFPB) begin
+          check_refresh_order(s, bank, tick);
           last_refresh_bank  = {dfi_row_bank[s*2 +: 2], dfi_row_bg[s*2 +: 2], s[1:0]};
           last_refresh_cycle = tick;
         end
@@ -677,6 +729,8 @@ module hbmc_tb_tm (
                 dfi_col_bg[s*2 +: 2], s[1:0]};
         beat = dfi_col_addr[s*5 +: 3];
         last_progress = tick;
+        if (col_seen[s][bank] == '0) note_started(s, bank, ptr, dfi_col_write[s]);
+        col_seen[s][bank][beat] = 1'b1;
         model.error = "";
         if (dfi_col_write[s]) begin
           bit complete;
@@ -694,6 +748,59 @@ module hbmc_tb_tm (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Refresh order within a round
+  // --------------------------------------------------------------------------
+  function automatic int slice_bank(int unsigned ptr);
+    return {ptr[3:2], ptr[5:4]};
+  endfunction
+
+  function automatic void note_request(int unsigned ptr, bit write, longint tick);
+    waiting_t entry;
+    entry.ptr   = ptr;
+    entry.write = write;
+    entry.tick  = tick;
+    waiting[ptr[1:0]][slice_bank(ptr)].push_back(entry);
+  endfunction
+
+  // The first column of a cell shows which request its ACT took.
+  function automatic void note_started(int s, int bank, int unsigned ptr, bit write);
+    foreach (waiting[s][bank][i]) begin
+      if (waiting[s][bank][i].ptr == ptr && waiting[s][bank][i].write == write) begin
+        waiting[s][bank].delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // A bank surely has a request queued when a write has waited 30 cycles with
+  // no ACT to its bank since. A bank surely has none when every request to it
+  // has started and its last ACT is 8 cycles old, which covers the planner's
+  // pipeline.
+  function automatic void check_refresh_order(int s, int bank, longint tick);
+    bit queued;
+    queued = 0;
+    foreach (waiting[s][bank][i]) begin
+      if (waiting[s][bank][i].write && waiting[s][bank][i].tick <= tick - 30 &&
+          last_act[s][bank] < waiting[s][bank][i].tick) begin
+        queued = 1;
+      end
+    end
+    if (queued) begin
+      refresh_order_checks++;
+      for (int other = 0; other < 16; other++) begin
+        if (other != bank && !refreshed[s][other] && waiting[s][other].size() == 0 &&
+            last_act[s][other] <= tick - 8) begin
+          fail($sformatf("dfi%0d", s), $sformatf("REFpb to bank %0d with a request queued while bank %0d, left in the round, has none",
+                                                 bank, other));
+          break;
+        end
+      end
+    end
+    refreshed[s][bank] = 1'b1;
+    if (refreshed[s] == '1) refreshed[s] = '0;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Allocated pointers
   // --------------------------------------------------------------------------
   function automatic void monitor_allocations(longint tick);
@@ -705,9 +812,19 @@ module hbmc_tb_tm (
           fail($sformatf("tm_wr%0d", p), model.error);
         end
         else begin
+          bit sop;
+          sop = (cell_sop_queue[p].size() > 0) ? cell_sop_queue[p].pop_front() : 1'b1;
+          if (rotation_check && !sop) rotation_checks++;
+          if (rotation_check && !sop && ptr_value[p][1:0] != last_pc[p] + 2'd1) begin
+            fail($sformatf("tm_wr%0d", p), $sformatf("cell of a packet allocated to pc%0d after a cell on pc%0d",
+                                                     ptr_value[p][1:0], last_pc[p]));
+          end
+          last_pc[p] = ptr_value[p][1:0];
+          note_request(ptr_value[p], 1, tick);
           readable.push_back(ptr_value[p]);
           alloc_cycle[ptr_value[p]] = tick;
           just_allocated.push_back(ptr_value[p]);
+          last_allocated = ptr_value[p];
         end
         last_progress = tick;
       end
