@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "hbmc_tb",
     "instance": "dut.u_slice0",
@@ -52,14 +60,28 @@
       "+test=single",
       "+test=regs",
       "+test=full",
-      "+test=turnaround"
+      "+test=turnaround",
+      "+test=stress +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hbmc_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/hbmc_slice.func.sdc"]},
-  "goal": {"figure": "bench_slice_cycles_per_cell", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hbmc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_cycles_per_cell",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
