@@ -7,7 +7,7 @@
 # Run settings
 # ----------------------------------------------------------------------------
 # The thread count is pinned so that runs repeat exactly.
-THREADS ?= 4
+THREADS ?= 8
 BUILD   := build
 SLICE   := hbmc_slice
 TOP     := hbmc_top
@@ -17,8 +17,9 @@ MODES   := func shift
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place views report early equiv ci tools-check clean FORCE \
-        $(foreach level,$(LEVELS),$(foreach step,synth floorplan pdn place report,$(level)-$(step)) early-$(level))
+.PHONY: all synth place cts route gds views handoff report early equiv signoff ci tools-check clean FORCE \
+        $(foreach level,$(LEVELS),$(foreach step,synth floorplan pdn place cts grt route eco final gds report,$(level)-$(step)) \
+          early-$(level) signoff-$(level))
 
 all: $(BUILD)/$(SLICE)/4_place.odb $(BUILD)/$(TOP)/4_place.odb
 
@@ -68,7 +69,8 @@ $(TOP)_BLACKBOX := $(SLICE)
 $(SLICE)_RESETS := rst_n
 $(TOP)_RESETS   := rst_n aresetn
 CORNERS         := SS TT FF
-SLICE_VIEWS     := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib)
+SLICE_VIEWS     := $(BUILD)/$(SLICE)/$(SLICE).lef $(foreach corner,$(CORNERS),$(BUILD)/$(SLICE)/$(SLICE)_$(corner).lib) \
+                   $(BUILD)/$(SLICE)/$(SLICE)_clock_SS.txt
 $(TOP)_VIEWS    := $(SLICE_VIEWS)
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
@@ -146,24 +148,108 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Slice views for the top
+# Stages from the clock tree to the final database
 # ----------------------------------------------------------------------------
-# The abstract and each corner's timing model are written in sessions of
-# their own, since a session with several corners loaded gives every view
-# the slow clock-to-output.
-$(BUILD)/$(SLICE)/views.sig: $(BUILD)/$(SLICE)/4_place.odb flow/common.tcl flow/$(SLICE)/views.tcl \
-                             constraints/$(SLICE).func.sdc FORCE
-	$(call signature,$(LAYOUT) $(CORNERS))
+# $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) output
+# database, $(6) further inputs
+define layout_stage
+$(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(4).odb $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $(6) \
+                        $$($(1)_VIEWS) FORCE
+	$$(call signature,$$(LAYOUT))
 
-$(BUILD)/$(SLICE)/$(SLICE).lef: STAGE = views_lef
-$(BUILD)/$(SLICE)/$(SLICE).lef: $(BUILD)/$(SLICE)/views.sig
-	LEVEL=$(SLICE) BUILD_DIR=$(@D) VIEW=lef $(LAYOUT) flow/$(SLICE)/views.tcl > /dev/null
-	$(LAYOUT_CHECK)
+$(BUILD)/$(1)/$(5).odb: STAGE = $(2)
+$(BUILD)/$(1)/$(5).odb: $(BUILD)/$(1)/$(2).sig
+	LEVEL=$(1) BUILD_DIR=$$(@D) $$(LAYOUT) flow/$(1)/$(3).tcl > /dev/null
+	$$(LAYOUT_CHECK)
+endef
 
-$(BUILD)/$(SLICE)/$(SLICE)_%.lib: STAGE = views_$*
-$(BUILD)/$(SLICE)/$(SLICE)_%.lib: $(BUILD)/$(SLICE)/views.sig
-	LEVEL=$(SLICE) BUILD_DIR=$(@D) VIEW=$* $(LAYOUT) flow/$(SLICE)/views.tcl > /dev/null
-	$(LAYOUT_CHECK)
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),cts,clock,4_place,5_cts,constraints/$(level).func.sdc)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),grt,global_route,5_cts,6_1_grt,constraints/$(level).func.sdc)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,route,6_1_grt,6_2_route,)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),eco,eco,6_2_route,6_3_eco,constraints/$(level).func.sdc $(BUILD)/$(level)/6_2_route.spef)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),final,final,6_3_eco,6_final,)))
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed stages
+# ----------------------------------------------------------------------------
+# The layout tool's own extraction reads about half the clock wire load that
+# sign-off's extraction reads, which moved the slice's tree from 165 ps to
+# 104 ps. The routed stages are therefore extracted by OpenROAD from their
+# DEF, with the kit's rules, as sign-off does.
+EXTRACT := openroad -exit -no_splash -threads $(THREADS)
+$(SLICE)_BLOCK_LEFS :=
+$(TOP)_BLOCK_LEFS   := $(BUILD)/$(SLICE)/$(SLICE).lef
+
+define extract_rule
+$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).odb flow/extract.tcl $$($(1)_BLOCK_LEFS)
+	EXTRACT_DEF=$(BUILD)/$(1)/$(2).def EXTRACT_SPEF=$$@ BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" \
+	  $$(EXTRACT) flow/extract.tcl > $(BUILD)/$(1)/extract_$(2).log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,6_2_route 6_final,$(eval $(call extract_rule,$(level),$(stage)))))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The kit's cells are merged in from its own GDS. The register files have no
+# layout and stay empty cells. The top takes the slice's merged GDS.
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(KIT)/KLayout/asap7.lyt
+$(SLICE)_GDS_IN := $(KIT_GDS)
+$(SLICE)_LEF_IN := $(MACRO_LEFS)
+$(TOP)_GDS_IN   := $(KIT_GDS) $(BUILD)/$(SLICE)/6_final.gds
+$(TOP)_LEF_IN   := $(MACRO_LEFS) $(BUILD)/$(SLICE)/$(SLICE).lef
+
+define gds_rule
+$(BUILD)/$(1)/gds.sig: $(BUILD)/$(1)/6_final.odb flow/gds.py $$($(1)_GDS_IN) FORCE
+	$$(call signature,klayout $$(LAYER_MAP))
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.sig
+	klayout -zz -r flow/gds.py -rd design=$(1) -rd def_path=$(BUILD)/$(1)/6_final.def -rd out=$$@ \
+	  -rd tech=$$(LAYER_MAP) -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $$($(1)_LEF_IN)" -rd gds="$$($(1)_GDS_IN)" \
+	  -rd empty="$$(EMPTY_CELLS)" > $(BUILD)/$(1)/gds.log 2>&1
+endef
+
+EMPTY_CELLS := fakeregfile_128x64
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# Views of each level
+# ----------------------------------------------------------------------------
+# The abstract and each corner's timing model are written from the routed
+# level in sessions of their own, since a session with several corners
+# loaded gives every view the slow clock-to-output. The corner's session
+# also writes its clock arrivals, and the slow one the SDC. The kit has one
+# set of RC rules, so each corner's SPEF is the final extraction.
+define view_rules
+$(BUILD)/$(1)/views.sig: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/common.tcl flow/$(1)/setup.tcl \
+                         flow/$(1)/views.tcl constraints/$(1).func.sdc $$($(1)_VIEWS) FORCE
+	$$(call signature,$$(LAYOUT) $$(CORNERS))
+
+$(BUILD)/$(1)/$(1).lef: STAGE = views_lef
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.sig
+	LEVEL=$(1) BUILD_DIR=$$(@D) VIEW=lef $$(LAYOUT) flow/$(1)/views.tcl > /dev/null
+	$$(LAYOUT_CHECK)
+
+$(BUILD)/$(1)/$(1)_%.lib: STAGE = views_$$*
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.sig
+	LEVEL=$(1) BUILD_DIR=$$(@D) VIEW=$$* $$(LAYOUT) flow/$(1)/views.tcl > /dev/null
+	$$(LAYOUT_CHECK)
+
+$(BUILD)/$(1)/$(1)_clock_%.txt: $(BUILD)/$(1)/$(1)_%.lib ;
+
+$(BUILD)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/6_final.spef
+	cp $$< $$@
+$(BUILD)/$(1)/$(1).sdc: $(BUILD)/$(1)/$(1)_SS.lib ;
+
+$(1)_HANDOFF := $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).sdc \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+$(BUILD)/$(SLICE)/6_final.v $(BUILD)/$(TOP)/6_final.v: %/6_final.v: %/6_final.odb ;
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed slice against the RTL
@@ -189,7 +275,10 @@ $(BUILD)/$(SLICE)/equiv/pass: $(BUILD)/$(SLICE)/equiv.sig
 # ----------------------------------------------------------------------------
 synth:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 place:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
-views:  $(SLICE_VIEWS)
+cts:    $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)
+route:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+views:  $(foreach level,$(LEVELS),$($(level)_HANDOFF))
+gds:    $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 report: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place_summary.txt)
 equiv:  $(BUILD)/$(SLICE)/equiv/pass
 
@@ -199,6 +288,12 @@ $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorpl
 $(foreach level,$(LEVELS),$(eval $(level)-pdn: $(BUILD)/$(level)/3_pdn.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/4_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-report: $(BUILD)/$(level)/reports/place_summary.txt))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: $(BUILD)/$(level)/5_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-grt: $(BUILD)/$(level)/6_1_grt.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: $(BUILD)/$(level)/6_2_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: $(BUILD)/$(level)/6_3_eco.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: $(BUILD)/$(level)/6_final.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: $(BUILD)/$(level)/6_final.gds))
 
 # Constraints and taps of each level, judged by sign-off before routing. The
 # slice is judged on its placed design, the top on its netlist.
@@ -212,6 +307,40 @@ early-$(TOP): $(BUILD)/$(TOP)/synth.v $(SLICE_VIEWS)
 
 # Floorplan and scan checks of the placed levels
 include checks/checks.mk
+include checks/own.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(foreach level,$(LEVELS),$($(level)_HANDOFF))
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && cp $($(level)_HANDOFF) $(HANDOFF)/$(level)/ &&) true
+	cd $(HANDOFF) && for level in $(LEVELS); do mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Each level is judged whole, the slice first, since the top reads the
+# slice's run. Only one run goes at a time, because a whole run of the top
+# takes over 30 GB. A failing level does not stop the next one, and the
+# target fails at the end if any part failed.
+SIGNOFF_JOBS_$(SLICE) := $(THREADS)
+SIGNOFF_JOBS_$(TOP)   := 4
+
+signoff-$(SLICE): $(BUILD)/$(SLICE)/6_final.gds $(SLICE_VIEWS)
+	signoff run -j $(SIGNOFF_JOBS_$(SLICE)) signoff/$(SLICE).toml
+
+signoff-$(TOP): $(BUILD)/$(TOP)/6_final.gds $(SLICE_VIEWS)
+	signoff run -j $(SIGNOFF_JOBS_$(TOP)) signoff/$(TOP).toml
+
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(SLICE_VIEWS)
+	status=0; \
+	$(MAKE) signoff-$(SLICE) || status=1; \
+	$(MAKE) signoff-$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Everything that CI runs on a landing
 ci:

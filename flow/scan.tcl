@@ -100,6 +100,52 @@ proc serpentine {insts band} {
   lmap entry $sorted {lindex $entry 3}
 }
 
+# The cell that drives a flop's clock pin: a clock gate, or nothing for a
+# flop on the clock port's own net
+proc clock_driver_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+# Flops taken tile by tile, in a serpentine over square tiles of four
+# bands, and within a tile grouped by clock gate, each group in serpentine
+# order. A chain step between two gated trees meets their skew, which took
+# two hold buffers a step in the gather's beat registers, while a chain that
+# finished each gate's flops over the whole strip overflowed the routing.
+proc serpentine_by_gate {insts band} {
+  set tile [expr {4 * $band}]
+  set keyed {}
+  foreach inst [serpentine $insts $band] {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $tile)}]
+    set column [expr {int($x / $tile)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$column : $column}] $inst]
+  }
+  set tiles {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lassign $entry row along inst
+    dict lappend tiles "$row $along" $inst
+  }
+  set ordered {}
+  dict for {key members} $tiles {
+    set groups {}
+    foreach inst $members {
+      dict lappend groups [clock_driver_of $inst] $inst
+    }
+    dict for {driver group} $groups {
+      lappend ordered {*}$group
+    }
+  }
+  return $ordered
+}
+
 proc net_of_output {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -160,7 +206,7 @@ proc stitch_scan_chains {chains {band_um 10.0}} {
     if {![dict exists $domains $clock]} {
       error "no scan flops on $clock"
     }
-    set flops [serpentine [dict get $domains $clock] $band]
+    set flops [serpentine_by_gate [dict get $domains $clock] $band]
     dict unset domains $clock
     set count [llength $inputs]
     set total [llength $flops]

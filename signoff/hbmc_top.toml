@@ -3,8 +3,9 @@
 # Sign-off configuration of the assembled block
 # ----------------------------------------------------------------------
 
-include = "signoff/hbmc_top.limits.toml"
-design  = "design.json"
+include  = "signoff/hbmc_top.limits.toml"
+design   = "design.json"
+patience = 2
 
 [files]
 synth = "build/hbmc_top/synth.v"
@@ -73,6 +74,38 @@ load_ff   = 10
 [[timing.port]]
 name   = ["clk", "aclk", "rst_n", "aresetn", "scan_en"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------
+# Supply feed
+# ----------------------------------------------------------------------
+
+# Bumps on the M9 straps, 43.2 um apart along the die and 43.2 um across
+# it, with the ground bumps set between the supply bumps.
+[power]
+sources.VDD = [
+  ["M9", 7.740, 36.000], ["M9", 7.740, 79.200], ["M9", 7.740, 122.400], ["M9", 50.940, 36.000],
+  ["M9", 50.940, 79.200], ["M9", 50.940, 122.400], ["M9", 94.140, 36.000], ["M9", 94.140, 79.200],
+  ["M9", 94.140, 122.400], ["M9", 137.340, 36.000], ["M9", 137.340, 79.200], ["M9", 137.340, 122.400],
+  ["M9", 180.540, 36.000], ["M9", 180.540, 79.200], ["M9", 180.540, 122.400], ["M9", 223.740, 36.000],
+  ["M9", 223.740, 79.200], ["M9", 223.740, 122.400], ["M9", 266.940, 36.000], ["M9", 266.940, 79.200],
+  ["M9", 266.940, 122.400], ["M9", 310.140, 36.000], ["M9", 310.140, 79.200], ["M9", 310.140, 122.400],
+  ["M9", 353.340, 36.000], ["M9", 353.340, 79.200], ["M9", 353.340, 122.400], ["M9", 396.540, 36.000],
+  ["M9", 396.540, 79.200], ["M9", 396.540, 122.400], ["M9", 439.740, 36.000], ["M9", 439.740, 79.200],
+  ["M9", 439.740, 122.400],
+]
+sources.VSS = [
+  ["M9", 26.140, 14.400], ["M9", 26.140, 57.600], ["M9", 26.140, 100.800], ["M9", 26.140, 144.000],
+  ["M9", 69.340, 14.400], ["M9", 69.340, 57.600], ["M9", 69.340, 100.800], ["M9", 69.340, 144.000],
+  ["M9", 112.540, 14.400], ["M9", 112.540, 57.600], ["M9", 112.540, 100.800], ["M9", 112.540, 144.000],
+  ["M9", 155.740, 14.400], ["M9", 155.740, 57.600], ["M9", 155.740, 100.800], ["M9", 155.740, 144.000],
+  ["M9", 198.940, 14.400], ["M9", 198.940, 57.600], ["M9", 198.940, 100.800], ["M9", 198.940, 144.000],
+  ["M9", 242.140, 14.400], ["M9", 242.140, 57.600], ["M9", 242.140, 100.800], ["M9", 242.140, 144.000],
+  ["M9", 285.340, 14.400], ["M9", 285.340, 57.600], ["M9", 285.340, 100.800], ["M9", 285.340, 144.000],
+  ["M9", 328.540, 14.400], ["M9", 328.540, 57.600], ["M9", 328.540, 100.800], ["M9", 328.540, 144.000],
+  ["M9", 371.740, 14.400], ["M9", 371.740, 57.600], ["M9", 371.740, 100.800], ["M9", 371.740, 144.000],
+  ["M9", 414.940, 14.400], ["M9", 414.940, 57.600], ["M9", 414.940, 100.800], ["M9", 414.940, 144.000],
+  ["M9", 458.140, 14.400], ["M9", 458.140, 57.600], ["M9", 458.140, 100.800], ["M9", 458.140, 144.000],
+]
 
 # ----------------------------------------------------------------------
 # Macros and the hardened slice

@@ -67,6 +67,15 @@ set west_inner   [expr {$core_left + $macro_width + $lane_gap}]
 set east_outer   [expr {$core_right - $macro_width}]
 set east_inner   [expr {$east_outer - $lane_gap - $macro_width}]
 
+# The register file pins end 0.024 um short of the macro's own M4 supply
+# rails, so each column is moved by a few nm onto the M5 track phase at
+# which the router reaches them.
+set highest    [expr {$core_right - $macro_width}]
+set west_outer [on_pin_phase $west_outer $macro_phase $core_left $highest]
+set west_inner [on_pin_phase $west_inner $macro_phase $core_left $highest]
+set east_outer [on_pin_phase $east_outer $macro_phase $core_left $highest]
+set east_inner [on_pin_phase $east_inner $macro_phase $core_left $highest]
+
 foreach name $write_lane x [list $west_outer $west_outer $west_inner $west_inner] y [list $lane_bottom $lane_top $lane_bottom $lane_top] {
   place_macro -macro_name $name -location [list $x $y] -orientation MY
 }

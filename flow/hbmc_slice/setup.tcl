@@ -22,6 +22,7 @@ set macro_master   fakeregfile_128x64
 set lane_gap       4.32
 set stack_gap      1.08
 set macro_halo     2.16
+set macro_phase    0.044
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25
 set pin_layer      M5
@@ -64,3 +65,28 @@ set clock_layers   M4-M6
 set place_density  0.62
 set port_buffer    BUFx4_ASAP7_75t_R
 set scan_chains    {{clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew     20
+set setup_margin       10
+set hold_margin        15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment   0.25
+set bottom_route_layer M2
+set top_route_layer    M6
+set rc_rules           rcx_patterns.rules
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_hold_margin    5

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/hbmc_slice/setup.tcl
 
 set view $::env(VIEW)
 
@@ -12,7 +13,7 @@ if {$view eq "lef"} {
   # --------------------------------------------------------------------------
   # Abstract
   # --------------------------------------------------------------------------
-  load_stage 4_place SS
+  load_stage 6_final SS
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 
 } else {
@@ -23,10 +24,15 @@ if {$view eq "lef"} {
   # The model is written without the port drivers of the SDC, because the
   # writer would count the clock pin's driver into every arc and the top
   # drives that pin itself.
-  load_stage 4_place $view
+  load_stage 6_final $view
   proc set_driving_cell {args} {}
+  set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
-  source $kit_dir/setRC.tcl
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/6_final.spef
+  report_clock_arrivals $build_dir/${level}_clock_$view.txt
   write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib
+  if {$view eq "SS"} {
+    write_sdc $build_dir/$level.sdc
+  }
 }

@@ -46,7 +46,8 @@ source $kit_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Two at each end of the north strip, over the outer halves of slices 0 and
 # 3, to keep the strip's middle free for the traffic to the slices. Each pair
-# is two columns with the pins facing the strip's middle.
+# is two columns with the pins facing the strip's middle, each moved by a few
+# nm to the M5 track phase at which the router reaches their pins.
 set lists [macros_of $macro_master]
 if {[llength $lists] != 4} {
   error "expected four free-list macros, found [llength $lists]"
@@ -54,11 +55,12 @@ if {[llength $lists] != 4} {
 set macro      [[ord::get_db] findMaster $macro_master]
 set list_width [microns [$macro getWidth]]
 set list_y     [snap_down [expr {$slice_top + ($strip_height - [microns [$macro getHeight]]) / 2}] 2.16]
-set list_x [list \
-  $core_left \
-  [expr {$core_left + $list_width + $lane_gap}] \
-  [expr {$core_right - 2 * $list_width - $lane_gap}] \
-  [expr {$core_right - $list_width}]]
+set list_x {}
+set highest [expr {$core_right - $list_width}]
+foreach x [list $core_left [expr {$core_left + $list_width + $lane_gap}] \
+             [expr {$core_right - 2 * $list_width - $lane_gap}] $highest] {
+  lappend list_x [on_pin_phase $x $macro_phase $core_left $highest]
+}
 foreach inst $lists x $list_x orientation {MY MY R0 R0} {
   place_macro -macro_name [$inst getName] -location [list $x $list_y] -orientation $orientation
   $inst setPlacementStatus FIRM

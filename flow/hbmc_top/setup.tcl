@@ -21,6 +21,7 @@ set slice_halo_y   0.54
 set macro_master   fakeregfile_128x64
 set lane_gap       4.32
 set macro_halo     2.16
+set macro_phase    0.044
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25
 set edge_layer     M5
@@ -73,3 +74,30 @@ set scan_chains {
   {aclk {scan_in[0]} {scan_out[0]}}
   {clk  {scan_in[1] scan_in[2] scan_in[3]} {scan_out[1] scan_out[2] scan_out[3]}}
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_macro_buffer  BUFx12f_ASAP7_75t_L
+set clock_pad_cell      BUFx4_ASAP7_75t_L
+set clock_cluster_size  24
+set clock_max_skew      40
+set port_arrival_target 578
+set setup_margin        10
+set hold_margin         0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment    0.25
+set bottom_route_layer  M2
+set top_route_layer     M7
+set rc_rules            rcx_patterns.rules
+set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_hold_margin     5

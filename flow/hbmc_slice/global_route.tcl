@@ -1,0 +1,53 @@
+# ============================================================================
+# global_route.tcl
+# Slice global route and repair on routed estimates
+# ============================================================================
+
+source flow/common.tcl
+source flow/hbmc_slice/setup.tcl
+
+load_stage_corners 5_cts
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_repair_cells
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# The route must end without overflow, or the stage fails here.
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+puts "global route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Report and save
+# ----------------------------------------------------------------------------
+puts "global route, after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -digits 1 > $build_dir/reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/grt_hold.rpt
+
+check_placement -verbose
+save_stage 6_1_grt
