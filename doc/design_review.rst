@@ -20,7 +20,7 @@ bench run has the protocol checker and the read-latency assertion on.
 ===  ==============================  ========  ==============================  ====================  ===========
 No.  Case                            Severity  Fix                             Covered by            Result
 ===  ==============================  ========  ==============================  ====================  ===========
-R1   A read of pointer P accepted    serious   The write request goes to the   ``collide``, message  not yet run
+R1   A read of pointer P accepted    serious   The write request goes to the   ``collide``, message  pass
      in the cycle after P was                  slice at allocation on the      model
      returned reached its bank                 in-order request channel and
      queue before the write request            wins it over reads. In a bank
@@ -29,13 +29,13 @@ R1   A read of pointer P accepted    serious   The write request goes to the   `
                                                direction to the same cell,
                                                and WR columns wait for all
                                                eight beats.
-R2   Lists filled in address order   serious   The pseudo-channel rotation is  ``fill_order``,       not yet run
+R2   Lists filled in address order   serious   The pseudo-channel rotation is  ``fill_order``,       pass
      after reset fill PC0 bank 0               a preference, and allocation    message model
      first, its full list holds the            prefers the bank whose full
      recycle port, and a two-cell              list holds the recycle.
      packet then waits for a PC1
      pointer behind that recycle.
-R3   With ACT at cycle 0 and the     serious   The next ACT is timed from the  protocol checker      not yet run
+R3   With ACT at cycle 0 and the     serious   The next ACT is timed from the  protocol checker      pass
      eighth column pushed to cycle             actual eighth column, from
      28 by the column window, tRC              whichever cell slot issues it,
                                                and tRTP, WL and RL are
@@ -43,60 +43,60 @@ R3   With ACT at cycle 0 and the     serious   The next ACT is timed from the  p
      allowed the next ACT at 47.0
      ns while the precharge ended
      at 47.9 ns.
-R4   A core reset alone left rows    serious   PREA after the reset, a         ``reset_core``,       not yet run
+R4   A core reset alone left rows    serious   PREA after the reset, a         ``reset_core``,       pass
      open with their timers                    hold-off of max(tRFCpb, RL),    protocol checker
      cleared, and data of earlier              and read data with no RD        across the reset
      reads landed in the first                 outstanding dropped. Stored
      reorder slot after the reset.             cells are lost.
-R5   ``tm_rreq_ready`` depended on   serious   Holding registers on the        top placement         not yet run
+R5   ``tm_rreq_ready`` depended on   serious   Holding registers on the        top placement         placement pass, top setup fails at sign-off on scan ports (L06)
      the same-cycle bank credit,               write, read-request and         timing, sign-off
      which left 81 ps for a decode             recycle ports, each ``ready``   timing
      and a 64-way select of about              a flip-flop of state.
      270 ps.
-R6   The plan's tWTR had no source   serious   tWTR taken from the reference,  ``workload``          not yet run
+R6   The plan's tWTR had no source   serious   tWTR taken from the reference,  ``workload``          open, 13.72 (T09)
      and its throughput sum left               the batch size derived, and
      out turnarounds. At 32 ns,                the batch limits are
      batches need 11 or more cells             registers.
      each way.
-R7   Four free-list macros in the    serious   The free-list macros stand at   top global route      not yet run
+R7   Four free-list macros in the    serious   The free-list macros stand at   top global route      overflow 18,838 tracks (L06)
      middle of the 45 um north                 the strip ends, and the
      strip left too few tracks for             allocator keeps a head pointer
      the 1,100 signals that cross              per bank.
      it there, with rails and pin
      escapes.
-R8   About 2,060 PHY ports met only  serious   A 3 um south band holds one     sign-off electrical   not yet run
+R8   About 2,060 PHY ports met only  serious   A 3 um south band holds one     sign-off electrical   slice pass, top 12 slew misses (L06)
      slice pins, and sign-off fails            buffer per ``dfiN_`` port in    check, both levels
      a switching port without a                bump order.
      buffer.
-R9   The one-cycle pick could issue  moderate  The pick applies tRRD, masks    protocol checker      not yet run
+R9   The one-cycle pick could issue  moderate  The pick applies tRRD, masks    protocol checker      pass
      ACT to BG1 one cycle after ACT            the bank of the previous row
      to BG0, or ACT to a bank one              command and counts the current
      cycle after its REFpb.                    column in the window.
-R10  Two interleaved cells of one    moderate  The slice output carries both   read-latency          not yet run
+R10  Two interleaved cells of one    moderate  The slice output carries both   read-latency          pass
      slice drained as one stream,              cells with a slot tag and the   assertion
      so the second reached                     gather steers each beat.
      ``tm_rd1_`` 22 cycles after
      its arrival.
-R11  The enable lived in the AXI     moderate  The enable and the shadow are   ``reset_axi``         not yet run
+R11  The enable lived in the AXI     moderate  The enable and the shadow are   ``reset_axi``         pass
      register file, so an AXI reset            ``clk`` flip-flops that only
      alone stopped a running                   the core reset clears, and
      scheduler.                                timing reads return the
                                                shadow.
-R12  Counters on ``aclk`` missed     moderate  The counters are ``clk``        ``regs``              not yet run
+R12  Counters on ``aclk`` missed     moderate  The counters are ``clk``        ``regs``              pass
      one-cycle core events between             flip-flops read over a
      two ``aclk`` edges.                       synchronous path.
-R13  A skew of 100 ps allowed port   moderate  Port registers lie within 25    sign-off clocks,      not yet run
+R13  A skew of 100 ps allowed port   moderate  Port registers lie within 25    sign-off clocks,      slice pass, top window missed (L06)
      registers 65 ps from their                ps of their mean at every       insertion and skew
      mean, beyond the band that                corner.                         script
      sign-off allows.
-R14  A lane of four stacked macros   moderate  Each lane is two columns of     slice floorplan,      not yet run
+R14  A lane of four stacked macros   moderate  Each lane is two columns of     slice floorplan,      pass (L05)
      is 134.4 um high in a 112 um              two macros, and the outer       slice global route
      slice.                                    column routes over the inner
                                                one on M5 and M6.
-R15  One scan pair could not serve   minor     12 chains, chain 0 on           scan shift            not yet run
+R15  One scan pair could not serve   minor     12 chains, chain 0 on           scan shift            pass
      separate ``clk`` and ``aclk``             ``aclk``.                       simulation
      chains.
-R16  In block-wide order a read      serious   Refresh once per round of 16    ``workload``,         not yet run
+R16  In block-wide order a read      serious   Refresh once per round of 16    ``workload``,         open, 13.72 (T09)
      behind a 16-cell write batch              steps, preferring idle banks,   ``refresh``
      or a refreshing bank stalls               batches end when their own
      all slices, and one slice out             requests run out, per-slice
@@ -105,24 +105,24 @@ R16  In block-wide order a read      serious   Refresh once per round of 16    `
                                                for the oldest read, and reads
                                                activated only within 12 of
                                                the oldest.
-R17  A lone cell with columns 2      serious   tCCD_L of 4 (P1), or 2 with a   ``single``, protocol  not yet run
+R17  A lone cell with columns 2      serious   tCCD_L of 4 (P1), or 2 with a   ``single``, protocol  pass
      cycles apart in one bank group            column to another group         checker
      reached the DRAM 2.352 ns                 between, and the PHY keeps
      apart, under tCCD_L.                      columns a burst apart.
-R18  tRC of 40 cycles can reach the  moderate  Every default follows the       protocol checker      not yet run
+R18  tRC of 40 cycles can reach the  moderate  Every default follows the       protocol checker      pass
      DRAM as 46.875 ns, and refresh            rounding rule, tRC is 41, and
      to activate on another bank               tRREFD is a register.
      had no parameter.
-R19  Both write ports could get the  moderate  Joint allocation of both        ``collide``, message  not yet run
+R19  Both write ports could get the  moderate  Joint allocation of both        ``collide``, message  pass
      same pointer, a read and a                ports, one arbiter per credit   model
      write could overflow a bank               counter, and forwarding of the
      queue, and a recycle into the             recycled pointer.
      word being read could be lost.
-R20  With the bank fields at the     moderate  The bank fields are the lowest  ``fill_order``        not yet run
+R20  With the bank fields at the     moderate  The bank fields are the lowest  ``fill_order``        pass
      top of the pointer, recycling             pointer bits.
      in counting order sent every
      write to one bank.
-R21  Beats in flight when the TM     moderate  A skid buffer at the gather,    ``backpressure``      not yet run
+R21  Beats in flight when the TM     moderate  A skid buffer at the gather,    ``backpressure``      pass
      drops a read port's ``ready``             since replaced by the gather
      in mid-cell had no storage.               slots of S1.
 ===  ==============================  ========  ==============================  ====================  ===========
@@ -137,40 +137,40 @@ The cases are listed in the following table.
 ===  ==============================  ========  ==============================  ====================  ===========
 No.  Case                            Severity  Fix                             Covered by            Result
 ===  ==============================  ========  ==============================  ====================  ===========
-S1   A TM that holds                 serious   Two whole-cell gather slots     ``backpressure``,     not yet run
+S1   A TM that holds                 serious   Two whole-cell gather slots     ``backpressure``,     pass
      ``tm_rd1_ready`` low until the            per slice with cell credits,    message model
      cell on ``tm_rd0_`` ends lets             readable by either port.
      the interleaved second cell
      fill the shared skid buffer
      and block the first, so both
      ports hang.
-S2   After a full-rate column        serious   tWTR 29 and tRTW 6. A round     ``turnaround``,       not yet run
+S2   After a full-rate column        serious   tWTR 29 and tRTW 6. A round     ``turnaround``,       pass
      stream the PHY queue lags by              then takes 17.07N + 35 cycles,  ``workload``
      up to 1.66 ns, so tWTR of 28              so batches need N of 12 or
      and tRTW of 5 reach the DRAM              more.
      as 31.875 ns and 4.375 ns.
-S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      not yet run
+S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      missed, 573 to 602 ps (L06)
      insertion, a port register at             590 ps at the slow corner,      insertion and skew
      350 ps launches data 240 ps               with the top trunk padded.      script, flat timing
      before a neighbour's port
      flip-flop at 590 ps is
      clocked, which fails hold
      there.
-S4   Two cells in a row from one     serious   Gather slots filled ahead and   ``workload``,         not yet run
+S4   Two cells in a row from one     serious   Gather slots filled ahead and   ``workload``,         slots pass, throughput open (T09)
      slice must leave on both ports            readable by either port, with   ``backpressure``
      at once from a slice that                 a planned delivery of 0.212
      sends one beat per cycle,                 cells per cycle against 0.2.
      which raises the time per pair
      from 8 to 10 cycles and uses
      up the ports' headroom.
-S5   The synchronizer output         serious   Two plain flip-flops after      sign-off timing,      not yet run
+S5   The synchronizer output         serious   Two plain flip-flops after      sign-off timing,      pass
      asserted asynchronously into              each synchronizer, and only     ``reset_core``,
      logic that uses it as a                   their aligned output is used.   ``reset_axi``,
      synchronous reset, so the                                                 four-state
      assertion was untimed and the                                             simulation
      logic could enter reset over
      two cycles.
-S6   An AXI write of enable or       moderate  ``awready``, ``wready`` and     ``regs``,             not yet run
+S6   An AXI write of enable or       moderate  ``awready``, ``wready`` and     ``regs``,             pass
      apply accepted during a core              ``arready`` stay low during a   ``reset_core``
      reset was lost in the                     core reset.
      core-domain flip-flops held in
@@ -188,32 +188,32 @@ data and order checks on.
 ===  ==============================  ========  ==============================  ====================  ==================
 No.  Case                            Severity  Fix                             Covered by            Result
 ===  ==============================  ========  ==============================  ====================  ==================
-P1   A lone column 3 cycles after    serious   tCCD_L defaults to 4 cycles,    ``single``,           not yet run
+P1   A lone column 3 cycles after    serious   tCCD_L defaults to 4 cycles,    ``single``,           pass
      the last column of a full-rate            which reaches the DRAM as       ``turnaround``,
      stream in its own bank group              3.125 ns at worst.              protocol checker
      reached the DRAM 1.875 ns
      after it, under tCCD_L of
      2.5 ns, because the PHY queue
      lags by up to 1.66 ns.
-P2   The PREA a few cycles after a   serious   No command for max(tRFCpb, RL)  ``reset_core``,       slice bench
-     core reset could fall within              cycles after the reset, then    protocol checker      passed, top not
-     tRAS of an ACT, the write                 PREA, then no ACT or REFpb for  across the reset      yet run
+P2   The PREA a few cycles after a   serious   No command for max(tRFCpb, RL)  ``reset_core``,       pass
+     core reset could fall within              cycles after the reset, then    protocol checker
+     tRAS of an ACT, the write                 PREA, then no ACT or REFpb for  across the reset
      recovery of a WR, tRTP of a RD            tRP.
      or tRFCpb of a REFpb issued
      before the reset.
-P3   tRFCpb of 136 cycles reached    serious   tRFCpb defaults to 137 cycles,  ``refresh``,          not yet run
+P3   tRFCpb of 136 cycles reached    serious   tRFCpb defaults to 137 cycles,  ``refresh``,          pass
      the DRAM as 159.375 ns, under             160.625 ns at worst.            protocol checker
      160 ns. The bench's HBM3
      checker flagged it.
-P4   The gather sent read requests   serious   The gather sends {bank group,   ``collide``,          not yet run
+P4   The gather sent read requests   serious   The gather sends {bank group,   ``collide``,          pass
      with the bank fields swapped,             bank}.                          ``workload``,
      so every read went to the                                                 scoreboard
      wrong bank. The testbench
      found it.
-P5   With the plan's in-order bank   serious   Bank queues offer their oldest  slice bench,          open, 10.97 in the
-     queues and two column engines             read and oldest write, six      ``workload``          slice bench (4
-     the slice bench gave 12.2 to              cell slots issue by age, and                          seeds, read credit
-     12.7 cycles per cell against              ``BATCHRD`` is 32. The limit                          64)
+P5   With the plan's in-order bank   serious   Bank queues offer their oldest  slice bench,          open, 13.72 at the
+     queues and two column engines             read and oldest write, six      ``workload``          top (T09)
+     the slice bench gave 12.2 to              cell slots issue by age, and
+     12.7 cycles per cell against              ``BATCHRD`` is 32. The limit
      10, and taking reorder slots              is not yet met.
      at ACT alone gave 12.1 to
      12.4.

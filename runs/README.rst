@@ -11,10 +11,9 @@ Runs
 =============
 
 Each layout run is listed in the following table with the stage it reached.
-Slack is at the SS corner in mode ``func`` with placement parasitics, ideal
-clocks, 5% derates and 35 ps of setup uncertainty. Overflow is the global
-placer's final density overflow. No run has been routed, so no DRC count
-exists yet.
+For placed runs, slack is at the SS corner in mode ``func`` with placement
+parasitics, ideal clocks, 5% derates and 35 ps of setup uncertainty, and
+overflow is the global placer's final density overflow.
 
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 Run    Level        Commit   Stage       WNS (ps)   TNS      Hold (ps)  Overflow  DRC   Cells (placed)   Area, utilization
@@ -23,11 +22,20 @@ L01    hbmc_slice   e9d34f6  placement   +87.6      0        +25.5      0.099   
 L02    hbmc_top     e9d34f6  placement   +38.9      0        +25.3      0.099     --    80,111           15,400 um2, 79.7% of strip
 L03    hbmc_slice   bb19829  placement   +87.6      0        +25.5      0.099     --    25,245           3,726 um2, 55.6%
 L04    hbmc_top     bb19829  placement   +38.9      0        +25.3      0.099     --    80,111           15,400 um2, 79.7% of strip
+L05    hbmc_slice   5b6df01  sign-off    +55.4      0        +10.0      0         0     28,641           4,021 um2, 58.8%
+L06    hbmc_top     5b6df01  sign-off    -49.8      -99      +6.3       18,838    0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
 slices' parameter override. L03 and L04 are the same design built by make
 from commit bb19829, which removed the override in the RTL.
+
+L05 and L06 are routed and extracted: slack is from the sign-off command
+(setup at SS, hold at FF, mode ``func``), overflow is the global router's
+count of tracks over capacity, and DRC is the router's checker. The top's
+global route ended over capacity in the middle of the strip and detailed
+routing was started anyway so that sign-off could see every class of
+violation; it finished with no violation. See ``R03_first_signoff.rst``.
 
 2 Throughput Runs
 =================
@@ -52,4 +60,5 @@ T08    4e47735  top         T06 with an urgent-read hint from the gather       1
 T09    4e47735  top         T04 with BATCHWR 8 (chosen default)                13.72
 =====  =======  ==========  =================================================  =============
 
-Records: ``R01_first_placement.rst``, ``R02_throughput.rst``.
+Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
+``R03_first_signoff.rst``.

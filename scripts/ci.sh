@@ -39,10 +39,10 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 # ----------------------------------------------------------------------------
 step lock_design_bench_top signoff_step "$LOG_DIR/signoff_top.txt" -j "$THREADS" signoff/hbmc_top.toml \
-  --only lock,design,bench,mutants --out build/signoff/hbmc_top.ci
+  --only lock,design,bench,coverage,mutants --out build/signoff/hbmc_top.ci
 step lock_design_slice signoff_step "$LOG_DIR/signoff_slice.txt" -j "$THREADS" signoff/hbmc_slice.toml \
   --only lock,design --out build/signoff/hbmc_slice.ci
 

@@ -142,3 +142,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------
+# Ports that the specification leaves unused
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["tm_wr0_ptr[23]", "tm_wr0_ptr[24]", "tm_wr0_ptr[25]", "tm_wr0_ptr[26]", "tm_wr0_ptr[27]",
+          "tm_wr0_ptr[28]", "tm_wr0_ptr[29]", "tm_wr0_ptr[30]", "tm_wr0_ptr[31]",
+          "tm_wr1_ptr[23]", "tm_wr1_ptr[24]", "tm_wr1_ptr[25]", "tm_wr1_ptr[26]", "tm_wr1_ptr[27]",
+          "tm_wr1_ptr[28]", "tm_wr1_ptr[29]", "tm_wr1_ptr[30]", "tm_wr1_ptr[31]"]
+reason = "the reserved pointer bits 31 to 23 are written as 0 by the block"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tm_rreq_ptr[23]", "tm_rreq_ptr[24]", "tm_rreq_ptr[25]", "tm_rreq_ptr[26]", "tm_rreq_ptr[27]",
+          "tm_rreq_ptr[28]", "tm_rreq_ptr[29]", "tm_rreq_ptr[30]", "tm_rreq_ptr[31]",
+          "tm_rcy_ptr[23]", "tm_rcy_ptr[24]", "tm_rcy_ptr[25]", "tm_rcy_ptr[26]", "tm_rcy_ptr[27]",
+          "tm_rcy_ptr[28]", "tm_rcy_ptr[29]", "tm_rcy_ptr[30]", "tm_rcy_ptr[31]"]
+reason = "the reserved pointer bits 31 to 23 are ignored on input"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+          "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+          "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+          "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register field lies above bit 11, so the upper write data and its byte strobes are not stored"
