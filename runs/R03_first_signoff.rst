@@ -79,7 +79,10 @@ commit c476f1d, the last change to ``rtl/``.
 5 Not Checked
 =============
 
-The top's whole run had not finished all of its checks when this record was
-written (mutants, gate-level simulation, DRC, clocks and the constraint
-checks were still running), so its verdict is open. Every failing item of
-both levels stands in ``signoff/pending``.
+The top's whole run stopped after the ir check, so clocks, sdc, constrained,
+exceptions, drc, gatesim, mutants, goals, levels and record did not report
+in it. A second run of clocks, sdc, constrained, exceptions and drc alone was
+started and had not reported when this record was written. The top's
+mutant draw passes in CI (27 of 30, 14 of 20), its goal misses at 13.72 as
+the bench shows, and levels fails while the slice run fails. Every failing
+item of both levels that was reported stands in ``signoff/pending``.
