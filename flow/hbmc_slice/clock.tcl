@@ -22,12 +22,10 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-set detached [detach_macro_clocks $macro_master {rclk wclk}]
-
+# The macro clock pins sit behind their port clock gates, whose clock pins
+# are leaves of the register tree like any flop.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr root_only
-
-attach_macro_clocks $detached $clock_macro_buffer
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree

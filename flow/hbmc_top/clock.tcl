@@ -24,12 +24,9 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Each slice's clock pin is a sink that carries the slice's own insertion
 # from its timing model, so the top's registers are balanced to the slices'.
-set detached [detach_macro_clocks $macro_master {rclk wclk}]
-
+# The free-list macros are clocked behind their port clock gates.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr root_only
-
-attach_macro_clocks $detached $clock_macro_buffer
 
 # ----------------------------------------------------------------------------
 # Root padding
