@@ -33,10 +33,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
-# The register files have their supply rails on M4, under the M5 straps.
+# The register files have their supply rails on M4. Each draws several
+# milliwatts through them, so its own M5 straps take the rails up to the
+# core grid's M6 straps at close pitch.
+# The core straps stop at the grid's halo. Rows end exactly at the macros'
+# placement halo, so the grid's halo is half as tall, and the straps still
+# reach the outer rail of the rows above and below each lane.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $macro_grid_halo_y $macro_halo $macro_grid_halo_y]
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
+  -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_supplies

@@ -56,6 +56,11 @@ set rail_pitch     0.54
 set strap_pitch    5.4
 set m5_strap_width 0.12
 set m6_strap_width 0.288
+set macro_strap_width   0.312
+set macro_strap_spacing 0.228
+set macro_strap_pitch   1.08
+set macro_strap_offset  0.30
+set macro_grid_halo_y  1.08
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -71,7 +76,6 @@ set scan_chains    {{clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}}
 # ----------------------------------------------------------------------------
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew     20
 set setup_margin       10
