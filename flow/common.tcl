@@ -536,3 +536,9 @@ proc report_clock_arrivals {file_name {block_latency 0}} {
   puts $report [format $row "port registers" $count $early $late_min $late_max $mean [expr {$late_max - $late_min}]]
   close $report
 }
+
+# Lower-left corner of the core in microns
+proc core_origin {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]]]
+}

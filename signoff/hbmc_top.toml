@@ -79,33 +79,113 @@ driver = "BUFx4_ASAP7_75t_R"
 # Supply feed
 # ----------------------------------------------------------------------
 
-# Bumps on the M9 straps, 43.2 um apart along the die and 43.2 um across
-# it, with the ground bumps set between the supply bumps.
+# Bumps on a 43.2 um grid for each supply, the ground bumps half a pitch
+# off in both directions, each fed along the 8 um of its M9 strap that its
+# pad covers.
+# Bump feed points, written by scripts/bump_sources.py
 [power]
 sources.VDD = [
-  ["M9", 7.740, 36.000], ["M9", 7.740, 79.200], ["M9", 7.740, 122.400], ["M9", 50.940, 36.000],
-  ["M9", 50.940, 79.200], ["M9", 50.940, 122.400], ["M9", 94.140, 36.000], ["M9", 94.140, 79.200],
-  ["M9", 94.140, 122.400], ["M9", 137.340, 36.000], ["M9", 137.340, 79.200], ["M9", 137.340, 122.400],
-  ["M9", 180.540, 36.000], ["M9", 180.540, 79.200], ["M9", 180.540, 122.400], ["M9", 223.740, 36.000],
-  ["M9", 223.740, 79.200], ["M9", 223.740, 122.400], ["M9", 266.940, 36.000], ["M9", 266.940, 79.200],
-  ["M9", 266.940, 122.400], ["M9", 310.140, 36.000], ["M9", 310.140, 79.200], ["M9", 310.140, 122.400],
-  ["M9", 353.340, 36.000], ["M9", 353.340, 79.200], ["M9", 353.340, 122.400], ["M9", 396.540, 36.000],
-  ["M9", 396.540, 79.200], ["M9", 396.540, 122.400], ["M9", 439.740, 36.000], ["M9", 439.740, 79.200],
-  ["M9", 439.740, 122.400],
+  ["M9", 13.608, 11.120], ["M9", 13.608, 13.120], ["M9", 13.608, 15.120], ["M9", 13.608, 17.120],
+  ["M9", 13.608, 19.120], ["M9", 13.608, 54.320], ["M9", 13.608, 56.320], ["M9", 13.608, 58.320],
+  ["M9", 13.608, 60.320], ["M9", 13.608, 62.320], ["M9", 13.608, 97.520], ["M9", 13.608, 99.520],
+  ["M9", 13.608, 101.520], ["M9", 13.608, 103.520], ["M9", 13.608, 105.520], ["M9", 13.608, 140.720],
+  ["M9", 13.608, 142.720], ["M9", 13.608, 144.720], ["M9", 13.608, 146.720], ["M9", 13.608, 148.720],
+  ["M9", 56.808, 11.120], ["M9", 56.808, 13.120], ["M9", 56.808, 15.120], ["M9", 56.808, 17.120],
+  ["M9", 56.808, 19.120], ["M9", 56.808, 54.320], ["M9", 56.808, 56.320], ["M9", 56.808, 58.320],
+  ["M9", 56.808, 60.320], ["M9", 56.808, 62.320], ["M9", 56.808, 97.520], ["M9", 56.808, 99.520],
+  ["M9", 56.808, 101.520], ["M9", 56.808, 103.520], ["M9", 56.808, 105.520], ["M9", 56.808, 140.720],
+  ["M9", 56.808, 142.720], ["M9", 56.808, 144.720], ["M9", 56.808, 146.720], ["M9", 56.808, 148.720],
+  ["M9", 100.008, 11.120], ["M9", 100.008, 13.120], ["M9", 100.008, 15.120], ["M9", 100.008, 17.120],
+  ["M9", 100.008, 19.120], ["M9", 100.008, 54.320], ["M9", 100.008, 56.320], ["M9", 100.008, 58.320],
+  ["M9", 100.008, 60.320], ["M9", 100.008, 62.320], ["M9", 100.008, 97.520], ["M9", 100.008, 99.520],
+  ["M9", 100.008, 101.520], ["M9", 100.008, 103.520], ["M9", 100.008, 105.520], ["M9", 100.008, 140.720],
+  ["M9", 100.008, 142.720], ["M9", 100.008, 144.720], ["M9", 100.008, 146.720], ["M9", 100.008, 148.720],
+  ["M9", 143.208, 11.120], ["M9", 143.208, 13.120], ["M9", 143.208, 15.120], ["M9", 143.208, 17.120],
+  ["M9", 143.208, 19.120], ["M9", 143.208, 54.320], ["M9", 143.208, 56.320], ["M9", 143.208, 58.320],
+  ["M9", 143.208, 60.320], ["M9", 143.208, 62.320], ["M9", 143.208, 97.520], ["M9", 143.208, 99.520],
+  ["M9", 143.208, 101.520], ["M9", 143.208, 103.520], ["M9", 143.208, 105.520], ["M9", 143.208, 140.720],
+  ["M9", 143.208, 142.720], ["M9", 143.208, 144.720], ["M9", 143.208, 146.720], ["M9", 143.208, 148.720],
+  ["M9", 186.408, 11.120], ["M9", 186.408, 13.120], ["M9", 186.408, 15.120], ["M9", 186.408, 17.120],
+  ["M9", 186.408, 19.120], ["M9", 186.408, 54.320], ["M9", 186.408, 56.320], ["M9", 186.408, 58.320],
+  ["M9", 186.408, 60.320], ["M9", 186.408, 62.320], ["M9", 186.408, 97.520], ["M9", 186.408, 99.520],
+  ["M9", 186.408, 101.520], ["M9", 186.408, 103.520], ["M9", 186.408, 105.520], ["M9", 186.408, 140.720],
+  ["M9", 186.408, 142.720], ["M9", 186.408, 144.720], ["M9", 186.408, 146.720], ["M9", 186.408, 148.720],
+  ["M9", 229.608, 11.120], ["M9", 229.608, 13.120], ["M9", 229.608, 15.120], ["M9", 229.608, 17.120],
+  ["M9", 229.608, 19.120], ["M9", 229.608, 54.320], ["M9", 229.608, 56.320], ["M9", 229.608, 58.320],
+  ["M9", 229.608, 60.320], ["M9", 229.608, 62.320], ["M9", 229.608, 97.520], ["M9", 229.608, 99.520],
+  ["M9", 229.608, 101.520], ["M9", 229.608, 103.520], ["M9", 229.608, 105.520], ["M9", 229.608, 140.720],
+  ["M9", 229.608, 142.720], ["M9", 229.608, 144.720], ["M9", 229.608, 146.720], ["M9", 229.608, 148.720],
+  ["M9", 272.808, 11.120], ["M9", 272.808, 13.120], ["M9", 272.808, 15.120], ["M9", 272.808, 17.120],
+  ["M9", 272.808, 19.120], ["M9", 272.808, 54.320], ["M9", 272.808, 56.320], ["M9", 272.808, 58.320],
+  ["M9", 272.808, 60.320], ["M9", 272.808, 62.320], ["M9", 272.808, 97.520], ["M9", 272.808, 99.520],
+  ["M9", 272.808, 101.520], ["M9", 272.808, 103.520], ["M9", 272.808, 105.520], ["M9", 272.808, 140.720],
+  ["M9", 272.808, 142.720], ["M9", 272.808, 144.720], ["M9", 272.808, 146.720], ["M9", 272.808, 148.720],
+  ["M9", 316.008, 11.120], ["M9", 316.008, 13.120], ["M9", 316.008, 15.120], ["M9", 316.008, 17.120],
+  ["M9", 316.008, 19.120], ["M9", 316.008, 54.320], ["M9", 316.008, 56.320], ["M9", 316.008, 58.320],
+  ["M9", 316.008, 60.320], ["M9", 316.008, 62.320], ["M9", 316.008, 97.520], ["M9", 316.008, 99.520],
+  ["M9", 316.008, 101.520], ["M9", 316.008, 103.520], ["M9", 316.008, 105.520], ["M9", 316.008, 140.720],
+  ["M9", 316.008, 142.720], ["M9", 316.008, 144.720], ["M9", 316.008, 146.720], ["M9", 316.008, 148.720],
+  ["M9", 359.208, 11.120], ["M9", 359.208, 13.120], ["M9", 359.208, 15.120], ["M9", 359.208, 17.120],
+  ["M9", 359.208, 19.120], ["M9", 359.208, 54.320], ["M9", 359.208, 56.320], ["M9", 359.208, 58.320],
+  ["M9", 359.208, 60.320], ["M9", 359.208, 62.320], ["M9", 359.208, 97.520], ["M9", 359.208, 99.520],
+  ["M9", 359.208, 101.520], ["M9", 359.208, 103.520], ["M9", 359.208, 105.520], ["M9", 359.208, 140.720],
+  ["M9", 359.208, 142.720], ["M9", 359.208, 144.720], ["M9", 359.208, 146.720], ["M9", 359.208, 148.720],
+  ["M9", 402.408, 11.120], ["M9", 402.408, 13.120], ["M9", 402.408, 15.120], ["M9", 402.408, 17.120],
+  ["M9", 402.408, 19.120], ["M9", 402.408, 54.320], ["M9", 402.408, 56.320], ["M9", 402.408, 58.320],
+  ["M9", 402.408, 60.320], ["M9", 402.408, 62.320], ["M9", 402.408, 97.520], ["M9", 402.408, 99.520],
+  ["M9", 402.408, 101.520], ["M9", 402.408, 103.520], ["M9", 402.408, 105.520], ["M9", 402.408, 140.720],
+  ["M9", 402.408, 142.720], ["M9", 402.408, 144.720], ["M9", 402.408, 146.720], ["M9", 402.408, 148.720],
+  ["M9", 445.608, 11.120], ["M9", 445.608, 13.120], ["M9", 445.608, 15.120], ["M9", 445.608, 17.120],
+  ["M9", 445.608, 19.120], ["M9", 445.608, 54.320], ["M9", 445.608, 56.320], ["M9", 445.608, 58.320],
+  ["M9", 445.608, 60.320], ["M9", 445.608, 62.320], ["M9", 445.608, 97.520], ["M9", 445.608, 99.520],
+  ["M9", 445.608, 101.520], ["M9", 445.608, 103.520], ["M9", 445.608, 105.520], ["M9", 445.608, 140.720],
+  ["M9", 445.608, 142.720], ["M9", 445.608, 144.720], ["M9", 445.608, 146.720], ["M9", 445.608, 148.720],
 ]
 sources.VSS = [
-  ["M9", 26.140, 14.400], ["M9", 26.140, 57.600], ["M9", 26.140, 100.800], ["M9", 26.140, 144.000],
-  ["M9", 69.340, 14.400], ["M9", 69.340, 57.600], ["M9", 69.340, 100.800], ["M9", 69.340, 144.000],
-  ["M9", 112.540, 14.400], ["M9", 112.540, 57.600], ["M9", 112.540, 100.800], ["M9", 112.540, 144.000],
-  ["M9", 155.740, 14.400], ["M9", 155.740, 57.600], ["M9", 155.740, 100.800], ["M9", 155.740, 144.000],
-  ["M9", 198.940, 14.400], ["M9", 198.940, 57.600], ["M9", 198.940, 100.800], ["M9", 198.940, 144.000],
-  ["M9", 242.140, 14.400], ["M9", 242.140, 57.600], ["M9", 242.140, 100.800], ["M9", 242.140, 144.000],
-  ["M9", 285.340, 14.400], ["M9", 285.340, 57.600], ["M9", 285.340, 100.800], ["M9", 285.340, 144.000],
-  ["M9", 328.540, 14.400], ["M9", 328.540, 57.600], ["M9", 328.540, 100.800], ["M9", 328.540, 144.000],
-  ["M9", 371.740, 14.400], ["M9", 371.740, 57.600], ["M9", 371.740, 100.800], ["M9", 371.740, 144.000],
-  ["M9", 414.940, 14.400], ["M9", 414.940, 57.600], ["M9", 414.940, 100.800], ["M9", 414.940, 144.000],
-  ["M9", 458.140, 14.400], ["M9", 458.140, 57.600], ["M9", 458.140, 100.800], ["M9", 458.140, 144.000],
+  ["M9", 35.208, 32.720], ["M9", 35.208, 34.720], ["M9", 35.208, 36.720], ["M9", 35.208, 38.720],
+  ["M9", 35.208, 40.720], ["M9", 35.208, 75.920], ["M9", 35.208, 77.920], ["M9", 35.208, 79.920],
+  ["M9", 35.208, 81.920], ["M9", 35.208, 83.920], ["M9", 35.208, 119.120], ["M9", 35.208, 121.120],
+  ["M9", 35.208, 123.120], ["M9", 35.208, 125.120], ["M9", 35.208, 127.120], ["M9", 78.408, 32.720],
+  ["M9", 78.408, 34.720], ["M9", 78.408, 36.720], ["M9", 78.408, 38.720], ["M9", 78.408, 40.720],
+  ["M9", 78.408, 75.920], ["M9", 78.408, 77.920], ["M9", 78.408, 79.920], ["M9", 78.408, 81.920],
+  ["M9", 78.408, 83.920], ["M9", 78.408, 119.120], ["M9", 78.408, 121.120], ["M9", 78.408, 123.120],
+  ["M9", 78.408, 125.120], ["M9", 78.408, 127.120], ["M9", 121.608, 32.720], ["M9", 121.608, 34.720],
+  ["M9", 121.608, 36.720], ["M9", 121.608, 38.720], ["M9", 121.608, 40.720], ["M9", 121.608, 75.920],
+  ["M9", 121.608, 77.920], ["M9", 121.608, 79.920], ["M9", 121.608, 81.920], ["M9", 121.608, 83.920],
+  ["M9", 121.608, 119.120], ["M9", 121.608, 121.120], ["M9", 121.608, 123.120], ["M9", 121.608, 125.120],
+  ["M9", 121.608, 127.120], ["M9", 164.808, 32.720], ["M9", 164.808, 34.720], ["M9", 164.808, 36.720],
+  ["M9", 164.808, 38.720], ["M9", 164.808, 40.720], ["M9", 164.808, 75.920], ["M9", 164.808, 77.920],
+  ["M9", 164.808, 79.920], ["M9", 164.808, 81.920], ["M9", 164.808, 83.920], ["M9", 164.808, 119.120],
+  ["M9", 164.808, 121.120], ["M9", 164.808, 123.120], ["M9", 164.808, 125.120], ["M9", 164.808, 127.120],
+  ["M9", 208.008, 32.720], ["M9", 208.008, 34.720], ["M9", 208.008, 36.720], ["M9", 208.008, 38.720],
+  ["M9", 208.008, 40.720], ["M9", 208.008, 75.920], ["M9", 208.008, 77.920], ["M9", 208.008, 79.920],
+  ["M9", 208.008, 81.920], ["M9", 208.008, 83.920], ["M9", 208.008, 119.120], ["M9", 208.008, 121.120],
+  ["M9", 208.008, 123.120], ["M9", 208.008, 125.120], ["M9", 208.008, 127.120], ["M9", 251.208, 32.720],
+  ["M9", 251.208, 34.720], ["M9", 251.208, 36.720], ["M9", 251.208, 38.720], ["M9", 251.208, 40.720],
+  ["M9", 251.208, 75.920], ["M9", 251.208, 77.920], ["M9", 251.208, 79.920], ["M9", 251.208, 81.920],
+  ["M9", 251.208, 83.920], ["M9", 251.208, 119.120], ["M9", 251.208, 121.120], ["M9", 251.208, 123.120],
+  ["M9", 251.208, 125.120], ["M9", 251.208, 127.120], ["M9", 294.408, 32.720], ["M9", 294.408, 34.720],
+  ["M9", 294.408, 36.720], ["M9", 294.408, 38.720], ["M9", 294.408, 40.720], ["M9", 294.408, 75.920],
+  ["M9", 294.408, 77.920], ["M9", 294.408, 79.920], ["M9", 294.408, 81.920], ["M9", 294.408, 83.920],
+  ["M9", 294.408, 119.120], ["M9", 294.408, 121.120], ["M9", 294.408, 123.120], ["M9", 294.408, 125.120],
+  ["M9", 294.408, 127.120], ["M9", 337.608, 32.720], ["M9", 337.608, 34.720], ["M9", 337.608, 36.720],
+  ["M9", 337.608, 38.720], ["M9", 337.608, 40.720], ["M9", 337.608, 75.920], ["M9", 337.608, 77.920],
+  ["M9", 337.608, 79.920], ["M9", 337.608, 81.920], ["M9", 337.608, 83.920], ["M9", 337.608, 119.120],
+  ["M9", 337.608, 121.120], ["M9", 337.608, 123.120], ["M9", 337.608, 125.120], ["M9", 337.608, 127.120],
+  ["M9", 380.808, 32.720], ["M9", 380.808, 34.720], ["M9", 380.808, 36.720], ["M9", 380.808, 38.720],
+  ["M9", 380.808, 40.720], ["M9", 380.808, 75.920], ["M9", 380.808, 77.920], ["M9", 380.808, 79.920],
+  ["M9", 380.808, 81.920], ["M9", 380.808, 83.920], ["M9", 380.808, 119.120], ["M9", 380.808, 121.120],
+  ["M9", 380.808, 123.120], ["M9", 380.808, 125.120], ["M9", 380.808, 127.120], ["M9", 424.008, 32.720],
+  ["M9", 424.008, 34.720], ["M9", 424.008, 36.720], ["M9", 424.008, 38.720], ["M9", 424.008, 40.720],
+  ["M9", 424.008, 75.920], ["M9", 424.008, 77.920], ["M9", 424.008, 79.920], ["M9", 424.008, 81.920],
+  ["M9", 424.008, 83.920], ["M9", 424.008, 119.120], ["M9", 424.008, 121.120], ["M9", 424.008, 123.120],
+  ["M9", 424.008, 125.120], ["M9", 424.008, 127.120], ["M9", 467.208, 32.720], ["M9", 467.208, 34.720],
+  ["M9", 467.208, 36.720], ["M9", 467.208, 38.720], ["M9", 467.208, 40.720], ["M9", 467.208, 75.920],
+  ["M9", 467.208, 77.920], ["M9", 467.208, 79.920], ["M9", 467.208, 81.920], ["M9", 467.208, 83.920],
+  ["M9", 467.208, 119.120], ["M9", 467.208, 121.120], ["M9", 467.208, 123.120], ["M9", 467.208, 125.120],
+  ["M9", 467.208, 127.120],
 ]
+# End of bump feed points
 
 # ----------------------------------------------------------------------
 # Macros and the hardened slice

@@ -20,16 +20,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # Rails and M5/M6 straps feed the cells of the strip and the band. M7 runs
-# upright over the slices, and M8 and M9 carry the supply across the die
-# and are the block's supply pins.
+# upright over the slices, and the M8 and M9 mesh carries the supply from
+# the bumps across the die. M9 holds the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.224 -pitch $m7_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing 1.6 -pitch $top_strap_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.6 -pitch $top_strap_pitch -offset 4.0
+
+# M9 is placed from the bump grid, so that every bump lands on a strap of
+# its own net. M8 puts a ground strap right over the south band, whose port
+# buffers would otherwise reach M8 only through 10 um of M7. The offsets
+# count from the core origin to the first strap of each layer.
+lassign [core_origin] core_x core_y
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set m8_offset    [expr {fmod(($band_top - $core_y) / 2, $mesh_pitch)}]
+set m9_offset    [expr {fmod($bump_x - $core_x, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
