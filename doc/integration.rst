@@ -139,11 +139,12 @@ Edge   Order                                                     Pins
 =====  ========================================================  =====
 North  ``tm_wr0_``, ``tm_rd0_``, ``tm_rreq_``, ``tm_rcy_``,      1,170
        ``tm_rd1_``, ``tm_wr1_``, from west to east
-South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,192
-       slice and in bump order
-West   ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``,        135
-       ``clk``, ``aclk``, ``aresetn``, then the ``axi_*``
-       ports, from south to north
+South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,208
+       slice and in bump order, and ``scan_in[4..11]`` and
+       ``scan_out[4..11]`` in the channels beside their slices
+West   ``scan_en``, ``scan_in[0..3]``, ``scan_out[0..3]``,       119
+       ``rst_n``, ``clk``, ``aclk``, ``aresetn``, then the
+       ``axi_*`` ports, from south to north
 East   none                                                      0
 =====  ========================================================  =====
 
@@ -151,7 +152,10 @@ The ``dfiN_`` fields follow the bump order of the Ports and Registers
 document, and each ``dfiN_`` group lies directly over the ``dfi_`` pins of
 ``u_sliceN``, 548 pins in about 113 um. The north and south pins are on M5
 and the west pins on M4. The west pins all lie beside the north strip, clear
-of slice 0.
+of slice 0. The scan ports of the slices' chains (chains 4 to 11) stand on
+the south edge in the channel east of their slice, and those of slice 3 in
+the channel west of it, so that their paths reach the slice through the
+channel and not across the strip.
 
 8 Scan
 ======
