@@ -326,14 +326,16 @@ handoff: $(foreach level,$(LEVELS),$($(level)_HANDOFF))
 # slice's run. Only one run goes at a time, because a whole run of the top
 # takes over 30 GB. A failing level does not stop the next one, and the
 # target fails at the end if any part failed.
+# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_JOBS_$(SLICE) := $(THREADS)
 SIGNOFF_JOBS_$(TOP)   := 4
+SIGNOFF_ARGS          ?=
 
 signoff-$(SLICE): $(BUILD)/$(SLICE)/6_final.gds $(SLICE_VIEWS)
-	signoff run -j $(SIGNOFF_JOBS_$(SLICE)) signoff/$(SLICE).toml
+	signoff run -j $(SIGNOFF_JOBS_$(SLICE)) signoff/$(SLICE).toml $(SIGNOFF_ARGS)
 
 signoff-$(TOP): $(BUILD)/$(TOP)/6_final.gds $(SLICE_VIEWS)
-	signoff run -j $(SIGNOFF_JOBS_$(TOP)) signoff/$(TOP).toml
+	signoff run -j $(SIGNOFF_JOBS_$(TOP)) signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(SLICE_VIEWS)
 	status=0; \

@@ -87,8 +87,12 @@ ceiling is therefore not met, and this is an open point (section 12).
 Every macro is the kit's two-port ``fakeregfile_128x64`` (128 words of 64 bits,
 one read and one write port, bit write mask, 8.36 x 33.6 um, pins on the left
 edge on M4, typical Liberty only). It is used only through the wrapper
-``hbmc_sram_128x64``, which ties both macro clocks to ``clk``. A read returns
-the old contents when the same word is written at the same edge.
+``hbmc_sram_128x64``. The wrapper clocks each port of the macro from ``clk``
+through a clock gate of its own, enabled by that port's enable, because the
+macro's Liberty charges 1.345 pJ for every edge at each clock pin whether
+the port is enabled or not (4.6 mW a macro at 850 MHz with free clocks). A
+read returns the old contents when the same word is written at the same
+edge.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -801,10 +805,24 @@ Slice    0.5%   3.2 mV
 Total    3.0%   18.9 mV
 =======  =====  =======
 
-The macro power is taken as 1.5 mW per macro, an estimate, which is 54 mW or
-86 mA for the 36 macros. The standard-cell power comes from the activity of
-the workload run. The top grid on M8 and M9 reaches the slices' M6 supply
-pins, and each slice carries its own grid on M1 to M6.
+Sign-off adds 1.5 mW to each macro's Liberty power, as the requirements
+assume, which is 54 mW for the 36 macros. The standard-cell power and the
+macros' Liberty power come from the activity of the workload run, so the
+macros' clock gates count.
+
+Each slice carries its own grid on M1 to M6. Rails on M1 and M2 are joined
+by M5 straps 5.4 um apart to M6 straps 5.4 um apart, which are the slice's
+supply pins. Over each macro, M5 straps 1.08 um apart (0.312 um wide) take
+the macro's M4 rails up to the M6 straps. The top reaches the slices' M6
+pins from M7 straps 10.8 um apart. A mesh of M8 and M9 straps, 2 um wide and
+8.64 um apart for each net, carries the supply from the bumps to M7. One
+ground strap of M8 lies right over the south band, whose port buffers draw
+much of the top's own current.
+
+The bumps stand on a 43.2 um grid for each supply, the ground bumps half a
+pitch off in both directions, 44 for ``VDD`` and 33 for ``VSS``. Each bump
+lands on an M9 strap of its own net, and is fed along the 8 um of that strap
+that its pad covers.
 
 9 Test
 ======
@@ -826,7 +844,8 @@ Clock gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) behind the wrapper
 ``hbmc_clock_gate``, with the test enable on ``scan_en``. They gate wide
 registers that are written rarely (gather slots, holding buffers,
 configuration), which then need no hold multiplexer. The macros have
-no test logic and are outside the scan test.
+no test logic and are outside the scan test, so their port clock gates keep
+the test enable low.
 
 10 Verification
 ===============
