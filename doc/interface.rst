@@ -244,7 +244,7 @@ Address  Name      Access  Reset  Contents
 0x048    WL        RW      5      [7:0]
 0x04C    RL        RW      24     [7:0]
 0x050    COLWIN    RW      15     [7:0] columns allowed in any 16 cycles
-0x054    BATCHWR   RW      8      [7:0] most write cells in one batch while reads wait
+0x054    BATCHWR   RW      16     [7:0] most write cells in one batch while reads wait
 0x058    BATCHRD   RW      32     [7:0] most read cells in one batch while writes wait
 0x05C    TREFI     RW      207    [11:0] cycles per refresh step
 0x080    CNT_WR    RO      0      cells allocated on both write ports

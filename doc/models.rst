@@ -98,7 +98,10 @@ older entry of the other direction to the same cell (row and cell in row).
 The scheduler is in a read or a write batch and activates only its own
 direction. It switches when the other direction has a cell that could be
 activated and its own has none, or when it has started BATCH cells since the
-last switch. An activation stands for the ACT, every column and the read
+last switch. It may also switch early whenever the other direction waits,
+which stands for the slice's drain rules (a write batch ends when few
+activated reads are left to deliver, a read batch when the oldest read waits
+on a write to its own cell). An activation stands for the ACT, every column and the read
 data, because a bank holds one open cell and its next ACT waits for the
 precharge.
 

@@ -190,9 +190,11 @@ the bank credit is checked again in the allocation cycle. A bank is eligible whe
 free pointer, and its slice has a write-buffer credit and is not receiving
 another cell. Within a packet the pseudo-channel rotates from cell to cell.
 The rotation is a preference only, and when the next pseudo-channel has no
-eligible bank the least-occupied eligible bank elsewhere is taken. Both write
-ports are allocated together in each cycle, and the second port never takes
-the slice or bank of the first.
+eligible bank the least-occupied eligible bank elsewhere is taken. When two
+slices rank equally, the tie goes to each slice in turn, rotating every
+cycle, because a fixed order would load the first slice most and the slowest
+slice sets the throughput. Both write ports are allocated together in each
+cycle, and the second port never takes the slice or bank of the first.
 
 The allocator pops the prefetched head pointer of the chosen bank, returns it
 on ``tm_wrN_ptr``, and posts the write request to the slice on its in-order
@@ -316,6 +318,13 @@ served first, and so is a write that a read of the same cell waits for. The
 bank-group preference and the round robin can otherwise pass over a bank for
 a long time.
 
+A write batch does not activate a bank whose queue holds one of the four
+oldest reads not yet activated (``READ_NEAR``) while another bank with an
+eligible write is free. A write cell keeps its bank for about 70 cycles from
+ACT to the end of write recovery, and a read behind it would hold up delivery
+for the whole block. Aged queues are exempt, so the age rule always leaves
+the batch a bank to activate.
+
 4.2 Bank Queues and Batching
 ----------------------------
 
@@ -337,6 +346,14 @@ the cells of the old direction have finished, and the bus turns around once.
 Ending a batch when its own requests run out keeps reads from waiting behind
 a full write batch, which matters because one late read holds back delivery
 for all slices.
+
+Two drain rules end a batch early while a request of the other direction
+waits. A write batch ends when fewer than six reads (``READ_LEAD``) that are
+older than the oldest read not yet activated remain to be sent from the
+slice. These are the reads already activated, and they cover the block's
+delivery while the bus turns around and the next read cells are fetched,
+about 120 cycles. A read batch ends when the oldest read not yet activated
+waits on a write to its own cell, because only a write batch can release it.
 
 4.3 Refresh
 -----------
@@ -516,9 +533,11 @@ which is N >= 12 (9.99 cycles per cell). With N = 11 it gives 10.12. The
 write buffer holds 16 cells, and a write batch can reach 16, which gives 9.63
 cycles per cell for one slice alone. In the block, however, the four slices
 are coupled by in-order delivery: a read that has finished waits for older
-reads in a slice that is still in a write batch. The top-level workload run
-gave 14.76 cycles per cell with write batches of up to 16 and 13.72 with up
-to 8 (runs T04 and T09), so ``BATCHWR`` defaults to 8. A read batch is not
+reads in a slice that is still in a write batch. With write batches of at
+most 8 cells a round takes at least 17.07 x 8 + 35 = 172 cycles for 16
+cells, or 10.7 cycles per cell, so ``BATCHWR`` must stay at 12 or more.
+``BATCHWR`` defaults to 16, and the drain rules of section 4.2 end a write
+batch before the slice's activated reads run out. A read batch is not
 bounded by the reorder buffer, because a read takes its reorder slot only at
 activation and cells drain while the batch runs. ``BATCHRD`` defaults to 32,
 the value of the last slice bench run (section 5.4).
@@ -615,6 +634,38 @@ hidden from the batch, and the two fixed column engines did not use a second
 bank group whenever one was activated. The bank-queue bypass and the cell
 slots remove both, and they brought the slice to 10.97 cycles per cell, which
 is still above the limit.
+
+The top-level ``workload`` run gives the project's figure. Its results for
+three designs are given in the following table, for seeds 1 to 6 of the
+testbench.
+
+=============================================  =====================================  =======
+Design                                         Seeds 1 to 6                           Mean
+=============================================  =====================================  =======
+``BATCHWR`` 8, fixed tie order                 13.72 14.06 13.37 13.79 13.99 13.82    13.79
+``BATCHWR`` 16, drain rules                    13.26 12.76 12.37 13.24 12.71 12.95    12.88
+``BATCHWR`` 16, drain rules, rotating ties     12.27 12.27 12.43 12.35 12.19 12.05    12.26
+=============================================  =====================================  =======
+
+The figure is set by the slice that completes the fewest cells. With a fixed
+tie order in the allocator, slice 3 completed about 8% fewer cells than
+slice 0 (seed 1: 2,262 against 2,512), and with rotating ties the four
+slices are within 2% of each other.
+
+In all three designs the read ports deliver two cells every 8 cycles while the
+oldest cell's data is in the gather, and the loss comes from cells whose data
+is not there when their turn comes. Such a cell waits in its slice as the
+oldest read not yet activated, behind a write batch, a write to its own cell,
+or another cell in its bank, while every slice's finished reads wait behind
+it. The drain rules shorten these waits but do not remove them. The 16
+reorder slots and 2 gather slots of a slice hold 18 cells, or 360 cycles of
+its share of delivery at 0.05 read cells per cycle, and about 90 cycles of
+each read's slot time pass between its ACT and its data. A write batch of 16
+cells with its turnaround and the fetch of the next read cells takes about
+230 cycles, so little margin is left for a read that also meets a busy bank
+or a write to its own cell. The read ports also lose
+about 0.65 cycles per cell to the refill of a gather slot (section 5.2), so
+at 0.2 read cells per cycle they have little left for stalls.
 
 The slice throughput target is therefore open (section 12). The built top
 gives each slice 32 read credits, not the 64 of the last slice bench run, and
@@ -951,9 +1002,12 @@ Read latency, next in-order cell     8 cycles or less
 
 The following points are not yet resolved.
 
-- The slice throughput is above its limit of 10 cycles per cell. The last
-  slice bench run gave 10.97 (section 5.4), and the top-level ``workload``
-  run will give the project's figure with 32 read credits per slice.
+- The slice throughput is above its limit of 10 cycles per cell. The
+  top-level ``workload`` run gives 12.05 to 12.43 cycles per cell over six
+  seeds (section 5.4). Delivery in request order across the four slices
+  stalls on the oldest read of whichever slice has not yet fetched it, and
+  the reorder and gather slots do not hold enough fetched reads to cover a
+  slice's write batch with certainty.
 - The top's own logic is about 56,800 cells against a ceiling of 32,000
   (section 1.2), mostly because of the gather-slot flip-flops. The strip
   utilization rises from about 29% to about 64% (section 6.3).

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===================================
-R02 Slice Throughput (T01-T08)
+R02 Slice Throughput (T01-T12)
 ===================================
 
 1 Symptom
@@ -51,3 +51,116 @@ The target is missed. The best top-level figure is 13.54 cycles per cell
 (T06, one seed), and the design as committed gives 13.72 (T09). The remaining loss is the coupling of the slices through
 in-order delivery, which a slice-level change does not remove. Each run used
 seed 1 of the bench, so differences under about 0.3 are within noise.
+
+4 Measurement at the Top Level
+==============================
+
+The workload run was traced in a copy of the testbench that logged, for
+every read, the cycle of its request, its ACT, its first RD, the return of
+its beats at the PHY port and its delivery at the TM port, and classified
+each cycle of the oldest read not yet activated in each slice. The figures
+below are for seed 1 of the committed design (T09), over the 4,246 reads
+requested in the window.
+
+.. code-block:: text
+
+   request to first RD 455.3, RD to last beat back 40.4, back to delivered 276.0, total 779.0 cycles
+   read ports: cells start 2 and 6 cycles apart while data is there, mean spacing 6.54 cycles
+   lost to a cell whose data was not back when its turn came: 1.81 cycles per cell (113 stalls)
+   lost to the refill of a gather slot: 0.65 cycles per cell
+
+The read ports ran at full rate whenever the oldest cell's data was in the
+gather, so the slices' in-order coupling shows up as stalls of the whole
+block on one late cell. Each late cell had waited in its slice, as the
+oldest read not yet activated, for the reasons in the following table.
+
+==========================================  =============
+Wait of a late read in its slice            Mean (cycles)
+==========================================  =============
+write batch                                 58.9
+same-cell write still in the write buffer   49.0
+another cell open in its bank               26.1
+its bank closing after a cell               16.8
+its bank in refresh                         11.0
+eligible, not picked (tFAW, tRRD)           8.6
+==========================================  =============
+
+The same-cell waits are true conflicts, not false matches of the four row
+bits: comparing all 15 row bits changed nothing (13.81, 13.90, 13.88 on
+seeds 1 to 3). The testbench reads a pointer 64 cycles after its allocation,
+often before its write has left the write buffer. With write batches of at
+most 8 cells the slices cannot reach 10 on their own either, since a round
+then takes 17.07 x 8 + 35 cycles for 16 cells (10.7 per cell), and the
+column buses were 58% to 62% busy.
+
+The figure is set by the slice with the fewest cells. The allocator broke
+ties between slices in a fixed order, and slice 3 received about 6% fewer
+writes than slice 1 in T09 and 10% fewer in T10 (seed 1: 1,121 write ACTs
+against 1,254).
+Reads follow the writes, so slice 3 set the figure in every seed.
+
+5 Changes
+=========
+
+The following changes were kept. Each was tried first with run-time knobs
+in a copy of the design, over seeds 1 to 3, and the knobs are not part of
+the design.
+
+1. ``BATCHWR`` defaults to 16.
+2. A write batch ends when fewer than six activated reads of the slice,
+   older than its oldest read not yet activated, are still to be sent.
+3. A read batch ends when the oldest read not yet activated waits on a
+   write to its own cell.
+4. A write batch leaves alone the banks of the four oldest reads not yet
+   activated while another write bank is free.
+5. Ties between slices in the allocator rotate every cycle.
+
+The following variants were measured and dropped (seeds 1 to 3, with
+changes 1 to 4): a lead of 4 reads for rule 2 (13.14 to 13.30), ``BATCHWR``
+24 or 32 (12.79 to 13.40), ``READ_WINDOW`` 4 or 6 (12.84 to 15.28), four or
+five cell slots instead of six (13.32 to 14.25),
+no read ACT while a write cell is still in a slot (12.51 to 12.99, within
+noise), and taking the gather credit in the cycle that it returns (12.67 to
+13.27, within noise). With 32 reorder slots in simulation only, changes 1 to
+4 gave 12.10 and 11.50 on seeds 1 and 2, so the 16 slots are one limit but
+not the only one.
+
+6 Results
+=========
+
+All twelve testbench runs pass, with the DFI and HBM3 checker and the read
+latency assertion on. The workload figure for seeds 1 to 6 is given in the
+following table.
+
+=====  ==============================================  =====================================  =====
+Run    Design                                          Seeds 1 to 6                           Mean
+=====  ==============================================  =====================================  =====
+T09    committed, ``BATCHWR`` 8                        13.72 14.06 13.37 13.79 13.99 13.82    13.79
+T10    changes 1 to 4                                  13.26 12.76 12.37 13.24 12.71 12.95    12.88
+T11    changes 1 to 5                                  12.27 12.27 12.43 12.35 12.19 12.05    12.26
+=====  ==============================================  =====================================  =====
+
+.. code-block:: text
+
+   T09  window 30000 cycles, cells per slice 2306 2330 2268 2187   FIGURE slice_cycles_per_cell 13.72
+   T11  window 30000 cycles, cells per slice 2444 2481 2466 2484   FIGURE slice_cycles_per_cell 12.27
+
+In T10 the loss to late cells fell from 1.81 to 1.44 cycles per cell, and
+the wait of a late read behind a same-cell write from 49.0 to 16.1 cycles,
+while its wait behind a write batch rose from 58.9 to 65.9 cycles. The target is still missed.
+A slice that ends its write batch on time still needs about 120 cycles to
+turn the bus and fetch its next read, and at 0.2 read cells per cycle the
+block has no slack for that. Reaching 10 needs more fetched reads per slice
+than the 16 reorder slots and 2 gather slots hold, or a shorter refill of a
+gather slot.
+
+7 Not Checked
+=============
+
+Synthesis and timing of the changed slice and allocator were not run. The
+two new batch rules and the write avoidance add compares and 16-bit
+reductions outside the one-cycle pick loop, and the oldest-read flag is
+registered. The Murphi pipeline model was run only in a copy with an added
+free choice of an early batch switch, where both of its runs passed. The
+runs table in the runs README and the BATCHWR reset value in the Ports and
+Registers document still show the old design.

@@ -355,7 +355,9 @@ end;
 -- delays its arrival at the queue head. The ACT choice stands for whatever
 -- priority the RTL uses among eligible banks. Requests queued or in a cell
 -- slot are limited to OUTSTANDING to bound the state space.
-ruleset arrival : 0..ARRIVALS; due : boolean; act_choice : BankId do
+-- early stands for the slice's drain rules, which may end a batch before
+-- its limit whenever the other direction waits.
+ruleset arrival : 0..ARRIVALS; due : boolean; act_choice : BankId; early : boolean do
 rule "cycle"
   (arrival = 0
    | !head[(arrival - 1) % BANKS].valid & outstanding() < OUTSTANDING)
@@ -632,7 +634,7 @@ begin
   other_waiting := exists c : BankId do
                      (write_batch ? waiting_read[c] : waiting_write[c])
                    endexists;
-  if !leftover() & other_waiting & (!own_waiting | batch_started = BATCH) then
+  if !leftover() & other_waiting & (!own_waiting | batch_started = BATCH | early) then
     write_batch := !write_batch;
     batch_started := 0;
   elsif act_go & batch_started < BATCH then

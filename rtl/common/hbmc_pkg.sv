@@ -88,7 +88,7 @@ package hbmc_pkg;
   localparam logic [7:0]  DEF_WL       = 8'd5;
   localparam logic [7:0]  DEF_RL       = 8'd24;
   localparam logic [7:0]  DEF_COL_WIN  = 8'd15;
-  localparam logic [7:0]  DEF_BATCH_WR = 8'd8;
+  localparam logic [7:0]  DEF_BATCH_WR = 8'd16;
   localparam logic [7:0]  DEF_BATCH_RD = 8'd32;
   localparam logic [11:0] DEF_T_REFI   = 12'd207;
 

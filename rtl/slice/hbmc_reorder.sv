@@ -18,6 +18,7 @@ module hbmc_reorder #(
   input  logic [5:0]   activate_index,
   output logic [3:0]   activate_slot,
   output logic         slot_return,
+  output logic [5:0]   drain_index,
 
   input  logic         beat_valid,
   input  logic [3:0]   beat_slot,
@@ -147,6 +148,7 @@ module hbmc_reorder #(
   logic             send;
   logic [6:0]       read_addr;
 
+  assign drain_index  = head_index;
   assign second_index = head_index + 6'd1;
   assign third_index  = head_index + 6'd2;
   assign fourth_index = head_index + 6'd3;

@@ -22,6 +22,7 @@ module hbmc_sched (
   input  logic [5:0]   pop_tag,
 
   output logic         read_activate,
+  input  logic [5:0]   drain_index,
   input  logic [3:0]   read_slot,
   input  logic         read_slot_return,
 
@@ -623,6 +624,39 @@ module hbmc_sched (
   end
 
   // --------------------------------------------------------------------------
+  // Reads close to the drain
+  // --------------------------------------------------------------------------
+  // A write cell keeps its bank for about 70 cycles, so a write batch leaves
+  // alone the banks of the READ_NEAR oldest reads not yet activated while
+  // another write bank is open to it. Aged queues are exempt, so the age
+  // rule cannot leave the batch with nothing eligible. bank_free is one
+  // cycle old here, which keeps the reduction out of the pick loop.
+  localparam int READ_NEAR = 4;
+
+  logic [BANKS-1:0] write_avoid;
+  logic [BANKS-1:0] write_open;
+  logic             oldest_blocked;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [5:0] distance;
+      distance       = read_tag[6*b +: 6] - read_base;
+      write_avoid[b] = (read_valid[b] || read_blocked[b]) && (distance < 6'(READ_NEAR))
+                       && !queue_aged[b];
+      write_open[b]  = write_valid[b] && slot_full[write_slot[4*b +: 4]] && bank_free[b]
+                       && !write_avoid[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_blocked <= 1'b0;
+    end else begin
+      oldest_blocked <= ((read_blocked & read_first) != '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Bank eligibility, one cycle ahead
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -649,7 +683,8 @@ module hbmc_sched (
                              && (read_oldest[b] || (oldest_ready == '0))
                              && (queue_aged[b] || (aged_ready == '0) || (oldest_ready != '0));
         eligible_write[b] <= write_valid[b] && full && bank_free_next[b]
-                             && (queue_aged[b] || (aged_ready == '0));
+                             && (queue_aged[b] || (aged_ready == '0))
+                             && (!write_avoid[b] || (write_open == '0));
       end
 
       if (act_go) begin
@@ -664,10 +699,19 @@ module hbmc_sched (
   // --------------------------------------------------------------------------
   // Batches
   // --------------------------------------------------------------------------
+  // Cells leave the block in request order, so a slice whose activated reads
+  // are nearly all delivered soon holds up every slice. A write batch
+  // therefore ends when fewer than READ_LEAD reads of the slice older than
+  // read_base are still to be delivered, and a read batch ends when the
+  // oldest read waits on a write to its own cell.
+  localparam int READ_LEAD = 6;
+
   logic       own_waiting;
   logic       other_waiting;
   logic [7:0] batch_limit;
   logic       batch_switch;
+  logic [5:0] read_lead;
+  logic       drain_urgent;
 
   // A batch stays open while a head of its direction waits for a bank that
   // is closing, but not for one in refresh, which can take tRFCpb.
@@ -675,8 +719,10 @@ module hbmc_sched (
                                      : ((waiting_read & ~bank_refreshing) != '0);
   assign other_waiting = write_batch ? (waiting_read != '0) : (waiting_write != '0);
   assign batch_limit   = write_batch ? cfg.batch_wr : cfg.batch_rd;
+  assign read_lead     = read_base - drain_index;
+  assign drain_urgent  = write_batch ? (read_lead < 6'(READ_LEAD)) : oldest_blocked;
   assign batch_switch  = !leftover && other_waiting
-                         && (!own_waiting || (batch_started >= batch_limit));
+                         && (!own_waiting || (batch_started >= batch_limit) || drain_urgent);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -89,6 +89,7 @@ module hbmc_slice #(
   logic [3:0]  wbuf_alloc_slot;
   logic        rob_alloc;
   logic [5:0]  rob_alloc_index;
+  logic [5:0]  rob_drain_index;
 
   assign wbuf_alloc = req_valid && req_write;
   assign rob_alloc  = req_valid && !req_write;
@@ -202,6 +203,7 @@ module hbmc_slice #(
     .pop_cell         (pop_cell),
     .pop_tag          (pop_tag),
     .read_activate    (read_activate),
+    .drain_index      (rob_drain_index),
     .read_slot        (read_slot),
     .read_slot_return (read_slot_return),
     .slot_full        (slot_full),
@@ -313,6 +315,7 @@ module hbmc_slice #(
     .activate_index (pop_tag),
     .activate_slot  (read_slot),
     .slot_return    (read_slot_return),
+    .drain_index    (rob_drain_index),
     .beat_valid     (beat_valid),
     .beat_slot      (beat_slot),
     .beat_idx       (beat_idx),

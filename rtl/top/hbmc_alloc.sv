@@ -243,10 +243,21 @@ module hbmc_alloc #(
   // Ranking per port
   // --------------------------------------------------------------------------
   // Within a packet the pseudo-channel after the previous cell's is preferred
-  // over occupancy, and a waiting recycle over both.
+  // over occupancy, and a waiting recycle over both. Equal keys are common, so
+  // the slice that wins a tie rotates every cycle. A fixed order sent about
+  // 10% fewer cells to slice 3, and the slowest slice sets the throughput.
   logic [1:0]           last_pc_q [2];
+  logic [1:0]           tie_first_q;
   logic [4:0]           rank_key [2][SLICES];
   logic [SLICES-1:0]    better [2][SLICES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_first_q <= 2'd0;
+    end else begin
+      tie_first_q <= tie_first_q + 2'd1;
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -258,10 +269,12 @@ module hbmc_alloc #(
       end
       for (int i = 0; i < SLICES; i++) begin
         for (int j = 0; j < SLICES; j++) begin
-          if (i < j) begin
-            better[p][i][j] = (rank_key[p][i] <= rank_key[p][j]);
-          end else if (i > j) begin
-            better[p][i][j] = (rank_key[p][i] < rank_key[p][j]);
+          logic tie_win;
+
+          tie_win = ((2'(i) - tie_first_q) < (2'(j) - tie_first_q));
+          if (i != j) begin
+            better[p][i][j] = (rank_key[p][i] < rank_key[p][j])
+                           || ((rank_key[p][i] == rank_key[p][j]) && tie_win);
           end else begin
             better[p][i][j] = 1'b1;
           end
