@@ -865,12 +865,14 @@ Run                      Content
 ``+test=collide``        the collision cases of the Ports and Registers
                          document (section 5)
 ``+test=refresh``        refresh under load, reads forced onto refreshing
-                         banks
-``+test=single``         single cells with gaps, lone cells per bank group
+                         banks, then idle slices at a TREFI of 100
+``+test=single``         single cells with gaps, lone cells per bank group,
+                         then lone cells with TCCDS at 130
 ``+test=regs``           registers, unmapped addresses, apply and enable,
                          counters, AXI access during core reset
 ``+test=full``           full and empty free lists, bank queues, write buffer
-                         and reorder slots
+                         and reorder slots, the last reorder slot while the
+                         oldest read waits
 ``+test=turnaround``     full-rate write burst then reads, and the reverse
 =======================  =====================================================
 

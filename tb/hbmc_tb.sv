@@ -392,6 +392,8 @@ module hbmc_tb;
     $display("test %s: %0d cells written, %0d read, %0d latency checks (%0d not applicable), %0d errors",
              test_name, u_tm.cells_written, u_tm.cells_read, u_tm.latency_checked, u_tm.latency_void,
              error_count);
+    $display("%0d batch ends, %0d read ACTs and %0d waiting writes judged", u_tm.batch_checks, u_tm.reserve_checks,
+             u_tm.priority_checks);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -755,6 +757,9 @@ module hbmc_tb;
       fail("refresh", "fewer than 40 REFpb in a pseudo-channel");
     end
     drain();
+
+    // idle slices, where REFpb follow the steps
+    cycles(1200);
   endtask
 
   // --------------------------------------------------------------------------
@@ -773,6 +778,29 @@ module hbmc_tb;
       u_tm.wr_budget[port] = 1;
       u_tm.wr_on[port]     = 1;
       cycles($urandom_range(160, 40));
+    end
+    drain();
+
+    // A long tCCD_S, and gaps longer than its counters reach. A cell then
+    // keeps its bank for about 1,000 cycles, so TREFI is raised to keep the
+    // owed refresh steps within four.
+    set_enable(0);
+    stage(REG_TCCDS, 130);
+    stage(REG_TREFI, 1500);
+    set_enable(1, 1);
+    u_tm.rreq_mode = u_tm.READ_OFF;
+    for (int count = 0; count < 4; count++) begin
+      @(negedge clk);
+      u_tm.wr_budget[0] = 1;
+      u_tm.wr_on[0]     = 1;
+      cycles(1200);
+    end
+    u_tm.rreq_mode    = u_tm.READ_RANDOM;
+    u_tm.read_min_age = 0;
+    for (int count = 0; count < 4; count++) begin
+      @(negedge clk);
+      u_tm.read_budget = 1;
+      cycles(1200);
     end
     drain();
   endtask
@@ -1000,6 +1028,82 @@ module hbmc_tb;
                              listed, listed));
     end
     drain();
+    last_reorder_slot();
+  endtask
+
+  // Seventeen reads of pc0 wait at stalled read ports, which leaves one
+  // reorder slot. The next read waits behind a write whose beats are held
+  // back, and a younger read to bank 1 of group 0 must not take the slot.
+  task automatic last_reorder_slot();
+    int unsigned younger;
+    int unsigned held;
+    int unsigned allocated;
+    int unsigned written_base;
+    longint      start;
+    @(negedge clk);
+    u_tm.rcy_on = 0;
+    core_reset(20);
+    set_enable(1);
+    @(negedge clk);
+    u_tm.universe.delete();
+    for (int i = 0; i < 17; i++) begin
+      int bank;
+      bank = 3 + i % 13;
+      u_tm.universe.push_back(u_tm.make_ptr({bank[1:0], bank[3:2], 2'd0}, 400 + i, i % 4));
+    end
+    younger = u_tm.make_ptr(6'h10, 500, 1);
+    held    = u_tm.make_ptr(6'h20, 600, 2);
+    u_tm.universe.push_back(younger);
+    u_tm.restart_pool();
+    u_tm.rcy_in_order = 1;
+    u_tm.rcy_on       = 1;
+    u_tm.rreq_mode    = u_tm.READ_OFF;
+    u_tm.packet_max   = 1;
+    u_tm.wr_gap_pct   = 0;
+    u_tm.wr_budget    = '{18, 0};
+    u_tm.wr_on        = '{1, 0};
+    written_base      = u_tm.cells_written;
+    start = now_cycle();
+    while (u_tm.cells_written - written_base < 18 && now_cycle() - start < 3000) cycles(8);
+    if (u_tm.cells_written - written_base < 18) begin
+      fail("full", $sformatf("only %0d of 18 cells written to pc0", u_tm.cells_written - written_base));
+    end
+
+    // fill the reorder slots behind stalled read ports
+    @(negedge clk);
+    foreach (u_tm.readable[i]) if (u_tm.readable[i] == younger) u_tm.readable.delete(i);
+    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
+    u_tm.ready_drop_pct = '{100, 100};
+    u_tm.rreq_mode      = u_tm.READ_RANDOM;
+    u_tm.rreq_gap_pct   = 0;
+    u_tm.read_min_age   = 0;
+    u_tm.read_budget    = 17;
+    cycles(600);
+
+    // the oldest read waits for the held beats, then the younger read
+    @(negedge clk);
+    u_tm.to_recycle.push_back(held);
+    u_tm.wr_pause[0]  = 1;
+    u_tm.rreq_mode    = u_tm.READ_IMMEDIATE;
+    u_tm.read_budget  = 1;
+    allocated         = u_tm.model.count_alloc;
+    u_tm.wr_budget[0] = 1;
+    start = now_cycle();
+    while (u_tm.model.count_alloc == allocated && now_cycle() - start < 500) cycles(1);
+    cycles(20);
+    @(negedge clk);
+    u_tm.readable.push_back(younger);
+    u_tm.rreq_mode   = u_tm.READ_RANDOM;
+    u_tm.read_budget = 1;
+    cycles(400);
+
+    // release the beats and the read ports
+    @(negedge clk);
+    u_tm.wr_pause[0] = 0;
+    u_tm.ready_mode  = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
+    u_tm.read_budget = -1;
+    drain();
+    u_tm.packet_max = 4;
   endtask
 
   // --------------------------------------------------------------------------

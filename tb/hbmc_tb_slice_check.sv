@@ -67,6 +67,19 @@ module hbmc_tb_slice_check (
 
   int unsigned ref_count;
 
+  // --------------------------------------------------------------------------
+  // Refresh rate and column issue state
+  // --------------------------------------------------------------------------
+  longint   steps_base_cycle;
+  longint   steps_base_due;
+  int       steps_refi;
+  longint   last_ref_any;
+  longint   last_busy_cycle;
+  longint   refi_change_cycle;
+  longint   enable_change_cycle;
+  bit       enable_seen;
+  longint   col_times [$];
+
   function automatic void clear();
     for (int b = 0; b < 16; b++) begin
       open_bank[b] = 0;
@@ -96,6 +109,11 @@ module hbmc_tb_slice_check (
     refs_since_reset = 0;
     enabled_cycles   = 0;
     owed_reported    = 0;
+    steps_base_due   = 0;
+    steps_refi       = cfg_force.t_refi;
+    last_ref_any     = NEVER;
+    last_busy_cycle  = NEVER;
+    col_times.delete();
   endfunction
 
   initial clear();
@@ -118,6 +136,88 @@ module hbmc_tb_slice_check (
 
   function automatic int max2(int a, int b);
     return (a > b) ? a : b;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Refresh steps
+  // --------------------------------------------------------------------------
+  // Steps fall due every TREFI cycles from the end of reset, so no more REFpb
+  // than steps can have been issued. A change of TREFI may let one step fall
+  // due at once.
+  function automatic longint steps_due(longint cycle);
+    return steps_base_due + (cycle - steps_base_cycle) / steps_refi;
+  endfunction
+
+  function automatic void refresh_rate(int bank, longint cycle);
+    if (steps_refi > 0 && longint'(refs_since_reset) > steps_due(cycle) + 1) begin
+      error($sformatf("%s: REFpb number %0d, only %0d refresh steps due since reset (TREFI %0d)",
+                      where_text("REFpb", bank, cycle), refs_since_reset, steps_due(cycle), steps_refi));
+    end
+
+    // In an idle slice no step is postponed, so REFpb are at most TREFI apart.
+    if (last_ref_any != NEVER && prea_seen && last_busy_cycle < last_ref_any - 300 &&
+        prea_cycle < last_ref_any - 300 && refi_change_cycle < last_ref_any - 300 &&
+        enable_change_cycle < last_ref_any - 300 && enable_allowed &&
+        cycle - last_ref_any > cfg_force.t_refi + 1) begin
+      error($sformatf("%s: %0d cycles after the last REFpb in an idle slice, TREFI is %0d",
+                      where_text("REFpb", bank, cycle), cycle - last_ref_any, cfg_force.t_refi));
+    end
+    last_ref_any = cycle;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Column issue
+  // --------------------------------------------------------------------------
+  // A column issues in the first cycle in which the oldest open cell may
+  // take one, so no cycle without a column passes while the next column of
+  // an open cell is legal. A cell whose direction is not yet known is not
+  // judged, nor one that an older cell of the other direction may hold back.
+  function automatic bit window_free(longint cycle);
+    int count;
+    count = 0;
+    foreach (col_times[i]) if (col_times[i] >= cycle - 15 && col_times[i] < cycle) count++;
+    return count + 1 <= cfg_force.col_win;
+  endfunction
+
+  function automatic void column_issue(int now_bank, bit now_write, longint cycle);
+    if (col_cycle_any == NEVER || !enable_allowed || enable_change_cycle > col_cycle_any - 8) return;
+    for (int b = 0; b < 16; b++) begin
+      bit     write;
+      bit     judged;
+      longint earliest;
+      int     group;
+      if (!open_bank[b]) continue;
+      if (col_count[b] == 0 && b != now_bank) continue;
+      write  = (col_count[b] == 0) ? now_write : col_write[b];
+      judged = 1;
+      for (int other = 0; other < 16; other++) begin
+        if (other != b && open_bank[other] && act_cycle[other] <= act_cycle[b]) begin
+          if (col_count[other] == 0 || col_write[other] != write) judged = 0;
+        end
+      end
+      if (!judged) continue;
+
+      group    = b / 4;
+      earliest = col_cycle_any + 1;
+      if (act_cycle[b] + cfg_force.t_rcd > earliest) earliest = act_cycle[b] + cfg_force.t_rcd;
+      if (col_cycle_any + cfg_force.t_ccd_s > earliest) earliest = col_cycle_any + cfg_force.t_ccd_s;
+      if (col_cycle_bg[group] != NEVER) begin
+        longint spacing_l;
+        spacing_l = cfg_force.t_ccd_l;
+        if (other_between[group] && spacing_l > 2) spacing_l = 2;
+        if (col_cycle_bg[group] + spacing_l > earliest) earliest = col_cycle_bg[group] + spacing_l;
+      end
+      if (write && rd_cycle != NEVER && rd_cycle + cfg_force.t_rtw > earliest) earliest = rd_cycle + cfg_force.t_rtw;
+      if (!write && wr_cycle != NEVER && wr_cycle + cfg_force.t_wtr > earliest) earliest = wr_cycle + cfg_force.t_wtr;
+
+      for (longint c = earliest; c < cycle; c++) begin
+        if (window_free(c)) begin
+          error($sformatf("%s: no column at cycle %0d, when the next column of the cell was legal",
+                          where_text(write ? "WR" : "RD", b, cycle), c));
+          break;
+        end
+      end
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -171,6 +271,18 @@ module hbmc_tb_slice_check (
     end
     allowed = enable_allowed || (cycle <= enable_off_cycle + 8);
     if (enable_allowed && released_edges > 0 && cycle > 0) enabled_cycles++;
+    if (enable_allowed != enable_seen) enable_change_cycle = cycle;
+    enable_seen = enable_allowed;
+    if (released_edges == 1) begin
+      steps_base_cycle  = cycle;
+      refi_change_cycle = cycle;
+    end
+    else if (rst_n && cfg_force.t_refi != steps_refi) begin
+      steps_base_due    = steps_due(cycle) + 1;
+      steps_base_cycle  = cycle;
+      steps_refi        = cfg_force.t_refi;
+      refi_change_cycle = cycle;
+    end
 
     if (armed) begin
 
@@ -212,6 +324,7 @@ module hbmc_tb_slice_check (
           spacing("ACT", bank, cycle, "ACT -> ACT (tRC)", act_cycle[bank], cfg_force.t_rc);
           spacing("ACT", bank, cycle, "REFpb -> ACT (tRFCpb)", ref_cycle[bank], cfg_force.t_rfcpb);
           row_rules("ACT", ROW_ACT, bank, cycle);
+          last_busy_cycle = cycle;
           open_bank[bank] = 1;
           act_cycle[bank] = cycle;
           col_count[bank] = 0;
@@ -235,6 +348,7 @@ module hbmc_tb_slice_check (
           round_mask[bank] = 1'b1;
           if (round_mask == 16'hffff) round_mask = '0;
           refs_since_reset++;
+          refresh_rate(bank, cycle);
         end
       end
 
@@ -266,6 +380,11 @@ module hbmc_tb_slice_check (
           error($sformatf("%s: %0d columns in 16 cycles, at most %0d", where_text(kind, bank, cycle),
                           window_count, cfg_force.col_win));
         end
+
+        if (rst_n && prea_seen) column_issue(bank, dfi_col_write, cycle);
+        last_busy_cycle = cycle;
+        col_times.push_back(cycle);
+        if (col_times.size() > 16) void'(col_times.pop_front());
 
         // the eight columns of one cell
         if (col_count[bank] == 0) begin

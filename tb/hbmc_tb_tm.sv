@@ -83,6 +83,9 @@ module hbmc_tb_tm (
   int ready_drop_pct  [2];
   int ready_burst_max     = 12;
 
+  // A port that holds back beats 1 to 7 of its cell
+  bit wr_pause        [2];
+
   int stall_limit         = 5000;
   int mix_limit;
 
@@ -184,6 +187,51 @@ module hbmc_tb_tm (
   bit [15:0]    refreshed  [4];
   bit [7:0]     col_seen   [4][16];
   int unsigned  refresh_order_checks;
+
+  // --------------------------------------------------------------------------
+  // Requests and row commands of each slice, for the scheduler rules
+  // --------------------------------------------------------------------------
+  typedef struct {
+    int unsigned ptr;
+    bit          write;
+    int          port;
+    longint      cell_index;
+    longint      order;
+    longint      arrive;
+    longint      start;
+  } request_t;
+
+  typedef struct {
+    longint tick;
+    int     bank;
+    int     write;
+  } act_t;
+
+  request_t     requests         [4][$];
+  act_t         acts             [4][$];
+  longint       act_ticks        [4][16][$];
+  longint       close_ticks      [4][16][$];
+  longint       refresh_ticks    [4][16][$];
+  longint       cells_begun      [2];
+  longint       ptrs_returned    [2];
+  longint       beats_done       [2][longint];
+  int           batch_write      [4];
+  int           batch_cells      [4];
+  longint       batch_last       [4];
+  bit           enable_seen;
+  longint       enable_change;
+  int unsigned  batch_checks;
+  int unsigned  priority_checks;
+
+  // Reads of each slice in its read order, for the reorder slot reserve
+  longint       read_orders      [4];
+  longint       judged_reads     [4][$];
+  longint       read_acts        [4][$];
+  longint       delivered_ticks  [4][$];
+  longint       emptied_ticks    [4][$];
+  longint       acts_before      [4];
+  longint       delivered_before [4];
+  int unsigned  reserve_checks;
 
   int           reset_edges;
   int           release_edges = 100;
@@ -347,10 +395,14 @@ module hbmc_tb_tm (
       if (cell_beat[p] == 0) begin
         model.write_start(p, cell_tag[p]);
         cell_sop_queue[p].push_back(cell_sop[p]);
+        cells_begun[p]++;
       end
       cell_beat[p]++;
       last_progress = now_cycle();
-      if (cell_beat[p] == 8) cell_active[p] = 0;
+      if (cell_beat[p] == 8) begin
+        cell_active[p] = 0;
+        beats_done[p][cells_begun[p] - 1] = now_cycle();
+      end
       if ($urandom_range(99, 0) < wr_gap_pct) gap_left[p] = $urandom_range(wr_gap_max, 1);
     end
     else if (wr_valid[p] && !wr_ready[p]) begin
@@ -376,7 +428,7 @@ module hbmc_tb_tm (
       packet_left[p]--;
     end
 
-    if (cell_active[p] && gap_left[p] == 0) begin
+    if (cell_active[p] && gap_left[p] == 0 && !(wr_pause[p] && cell_beat[p] > 0)) begin
       wr_valid[p] <= 1'b1;
       wr_data[p]  <= beat_data(cell_tag[p], cell_beat[p]);
       wr_sop[p]   <= (cell_beat[p] == 0) ? cell_sop[p] : 1'($urandom_range(1, 0));
@@ -537,7 +589,27 @@ module hbmc_tb_tm (
         waiting[s][b].delete();
         last_act[s][b] = -1000;
         col_seen[s][b] = '0;
+        refresh_ticks[s][b].delete();
+        act_ticks[s][b].delete();
+        close_ticks[s][b].delete();
       end
+      requests[s].delete();
+      acts[s].delete();
+      judged_reads[s].delete();
+      read_acts[s].delete();
+      delivered_ticks[s].delete();
+      emptied_ticks[s].delete();
+      read_orders[s]      = 0;
+      acts_before[s]      = 0;
+      delivered_before[s] = 0;
+      batch_write[s]      = -1;
+      batch_cells[s]      = 0;
+      batch_last[s]       = -1000;
+    end
+    for (int p = 0; p < 2; p++) begin
+      cells_begun[p]   = 0;
+      ptrs_returned[p] = 0;
+      beats_done[p].delete();
     end
   endfunction
 
@@ -570,6 +642,8 @@ module hbmc_tb_tm (
       monitor_latency(tick);
       monitor_dfi(tick);
       monitor_allocations(tick);
+      if (enable_allowed != enable_seen) enable_change = tick;
+      enable_seen = enable_allowed;
       for (int p = 0; p < 2; p++) drive_write(p);
       drive_request(tick);
       drive_recycle(tick);
@@ -621,6 +695,15 @@ module hbmc_tb_tm (
         end
       end
       if (rd_valid[p] === 1'bx) fail($sformatf("tm_rd%0d", p), "valid is unknown");
+
+      // The port holds two beats, so a cell with six beats taken may have
+      // left its gather slot.
+      if (model.reads.exists(model.next_on_port[p]) && model.reads[model.next_on_port[p]].delivered >= 6) begin
+        int unsigned shown;
+        shown = model.reads[model.next_on_port[p]].ptr;
+        emptied_ticks[shown[1:0]].push_back(tick);
+      end
+
       if (rd_valid[p] === 1'b1 && rd_ready[p] === 1'b1) begin
         bit done;
         model.error = "";
@@ -630,6 +713,7 @@ module hbmc_tb_tm (
         if (done) begin
           int unsigned ptr;
           ptr = model.reads[index[p]].ptr;
+          delivered_ticks[ptr[1:0]].push_back(tick);
           cells_read++;
           if (measuring) window_cells[ptr[1:0]]++;
           if (reading.exists(ptr)) begin
@@ -713,8 +797,13 @@ module hbmc_tb_tm (
           open_row[s][bank] = dfi_row_addr[s*15 +: 15];
           last_act[s][bank] = tick;
           col_seen[s][bank] = '0;
+          acts[s].push_back('{tick: tick, bank: bank, write: -1});
+          act_ticks[s][bank].push_back(tick);
+          if (act_ticks[s][bank].size() > 4) void'(act_ticks[s][bank].pop_front());
         end
         if (dfi_row_cmd[s*2 +: 2] == ROW_REFPB) begin
+          refresh_ticks[s][bank].push_back(tick);
+          if (refresh_ticks[s][bank].size() > 4) void'(refresh_ticks[s][bank].pop_front());
           check_refresh_order(s, bank, tick);
           last_refresh_bank  = {dfi_row_bank[s*2 +: 2], dfi_row_bg[s*2 +: 2], s[1:0]};
           last_refresh_cycle = tick;
@@ -729,8 +818,15 @@ module hbmc_tb_tm (
                 dfi_col_bg[s*2 +: 2], s[1:0]};
         beat = dfi_col_addr[s*5 +: 3];
         last_progress = tick;
-        if (col_seen[s][bank] == '0) note_started(s, bank, ptr, dfi_col_write[s]);
+        if (col_seen[s][bank] == '0) begin
+          note_started(s, bank, ptr, dfi_col_write[s]);
+          note_direction(s, bank, ptr, dfi_col_write[s], tick);
+        end
         col_seen[s][bank][beat] = 1'b1;
+        if (col_seen[s][bank] == 8'hff) begin
+          close_ticks[s][bank].push_back(tick);
+          if (close_ticks[s][bank].size() > 4) void'(close_ticks[s][bank].pop_front());
+        end
         model.error = "";
         if (dfi_col_write[s]) begin
           bit complete;
@@ -754,12 +850,23 @@ module hbmc_tb_tm (
     return {ptr[3:2], ptr[5:4]};
   endfunction
 
-  function automatic void note_request(int unsigned ptr, bit write, longint tick);
+  function automatic void note_request(int unsigned ptr, bit write, longint tick, int port = 0);
     waiting_t entry;
+    request_t request;
     entry.ptr   = ptr;
     entry.write = write;
     entry.tick  = tick;
     waiting[ptr[1:0]][slice_bank(ptr)].push_back(entry);
+    request.ptr        = ptr;
+    request.write      = write;
+    request.port       = port;
+    request.cell_index = write ? ptrs_returned[port] : 0;
+    request.order      = write ? -1 : read_orders[ptr[1:0]];
+    request.arrive     = tick;
+    request.start      = -1;
+    if (write) ptrs_returned[port]++;
+    else read_orders[ptr[1:0]]++;
+    requests[ptr[1:0]].push_back(request);
   endfunction
 
   // The first column of a cell shows which request its ACT took.
@@ -801,6 +908,290 @@ module hbmc_tb_tm (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Batch rule
+  // --------------------------------------------------------------------------
+  // The first column of a cell tells the direction of its ACT and which
+  // request it took, the oldest of that direction in its bank. ACTs are then
+  // taken in order, and a write batch that gives way to reads is judged.
+  function automatic void note_direction(int s, int bank, int unsigned ptr, bit write, longint tick);
+    foreach (requests[s][i]) begin
+      if (requests[s][i].start < 0 && requests[s][i].write == write && slice_bank(requests[s][i].ptr) == bank) begin
+        if (requests[s][i].ptr != ptr) begin
+          fail($sformatf("dfi%0d", s), $sformatf("%s of pointer %08h started ahead of the older %s of %08h in its bank",
+                                                 write ? "write" : "read", ptr, write ? "write" : "read",
+                                                 requests[s][i].ptr));
+        end
+        requests[s][i].start = last_act[s][bank];
+        if (!write) begin
+          read_acts[s].push_back(last_act[s][bank]);
+          judged_reads[s].push_back(requests[s][i].order);
+        end
+        break;
+      end
+    end
+    foreach (acts[s][i]) begin
+      if (acts[s][i].bank == bank && acts[s][i].write < 0) begin
+        acts[s][i].write = write;
+        break;
+      end
+    end
+    while (acts[s].size() > 0 && acts[s][0].write >= 0) begin
+      act_t act;
+      act = acts[s].pop_front();
+      if (act.write == 1) check_write_priority(s, act.bank, act.tick);
+      if (act.write == batch_write[s]) begin
+        batch_cells[s]++;
+        batch_last[s] = act.tick;
+      end
+      else begin
+        if (batch_write[s] == 1) check_write_batch(s, act.tick);
+        if (batch_write[s] == 0) check_read_batch(s, act.tick);
+        batch_write[s] = act.write;
+        batch_cells[s] = 1;
+        batch_last[s]  = act.tick;
+      end
+    end
+    judge_reads(s);
+    while (requests[s].size() > 0 && requests[s][0].start >= 0 && requests[s][0].start < tick - 3000) begin
+      void'(requests[s].pop_front());
+    end
+    while (read_acts[s].size() > 0 && read_acts[s][0] < tick - 3000) begin
+      void'(read_acts[s].pop_front());
+      acts_before[s]++;
+    end
+    while (delivered_ticks[s].size() > 0 && delivered_ticks[s][0] < tick - 3000) begin
+      void'(delivered_ticks[s].pop_front());
+      delivered_before[s]++;
+    end
+    while (emptied_ticks[s].size() > 0 && emptied_ticks[s][0] < tick - 3000) void'(emptied_ticks[s].pop_front());
+  endfunction
+
+  // A read batch of fewer than BATCHRD cells may end only when no read is
+  // waiting. A read surely waits under the same terms as a write, once it
+  // has entered the slice, while at least three reorder slots are free and
+  // it is within the read window.
+  function automatic void check_read_batch(int s, longint write_tick);
+    longint from;
+    longint oldest;
+    longint in_flight;
+    if (batch_cells[s] >= cfg_force.batch_rd || enable_change > batch_last[s] - 60 || !enable_allowed) return;
+    from   = batch_last[s] - 30;
+    oldest = -1;
+    foreach (requests[s][i]) begin
+      if (!requests[s][i].write && (requests[s][i].start < 0 || requests[s][i].start > from - 10) &&
+          (oldest < 0 || requests[s][i].order < oldest)) oldest = requests[s][i].order;
+    end
+    in_flight = acts_before[s] - delivered_before[s];
+    foreach (read_acts[s][i]) if (read_acts[s][i] <= write_tick) in_flight++;
+    foreach (delivered_ticks[s][i]) if (delivered_ticks[s][i] <= from) in_flight--;
+    if (16 - in_flight < 3) return;
+    batch_checks++;
+    foreach (requests[s][i]) begin
+      request_t read;
+      bit       waits;
+      int       bank;
+      read = requests[s][i];
+      bank = slice_bank(read.ptr);
+      if (read.write || read.arrive > from || (read.start >= 0 && read.start <= write_tick)) continue;
+      if (read.order - oldest >= 11 || !read_entered(s, read.order, from - 5)) continue;
+      waits = 1;
+      foreach (requests[s][j]) begin
+        request_t other;
+        other = requests[s][j];
+        if (j == i || slice_bank(other.ptr) != bank || (other.start >= 0 && other.start <= from)) continue;
+        if (!other.write && other.order < read.order) waits = 0;
+        if (other.write && other.arrive <= from && other.ptr[9:6] == read.ptr[9:6] &&
+            other.ptr[22:21] == read.ptr[22:21]) waits = 0;
+      end
+      foreach (refresh_ticks[s][bank][k]) begin
+        if (refresh_ticks[s][bank][k] >= from - cfg_force.t_rfcpb - 20 && refresh_ticks[s][bank][k] <= write_tick + 5) waits = 0;
+      end
+      if (waits) begin
+        fail($sformatf("dfi%0d", s), $sformatf("read batch ended after %0d cells at cycle %0d, BATCHRD %0d, while the read of %08h waited",
+                                               batch_cells[s], write_tick, cfg_force.batch_rd, read.ptr));
+        return;
+      end
+    end
+  endfunction
+
+  // A read may wait in the top for a bank credit, but reads enter the slice
+  // in request order, so a read is surely in its bank queue once a younger
+  // read of the slice has started.
+  function automatic bit read_entered(int s, longint order, longint tick);
+    foreach (requests[s][i]) begin
+      if (!requests[s][i].write && requests[s][i].order > order && requests[s][i].start >= 0 &&
+          requests[s][i].start <= tick) return 1;
+    end
+    return 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write priority
+  // --------------------------------------------------------------------------
+  // A write that a read of the same cell waits behind is served ahead of
+  // the writes of banks that have neither such a write nor an old queue.
+  // Such a write surely waits for its ACT while its bank is free of ACT,
+  // closing and refresh, and at most four cells are open.
+  function automatic bit seen_between(longint ticks [$], longint low, longint high);
+    foreach (ticks[i]) if (ticks[i] >= low && ticks[i] <= high) return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_write_priority(int s, int bank, longint tick);
+    longint from;
+    longint busy;
+    longint previous;
+    int     open_cells;
+    if (enable_change > tick - 300 || !enable_allowed) return;
+    from = tick - 40;
+
+    // this bank holds no read, and its queue is younger than the age limit
+    previous = (act_ticks[s][bank].size() > 1) ? act_ticks[s][bank][act_ticks[s][bank].size() - 2] : -1000;
+    foreach (requests[s][i]) begin
+      request_t entry;
+      entry = requests[s][i];
+      if (slice_bank(entry.ptr) != bank || (entry.start >= 0 && entry.start < tick)) continue;
+      if (!entry.write) return;
+      if (entry.arrive <= tick - 50 && previous < tick - 45) return;
+    end
+    open_cells = 0;
+    for (int b = 0; b < 16; b++) begin
+      if (act_ticks[s][b].size() > 0 && (close_ticks[s][b].size() == 0 || close_ticks[s][b][$] < act_ticks[s][b][$])) open_cells++;
+    end
+    if (open_cells > 4) return;
+
+    busy = cfg_force.t_rc;
+    if (cfg_force.t_ras + cfg_force.t_rp > busy) busy = cfg_force.t_ras + cfg_force.t_rp;
+    for (int other = 0; other < 16; other++) begin
+      if (other == bank) continue;
+      if (act_ticks[s][other].size() > 0 && (close_ticks[s][other].size() == 0 ||
+          close_ticks[s][other][$] < act_ticks[s][other][$])) continue;
+      if (seen_between(act_ticks[s][other], tick - busy - 20, tick)) continue;
+      if (seen_between(close_ticks[s][other], tick - cfg_force.wl - cfg_force.t_wr - cfg_force.t_rp - 30, tick)) continue;
+      if (seen_between(refresh_ticks[s][other], tick - cfg_force.t_rfcpb - 20, tick)) continue;
+      foreach (requests[s][i]) begin
+        request_t write;
+        bit       blocked;
+        bit       head;
+        write = requests[s][i];
+        if (!write.write || slice_bank(write.ptr) != other || write.arrive > from || (write.start >= 0 && write.start <= tick)) continue;
+        if (!beats_done[write.port].exists(write.cell_index) || beats_done[write.port][write.cell_index] > from) continue;
+        head    = 1;
+        blocked = 0;
+        foreach (requests[s][j]) begin
+          request_t entry;
+          bit       same_cell;
+          entry     = requests[s][j];
+          same_cell = entry.ptr[9:6] == write.ptr[9:6] && entry.ptr[22:21] == write.ptr[22:21];
+          if (j == i || slice_bank(entry.ptr) != other || (entry.start >= 0 && entry.start <= from)) continue;
+          if (entry.write && entry.arrive < write.arrive) head = 0;
+          if (!entry.write && same_cell && entry.arrive < write.arrive + 5) head = 0;
+          if (!entry.write && same_cell && entry.arrive >= write.arrive + 5 && read_entered(s, entry.order, from - 5) &&
+              !blocked) begin
+            blocked = 1;
+            foreach (requests[s][k]) begin
+              if (!requests[s][k].write && slice_bank(requests[s][k].ptr) == other && requests[s][k].order < entry.order &&
+                  !(requests[s][k].start >= 0 && requests[s][k].start <= from)) blocked = 0;
+            end
+          end
+        end
+        priority_checks++;
+        if (head && blocked) begin
+          fail($sformatf("dfi%0d", s), $sformatf("write ACT to bank %0d at cycle %0d while the write of %08h, with a read of its cell behind it, waited",
+                                                 bank, tick, write.ptr));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reorder slot reserve and read window
+  // --------------------------------------------------------------------------
+  // A read ACT is judged once every older read of its slice has started.
+  // The slots in use are at least the cells activated and not delivered,
+  // less the two that the gather holds and any cell that has left its slot
+  // for a port, so the free count used here is never below the true one.
+  function automatic void judge_reads(int s);
+    while (judged_reads[s].size() > 0) begin
+      longint order;
+      longint act;
+      longint oldest;
+      longint in_flight;
+      bit     ready;
+      order  = judged_reads[s][0];
+      act    = -1;
+      oldest = order;
+      ready  = 1;
+      foreach (requests[s][i]) begin
+        if (requests[s][i].write) continue;
+        if (requests[s][i].order == order) act = requests[s][i].start;
+        if (requests[s][i].order < order && requests[s][i].start < 0) ready = 0;
+      end
+      if (!ready) return;
+      void'(judged_reads[s].pop_front());
+      if (act < 0) continue;
+      foreach (requests[s][i]) begin
+        if (!requests[s][i].write && requests[s][i].order < oldest && requests[s][i].start > act) begin
+          oldest = requests[s][i].order;
+        end
+      end
+      in_flight = acts_before[s] - delivered_before[s];
+      foreach (read_acts[s][i]) if (read_acts[s][i] < act) in_flight++;
+      foreach (delivered_ticks[s][i]) if (delivered_ticks[s][i] <= act) in_flight--;
+      foreach (emptied_ticks[s][i]) if (emptied_ticks[s][i] == act) in_flight--;
+      reserve_checks++;
+      if (18 - in_flight <= 1 && oldest != order) begin
+        fail($sformatf("dfi%0d", s), $sformatf("read %0d of the slice activated at cycle %0d with at most one reorder slot free, while read %0d waited",
+                                               order, act, oldest));
+      end
+      if (order - oldest > 12) begin
+        fail($sformatf("dfi%0d", s), $sformatf("read %0d of the slice activated at cycle %0d, %0d places behind read %0d",
+                                               order, act, order - oldest, oldest));
+      end
+    end
+  endfunction
+
+  // A write batch of fewer than BATCHWR cells may end only when no write is
+  // waiting. A write surely waits from 30 cycles after its pointer and its
+  // last beat until its ACT, while every older write of its bank has started,
+  // no read of a matching cell may be ahead of it, and its bank is not in
+  // refresh. The switch lies between the last write ACT and the first read
+  // ACT, less the pipeline to the PHY port.
+  function automatic void check_write_batch(int s, longint read_tick);
+    longint from;
+    if (batch_cells[s] >= cfg_force.batch_wr || enable_change > batch_last[s] - 60 || !enable_allowed) return;
+    from = batch_last[s] - 30;
+    batch_checks++;
+    foreach (requests[s][i]) begin
+      request_t write;
+      bit       waits;
+      int       bank;
+      write = requests[s][i];
+      bank  = slice_bank(write.ptr);
+      if (!write.write || write.arrive > from || (write.start >= 0 && write.start <= read_tick)) continue;
+      if (!beats_done[write.port].exists(write.cell_index) || beats_done[write.port][write.cell_index] > from) continue;
+      waits = 1;
+      foreach (requests[s][j]) begin
+        request_t other;
+        other = requests[s][j];
+        if (j == i || slice_bank(other.ptr) != bank || (other.start >= 0 && other.start <= from)) continue;
+        if (other.write && other.arrive < write.arrive) waits = 0;
+        if (!other.write && other.arrive <= write.arrive + 20 && other.ptr[9:6] == write.ptr[9:6] &&
+            other.ptr[22:21] == write.ptr[22:21]) waits = 0;
+      end
+      foreach (refresh_ticks[s][bank][k]) begin
+        if (refresh_ticks[s][bank][k] >= from - cfg_force.t_rfcpb - 20 && refresh_ticks[s][bank][k] <= read_tick + 5) waits = 0;
+      end
+      if (waits) begin
+        fail($sformatf("dfi%0d", s), $sformatf("write batch ended after %0d cells at cycle %0d, BATCHWR %0d, while the write of %08h waited",
+                                               batch_cells[s], read_tick, cfg_force.batch_wr, write.ptr));
+        return;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Allocated pointers
   // --------------------------------------------------------------------------
   function automatic void monitor_allocations(longint tick);
@@ -820,7 +1211,7 @@ module hbmc_tb_tm (
                                                      ptr_value[p][1:0], last_pc[p]));
           end
           last_pc[p] = ptr_value[p][1:0];
-          note_request(ptr_value[p], 1, tick);
+          note_request(ptr_value[p], 1, tick, p);
           readable.push_back(ptr_value[p]);
           alloc_cycle[ptr_value[p]] = tick;
           just_allocated.push_back(ptr_value[p]);
