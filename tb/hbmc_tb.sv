@@ -812,10 +812,8 @@ module hbmc_tb;
                                     REG_TRRD, REG_TFAW, REG_TCCDS, REG_TCCDL, REG_TRFCPB, REG_TRTP,
                                     REG_TRREFD, REG_WL, REG_RL, REG_COLWIN, REG_BATCHWR, REG_BATCHRD,
                                     REG_TREFI};
-  int          timing_default [20] = '{DEF_T_RCD, DEF_T_RP, DEF_T_RAS, DEF_T_RC, DEF_T_WR, DEF_T_WTR, DEF_T_RTW,
-                                    DEF_T_RRD, DEF_T_FAW, DEF_T_CCD_S, DEF_T_CCD_L, DEF_T_RFCPB, DEF_T_RTP,
-                                    DEF_T_RREFD, DEF_WL, DEF_RL, DEF_COL_WIN, DEF_BATCH_WR, DEF_BATCH_RD,
-                                    DEF_T_REFI};
+  // Reset values as published, not taken from the design's package
+  int          timing_default [20] = '{13, 13, 28, 41, 16, 29, 6, 2, 26, 1, 4, 137, 5, 7, 5, 24, 15, 16, 32, 207};
   int          timing_slow [20]    = '{15, 14, 30, 44, 17, 31, 7, 3, 28, 1, 5, 140, 6, 8, 5, 24, 14, 8, 12, 150};
   logic [11:0] unmapped_addr [6]   = '{12'h008, 12'h00c, 12'h060, 12'h07c, 12'h090, 12'hffc};
 

@@ -233,6 +233,9 @@ module hbmc_tb_tm (
   longint       delivered_before [4];
   int unsigned  reserve_checks;
 
+  localparam int READ_LEAD = 6;
+  localparam int READ_NEAR = 4;
+
   int           reset_edges;
   int           release_edges = 100;
 
@@ -967,15 +970,17 @@ module hbmc_tb_tm (
   endfunction
 
   // A read batch of fewer than BATCHRD cells may end only when no read is
-  // waiting. A read surely waits under the same terms as a write, once it
-  // has entered the slice, while at least three reorder slots are free and
-  // it is within the read window.
+  // waiting, or when the oldest read not yet activated waits on a write to
+  // its own cell. A read surely waits under the same terms as a write, once
+  // it has entered the slice, while at least three reorder slots are free
+  // and it is within the read window.
   function automatic void check_read_batch(int s, longint write_tick);
     longint from;
     longint oldest;
     longint in_flight;
     if (batch_cells[s] >= cfg_force.batch_rd || enable_change > batch_last[s] - 60 || !enable_allowed) return;
     from   = batch_last[s] - 30;
+    if (oldest_read_blocked(s, from, write_tick)) return;
     oldest = -1;
     foreach (requests[s][i]) begin
       if (!requests[s][i].write && (requests[s][i].start < 0 || requests[s][i].start > from - 10) &&
@@ -1014,6 +1019,55 @@ module hbmc_tb_tm (
     end
   endfunction
 
+  // Any read that was the oldest not yet activated at some cycle of the
+  // switch window counts, from the oldest unstarted read at its start to
+  // the first unstarted read at its end. The queue matches a cell by the low
+  // four row bits, so a write to a matching cell that arrived by the end of
+  // the window and had not started is taken to block it.
+  function automatic bit oldest_read_blocked(int s, longint from, longint to);
+    longint low;
+    longint high;
+    low  = read_base(s, from - 10);
+    high = read_base(s, to);
+    foreach (requests[s][i]) begin
+      request_t read;
+      read = requests[s][i];
+      if (read.write || read.order < low || read.order > high) continue;
+      foreach (requests[s][j]) begin
+        request_t write;
+        write = requests[s][j];
+        if (!write.write || slice_bank(write.ptr) != slice_bank(read.ptr) || write.arrive > to) continue;
+        if (write.start >= 0 && write.start < from) continue;
+        if (write.ptr[9:6] == read.ptr[9:6] && write.ptr[22:21] == read.ptr[22:21]) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Order of the oldest read of the slice whose ACT had not reached the PHY
+  // port by the given cycle.
+  function automatic longint read_base(int s, longint tick);
+    longint base;
+    base = read_orders[s];
+    foreach (requests[s][i]) begin
+      if (!requests[s][i].write && (requests[s][i].start < 0 || requests[s][i].start > tick) &&
+          requests[s][i].order < base) base = requests[s][i].order;
+    end
+    return base;
+  endfunction
+
+  // Reads older than the read base that the slice may still have to send.
+  // A cell counts as sent from the slice no earlier than its last beat on a
+  // TM port, less the two gather slots of the slice and any cell of the
+  // slice whose slot a port has freed after six beats.
+  function automatic longint read_lead_floor(int s, longint from, longint to);
+    longint sent;
+    sent = delivered_before[s] + 2;
+    foreach (delivered_ticks[s][i]) if (delivered_ticks[s][i] <= to) sent++;
+    foreach (emptied_ticks[s][i]) if (emptied_ticks[s][i] == to) sent++;
+    return read_base(s, from) - sent;
+  endfunction
+
   // A read may wait in the top for a bank credit, but reads enter the slice
   // in request order, so a read is surely in its bank queue once a younger
   // read of the slice has started.
@@ -1034,6 +1088,26 @@ module hbmc_tb_tm (
   // closing and refresh, and at most four cells are open.
   function automatic bit seen_between(longint ticks [$], longint low, longint high);
     foreach (ticks[i]) if (ticks[i] >= low && ticks[i] <= high) return 1;
+    return 0;
+  endfunction
+
+  // A write batch may pass over a bank that holds one of the READ_NEAR
+  // oldest reads not yet activated, and a write with a read of its cell
+  // behind it is no exception. A read counts as near when fewer than
+  // READ_NEAR older reads were surely still unactivated, which takes an ACT
+  // up to 10 cycles to reach the PHY port.
+  function automatic bit read_near(int s, int bank, longint from, longint tick);
+    foreach (requests[s][i]) begin
+      int older;
+      if (requests[s][i].write || slice_bank(requests[s][i].ptr) != bank) continue;
+      if (requests[s][i].start >= 0 && requests[s][i].start <= from) continue;
+      older = 0;
+      foreach (requests[s][j]) begin
+        if (!requests[s][j].write && requests[s][j].order < requests[s][i].order &&
+            (requests[s][j].start < 0 || requests[s][j].start > tick + 10)) older++;
+      end
+      if (older < READ_NEAR) return 1;
+    end
     return 0;
   endfunction
 
@@ -1095,6 +1169,7 @@ module hbmc_tb_tm (
             end
           end
         end
+        if (head && blocked && read_near(s, other, from, tick)) continue;
         priority_checks++;
         if (head && blocked) begin
           fail($sformatf("dfi%0d", s), $sformatf("write ACT to bank %0d at cycle %0d while the write of %08h, with a read of its cell behind it, waited",
@@ -1153,15 +1228,19 @@ module hbmc_tb_tm (
   endfunction
 
   // A write batch of fewer than BATCHWR cells may end only when no write is
-  // waiting. A write surely waits from 30 cycles after its pointer and its
-  // last beat until its ACT, while every older write of its bank has started,
-  // no read of a matching cell may be ahead of it, and its bank is not in
-  // refresh. The switch lies between the last write ACT and the first read
-  // ACT, less the pipeline to the PHY port.
+  // waiting, or when fewer than READ_LEAD activated reads of the slice are
+  // still to be sent. A write surely waits from 30 cycles after its pointer
+  // and its last beat until its ACT, while every older write of its bank
+  // has started, no read of a matching cell may be ahead of it, and its
+  // bank is not in refresh. The switch lies between the last write ACT and
+  // the first read ACT, less the pipeline to the PHY port.
   function automatic void check_write_batch(int s, longint read_tick);
     longint from;
+    longint lead;
     if (batch_cells[s] >= cfg_force.batch_wr || enable_change > batch_last[s] - 60 || !enable_allowed) return;
     from = batch_last[s] - 30;
+    lead = read_lead_floor(s, from, read_tick);
+    if (lead < READ_LEAD) return;
     batch_checks++;
     foreach (requests[s][i]) begin
       request_t write;
@@ -1184,8 +1263,8 @@ module hbmc_tb_tm (
         if (refresh_ticks[s][bank][k] >= from - cfg_force.t_rfcpb - 20 && refresh_ticks[s][bank][k] <= read_tick + 5) waits = 0;
       end
       if (waits) begin
-        fail($sformatf("dfi%0d", s), $sformatf("write batch ended after %0d cells at cycle %0d, BATCHWR %0d, while the write of %08h waited",
-                                               batch_cells[s], read_tick, cfg_force.batch_wr, write.ptr));
+        fail($sformatf("dfi%0d", s), $sformatf("write batch ended after %0d cells at cycle %0d, BATCHWR %0d, with at least %0d reads to send, while the write of %08h waited",
+                                               batch_cells[s], read_tick, cfg_force.batch_wr, lead, write.ptr));
         return;
       end
     end
