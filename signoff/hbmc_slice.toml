@@ -71,8 +71,9 @@ driver = "BUFx4_ASAP7_75t_R"
 # ----------------------------------------------------------------------
 
 # The top reaches the slice's M6 supply straps from its own M7 straps,
-# 10.8 um apart, so each supply is fed where those cross its M6 straps
-# (slice 0's crossings, in the slice's coordinates).
+# 5.4 um apart, so each supply is fed where those cross its M6 straps.
+# The slice is judged with every second crossing (slice 0's, in the slice's
+# coordinates), 10.8 um apart, which leaves it margin.
 [power]
 sources.VDD = [
   ["M6", 2.444, 1.437], ["M6", 2.444, 6.837], ["M6", 2.444, 12.237], ["M6", 2.444, 17.637],

@@ -59,7 +59,9 @@ set strap_pitch    5.4
 set m5_strap_width 0.12
 set m6_strap_width 0.288
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+# Each slice's current reaches its M6 pins through the M7 straps over it,
+# so M7 runs at the M6 pitch.
+set m7_strap_pitch 5.4
 
 # Bumps stand on a 43.2 um square grid for each supply, the ground grid set
 # half a pitch off in both directions. M9 runs upright and M8 flat, each at
