@@ -19,4 +19,10 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $def_file
 
-save_image -width $width_px $png_file
+# The supply mesh above M6 covers the die, so it is left out of the picture
+# and the cells, macros and slices show through.
+set hidden {}
+foreach layer {M7 V7 M8 V8 M9 V9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width $width_px {*}$hidden $png_file
