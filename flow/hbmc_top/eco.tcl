@@ -42,12 +42,16 @@ foreach port {clk aclk} {
 # Repair
 # ----------------------------------------------------------------------------
 # Cells are added or resized only where a check fails, and only the nets
-# that they touch are routed again. Slew is repaired first, since the
-# routed nets that detour through the strip are the ones that miss it.
+# that they touch are routed again. Slew is repaired first, and only if the
+# extracted design misses it: on the estimates of the incremental route,
+# repair_design buffered long nets that met their limits, and cost the free
+# lists' macro read paths 80 ps.
 set slew_misses [sta::max_slew_violation_count]
 puts "routed: $slew_misses slew misses"
 if {$padded || $slew_misses || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin} {
-  repair_design
+  if {$slew_misses} {
+    repair_design
+  }
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
