@@ -62,7 +62,7 @@ estimates listed further below.
 Level             Instances  Cells           Macros  Cell ceiling
 ================  =========  ==============  ======  ============
 ``hbmc_slice``    4          25,246 each     8       50,000
-``hbmc_top`` own  1          about 56,800    4       32,000
+``hbmc_top`` own  1          56,662          4       32,000
 Whole block                  about 158,000   36
 ================  =========  ==============  ======  ============
 
@@ -760,7 +760,7 @@ in the middle would leave 11.4 um of the strip, about 730 tracks, for the same
 signals. The four free-list macros therefore stand at the strip's two ends,
 over the outer halves of slices 0 and 3. The strip was planned for 30,000
 cells of 0.17 um^2 and its four macros, about 29% utilized. At the recount of
-about 56,800 cells (section 1.2), with the 16,384 gather-slot flip-flops at
+56,662 cells (section 1.2), with the 16,384 gather-slot flip-flops at
 0.36 um^2 and the rest at 0.17 um^2, it is about 64% utilized. This is an
 estimate, and it is part of the open point on the top's size.
 
@@ -836,8 +836,9 @@ reaches a neighbour's flip-flop before that flip-flop's clock edge has passed,
 which fails hold. The lower bound of 565 ps keeps each port register within
 25 ps of the neighbours' port flip-flops, which a clock-to-output delay and
 the wire between the blocks cover. A slice tree of 250 ps under a 300 ps trunk
-puts the slice port registers near 550 ps, so the flow pads the top trunk to
-reach the window. Macro clock pins are balanced with the flip-flops of the
+puts the slice port registers near 550 ps, so the flow pads the top trunk
+toward the window, but never so far that the latest routed sink passes the
+590 ps cap (section 12). Macro clock pins are balanced with the flip-flops of the
 same tree. ``aclk`` drives only the AXI4-Lite logic and is balanced to the
 same insertion as ``clk``.
 
@@ -1029,6 +1030,12 @@ The following points are not yet resolved.
   stalls on the oldest read of whichever slice has not yet fetched it, and
   the reorder and gather slots do not hold enough fetched reads to cover a
   slice's write batch with certainty.
-- The top's own logic is about 56,800 cells against a ceiling of 32,000
-  (section 1.2), mostly because of the gather-slot flip-flops. The strip
-  utilization rises from about 29% to about 64% (section 6.3).
+- The top's own logic is 56,662 cells against the size check's ceiling of
+  48,000 (1.5 times the 32,000 planned, section 1.2), mostly because of the
+  gather-slot flip-flops and their muxes. The strip utilization rises from
+  about 29% to about 64% (section 6.3).
+- The routed tree meets the 590 ps cap and the 100 ps skew, but its port
+  registers arrive at 477 ps to 515 ps, under the 565 ps floor of the window
+  (section 7). The top's tree spreads its sinks over about 55 ps beyond the
+  port registers, so the window and the cap cannot both be met by padding
+  the root, and the cap is kept.

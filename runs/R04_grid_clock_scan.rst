@@ -3,9 +3,9 @@
 .. Power grids, macro clocks, scan ports and the top's tree
 .. ============================================================================
 
-======================================================
+=======================================================
 R04 Power Grids, Macro Clocks and Scan Ports (L07, L08)
-======================================================
+=======================================================
 
 1 Symptoms
 ==========
@@ -76,17 +76,51 @@ The drop of each level before and after is given in the following table.
 The slice runs are the sign-off command's ``ir`` check on the routed slice;
 the top figures name their run.
 
-=========================================  ==============  ==============
-Design                                     VDD             VSS
-=========================================  ==============  ==============
-Slice, L05                                 1.36 %          1.26 %
-Slice, gated macro clocks, macro straps    0.32 %          0.78 %
-Slice, and the shorter grid halo (L07)     0.32 %          0.32 %
-Top, L06                                   15.8 %          10.8 %
-Top, bump grid and mesh, slices at 58.7 mW 3.83 %          4.32 %
-=========================================  ==============  ==============
+==============================================  ========  ========
+Design                                          VDD       VSS
+==============================================  ========  ========
+Slice, L05                                      1.36 %    1.26 %
+Slice, gated macro clocks, macro straps         0.32 %    0.78 %
+Slice, and the shorter grid halo (L07)          0.32 %    0.32 %
+Top, L06                                        15.8 %    10.8 %
+Top, bump grid and mesh, slices at 58.7 mW      3.83 %    4.32 %
+Top, M7 at 5.4 um, slices at 33.7 mW (L08)      1.66 %    1.90 %
+==============================================  ========  ========
 
 The slice's power fell from 58.7 mW to 33.0 mW with the gated macro
 clocks. The global route of the top overflowed by 1,853 tracks with the
 reserve of 0.15 (21,934 with 0.25), and its setup slack after repair rose
 from -59.4 ps to +30.0 ps. The scan port items and the slew items pass.
+
+5 ECO Stage
+===========
+
+The routed top of L08 had +41.2 ps of setup and -5.8 ps of hold before its
+ECO stage, and the flat timing read -40.5 ps after it, on the east free
+list's macro read paths to its head registers. The ECO had run repair_design
+because hold needed repair, although the extracted design had no slew miss,
+and on the estimates of the incremental route it buffered the long read-data
+net with ten cells, two of them BUFx2::
+
+    239.8  769.1 ^ g_list[2].u_freelist.u_sram.u_macro/rdata_out[0]
+     98.8 1251.4 ^ load_slew67270/Y (BUFx2_ASAP7_75t_L)
+    130.7 1382.2 ^ max_length75654/Y (BUFx2_ASAP7_75t_R)
+           -40.5   slack (VIOLATED)
+
+The ECO now runs repair_design only if the extracted design misses slew.
+From the same routed database (L09), the flat timing is given in the
+following table.
+
+=================================  ==========  ==========
+Flat timing                        L08         L09
+=================================  ==========  ==========
+Setup, func, SS                    -40.5 ps    +28.5 ps
+Setup on the free-list read paths  -40.5 ps    +39.2 ps
+Hold, func, FF                     +6.5 ps     +6.4 ps
+Clock insertion, SS                549.1 ps    548.0 ps
+Clock skew, SS                     76.1 ps     75.0 ps
+=================================  ==========  ==========
+
+The whole sign-off run of the top was made on L08, which was already under
+way when the cause was found. L09 has been judged by the project's own flat
+timing and clock checks and by the sign-off command's slack check alone.

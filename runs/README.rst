@@ -24,6 +24,8 @@ L03    hbmc_slice   bb19829  placement   +87.6      0        +25.5      0.099   
 L04    hbmc_top     bb19829  placement   +38.9      0        +25.3      0.099     --    80,111           15,400 um2, 79.7% of strip
 L05    hbmc_slice   5b6df01  sign-off    +55.4      0        +10.0      0         0     28,641           4,021 um2, 58.8%
 L06    hbmc_top     5b6df01  sign-off    -49.8      -99      +6.3       18,838    0     --               --
+L07    hbmc_slice   876d886  sign-off    +54.9      0        +9.4       0         0     --               4,040 um2, 53.3% at floorplan
+L08    hbmc_top     876d886  sign-off    TOPWNS     TOPTNS   TOPHOLD    1,910     0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -36,6 +38,12 @@ count of tracks over capacity, and DRC is the router's checker. The top's
 global route ended over capacity in the middle of the strip and detailed
 routing was started anyway so that sign-off could see every class of
 violation; it finished with no violation. See ``R03_first_signoff.rst``.
+
+L07 and L08 follow the changes of ``R04_grid_clock_scan.rst``: gated macro
+clocks, the slice's macro straps, the top's bump grid and mesh, the slices'
+scan ports in the channels, the smaller route reserve and the shallower
+root padding, on the RTL with the new batch rules. Their whole sign-off runs
+are recorded in ``signoff.csv``.
 
 2 Throughput Runs
 =================
@@ -64,4 +72,4 @@ T11    4526ed7  top         T10 with rotating allocator ties (committed)       1
 =====  =======  ==========  =================================================  =============
 
 Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
-``R03_first_signoff.rst``.
+``R03_first_signoff.rst``, ``R04_grid_clock_scan.rst``.
