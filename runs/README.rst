@@ -25,7 +25,8 @@ L04    hbmc_top     bb19829  placement   +38.9      0        +25.3      0.099   
 L05    hbmc_slice   5b6df01  sign-off    +55.4      0        +10.0      0         0     28,641           4,021 um2, 58.8%
 L06    hbmc_top     5b6df01  sign-off    -49.8      -99      +6.3       18,838    0     --               --
 L07    hbmc_slice   876d886  sign-off    +54.9      0        +9.4       0         0     --               4,040 um2, 53.3% at floorplan
-L08    hbmc_top     876d886  sign-off    TOPWNS     TOPTNS   TOPHOLD    1,910     0     --               --
+L08    hbmc_top     876d886  sign-off    -10.2      -89      +6.5       1,910     0     --               --
+L09    hbmc_top     eb54553  ECO         +40.2      0        +6.3       1,910     0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -42,8 +43,11 @@ violation; it finished with no violation. See ``R03_first_signoff.rst``.
 L07 and L08 follow the changes of ``R04_grid_clock_scan.rst``: gated macro
 clocks, the slice's macro straps, the top's bump grid and mesh, the slices'
 scan ports in the channels, the smaller route reserve and the shallower
-root padding, on the RTL with the new batch rules. Their whole sign-off runs
-are recorded in ``signoff.csv``.
+root padding, on the RTL with the new batch rules. The slice's whole run is
+recorded in ``signoff.csv``. The top's whole run of L08 had not finished at
+the time of this table, and its hold figure is the flat one. L09 is L08's
+routed database through the corrected ECO stage, judged by the sign-off
+command's slack check and the project's flat timing.
 
 2 Throughput Runs
 =================
