@@ -193,6 +193,73 @@ proc check_all_ports_placed {} {
 }
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The grid generator draws an M4-M5 via's M4 plate over the whole crossing.
+# On the register files' M4 rails, 0.096 um tall, that plate is four times
+# the layer's least width, a height that the deck's rule M4.W.3 bars (no
+# even multiple of the least width). Each such via is redefined with one
+# row of the same cuts and its M4 plate one least width shorter, centred on
+# the cuts; every reference to it follows, since the name stays.
+proc trim_m4_via_plates {} {
+  set block [ord::get_db_block]
+  set least [[[ord::get_db_tech] findLayer M4] getWidth]
+  set count 0
+  foreach via [$block getVias] {
+    if {[$via hasParams]} {
+      continue
+    }
+    set plate ""
+    set top ""
+    set cuts {}
+    foreach box [$via getBoxes] {
+      switch [[$box getTechLayer] getName] {
+        M4 { set plate $box }
+        M5 { set top $box }
+        V4 { lappend cuts $box }
+      }
+    }
+    if {$plate eq "" || $top eq "" || [llength $cuts] == 0} {
+      continue
+    }
+    set height [expr {[$plate yMax] - [$plate yMin]}]
+    if {$height % (2 * $least) != 0} {
+      continue
+    }
+    set first [lindex $cuts 0]
+    set xs {}
+    foreach cut $cuts {
+      if {[$cut yMin] != [$first yMin]} {
+        error "via [$via getName] has cuts in more than one row"
+      }
+      lappend xs [$cut xMin]
+    }
+    set xs [lsort -integer $xs]
+    set cut_w [expr {[$first xMax] - [$first xMin]}]
+    set cut_h [expr {[$first yMax] - [$first yMin]}]
+    set pitch [expr {[llength $xs] > 1 ? [lindex $xs 1] - [lindex $xs 0] : $cut_w}]
+    set span [expr {[lindex $xs end] + $cut_w - [lindex $xs 0]}]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$plate getTechLayer]
+    $params setCutLayer [$first getTechLayer]
+    $params setTopLayer [$top getTechLayer]
+    $params setXCutSize $cut_w
+    $params setYCutSize $cut_h
+    $params setXCutSpacing [expr {$pitch - $cut_w}]
+    $params setYCutSpacing 0
+    $params setNumCutRows 1
+    $params setNumCutCols [llength $xs]
+    $params setXBottomEnclosure [expr {([$plate xMax] - [$plate xMin] - $span) / 2}]
+    $params setYBottomEnclosure [expr {($height - $least - $cut_h) / 2}]
+    $params setXTopEnclosure [expr {([$top xMax] - [$top xMin] - $span) / 2}]
+    $params setYTopEnclosure [expr {([$top yMax] - [$top yMin] - $cut_h) / 2}]
+    $via setViaParams $params
+    incr count
+  }
+  puts "M4 plate trimmed in $count via definitions"
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # Every instance has both supplies connected, and each supply net is one

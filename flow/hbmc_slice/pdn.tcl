@@ -47,6 +47,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+trim_m4_via_plates
 check_supplies
 
 save_stage 3_pdn
