@@ -387,6 +387,57 @@ module hbmc_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // ACT spacing of one busy bank
+  // --------------------------------------------------------------------------
+  // While only bank 15 of each slice has traffic and tRC is the longest of
+  // its rules, an ACT whose cell has surely waited issues exactly tRC after
+  // the bank's last ACT. A REFpb near that time may take the cycle instead.
+  bit          spacing_watch;
+  longint      watch_act    [4];
+  longint      watch_ref    [4];
+  longint      watch_alloc  [4][$];
+  int          watch_acts   [4];
+  int unsigned spacing_checks;
+
+  always @(posedge clk) begin
+    longint cycle;
+    cycle = now_cycle();
+    if (!spacing_watch) begin
+      for (int s = 0; s < 4; s++) begin
+        watch_act[s]  = -1;
+        watch_ref[s]  = -1;
+        watch_acts[s] = 0;
+        watch_alloc[s].delete();
+      end
+    end
+    else begin
+      if (tm_wr0_ptr_valid === 1'b1) watch_alloc[tm_wr0_ptr[1:0]].push_back(cycle);
+      if (tm_wr1_ptr_valid === 1'b1) watch_alloc[tm_wr1_ptr[1:0]].push_back(cycle);
+      for (int s = 0; s < 4; s++) begin
+        if (dfi_row_valid[s] === 1'b1 && dfi_row_cmd[s*2 +: 2] == ROW_REFPB) watch_ref[s] = cycle;
+        if (dfi_row_valid[s] === 1'b1 && dfi_row_cmd[s*2 +: 2] == ROW_ACT) begin
+          longint due;
+          if ({dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]} != 4'd15) begin
+            fail("tb", $sformatf("ACT to bank %0d of pc%0d while only bank 15 has traffic",
+                                 {dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]}, s));
+          end
+          due = watch_act[s] + cfg_force.t_rc;
+          if (watch_act[s] >= 0 && watch_alloc[s].size() > watch_acts[s] &&
+              watch_alloc[s][watch_acts[s]] <= due - 40 && watch_ref[s] < due - 12) begin
+            spacing_checks++;
+            if (cycle != due) begin
+              fail($sformatf("dfi%0d", s), $sformatf("ACT to bank 15 at cycle %0d, %0d cycles after the last, tRC is %0d and its cell waited",
+                                                     cycle, cycle - watch_act[s], cfg_force.t_rc));
+            end
+          end
+          watch_act[s] = cycle;
+          watch_acts[s]++;
+        end
+      end
+    end
+  end
+
   task automatic finish_run();
     if (u_tm.cells_read > 0 && u_tm.latency_checked == 0) fail("tb", "the read latency bound was never applicable");
     $display("test %s: %0d cells written, %0d read, %0d latency checks (%0d not applicable), %0d errors",
@@ -679,6 +730,15 @@ module hbmc_tb;
     @(negedge clk);
     u_tm.ready_mode     = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
     cycles(1500);
+
+    // both ports stopped, so later cells wait in the reorder buffers
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
+    u_tm.ready_drop_pct = '{100, 100};
+    cycles(500);
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
+    cycles(500);
     drain();
   endtask
 
@@ -746,7 +806,23 @@ module hbmc_tb;
   // refresh: frequent refresh under load, reads aimed at refreshed banks
   // --------------------------------------------------------------------------
   task automatic test_refresh();
+    longint boundary;
     u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+
+    // Four steps fall due while the enable is off for less than four steps,
+    // so the slices must refresh before their next ACT.
+    set_enable(1);
+    traffic_on();
+    cycles(600);
+    boundary = g_channel[0].u_slice_check.next_step_cycle(now_cycle());
+    if (boundary - now_cycle() < 80) boundary += cfg_force.t_refi;
+    cycles(int'(boundary - now_cycle()) - 60);
+    set_enable(0);
+    cycles(int'(boundary + 3 * cfg_force.t_refi + 90 - now_cycle()));
+    set_enable(1);
+    cycles(600);
+
+    set_enable(0);
     stage(REG_TREFI, 100);
     set_enable(1, 1);
     traffic_on();
@@ -781,6 +857,31 @@ module hbmc_tb;
     end
     drain();
 
+    // Writes to bank 15 alone with a long tRC, so each ACT is timed by tRC
+    fresh_start();
+    set_enable(0);
+    stage(REG_TRC, 100);
+    set_enable(1, 1);
+    u_tm.pool_banks(64'hf000_0000_0000_0000, 16);
+    u_tm.rcy_on     = 1;
+    u_tm.rreq_mode  = u_tm.READ_OFF;
+    u_tm.packet_max = 4;
+    u_tm.wr_gap_pct = 0;
+    cycles(100);
+    @(negedge clk);
+    spacing_watch = 1;
+    u_tm.wr_budget = '{-1, -1};
+    u_tm.wr_on     = '{1, 1};
+    cycles(1300);
+    @(negedge clk);
+    spacing_watch = 0;
+    if (spacing_checks < 20) fail("single", $sformatf("only %0d ACTs timed by tRC", spacing_checks));
+    drain();
+    set_enable(0);
+    stage(REG_TRC, DEF_T_RC);
+    set_enable(1, 1);
+    u_tm.packet_max = 1;
+
     // A long tCCD_S, and gaps longer than its counters reach. A cell then
     // keeps its bank for about 1,000 cycles, so TREFI is raised to keep the
     // owed refresh steps within four.
@@ -814,7 +915,7 @@ module hbmc_tb;
                                     REG_TREFI};
   // Reset values as published, not taken from the design's package
   int          timing_default [20] = '{13, 13, 28, 41, 16, 29, 6, 2, 26, 1, 4, 137, 5, 7, 5, 24, 15, 16, 32, 207};
-  int          timing_slow [20]    = '{15, 14, 30, 44, 17, 31, 7, 3, 28, 1, 5, 140, 6, 8, 5, 24, 14, 8, 12, 150};
+  int          timing_slow [20]    = '{15, 14, 30, 44, 17, 31, 7, 3, 160, 3, 5, 140, 6, 8, 5, 24, 14, 8, 12, 150};
   logic [11:0] unmapped_addr [6]   = '{12'h008, 12'h00c, 12'h060, 12'h07c, 12'h090, 12'hffc};
 
   task automatic test_regs();

@@ -62,7 +62,7 @@ module hbmc_tb_slice_check (
   int       released_edges;
   bit [15:0] round_mask;
   int unsigned refs_since_reset;
-  longint   enabled_cycles;
+  real      enabled_steps;
   bit       owed_reported;
 
   int unsigned ref_count;
@@ -79,6 +79,11 @@ module hbmc_tb_slice_check (
   longint   enable_change_cycle;
   bit       enable_seen;
   longint   col_times [$];
+
+  // Steps surely due, for the owed-step limit
+  longint   sure_base_cycle;
+  longint   sure_base_due;
+  bit       debt_judged;
 
   function automatic void clear();
     for (int b = 0; b < 16; b++) begin
@@ -107,13 +112,15 @@ module hbmc_tb_slice_check (
     prea_cycle       = NEVER;
     round_mask       = '0;
     refs_since_reset = 0;
-    enabled_cycles   = 0;
+    enabled_steps    = 0.0;
     owed_reported    = 0;
     steps_base_due   = 0;
     steps_refi       = cfg_force.t_refi;
     last_ref_any     = NEVER;
     last_busy_cycle  = NEVER;
     col_times.delete();
+    sure_base_due    = 0;
+    debt_judged      = 1;
   endfunction
 
   initial clear();
@@ -146,6 +153,34 @@ module hbmc_tb_slice_check (
   // due at once.
   function automatic longint steps_due(longint cycle);
     return steps_base_due + (cycle - steps_base_cycle) / steps_refi;
+  endfunction
+
+  // A step surely falls due in the slice by STEP_LAG cycles after the
+  // bench's count, which covers the reset stages before the slice and the
+  // register write that changes TREFI.
+  localparam int STEP_LAG = 64;
+
+  function automatic longint steps_sure(longint cycle);
+    if (cycle - sure_base_cycle < STEP_LAG) return sure_base_due;
+    return sure_base_due + (cycle - sure_base_cycle - STEP_LAG) / steps_refi;
+  endfunction
+
+  function automatic longint next_step_cycle(longint cycle);
+    return steps_base_cycle + (steps_due(cycle) - steps_base_due + 1) * steps_refi;
+  endfunction
+
+  // Four owed steps stop every ACT until the owed bank is refreshed. The
+  // count in the slice stops at its ceiling while the enable is off, so the
+  // rule is not judged again before the next reset once seven steps may
+  // have been owed.
+  function automatic void owed_limit(int bank, longint cycle);
+    longint owed;
+    if (steps_refi == 0) return;
+    owed = steps_sure(cycle) - longint'(refs_since_reset);
+    if (debt_judged && owed >= 4) begin
+      error($sformatf("%s: %0d refresh steps owed, at most 4 before the owed bank is refreshed",
+                      where_text("ACT", bank, cycle), owed));
+    end
   endfunction
 
   function automatic void refresh_rate(int bank, longint cycle);
@@ -270,18 +305,26 @@ module hbmc_tb_slice_check (
       released_edges++;
     end
     allowed = enable_allowed || (cycle <= enable_off_cycle + 8);
-    if (enable_allowed && released_edges > 0 && cycle > 0) enabled_cycles++;
+    if (enable_allowed && released_edges > 0 && cycle > 0 && cfg_force.t_refi != 0) begin
+      enabled_steps += 1.0 / real'(cfg_force.t_refi);
+    end
     if (enable_allowed != enable_seen) enable_change_cycle = cycle;
     enable_seen = enable_allowed;
     if (released_edges == 1) begin
       steps_base_cycle  = cycle;
+      sure_base_cycle   = cycle;
       refi_change_cycle = cycle;
     end
     else if (rst_n && cfg_force.t_refi != steps_refi) begin
+      sure_base_due     = steps_sure(cycle);
+      sure_base_cycle   = cycle;
       steps_base_due    = steps_due(cycle) + 1;
       steps_base_cycle  = cycle;
       steps_refi        = cfg_force.t_refi;
       refi_change_cycle = cycle;
+    end
+    if (rst_n && released_edges > 0 && steps_refi > 0 && steps_due(cycle) - longint'(refs_since_reset) >= 7) begin
+      debt_judged = 0;
     end
 
     if (armed) begin
@@ -324,6 +367,7 @@ module hbmc_tb_slice_check (
           spacing("ACT", bank, cycle, "ACT -> ACT (tRC)", act_cycle[bank], cfg_force.t_rc);
           spacing("ACT", bank, cycle, "REFpb -> ACT (tRFCpb)", ref_cycle[bank], cfg_force.t_rfcpb);
           row_rules("ACT", ROW_ACT, bank, cycle);
+          owed_limit(bank, cycle);
           last_busy_cycle = cycle;
           open_bank[bank] = 1;
           act_cycle[bank] = cycle;
@@ -430,7 +474,7 @@ module hbmc_tb_slice_check (
       // refresh steps owed
       if (rst_n && cfg_force.t_refi != 0) begin
         longint due;
-        due = enabled_cycles / cfg_force.t_refi;
+        due = longint'($floor(enabled_steps));
         if (due > longint'(refs_since_reset) + 5 && !owed_reported) begin
           owed_reported = 1;
           error($sformatf("%0d refresh steps owed at cycle %0d (at most 4)", due - refs_since_reset, cycle));
