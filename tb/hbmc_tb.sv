@@ -390,24 +390,26 @@ module hbmc_tb;
   // --------------------------------------------------------------------------
   // ACT spacing of one busy bank
   // --------------------------------------------------------------------------
-  // While only bank 15 of each slice has traffic and tRC is the longest of
+  // While only one bank of each slice has traffic and tRC is the longest of
   // its rules, an ACT whose cell has surely waited issues exactly tRC after
   // the bank's last ACT. A REFpb near that time may take the cycle instead.
   bit          spacing_watch;
+  int          watch_bank;
   longint      watch_act    [4];
   longint      watch_ref    [4];
   longint      watch_alloc  [4][$];
   int          watch_acts   [4];
-  int unsigned spacing_checks;
+  int          spacing_checks [4];
 
   always @(posedge clk) begin
     longint cycle;
     cycle = now_cycle();
     if (!spacing_watch) begin
       for (int s = 0; s < 4; s++) begin
-        watch_act[s]  = -1;
-        watch_ref[s]  = -1;
-        watch_acts[s] = 0;
+        watch_act[s]      = -1;
+        watch_ref[s]      = -1;
+        watch_acts[s]     = 0;
+        spacing_checks[s] = 0;
         watch_alloc[s].delete();
       end
     end
@@ -418,17 +420,17 @@ module hbmc_tb;
         if (dfi_row_valid[s] === 1'b1 && dfi_row_cmd[s*2 +: 2] == ROW_REFPB) watch_ref[s] = cycle;
         if (dfi_row_valid[s] === 1'b1 && dfi_row_cmd[s*2 +: 2] == ROW_ACT) begin
           longint due;
-          if ({dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]} != 4'd15) begin
-            fail("tb", $sformatf("ACT to bank %0d of pc%0d while only bank 15 has traffic",
-                                 {dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]}, s));
+          if ({dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]} != 4'(watch_bank)) begin
+            fail("tb", $sformatf("ACT to bank %0d of pc%0d while only bank %0d has traffic",
+                                 {dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]}, s, watch_bank));
           end
           due = watch_act[s] + cfg_force.t_rc;
           if (watch_act[s] >= 0 && watch_alloc[s].size() > watch_acts[s] &&
               watch_alloc[s][watch_acts[s]] <= due - 40 && watch_ref[s] < due - 12) begin
-            spacing_checks++;
+            spacing_checks[s]++;
             if (cycle != due) begin
-              fail($sformatf("dfi%0d", s), $sformatf("ACT to bank 15 at cycle %0d, %0d cycles after the last, tRC is %0d and its cell waited",
-                                                     cycle, cycle - watch_act[s], cfg_force.t_rc));
+              fail($sformatf("dfi%0d", s), $sformatf("ACT to bank %0d at cycle %0d, %0d cycles after the last, tRC is %0d and its cell waited",
+                                                     watch_bank, cycle, cycle - watch_act[s], cfg_force.t_rc));
             end
           end
           watch_act[s] = cycle;
@@ -800,6 +802,92 @@ module hbmc_tb;
     u_tm.reread_pct = 10;
     cycles(1500);
     drain();
+    u_tm.reread_pct = 0;
+    collide_blocked_read();
+  endtask
+
+  // The oldest read of pc0 waits on the write to its own cell in bank 15,
+  // with younger reads of other banks behind it. Both read ports are held,
+  // so the slice keeps enough activated reads to send.
+  task automatic collide_blocked_read();
+    int unsigned    blocked_ptr;
+    int unsigned    stored [$];
+    longint         start;
+    int             older;
+    bit             write_open;
+    bit             read_open;
+
+    // two cells in each other bank of pc0
+    fresh_start();
+    u_tm.pool_banks(64'h0111_1111_1111_1111, 2);
+    u_tm.rcy_on     = 1;
+    u_tm.rreq_mode  = u_tm.READ_OFF;
+    u_tm.packet_max = 1;
+    u_tm.wr_gap_pct = 0;
+    u_tm.wr_budget  = '{15, 15};
+    u_tm.wr_on      = '{1, 1};
+    start = now_cycle();
+    while (!(u_tm.writers_idle() && u_tm.readable.size() == 30) && now_cycle() - start < 3000) cycles(8);
+    cycles(200);
+    stored = u_tm.readable;
+
+    // ten reads activated and held in the reorder buffer
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
+    u_tm.ready_drop_pct = '{100, 100};
+    for (int i = 0; i < 10; i++) u_tm.read_next.push_back(stored[i]);
+    cycles(250);
+    set_enable(0);
+
+    // The write, then its read and six younger reads. The write's last
+    // beats are held until the reads are queued, because a write that is
+    // eligible while no read waits would end the read batch by itself.
+    blocked_ptr = u_tm.make_ptr(60, 300, 1);
+    @(negedge clk);
+    u_tm.to_recycle.push_back(blocked_ptr);
+    u_tm.wr_pause  = '{1, 0};
+    u_tm.wr_budget = '{1, 0};
+    u_tm.wr_on     = '{1, 0};
+    start = now_cycle();
+    while (!u_tm.alloc_cycle.exists(blocked_ptr) && now_cycle() - start < 500) cycles(4);
+    @(negedge clk);
+    u_tm.read_next.push_back(blocked_ptr);
+    for (int i = 10; i < 16; i++) u_tm.read_next.push_back(stored[i]);
+    cycles(60);
+    @(negedge clk);
+    u_tm.wr_pause = '{0, 0};
+    start = now_cycle();
+    while (!u_tm.writers_idle() && now_cycle() - start < 500) cycles(4);
+    cycles(40);
+
+    // the setup holds only if every older read has started
+    older      = 0;
+    write_open = 0;
+    read_open  = 0;
+    foreach (u_tm.requests[0][i]) begin
+      bit     write;
+      longint begun;
+      write = u_tm.requests[0][i].write;
+      begun = u_tm.requests[0][i].start;
+      if (u_tm.requests[0][i].ptr == blocked_ptr && begun < 0) begin
+        if (write) write_open = 1;
+        else read_open = 1;
+      end
+      if (!write && u_tm.requests[0][i].ptr != blocked_ptr && begun >= 0) older++;
+    end
+    if (older != 10 || !write_open || !read_open) begin
+      fail("collide", $sformatf("blocked read not set up: %0d older reads started, write open %0d, read open %0d",
+                                older, write_open, read_open));
+    end
+
+    u_tm.blocked_watch = 1;
+    set_enable(1);
+    cycles(400);
+    @(negedge clk);
+    u_tm.blocked_watch  = 0;
+    u_tm.ready_mode     = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
+    u_tm.ready_drop_pct = '{0, 0};
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -857,25 +945,39 @@ module hbmc_tb;
     end
     drain();
 
-    // Writes to bank 15 alone with a long tRC, so each ACT is timed by tRC
+    // Five writes to one bank of each slice at a time, with a long tRC, so
+    // each ACT is timed by tRC. Every bank has its own timer.
     fresh_start();
     set_enable(0);
     stage(REG_TRC, 100);
     set_enable(1, 1);
-    u_tm.pool_banks(64'hf000_0000_0000_0000, 16);
+    u_tm.pool_banks('0, 0);
     u_tm.rcy_on     = 1;
     u_tm.rreq_mode  = u_tm.READ_OFF;
     u_tm.packet_max = 4;
     u_tm.wr_gap_pct = 0;
-    cycles(100);
-    @(negedge clk);
-    spacing_watch = 1;
-    u_tm.wr_budget = '{-1, -1};
-    u_tm.wr_on     = '{1, 1};
-    cycles(1300);
-    @(negedge clk);
-    spacing_watch = 0;
-    if (spacing_checks < 20) fail("single", $sformatf("only %0d ACTs timed by tRC", spacing_checks));
+    u_tm.wr_budget  = '{-1, -1};
+    u_tm.wr_on      = '{1, 1};
+    for (int bank = 0; bank < 16; bank++) begin
+      longint start;
+      @(negedge clk);
+      watch_bank    = bank;
+      spacing_watch = 1;
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 5; i++) begin
+          u_tm.to_recycle.push_back(u_tm.make_ptr({bank[1:0], bank[3:2], s[1:0]}, 400 + 16 * i + bank, i % 4));
+        end
+      end
+      start = now_cycle();
+      while ((watch_acts[0] < 5 || watch_acts[1] < 5 || watch_acts[2] < 5 || watch_acts[3] < 5) &&
+             now_cycle() - start < 1000) cycles(8);
+      cycles(100);
+      @(negedge clk);
+      spacing_watch = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (spacing_checks[s] == 0) fail("single", $sformatf("no ACT to bank %0d of pc%0d timed by tRC", bank, s));
+      end
+    end
     drain();
     set_enable(0);
     stage(REG_TRC, DEF_T_RC);

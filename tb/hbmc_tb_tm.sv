@@ -76,6 +76,9 @@ module hbmc_tb_tm (
   int read_budget         = -1;
   int reread_pct;
 
+  // Pointers to request next, ahead of the read mode
+  int unsigned read_next [$];
+
   bit rcy_on              = 1;
   bit rcy_in_order;
 
@@ -222,6 +225,7 @@ module hbmc_tb_tm (
   longint       enable_change;
   int unsigned  batch_checks;
   int unsigned  priority_checks;
+  bit           blocked_watch;
 
   // Reads of each slice in its read order, for the reorder slot reserve
   longint       read_orders      [4];
@@ -489,6 +493,18 @@ module hbmc_tb_tm (
       probe_pending = 0;
       tm_rreq_valid <= 1'b1;
       tm_rreq_ptr   <= PROBE_PTR;
+    end
+    else if (read_next.size() > 0) begin
+      int unsigned ptr;
+      int          found [$];
+      ptr   = read_next.pop_front();
+      found = readable.find_first_index(x) with (x == ptr);
+      if (found.size() > 0) readable.delete(found[0]);
+      if (reading.exists(ptr)) reading[ptr]++;
+      else reading[ptr] = 1;
+      reads_chosen++;
+      tm_rreq_valid <= 1'b1;
+      tm_rreq_ptr   <= ptr;
     end
     else if (rreq_mode != READ_OFF && read_budget != 0 && $urandom_range(99, 0) >= rreq_gap_pct) begin
       int unsigned ptr;
@@ -928,6 +944,7 @@ module hbmc_tb_tm (
         if (!write) begin
           read_acts[s].push_back(last_act[s][bank]);
           judged_reads[s].push_back(requests[s][i].order);
+          if (blocked_watch) check_blocked_read(s, requests[s][i].order, last_act[s][bank]);
         end
         break;
       end
@@ -1016,6 +1033,48 @@ module hbmc_tb_tm (
                                                batch_cells[s], write_tick, cfg_force.batch_rd, read.ptr));
         return;
       end
+    end
+  endfunction
+
+  // A read batch ends when the oldest read not yet activated waits on a
+  // write to its own cell. The write batch that follows keeps that write
+  // while it is eligible, its bank is not in refresh and the slice still has
+  // READ_LEAD reads to send, so no younger read may be activated before it.
+  // The blocked read must have been the oldest for 12 cycles, which covers
+  // the pipeline to the PHY port.
+  function automatic void check_blocked_read(int s, longint order, longint tick);
+    longint from;
+    longint oldest;
+    from = tick - 12;
+    if (!enable_allowed || read_lead_floor(s, from - 10, tick) < READ_LEAD) return;
+    oldest = read_base(s, from);
+    if (oldest >= order) return;
+    foreach (requests[s][i]) begin
+      request_t read;
+      int       bank;
+      int       ahead;
+      read = requests[s][i];
+      if (read.write || read.order != oldest || read.arrive > from - 10) continue;
+      if (read.start >= 0 && read.start <= tick) return;
+      bank  = slice_bank(read.ptr);
+      ahead = 0;
+      foreach (requests[s][j]) begin
+        if (slice_bank(requests[s][j].ptr) == bank && requests[s][j].arrive < read.arrive &&
+            !(requests[s][j].start >= 0 && requests[s][j].start <= from)) ahead++;
+      end
+      if (ahead > 2 || seen_between(refresh_ticks[s][bank], from - cfg_force.t_rfcpb - 20, tick)) return;
+      foreach (requests[s][j]) begin
+        request_t write;
+        write = requests[s][j];
+        if (!write.write || slice_bank(write.ptr) != bank || write.arrive >= read.arrive) continue;
+        if (write.start >= 0 && write.start <= tick) continue;
+        if (write.ptr[9:6] != read.ptr[9:6] || write.ptr[22:21] != read.ptr[22:21]) continue;
+        if (!beats_done[write.port].exists(write.cell_index) || beats_done[write.port][write.cell_index] > from - 30) continue;
+        fail($sformatf("dfi%0d", s), $sformatf("read %0d of the slice activated at cycle %0d while read %0d (%08h), the oldest not yet activated, waited on the write to its cell",
+                                               order, tick, oldest, read.ptr));
+        return;
+      end
+      return;
     end
   endfunction
 
