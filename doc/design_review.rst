@@ -48,7 +48,7 @@ R4   A core reset alone left rows    serious   PREA after the reset, a         `
      cleared, and data of earlier              and read data with no RD        across the reset
      reads landed in the first                 outstanding dropped. Stored
      reorder slot after the reset.             cells are lost.
-R5   ``tm_rreq_ready`` depended on   serious   Holding registers on the        top placement         pass (L08); the top's one setup miss is on the free lists' read paths
+R5   ``tm_rreq_ready`` depended on   serious   Holding registers on the        top placement         pass, top setup +40.2 ps in its whole run (L10)
      the same-cycle bank credit,               write, read-request and         timing, sign-off
      which left 81 ps for a decode             recycle ports, each ``ready``   timing
      and a 64-way select of about              a flip-flop of state.
@@ -58,13 +58,13 @@ R6   The plan's tWTR had no source   serious   tWTR taken from the reference,  `
      out turnarounds. At 32 ns,                the batch limits are
      batches need 11 or more cells             registers.
      each way.
-R7   Four free-list macros in the    serious   The free-list macros stand at   top global route      overflow 1,910 tracks, routed clean (L08)
+R7   Four free-list macros in the    serious   The free-list macros stand at   top global route      overflow 1,910 tracks, routed clean (L10)
      middle of the 45 um north                 the strip ends, and the
      strip left too few tracks for             allocator keeps a head pointer
      the 1,100 signals that cross              per bank.
      it there, with rails and pin
      escapes.
-R8   About 2,060 PHY ports met only  serious   A 3 um south band holds one     sign-off electrical   pass, both levels (L07, L08)
+R8   About 2,060 PHY ports met only  serious   A 3 um south band holds one     sign-off electrical   pass, both levels (L10)
      slice pins, and sign-off fails            buffer per ``dfiN_`` port in    check, both levels
      a switching port without a                bump order.
      buffer.
@@ -85,7 +85,7 @@ R11  The enable lived in the AXI     moderate  The enable and the shadow are   `
 R12  Counters on ``aclk`` missed     moderate  The counters are ``clk``        ``regs``              pass
      one-cycle core events between             flip-flops read over a
      two ``aclk`` edges.                       synchronous path.
-R13  A skew of 100 ps allowed port   moderate  Port registers lie within 25    sign-off clocks,      pass, 19.4 ps from the mean flat (L08)
+R13  A skew of 100 ps allowed port   moderate  Port registers lie within 25    sign-off clocks,      pass, 19.0 ps from the mean flat, 27.1 ps in sign-off (L10)
      registers 65 ps from their                ps of their mean at every       insertion and skew
      mean, beyond the band that                corner.                         script
      sign-off allows.
@@ -149,7 +149,7 @@ S2   After a full-rate column        serious   tWTR 29 and tRTW 6. A round     `
      up to 1.66 ns, so tWTR of 28              so batches need N of 12 or
      and tRTW of 5 reach the DRAM              more.
      as 31.875 ns and 4.375 ns.
-S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      missed, 477 to 515 ps under the 590 ps cap (L08)
+S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      missed, 477 to 515 ps under the 590 ps cap (L10)
      insertion, a port register at             590 ps at the slow corner,      insertion and skew
      350 ps launches data 240 ps               with the top trunk padded.      script, flat timing
      before a neighbour's port
@@ -217,15 +217,15 @@ P5   With the plan's in-order bank   serious   Bank queues offer their oldest  s
      10, and taking reorder slots              is not yet met.
      at ACT alone gave 12.1 to
      12.4.
-P6   The macros drew 4.6 mW each     serious   Each macro port is clocked      sign-off ``power``    pass, 0.32% at the
-     on free clocks, and the slice             through a clock gate enabled    and ``ir``, both      slice (L07)
+P6   The macros drew 4.6 mW each     serious   Each macro port is clocked      sign-off ``power``    pass, 0.33% at the
+     on free clocks, and the slice             through a clock gate enabled    and ``ir``, both      slice (L10)
      dropped 1.36% against 0.5%.               by its port's enable, and each  levels
                                                macro has M5 straps over it.
 P7   The top's bumps were single     serious   Bump grid over the whole die,   sign-off ``ir`` of    pass, 1.66% and
-     points on thin straps, with               each bump on a strap of its     the top               1.90% (L08)
+     points on thin straps, with               each bump on a strap of its     the top               1.90% (L10)
      none at the east end, and the             own net, M8 and M9 mesh, M7 at
      top dropped 15.8%.                        the M6 pitch.
-P8   The slices' scan ports on the   moderate  Those ports stand in the        sign-off ``slack``    pass (L08)
+P8   The slices' scan ports on the   moderate  Those ports stand in the        sign-off ``slack``    pass (L10)
      west edge left the ``func``               channels beside their slices.   of the top
      paths to slice 3 50 ps short.
 P9   A read in a slice that was in   serious   Batches end by the reads'       ``workload``, bench   open, 12.27 (T11)
@@ -233,4 +233,11 @@ P9   A read in a slice that was in   serious   Batches end by the reads'       `
      for every slice, and the                  off the oldest reads' banks,
      allocator's fixed tie order               and the allocator's ties
      starved slice 3.                          rotate.
+P10  The slices' macro-grid vias     serious   Their M4 plates are trimmed to  sign-off ``drc`` of   pass, 157 windows,
+     had M4 plates 0.096 um tall,              0.072 um after the grid is      the top               no marker (L10)
+     four least widths, which the              generated.
+     top's DRC found over slice 1
+     (429 markers of M4.W.3) and
+     the slice's sampled windows
+     had missed.
 ===  ==============================  ========  ==============================  ====================  ==================

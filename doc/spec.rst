@@ -865,7 +865,9 @@ macros' clock gates count.
 Each slice carries its own grid on M1 to M6. Rails on M1 and M2 are joined
 by M5 straps 5.4 um apart to M6 straps 5.4 um apart, which are the slice's
 supply pins. Over each macro, M5 straps 1.08 um apart (0.312 um wide) take
-the macro's M4 rails up to the M6 straps. The top reaches the slices' M6
+the macro's M4 rails up to the M6 straps. The M4 plates of their vias are
+0.072 um tall, because a plate over the whole 0.096 um rail would be four
+least widths tall, which the M4 width rules bar. The top reaches the slices' M6
 pins from M7 straps 5.4 um apart. A mesh of M8 and M9 straps, 2 um wide and
 8.64 um apart for each net, carries the supply from the bumps to M7. One
 ground strap of M8 lies right over the south band, whose port buffers draw

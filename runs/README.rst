@@ -27,6 +27,8 @@ L06    hbmc_top     5b6df01  sign-off    -49.8      -99      +6.3       18,838  
 L07    hbmc_slice   876d886  sign-off    +54.9      0        +9.4       0         0     --               4,040 um2, 53.3% at floorplan
 L08    hbmc_top     876d886  sign-off    -10.2      -89      +6.5       1,910     0     --               --
 L09    hbmc_top     eb54553  ECO         +40.2      0        +6.3       1,910     0     --               --
+L10    hbmc_slice   11a64a6  sign-off    +54.9      0        +9.4       0         0     28,324           4,040 um2, 58.3%
+L10    hbmc_top     11a64a6  sign-off    +40.2      0        +6.3       1,910     0     115,112          18,541 um2 of cells
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -48,6 +50,13 @@ recorded in ``signoff.csv``. The top's whole run of L08 had not finished at
 the time of this table, and its hold figure is the flat one. L09 is L08's
 routed database through the corrected ECO stage, judged by the sign-off
 command's slack check and the project's flat timing.
+
+L10 is both levels rebuilt with the slice's macro-grid vias trimmed
+(``R05_whole_top_run.rst``). Both whole runs finished and are recorded in
+``signoff.csv``: the slice ends in SIGNOFF OPEN on its throughput goal, and
+the top in SIGNOFF OPEN on size, levels and the throughput goal, with DRC
+passing in its 157 windows. Cells are the placed count of each level, the
+slices counting as four blocks at the top.
 
 2 Throughput Runs
 =================
@@ -76,4 +85,5 @@ T11    4526ed7  top         T10 with rotating allocator ties (committed)       1
 =====  =======  ==========  =================================================  =============
 
 Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
-``R03_first_signoff.rst``, ``R04_grid_clock_scan.rst``.
+``R03_first_signoff.rst``, ``R04_grid_clock_scan.rst``,
+``R05_whole_top_run.rst``.

@@ -1,0 +1,109 @@
+.. ============================================================================
+.. R05_whole_top_run.rst
+.. Macro-grid via plates and the top's whole sign-off run
+.. ============================================================================
+
+========================================================
+R05 Macro-Grid Via Plates and the Whole Top Run (L10)
+========================================================
+
+1 Symptom
+=========
+
+A run of the remaining checks on the top of L08 failed DRC on one rule,
+with 429 markers in 3 of the 157 windows that the command checks::
+
+    drc  rule/M4.W.3  M4 vertical width may not be an even integer multiple of its minimum width
+         first at (123.404, 74.88) to (123.404, 74.976), over slice 1
+
+The slice's own run of the same GDS passed DRC, and the top's whole run of
+L08 had not finished within its session, so no whole run of the top had
+been recorded.
+
+2 Cause
+=======
+
+Every marker lies on the M4 plate of the via ``VIA45_1_5_58_58``, which
+joins the M5 straps of a slice's macro grid to the register files' M4 supply
+rails. The grid generator draws the plate over the whole crossing, 0.312 um
+by 0.096 um, and 0.096 um is four times the least M4 width of 0.024 um,
+which the rule bars. Each slice holds 5,280 of these vias. The slice's DRC
+checks 36 of its windows and none of them held such a via, while the top's
+157 windows include three over slice 1 that do.
+
+3 Change
+========
+
+After the grid is generated, each M4-M5 via whose M4 plate is an even
+multiple of the least width tall is redefined with the same row of cuts and
+a plate one least width shorter (0.072 um), centred on the cuts (procedure
+``trim_m4_via_plates``). The via keeps its name, so every reference to it
+follows. The register files' own rails are part of their abstract, which
+has no layout in the GDS, and are not changed.
+
+The bench also gained checks for five mutants that had survived the mutant
+draws: no ACT with four refresh steps owed, ACTs of a lone busy bank timed
+against tRC, the register test with a long tFAW and tCCD_S, and both read
+ports stopped for 500 cycles in the backpressure run.
+
+4 Results
+=========
+
+Both levels were rebuilt from commit 11a64a6 with four threads (L10) and
+run whole by the sign-off command at commit 881e136, which differs from it
+only in the bench. The slice ends in SIGNOFF OPEN with 27 checks passing
+and only its throughput goal open, as in L07. The top's whole run is the
+first to finish, after 2 h 34 min with five jobs, and ends in SIGNOFF OPEN
+with 26 checks passing. DRC passes in its 157 windows with no marker of a
+judged rule. The verdict lines of the two runs are the following::
+
+    SIGNOFF OPEN hbmc_slice (not signed off): 27 passed; open: goals
+    SIGNOFF OPEN hbmc_top (not signed off): 26 passed; open: size, levels, goals
+    hbmc_top  size    cells: 56662 cells (at most 48000), buffers and ties aside
+    hbmc_top  levels  hbmc_slice: build/signoff/hbmc_slice/report.json says OPEN
+    hbmc_top  goals   bench_slice_cycles_per_cell: 12.27 (at most 10)
+
+The figures of both runs are in ``signoff.csv``, and the main ones are
+given in the following table.
+
+==============================  ===================  =====================
+Figure                          Slice (L10)          Top (L10)
+==============================  ===================  =====================
+Setup slack, SS                 +54.9 ps             +40.2 ps
+Hold slack, FF                  +9.4 ps              +6.3 ps
+Port register skew, SS          5.0 ps               27.1 ps (58.8)
+Static IR drop, VDD and VSS     0.29 %, 0.33 %       1.66 %, 1.90 %
+Power, workload at TT           33.7 mW              173.4 mW
+DRC windows, markers judged     36 of 120, 0         157 of 784, 0
+Mutants, all and control        28 of 30, 18 of 20   26 of 30, 17 of 20
+Line and branch coverage        99.0 %, 98.7 %       99.4 %, 98.9 %
+==============================  ===================  =====================
+
+The top's setup path is ``tm_wr1_valid`` to the enable of a write
+crossbar entry's clock gate, and its hold path is a scan shift between two
+register shadow flip-flops. The project's own checks on L10 give flat
+setup slack of +28.5 ps at SS and flat hold slack of +6.4 ps at FF in
+both modes, clock insertion of 548.0 ps with 75.0 ps of skew, 4.88 % SLVT
+cells, and a summed drop of 1.95 % on VDD and 2.23 % on VSS against 3 %.
+The scan shift passes through all 12 chains of the top and both of the
+slice, and the four-state runs pass.
+
+5 Not Run or Open
+=================
+
+The top's mutant draw left seven survivors. Two are the tFAW timer load
+and the reorder buffer's arrival reset, which the new bench checks had
+caught in the project's simulator but not in sign-off's. By reasoning,
+not by proof, the write buffer's slot-15 free mask changes the outputs
+only under a seventeenth write cell, for which the top never holds a
+credit, and the reorder buffer's second-arrival clear value is overwritten
+before any use, so no test is added for either and both remain survivors. The queue age condition, the bank queue's write
+conflict and the bank queue's tail count bit are open. The slice's draw
+left the tRC comparison of one bank's free flag and the blocked flag of
+bank 15's read; the bench of commit 8cb1ab2 adds checks for both.
+
+Still open, each in ``signoff/pending``: the throughput goal (12.27
+cycles per cell), the top's size (56,662 cells), the port-register window
+of the clock plan (477.4 to 514.5 ps) and the slice port budgets. The
+DRC of both levels runs on a sample of windows (a fifth of the top's,
+36 of the slice's 120), so the rest of the die is not checked.
