@@ -100,7 +100,12 @@ credit, and the reorder buffer's second-arrival clear value is overwritten
 before any use, so no test is added for either and both remain survivors. The queue age condition, the bank queue's write
 conflict and the bank queue's tail count bit are open. The slice's draw
 left the tRC comparison of one bank's free flag and the blocked flag of
-bank 15's read; the bench of commit 8cb1ab2 adds checks for both.
+bank 15's read. The bench of commit 8cb1ab2 adds checks for both, and a
+run of the slice's bench and mutant checks at that commit caught 30 of 30
+and 18 of 20. Its two control survivors are the queue age condition and
+the column address register's load, which changes ``dfi_col_addr`` only
+while ``dfi_col_valid`` is low, where the specification gives it no
+value.
 
 Still open, each in ``signoff/pending``: the throughput goal (12.27
 cycles per cell), the top's size (56,662 cells), the port-register window
