@@ -978,6 +978,7 @@ module hbmc_tb;
         if (spacing_checks[s] == 0) fail("single", $sformatf("no ACT to bank %0d of pc%0d timed by tRC", bank, s));
       end
     end
+    push_pop_sweep();
     drain();
     set_enable(0);
     stage(REG_TRC, DEF_T_RC);
@@ -1007,6 +1008,67 @@ module hbmc_tb;
     end
     drain();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Push and pop of one bank queue in one cycle
+  // --------------------------------------------------------------------------
+  // While tRC is the longest rule, the ACTs of one busy bank come exactly tRC
+  // apart. One new pointer is recycled per ACT, a cycle later against the
+  // next ACT each time, so the request it brings reaches the queue in the
+  // cycle of some pop. The queue then holds two or three cells, and the
+  // scoreboard sees any cell that is lost or served twice.
+  localparam int SWEEP_BANK      = 4;
+  localparam int SWEEP_LEAD_MAX  = 40;
+  localparam int SWEEP_LEAD_MIN  = 4;
+
+  task automatic push_pop_sweep();
+    @(negedge clk);
+    watch_bank    = SWEEP_BANK;
+    spacing_watch = 1;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 3; i++) u_tm.to_recycle.push_back(sweep_ptr(s, i));
+    end
+
+    fork
+      sweep_slice(0);
+      sweep_slice(1);
+      sweep_slice(2);
+      sweep_slice(3);
+    join
+
+    cycles(4 * DEF_T_RC);
+    @(negedge clk);
+    spacing_watch = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (spacing_checks[s] < (SWEEP_LEAD_MAX - SWEEP_LEAD_MIN) / 2) begin
+        fail("single", $sformatf("only %0d ACTs of bank %0d of pc%0d timed by tRC in the push and pop sweep",
+                                 spacing_checks[s], SWEEP_BANK, s));
+      end
+    end
+  endtask
+
+  task automatic sweep_slice(int s);
+    int     seen;
+    longint due;
+    seen = 0;
+    for (int lead = SWEEP_LEAD_MAX; lead >= SWEEP_LEAD_MIN; lead--) begin
+      due = now_cycle() + 4 * cfg_force.t_rc;
+      while (watch_acts[s] == seen && now_cycle() < due) cycles(1);
+      if (watch_acts[s] == seen) begin
+        fail("single", $sformatf("no ACT to bank %0d of pc%0d for %0d cycles in the push and pop sweep", SWEEP_BANK, s,
+                                 4 * cfg_force.t_rc));
+        return;
+      end
+      seen = watch_acts[s];
+      due  = watch_act[s] + cfg_force.t_rc - lead;
+      while (now_cycle() < due) cycles(1);
+      u_tm.to_recycle.push_back(sweep_ptr(s, 3 + SWEEP_LEAD_MAX - lead));
+    end
+  endtask
+
+  function automatic int unsigned sweep_ptr(int s, int index);
+    return u_tm.make_ptr({2'(SWEEP_BANK % 4), 2'(SWEEP_BANK / 4), 2'(s)}, 700 + index, index % 4);
+  endfunction
 
   // --------------------------------------------------------------------------
   // regs: register file, apply and enable rules, AXI held off in core reset
@@ -1103,6 +1165,68 @@ module hbmc_tb;
     for (int i = 0; i < 20; i++) reg_expect(timing_addr[i], timing_slow[i], "shadow after core reset");
     traffic_on();
     cycles(1500);
+    activate_window();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Full activate window
+  // --------------------------------------------------------------------------
+  // Each slice holds many buffered write cells in distinct banks when the
+  // scheduler is enabled, and tFAW is far longer than four tRRD. Four ACT or
+  // REFpb must then issue early in the window, because nothing but tRRD and
+  // tRREFD can hold them back.
+  localparam int WINDOW_TFAW  = 250;
+  localparam int WINDOW_SPAN  = 80;
+
+  bit window_watch;
+  int window_rows [4];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!window_watch) window_rows[s] = 0;
+      else if (dfi_row_valid[s] === 1'b1 && dfi_row_cmd[s*2 +: 2] != ROW_PREA) window_rows[s]++;
+    end
+  end
+
+  task automatic activate_window();
+    longint      start;
+    int unsigned allocated;
+
+    // cells queued while disabled
+    drain();
+    set_enable(0);
+    stage(REG_TFAW, WINDOW_TFAW);
+    stage(REG_TREFI, 4095);
+    set_enable(0, 1);
+    allocated = u_tm.model.count_alloc;
+    u_tm.pool_banks({64{1'b1}}, 1);
+    @(negedge clk);
+    u_tm.rreq_mode = u_tm.READ_OFF;
+    u_tm.wr_gap_pct = 0;
+    u_tm.wr_budget = '{32, 32};
+    u_tm.wr_on     = '{1, 1};
+    start = now_cycle();
+    while (!(u_tm.writers_idle() && u_tm.model.count_alloc - allocated == 64)) begin
+      cycles(8);
+      if (now_cycle() - start > 3000) begin
+        fail("regs", $sformatf("only %0d of 64 cells allocated while disabled", u_tm.model.count_alloc - allocated));
+        break;
+      end
+    end
+    cycles(40);
+
+    // first window after enable
+    @(negedge clk);
+    window_watch = 1;
+    set_enable(1);
+    cycles(WINDOW_SPAN);
+    for (int s = 0; s < 4; s++) begin
+      if (window_rows[s] < 4) begin
+        fail($sformatf("dfi%0d", s), $sformatf("%0d ACT or REFpb within %0d cycles of enable with 16 write cells waiting, tFAW %0d allows 4",
+                                               window_rows[s], WINDOW_SPAN, WINDOW_TFAW));
+      end
+    end
+    window_watch = 0;
     drain();
   endtask
 
