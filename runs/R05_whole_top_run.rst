@@ -91,21 +91,39 @@ slice, and the four-state runs pass.
 5 Not Run or Open
 =================
 
-The top's mutant draw left seven survivors. Two are the tFAW timer load
-and the reorder buffer's arrival reset, which the new bench checks had
-caught in the project's simulator but not in sign-off's. By reasoning,
-not by proof, the write buffer's slot-15 free mask changes the outputs
-only under a seventeenth write cell, for which the top never holds a
-credit, and the reorder buffer's second-arrival clear value is overwritten
-before any use, so no test is added for either and both remain survivors. The queue age condition, the bank queue's write
-conflict and the bank queue's tail count bit are open. The slice's draw
-left the tRC comparison of one bank's free flag and the blocked flag of
-bank 15's read. The bench of commit 8cb1ab2 adds checks for both, and a
-run of the slice's bench and mutant checks at that commit caught 30 of 30
-and 18 of 20. Its two control survivors are the queue age condition and
-the column address register's load, which changes ``dfi_col_addr`` only
-while ``dfi_col_valid`` is low, where the specification gives it no
-value.
+The top's mutant draw in the whole run left seven survivors, and the
+slice's two. The bench gained checks for them in two further commits, and
+runs of the bench and mutant checks alone give the draws in the following
+table.
+
+=======  =============================  ====================  ====================
+Commit   Bench                          Slice, all / control  Top, all / control
+=======  =============================  ====================  ====================
+881e136  whole runs (L10)               28 of 30, 18 of 20    26 of 30, 17 of 20
+8cb1ab2  tRC on every bank, blocked     30 of 30, 18 of 20    26 of 30, 17 of 20
+         read at a read batch's end
+59021a7  full activate window, push     30 of 30, 18 of 20    28 of 30, 17 of 20
+         and pop in one bank queue
+=======  =============================  ====================  ====================
+
+The tFAW survivor was a timer that never ran down after reset, so its
+slice allowed three ACTs in a window instead of four. That is stricter than
+the rule, and only a check that four ACTs issue early in a full window
+shows it. The bank-queue survivor acted only when a push and a pop reached
+the same queue in one cycle, which credit-limited traffic never brings.
+
+Five survivors remain at the top. By reasoning, not by proof, the write
+buffer's slot-15 free mask changes the outputs only under a seventeenth
+write cell, for which the top never holds a credit, and the reorder
+buffer's second-arrival clear value is overwritten before any use, so no
+test is added for either. The reorder buffer's arrival reset shows only on
+the first use of slot 8 after a reset with the cell's beats still out, the
+queue age rule needs a model of bank eligibility that the bench lacks, and
+the bank queue's write conflict flag matters only for a pointer recycled
+while its read is outstanding, which the specification leaves undefined.
+At the slice, the queue age condition and the column address register's
+load remain; the latter changes ``dfi_col_addr`` only while
+``dfi_col_valid`` is low, where the specification gives it no value.
 
 Still open, each in ``signoff/pending``: the throughput goal (12.27
 cycles per cell), the top's size (56,662 cells), the port-register window
