@@ -40,3 +40,12 @@ uncertainty_ns = [0.010, 0.035]
 [[goal]]
 figure = "bench_slice_cycles_per_cell"
 max    = 10.0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 11065
+max    = 11067

@@ -96,3 +96,12 @@ load_ff   = 10
 [[goal]]
 figure = "bench_slice_cycles_per_cell"
 max    = 10.0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 77129
+max    = 77131
