@@ -12,5 +12,9 @@
 simulate_netlist = $(SIMULATE) -nospecify --threads $(THREADS) --seed 1 --top $(1) $(2)
 simulate_rtl     = $(SIMULATE) -nospecify --seed 1 --top $(1) $(2)
 
+# $(call simulate_single,TOP,FILES) runs an RTL bench on one thread, for
+# runs that go side by side.
+simulate_single  = $(SIMULATE) -nospecify --threads 1 --build-threads 1 --seed 1 --top $(1) $(2)
+
 # A file list argument, read by the simulator
 simulate_file_list = -f $(1)
