@@ -308,6 +308,7 @@ early-$(TOP): $(BUILD)/$(TOP)/synth.v $(SLICE_VIEWS)
 # Floorplan and scan checks of the placed levels
 include checks/checks.mk
 include checks/own.mk
+include tb/slice/slice.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off
