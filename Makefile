@@ -311,6 +311,34 @@ include checks/own.mk
 include tb/slice/slice.mk
 
 # ----------------------------------------------------------------------------
+# Size of the top's units
+# ----------------------------------------------------------------------------
+# Each unit is synthesized alone with the level's settings, to give the
+# top's size by unit. The units' clocks are those of the functional mode.
+TOP_UNITS       := hbmc_rd_gather hbmc_alloc hbmc_freelist hbmc_credit hbmc_wr_xbar hbmc_axi_regs
+UNIT_COPIES     := hbmc_freelist=4
+UNIT_DIR        := $(BUILD)/$(TOP)/units
+unit_copies      = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(UNIT_COPIES))),1)
+
+$(UNIT_DIR)/%/synth.v: $(TOP_RTL) tools/synth.tcl
+	@mkdir -p $(@D)
+	printf '%s\n' 'create_clock -name clk -period 1176 [get_ports clk]' > $(@D)/unit.sdc
+	if grep -q 'input  *logic  *aclk' rtl/top/$*.sv; then \
+	  printf '%s\n' 'create_clock -name aclk -period 2352 [get_ports aclk]' >> $(@D)/unit.sdc; fi
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(@D)/unit.sdc \
+	SYNTH_BLACKBOX="$(SLICE)" SYNTH_RESETS="rst_n $(if $(filter hbmc_axi_regs,$*),arst_n)" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1
+
+$(UNIT_DIR)/sizes.txt: $(foreach unit,$(TOP_UNITS),$(UNIT_DIR)/$(unit)/synth.v) $(BUILD)/$(TOP)/synth.v scripts/unit_sizes.py
+	python3 scripts/unit_sizes.py $@ $(BUILD)/$(TOP)/synth_cells.rpt \
+	  $(foreach unit,$(TOP_UNITS),$(unit)=$(call unit_copies,$(unit)):$(UNIT_DIR)/$(unit)/synth_cells.rpt)
+	cat $@
+
+top-units: $(UNIT_DIR)/sizes.txt
+
+.PHONY: top-units
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 HANDOFF := $(BUILD)/handoff

@@ -241,3 +241,39 @@ P10  The slices' macro-grid vias     serious   Their M4 plates are trimmed to  s
      the slice's sampled windows
      had missed.
 ===  ==============================  ========  ==============================  ====================  ==================
+
+4 Change at RTL Freeze
+======================
+
+At RTL freeze a change of the read contract was proposed: read cells leave
+in request order within each pseudo-channel only, each beat carries its
+pointer as a tag, slices 0 and 1 use read port 0 and slices 2 and 3 port 1,
+and the top keeps no whole-cell slots. It was reviewed independently before
+it was built, and the review required its best case to be measured first.
+That measurement (T12) did not come below the present figure, so the
+change was not built, and the findings on its design stand unresolved with
+it. They are listed in the following table.
+
+===  ==============================  ========  ==============================  ====================  ==================
+No.  Case                            Severity  Fix                             Covered by            Result
+===  ==============================  ========  ==============================  ====================  ==================
+C1   With no storage in the top,     serious   Slices bound to one port each,  not built             not applicable
+     two slices launching their                ports reserved ahead of the
+     oldest cells onto one free                data, landing beats counted.
+     port leave one cell in flight
+     with no port and no store.
+C2   The 8-cycle bound would hold    serious   The bound stays unconditional   not built; the        the present bound
+     only when no younger cell held            for the oldest undelivered      present bound is      passes in every run
+     the oldest cell's port.                   cell, by reservation.           asserted in every
+                                                                               bench run
+C3   The top would not return to     moderate  Count the top's storage and     ``make top-units``    56,662 cells, open
+     16,000 cells, about 33,600                restate the planned size from   (specification        (size check)
+     before muxes.                             the count.                      section 1.2)
+C4   Age order alone would let one   moderate  At most one cell in progress    not built             not applicable
+     slice hold both ports at half             per slice, age only among
+     rate.                                     idle slices.
+C5   Throughput under 10 had not     moderate  Measure a lone slice with       T12, lone-slice       13.23 (seeds 1 to
+     been shown for the change, and            in-slice order, the present     bench over six        6), not below
+     a deeper workload would move              rules and the top's credits     seeds                 12.27, change not
+     the check.                                first, and keep the workload.                         built
+===  ==============================  ========  ==============================  ====================  ==================

@@ -55,8 +55,8 @@ The DRAM column of beat b of a cell is cell x 8 + b, five bits.
 The size lever is ``QUEUE_DEPTH``, the depth of each bank request queue
 (planned 4, accepted 3 to 5). The sizes at ``QUEUE_DEPTH`` 4 are given in the
 following table. The slice figure is from its synthesis and first placement,
-at a utilization of 55.7%. The top figure is the sum of the unit synthesis
-estimates listed further below.
+at a utilization of 55.7%. The top figure is its synthesized count, buffers
+and ties aside, as the sign-off size check counts it.
 
 ================  =========  ==============  ======  ============
 Level             Instances  Cells           Macros  Cell ceiling
@@ -67,22 +67,32 @@ Whole block                  about 158,000   36
 ================  =========  ==============  ======  ============
 
 The top's own logic is far over the 16,000 cells of the first plan and over
-the ceiling of 32,000 cells in its limits. The unit synthesis estimates are
-given in the following table.
+the ceiling of 32,000 cells in its limits (checked at 48,000). Its planned
+size is therefore the count of each unit synthesized alone (``make
+top-units``), which is given in the following table. The flat top is 624
+cells smaller than the sum of its units, because synthesis merges logic
+across their boundaries.
 
-=======================================================  ============
-Unit                                                     Cells
-=======================================================  ============
-``hbmc_rd_gather``                                       about 33,500
-``hbmc_alloc``, ``hbmc_freelist`` and ``hbmc_credit``    about 16,800
-``hbmc_wr_xbar``                                         about 4,800
-``hbmc_axi_regs``                                        about 1,700
-=======================================================  ============
+=======================================  ======  ========  ========
+Unit                                     Copies  Each      Cells
+=======================================  ======  ========  ========
+``hbmc_rd_gather``                       1       33,445    33,445
+``hbmc_freelist``                        4       2,542     10,168
+``hbmc_wr_xbar``                         1       4,817     4,817
+``hbmc_credit``                          1       3,940     3,940
+``hbmc_alloc``                           1       3,245     3,245
+``hbmc_axi_regs``                        1       1,671     1,671
+Sum of the units                                           57,286
+``hbmc_top`` flat                                          56,662
+=======================================  ======  ========  ========
 
 Most of the excess is in the gather. Its two whole-cell slots per slice
 (section 3.2), which case S4 of the Design Review called for, are 16,384
-flip-flops, and their output selection onto two ports adds to them. The
-ceiling is therefore not met, and this is an open point (section 12).
+flip-flops, and their output selection onto two ports adds about 10,000
+cells. Delivery in order per pseudo-channel would remove the slots, but its
+best case did not meet the throughput target (section 5.4), so it was not
+built. The ceiling is therefore not met, and this is an open point
+(section 12).
 
 Every macro is the kit's two-port ``fakeregfile_128x64`` (128 words of 64 bits,
 one read and one write port, bit write mask, 8.36 x 33.6 um, pins on the left
@@ -671,6 +681,15 @@ or a write to its own cell. The read ports also lose
 about 0.65 cycles per cell to the refill of a gather slot (section 5.2), so
 at 0.2 read cells per cycle they have little left for stalls.
 
+Delivery in order within each pseudo-channel would remove the coupling of
+the slices. Its best case was measured with the lone-slice bench, which
+drains each read at once and returns the gather slot in its shortest time
+(``make throughput-slice``, run T12). It gave 13.23 cycles per cell over
+seeds 1 to 6 (12.99 to 13.56), slower than a slice of the coupled top,
+because the write batch's end rule is met sooner when reads drain at once,
+so the bus turns more often, and more reads then meet a write to their own
+cell in the write buffer. The change was therefore not built.
+
 The slice throughput target is therefore open (section 12). The built top
 gives each slice 32 read credits, not the 64 of the last slice bench run, and
 the project's figure is the one that the top-level ``workload`` run will
@@ -948,6 +967,21 @@ Run                      Content
                          oldest read waits
 ``+test=turnaround``     full-rate write burst then reads, and the reverse
 =======================  =====================================================
+
+The workload keeps a stored population of at most 256 cells. The TM starts
+a write cell only while the cells started lead the reads chosen by fewer
+than 256, and each read picks, uniformly at random, one of the stored cells
+allocated at least 64 cycles earlier. The pointer pool holds 32 pointers for
+each of the 64 banks, recycled in shuffled order. With 256 stored cells each
+bank holds four on average, so reads spread over all banks and
+pseudo-channels, as random addresses require. A stored cell is read after
+about 1,600 cycles on average (256 cells at about 0.16 written cells per
+cycle), so most reads go to the DRAM, while a read of a cell picked soon
+after its 64 cycles can still meet its own write in the write buffer, as
+random traffic may. The 64 cycles cover the eight beats of the cell's write
+and its way to the slice. A deeper population would remove those same-cell
+waits by changing the workload rather than the design, so the limit stays
+on this one.
 
 The workload figure X is the number of cycles in the measurement window
 divided by the fewest cells that any one slice completed in it. A completed

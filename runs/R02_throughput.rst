@@ -163,3 +163,60 @@ pass (read_order 3,485,248 states in 177 s, sched_pipe 209,251 in 10 s,
 sched_refresh 2,080,955 in 107 s). The write avoidance only narrows the ACT
 choice, which the model leaves free already. The slice's timing with these
 changes is given by the layout runs (runs table, L07 on).
+
+8 Delivery per Pseudo-Channel, Best Case (T12)
+==============================================
+
+Delivery in request order within each pseudo-channel, instead of one
+order across the block, was proposed to remove the coupling of the slices
+and the top's whole-cell gather slots. Before building it, its best case
+was measured on a lone slice with the lone-slice bench
+(``tb/slice/hbmc_slice_tput_tb.sv``, ``make throughput-slice``). The bench
+acts as the top for one slice: the allocator's per-bank free lists and its
+least-occupancy pick, the top's credits (queue depth 4, 16 write-buffer
+slots, 32 read credits, a read queue of 4, a posted write winning the
+request channel), and a gather that takes every beat and returns its slot
+4 cycles after the cell's last beat, so that delivery waits for nothing
+outside the slice. The workload is the top bench's for one pseudo-channel:
+32 pointers per bank, writes leading reads by at most 64 cells (a quarter
+of the top's 256), reads picked at random among cells written at least 64
+cycles earlier, default registers and refresh on, a window of 30,000
+cycles after 4,000 of warm-up. The bench checks the data of every read,
+in-slice order and, through the DFI checker, the HBM3 rules.
+
+The figures over seeds 1 to 6 are given in the following table, with the
+top bench on the same design for comparison.
+
+===============================  =======================================  =====
+Run                              Seeds 1 to 6                             Mean
+===============================  =======================================  =====
+T12 lone slice, in-slice order   13.14 13.20 13.10 12.99 13.56 13.37      13.23
+Top bench, same RTL, seed 1      12.42                                    --
+===============================  =======================================  =====
+
+.. code-block:: text
+
+   FIGURE lone_slice_cycles_per_cell 13.14        (seed 1)
+   reads outstanding 29.3 of 32 credits (mean of six seeds)
+   seed 1: batch switches 304 (top, slice 0: 251), column bus busy 61% (65%)
+   seed 1: cycles without a write-buffer credit 20,530 (top, slice 0: 3,652)
+
+The lone slice is slower than a slice of the coupled top. With its reads
+drained at once, the write batch's end rule (fewer than six activated reads
+still to be sent) is met sooner, so batches are shorter and the bus turns
+more often, and the write buffer stays full, so more reads meet their own
+cell's write still in it (8.1 cycles per activated read, the largest wait
+in the lone slice). The best case of the change is therefore not below
+12.27, and the change is not built. The top keeps its whole-cell slots,
+and the slice's own causes are attacked instead (section 9).
+
+The bench departs from the top in ways that favour the lone slice: both
+write ports and the read request port serve this slice alone, the gather
+slot returns in its shortest time, and free-list heads refill 4 cycles
+after a pop. Recycles of the other channels are stand-ins (one pick in four
+is this channel's), so the free lists hold about 10 of 16 pointers a bank,
+where the top's are mostly full, and the sharing of the write ports among
+slices is not modelled, which is why the write buffer is full far more
+often than in the top. These differences were not measured one by one.
+The top bench figure here (12.42, seed 1) is from the design as it stands;
+the 12.27 of T11 was measured at an earlier commit.

@@ -63,9 +63,10 @@ slices counting as four blocks at the top.
 
 The workload figure (cycles of the measurement window over the fewest cells
 that one slice completed) is given in the following table for each design
-point that was measured. The limit is 10. The slice bench is a slice-level
-bench outside the repository with in-order delivery within the slice only.
-The top bench is ``tb/hbmc_tb.sv``, run ``+test=workload``, seed 1, except
+point that was measured. The limit is 10. Runs T01 to T03 used a
+slice-level bench that was not kept. T12 uses the lone-slice bench
+``tb/slice/hbmc_slice_tput_tb.sv`` (``make throughput-slice``), with
+in-order delivery within the slice only. The top bench is ``tb/hbmc_tb.sv``, run ``+test=workload``, seed 1, except
 where the mean of seeds 1 to 6 is given.
 
 =====  =======  ==========  =================================================  =============
@@ -82,6 +83,7 @@ T08    4e47735  top         T06 with an urgent-read hint from the gather       1
 T09    4e47735  top         T04 with BATCHWR 8 (chosen default)                13.72
 T10    --       top         BATCHWR 16, drain rules, write avoidance           12.88 (1-6)
 T11    4526ed7  top         T10 with rotating allocator ties (committed)       12.26 (1-6)
+T12    61e81a9  lone slice  Best case of delivery per pseudo-channel           13.23 (1-6)
 =====  =======  ==========  =================================================  =============
 
 Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
