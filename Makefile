@@ -391,6 +391,14 @@ picture: $(BUILD)/$(TOP)/4_place.odb $(SLICE_VIEWS) scripts/layout_picture.tcl
 
 .PHONY: picture
 
+# The assembled block from its GDS, with the macros of every slice
+block-picture: $(BUILD)/$(TOP)/6_final.gds $(BUILD)/$(SLICE)/6_final.gds scripts/block_picture.py
+	klayout -zz -r scripts/block_picture.py -rd gds=$(BUILD)/$(TOP)/6_final.gds \
+	  -rd top_def=$(BUILD)/$(TOP)/6_final.def -rd slice_def=$(BUILD)/$(SLICE)/6_final.def \
+	  -rd out=$(CURDIR)/doc/figures/hbmc_top_block.png -rd width=1200 > $(BUILD)/block_picture.log 2>&1
+
+.PHONY: block-picture
+
 # ----------------------------------------------------------------------------
 # Protocol models, run outside CI
 # ----------------------------------------------------------------------------
