@@ -17,7 +17,7 @@ MODES   := func shift
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place cts route gds views handoff report early equiv signoff ci tools-check clean FORCE \
+.PHONY: all synth place cts route gds views handoff handoff-selftest report early equiv signoff ci tools-check clean FORCE \
         $(foreach level,$(LEVELS),$(foreach step,synth floorplan pdn place cts grt route eco final gds report,$(level)-$(step)) \
           early-$(level) signoff-$(level))
 
@@ -341,12 +341,100 @@ top-units: $(UNIT_DIR)/sizes.txt
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
+# Every view is rebuilt from the flow when its source is out of date and then
+# copied. A source that is missing or empty fails the target.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_VIEWS   = $(1).gds $(1).lef $(1).v $(1).func.written.sdc $(1)_pins.txt \
+                  $(foreach mode,$(MODES),$(1).$(mode).sdc) \
+                  $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+HANDOFF_TIMING := $(foreach run,$(FLAT_TIMING_RUNS),timing/$(run).txt)
+HANDOFF_FILES  := $(addprefix $(SLICE)/,$(call HANDOFF_VIEWS,$(SLICE)) $(SLICE)_budgets.txt) \
+                  $(addprefix $(TOP)/,$(call HANDOFF_VIEWS,$(TOP))) $(HANDOFF_TIMING)
 
-handoff: $(foreach level,$(LEVELS),$($(level)_HANDOFF))
-	rm -rf $(HANDOFF)
-	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && cp $($(level)_HANDOFF) $(HANDOFF)/$(level)/ &&) true
-	cd $(HANDOFF) && for level in $(LEVELS); do mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; done
+define handoff_copy
+	@mkdir -p $(@D)
+	test -s $<
+	cp $< $@
+endef
+
+define handoff_rules
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).func.written.sdc: $(BUILD)/$(1)/$(1).sdc
+	$$(handoff_copy)
+
+$(addprefix $(HANDOFF)/$(1)/,$(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)): \
+  $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/%
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_pins.txt: $(BUILD)/$(1)/6_final.odb scripts/pin_order.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $(BUILD)/$(1)/6_final.def > $$@
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+$(HANDOFF)/$(SLICE)/$(SLICE)_budgets.txt: scripts/budget_table.py $(foreach mode,$(MODES),constraints/$(SLICE).$(mode).sdc)
+	@mkdir -p $(@D)
+	python3 scripts/budget_table.py $(filter %.sdc,$^) > $@
+
+# The slice copies in the assembled GDS, read back
+$(BUILD)/$(TOP)/gds_blocks.txt: $(BUILD)/$(TOP)/6_final.gds scripts/gds_blocks.py
+	klayout -zz -r scripts/gds_blocks.py -rd gds=$< -rd top=$(TOP) -rd block=$(SLICE) -rd copies=$(SLICE_COPIES) > $@
+
+# Flat timing of the final databases of both levels. The checks run again
+# only when a database, a constraint or the check itself changes. A report
+# with failing slack is delivered as it is, but one that did not reach its
+# slack lines fails the target.
+HANDOFF_TIMING_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.v \
+                           $(foreach mode,$(MODES),constraints/$(level).$(mode).sdc)) \
+                         $(BUILD)/$(SLICE)/$(SLICE)_SS.lib $(OWN_SCRIPTS)/flat_timing.tcl \
+                         $(OWN_SCRIPTS)/flat_design.tcl $(OWN_SCRIPTS)/parasitics.tcl
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_TIMING)) &: $(HANDOFF_TIMING_INPUTS)
+	$(MAKE) OWN_PARASITICS=routed $(OWN_TIMING_RESULTS)
+	@mkdir -p $(HANDOFF)/timing
+	@for run in $(FLAT_TIMING_RUNS); do \
+	  mode=$$(echo $$run | cut -d_ -f3); corner=$$(echo $$run | cut -d_ -f4); \
+	  for check in setup hold; do \
+	    grep -q "  $$check/$$mode/$$corner/wns " $(OWN_RESULTS)/$$run.txt \
+	      || { echo "$(OWN_RESULTS)/$$run.txt: no $$check slack"; exit 1; }; \
+	  done; \
+	  cp $(OWN_RESULTS)/$$run.txt $(HANDOFF)/timing/; \
+	done
+
+$(HANDOFF)/README.rst: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(BUILD)/$(TOP)/gds_blocks.txt scripts/handoff_readme.py
+	python3 scripts/handoff_readme.py $(HANDOFF) $(BUILD)/$(TOP)/6_final.def $(BUILD)/$(TOP)/gds_blocks.txt \
+	  $(HANDOFF_FILES) > $@
+
+runs/handoff_excerpts.txt: $(HANDOFF)/README.rst scripts/handoff_excerpts.py
+	python3 scripts/handoff_excerpts.py $(HANDOFF) > $@
+
+handoff: $(HANDOFF)/README.rst runs/handoff_excerpts.txt
+
+# Pin order on bad DEFs, each of which must fail on its own message
+PIN_ORDER_CASES              := pin_order_no_pins pin_order_off_edge
+pin_order_no_pins_message    := no PINS section
+pin_order_off_edge_message   := xb_wr_valid: shape .* touches no edge
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF)-selftest
+	@$(foreach case,$(PIN_ORDER_CASES), \
+	  if python3 scripts/pin_order.py tests/cases/$(case).def > $(HANDOFF)-selftest/$(case).txt 2>&1; then \
+	    echo "$(case): the pin order passed a bad input"; exit 1; \
+	  fi; \
+	  grep '^pin_order: .*$($(case)_message)' $(HANDOFF)-selftest/$(case).txt \
+	    || { echo "$(case): the pin order failed, but not on '$($(case)_message)'"; exit 1; };)
+	@echo "handoff-selftest: the pin order failed each bad input ($(words $(PIN_ORDER_CASES)) cases)"
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -182,25 +182,41 @@ have no test logic.
 9 Hand-off Views
 ================
 
-``make handoff`` builds the views listed in the following table into
-``build/handoff/`` from the routed database of both levels.
+``make handoff`` rebuilds the views of both levels from their final routed
+databases and collects them in ``build/handoff/``, with one folder for each
+level and one for the flat timing reports. A README generated in that folder
+lists every file with its size, and a missing or empty view fails the
+target. The views are listed in the following table, where LEVEL stands for
+``hbmc_top`` or ``hbmc_slice``.
 
-=======  ========================================  ==================================
-View     Files                                     Contents
-=======  ========================================  ==================================
-GDS      ``hbmc_top.gds``                          assembled layout, slices merged
-LEF      ``hbmc_top.lef``                          abstract with pins, blockages and
-                                                   supply straps
-Liberty  ``hbmc_top_ss.lib``, ``hbmc_top_ff.lib``  timing model of the ports in
-                                                   ``func`` at the slow and fast
-                                                   corners
-Netlist  ``hbmc_top.v``                            hierarchical Verilog netlist with
-                                                   ``hbmc_slice``
-SPEF     ``hbmc_top.spef``, ``hbmc_slice.spef``    extracted parasitics of both
-                                                   levels
-SDC      ``hbmc_top_func.sdc``,                    the block constraints by mode
-         ``hbmc_top_shift.sdc``
-=======  ========================================  ==================================
+=======  ==============================  =========================================
+View     Files                           Contents
+=======  ==============================  =========================================
+GDS      ``LEVEL.gds``                   layout, the top's with the four slices
+                                         merged in
+LEF      ``LEVEL.lef``                   abstract with pins, blockages and supply
+                                         straps
+Liberty  ``LEVEL_SS.lib``,               timing model of the ports in ``func`` at
+         ``LEVEL_TT.lib``,               each corner
+         ``LEVEL_FF.lib``
+Netlist  ``LEVEL.v``                     final netlist, the top's with
+                                         ``hbmc_slice`` as a cell
+SPEF     ``LEVEL_SS.spef``,              extracted parasitics
+         ``LEVEL_TT.spef``,
+         ``LEVEL_FF.spef``
+SDC      ``LEVEL.func.sdc``,             constraints by mode, and the functional
+         ``LEVEL.shift.sdc``,            ones as written from the routed level
+         ``LEVEL.func.written.sdc``
+Pins     ``LEVEL_pins.txt``              pin order by edge, from the final DEF
+Budgets  ``hbmc_slice_budgets.txt``      the slice's port budgets, tabulated from
+                                         its two mode SDCs
+Timing   ``timing/flat_timing_*.txt``    flat setup and hold of both levels, in
+                                         ``func`` and ``shift`` at SS and FF
+=======  ==============================  =========================================
 
-The macros have a typical-only Liberty, so the block's timing model and its
-paths through the macros are estimates at the slow and fast corners.
+All four slices are placed R0, so one slice abstract, one set of slice
+timing models and one slice pin order serve every position. Each timing
+model is written in a session with only its corner loaded. The kit has one
+set of RC rules, so the three SPEF files of a level are the same extraction.
+The macros have a typical-only Liberty, so the timing models and the paths
+through the macros are estimates at the slow and fast corners.

@@ -7,6 +7,14 @@ import sys
 
 import pya
 
+
+# The layout viewer drops the message of sys.exit and exits with 0, so a
+# failure is printed and the exit code given as a number.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # ----------------------------------------------------------------------------
 # Routed design
 # ----------------------------------------------------------------------------
@@ -22,7 +30,7 @@ options.lefdef_config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_path, options)
 if not layout.has_cell(design):
-    sys.exit(f"no cell {design} in {def_path}")
+    fail(f"no cell {design} in {def_path}")
 
 # ----------------------------------------------------------------------------
 # Cell layouts
@@ -49,7 +57,7 @@ missing = sorted(
     if cell.bbox().empty() and cell.name not in allowed_empty
 )
 if missing:
-    sys.exit("cells without a layout: " + " ".join(missing))
+    fail("cells without a layout: " + " ".join(missing))
 
 result.write(out)
 print(f"wrote {out}: {result.cells()} cells")
