@@ -344,7 +344,7 @@ top-units: $(UNIT_DIR)/sizes.txt
 # Every view is rebuilt from the flow when its source is out of date and then
 # copied. A source that is missing or empty fails the target.
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_VIEWS   = $(1).gds $(1).lef $(1).v $(1).func.written.sdc $(1)_pins.txt \
+HANDOFF_VIEWS   = $(1).gds $(1).lef $(1).v $(1).floorplan.def $(1).func.written.sdc $(1)_pins.txt \
                   $(foreach mode,$(MODES),$(1).$(mode).sdc) \
                   $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
 HANDOFF_TIMING := $(foreach run,$(FLAT_TIMING_RUNS),timing/$(run).txt)
@@ -363,6 +363,9 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).floorplan.def: $(BUILD)/$(1)/2_floorplan.def
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/$(1).func.written.sdc: $(BUILD)/$(1)/$(1).sdc

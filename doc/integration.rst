@@ -207,6 +207,8 @@ SPEF     ``LEVEL_SS.spef``,              extracted parasitics
 SDC      ``LEVEL.func.sdc``,             constraints by mode, and the functional
          ``LEVEL.shift.sdc``,            ones as written from the routed level
          ``LEVEL.func.written.sdc``
+Floor-   ``LEVEL.floorplan.def``         die, rows, macro and pin placement and
+plan                                     keep-outs after the floorplan step
 Pins     ``LEVEL_pins.txt``              pin order by edge, from the final DEF
 Budgets  ``hbmc_slice_budgets.txt``      the slice's port budgets, tabulated from
                                          its two mode SDCs

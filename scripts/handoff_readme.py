@@ -16,6 +16,7 @@ CONTENTS = [
     (r"hbmc_top\.gds$", "assembled layout, the four slices merged in"),
     (r"\.gds$", "layout of the slice"),
     (r"\.lef$", "abstract with pins, blockages and supply straps"),
+    (r"\.floorplan\.def$", "die, rows, macro and pin placement and keep-outs after the floorplan step"),
     (r"_(SS|TT|FF)\.lib$", "timing model of the ports, {corner} corner"),
     (r"\.v$", "final netlist"),
     (r"_(SS|TT|FF)\.spef$", "extracted parasitics, {corner} corner"),
