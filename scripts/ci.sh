@@ -41,8 +41,18 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Lock, design, bench, coverage and mutants
 # ----------------------------------------------------------------------------
-step lock_design_bench_top signoff_step "$LOG_DIR/signoff_top.txt" -j "$THREADS" signoff/hbmc_top.toml \
-  --only lock,design,bench,coverage,mutants --out build/signoff/hbmc_top.ci
+# The top's bench and mutant runs take most of the time and share nothing
+# with the slice's layout, so they run beside it. Their lines are printed
+# once both are done.
+bench_group() {
+  step lock_design_bench_top signoff_step "$LOG_DIR/signoff_top.txt" -j "$THREADS" signoff/hbmc_top.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/hbmc_top.ci
+  echo "$passed $failed" > "$LOG_DIR/bench_group.count"
+}
+
+bench_group > "$LOG_DIR/bench_group.txt" 2>&1 &
+bench_pid=$!
+
 step lock_design_slice signoff_step "$LOG_DIR/signoff_slice.txt" -j "$THREADS" signoff/hbmc_slice.toml \
   --only lock,design --out build/signoff/hbmc_slice.ci
 
@@ -59,6 +69,21 @@ step early_top make THREADS="$THREADS" early-hbmc_top
 # ----------------------------------------------------------------------------
 step floorplan_slice make THREADS=4 check-floorplan-hbmc_slice
 step floorplan_selftest make THREADS=4 check-floorplan-selftest-hbmc_slice
+step pin_order_selftest make THREADS=4 handoff-selftest
+
+# ----------------------------------------------------------------------------
+# Results of the bench group
+# ----------------------------------------------------------------------------
+wait "$bench_pid"
+cat "$LOG_DIR/bench_group.txt"
+if [ -f "$LOG_DIR/bench_group.count" ]; then
+  read -r group_passed group_failed < "$LOG_DIR/bench_group.count"
+  passed=$((passed + group_passed))
+  failed=$((failed + group_failed))
+else
+  failed=$((failed + 1))
+  echo "FAIL  bench_group  (no result)"
+fi
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
