@@ -179,8 +179,37 @@ In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. The first
 two flip-flops of each reset synchronizer are not on a chain. The SRAM macros
 have no test logic.
 
-9 Hand-off Views
-================
+9 Supply
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at the
+slow corner), and no power switch. Its bumps stand on a 43.2 um grid for
+each net, the ``VSS`` grid offset by half a pitch in both directions, 44
+for ``VDD`` and 33 for ``VSS``. Each bump lands on an M9 strap of its own
+net. A mesh of M8 and M9 straps, 2 um wide and 8.64 um apart for each net,
+carries the supply to M7 straps 5.4 um apart, which feed the slices' M6
+supply pins and the top's own rails. The chip's bump map must match this
+grid, since the drop figures assume a bump at each grid point.
+
+The static drop limit of 3% per rail is shared as 2.5% in the top and 0.5%
+in each slice. The measured drops of run L10 are given in the following
+table, at the slow corner with the workload run's activity.
+
+=======  =========  =========  =====
+Rail     Top        Slice      Sum
+=======  =========  =========  =====
+``VDD``  1.66%      0.29%      1.95%
+``VSS``  1.90%      0.33%      2.23%
+=======  =========  =========  =====
+
+The block draws 173.4 mW at the typical corner in that run. Every figure of
+power and drop includes 1.5 mW for each of the 36 register-file macros, as
+the requirements assume, because the macros' own Liberty gives typical
+figures only and no internal supply current. These figures, and every
+timing figure through a macro pin, are therefore estimates.
+
+10 Hand-off Views
+=================
 
 ``make handoff`` rebuilds the views of both levels from their final routed
 databases and collects them in ``build/handoff/``, with one folder for each
