@@ -72,7 +72,8 @@
       "+test=regs",
       "+test=full",
       "+test=turnaround",
-      "+test=stress +seed=12"
+      "+test=stress +seed=12",
+      "+test=stress +seed=22"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,9 +38,9 @@ The results on the shared build machine are listed in the following table.
 ============== ============ ============ ========
 Model          States       Rules fired  Time (s)
 ============== ============ ============ ========
-read_order     3,485,248    14,621,640   137
-sched_pipe     203,313      625,839      4
-sched_refresh  2,035,991    7,748,178    40
+read_order     3,485,248    14,621,640   85
+sched_pipe     228,515      4,159,098    10
+sched_refresh  2,090,334    47,172,132   120
 ============== ============ ============ ========
 
 Most of the read model's time is spent proving its liveness property after
@@ -187,10 +187,13 @@ tRP + 1, from the cycle of its last column.
 
 Every activated cell holds a cell slot until its last column. Each cycle the
 oldest slot whose column is legal issues, so a younger cell in the other
-bank group fills the cycles in which the oldest waits for tCCD_L. Any bank
-whose queue head is of the batch direction may be activated while a slot is
-free. The bank-group spread and the round robin of the RTL are left to the
-free ACT choice.
+bank group fills the cycles in which the oldest waits for tCCD_L. While
+cells of the old direction remain after a switch, or a refresh step is
+owed, any one legal slot may go first instead (``col_first``), which stands
+for the RTL's order by beats left per bank group and for its priority of the
+planner's bank. Any bank whose queue head is of the batch direction may be
+activated while a slot is free. The bank-group spread and the round robin of
+the RTL are left to the free ACT choice.
 
 The spacing flags for the next cycle are computed at the end of each cycle
 from cycle counters and this cycle's pick, as the RTL does: tRRD, tRREFD in
@@ -284,7 +287,9 @@ without the direction flags tWTR was broken, without the window flag the
 column window was broken, and without the row flags tRRD was broken.
 Without the rule that holds the new direction's columns until the old
 direction's cells finish, the model still passed. That rule saves bus
-turnarounds and is not needed for the timing rules.
+turnarounds and is not needed for the timing rules. A variant that let the
+slot chosen by ``col_first`` go with only its tRCD checked failed at once on
+tCCD_L, so the choice is reached.
 
 The rules that the specification takes from them, and the testbench case
 that repeats each one, are given in the following table.

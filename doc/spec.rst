@@ -319,6 +319,15 @@ cell. Among the eligible banks ACT goes round robin, starting after the last
 bank activated. The next ACT or REFpb of a bank is timed from the actual
 cycle of its eighth column, not from the ACT.
 
+Two cases change the column order but never which columns are legal. After
+a batch switch, the cells of the old direction in the bank group with the
+most beats left go ahead of older cells, so that the groups run out together
+and few columns of the batch's tail are left alone at tCCD_L. While a
+refresh step is owed, the cell in the refresh planner's bank goes ahead
+instead, because a tail in one bank group could otherwise hold that bank
+until more steps are owed than allowed. The order is registered and lags the
+columns by one or two cycles.
+
 A read is activated only while at least two reorder slots are free, or one is
 free and it is the oldest read of the slice not yet activated. Every older
 read then holds a slot, and the in-order drain cannot wait for a read that
@@ -378,7 +387,8 @@ left in this order of preference: idle with no request queued, no request
 queued, idle, any. A due step may be postponed while its
 bank is busy. At most four steps may be owed at once, after which the owed
 bank has priority and no new ACT is issued to another bank until it has been
-refreshed. REFpb goes only to a precharged bank.
+refreshed. While a step is owed, the columns of a cell in the planner's bank
+go first (section 4.1). REFpb goes only to a precharged bank.
 
 4.4 Enable
 ----------
@@ -650,8 +660,8 @@ slots remove both, and they brought the slice to 10.97 cycles per cell, which
 is still above the limit.
 
 The top-level ``workload`` run gives the project's figure. Its results for
-three designs are given in the following table, for seeds 1 to 6 of the
-testbench.
+four designs are given in the following table, for seeds 1 to 6 of the
+testbench in Verilator.
 
 =============================================  =====================================  =======
 Design                                         Seeds 1 to 6                           Mean
@@ -659,14 +669,18 @@ Design                                         Seeds 1 to 6                     
 ``BATCHWR`` 8, fixed tie order                 13.72 14.06 13.37 13.79 13.99 13.82    13.79
 ``BATCHWR`` 16, drain rules                    13.26 12.76 12.37 13.24 12.71 12.95    12.88
 ``BATCHWR`` 16, drain rules, rotating ties     12.27 12.27 12.43 12.35 12.19 12.05    12.26
+Batch tail order, owed refresh first           11.91 12.01 11.98 11.76 11.58 11.73    11.83
 =============================================  =====================================  =======
+
+The project's simulator draws other random traffic from the same seeds. It
+gives a mean of 12.40 for the third design and 11.78 for the fourth.
 
 The figure is set by the slice that completes the fewest cells. With a fixed
 tie order in the allocator, slice 3 completed about 8% fewer cells than
 slice 0 (seed 1: 2,262 against 2,512), and with rotating ties the four
 slices are within 2% of each other.
 
-In all three designs the read ports deliver two cells every 8 cycles while the
+In these designs the read ports deliver two cells every 8 cycles while the
 oldest cell's data is in the gather, and the loss comes from cells whose data
 is not there when their turn comes. Such a cell waits in its slice as the
 oldest read not yet activated, behind a write batch, a write to its own cell,
@@ -966,6 +980,9 @@ Run                      Content
                          and reorder slots, the last reorder slot while the
                          oldest read waits
 ``+test=turnaround``     full-rate write burst then reads, and the reverse
+``+test=stress``         piled-up bank queues, packet rotation, lone cells,
+                         hot banks, refresh at a TREFI of 48 under load,
+                         at seeds 12 and 22
 =======================  =====================================================
 
 The workload keeps a stored population of at most 256 cells. The TM starts

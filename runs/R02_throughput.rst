@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===================================
-R02 Slice Throughput (T01-T12)
+R02 Slice Throughput (T01-T16)
 ===================================
 
 1 Symptom
@@ -165,8 +165,7 @@ choice, which the model leaves free already. The slice's timing with these
 changes is given by the layout runs (runs table, L07 on).
 
 8 Delivery per Pseudo-Channel, Best Case (T12)
-==============================================
-
+=======================================
 Delivery in request order within each pseudo-channel, instead of one
 order across the block, was proposed to remove the coupling of the slices
 and the top's whole-cell gather slots. Before building it, its best case
@@ -220,3 +219,193 @@ slices is not modelled, which is why the write buffer is full far more
 often than in the top. These differences were not measured one by one.
 The top bench figure here (12.42, seed 1) is from the design as it stands;
 the 12.27 of T11 was measured at an earlier commit.
+=======
+9 Attempts Inside the Slice (T13-T16)
+=====================================
+
+9.1 Baseline
+------------
+
+Read delivery by pseudo-channel was not built, because its best case on the
+lone-slice bench was 13.23 cycles per cell. The causes inside the slice were
+therefore measured again on the committed design (T13, commit 61e81a9). The
+project's simulator and Verilator draw different random traffic from the
+same seed, so each is compared only with itself. The seed 1 run of the
+workload gave the following lines.
+
+.. code-block:: text
+
+   project's simulator  window 30000 cycles, cells per slice 2441 2464 2460 2415
+                        FIGURE slice_cycles_per_cell 12.42
+   Verilator            FIGURE slice_cycles_per_cell 12.27
+
+Seed 6 of the workload fails in the project's simulator on the write
+priority check of the testbench (a write ACT to bank 5 of slice 3 while the
+write of 00615707, with a read of its cell behind it, waited). The 12 runs
+of the design file pass in both simulators.
+
+9.2 Measured Cause
+------------------
+
+The workload run was traced with hierarchical references in a copy of the
+testbench. The oldest read not yet activated now waits mainly behind a write
+batch (11.2 cycles per read activated), a cell open in its bank (5.0) and a
+closing bank (2.8). A write to its own cell holds it for only 0.4 cycles,
+and 4% of the reads ever wait on such a write. Read batches end with no read
+left that may be activated in 95% of cases, with 0.7 reorder slots free on
+average, and a slot is held 77 cycles from ACT to the first beat, 16 for the
+beats and 208 more until the cell leaves, 60% of that while the slice's
+oldest cell is complete and waits for its gather slot.
+
+The column bus of each slice was busy 65% of the window. Its idle cycles are
+given in the following table, as the mean of the four slices on seed 1.
+
+===========================================  ===========  ===========
+Column bus of a slice, cycles in 30,000      T13          T14
+===========================================  ===========  ===========
+Old direction still finishing after switch   5,038        3,866
+  of which one cell left, at tCCD_L          2,885        1,950
+tWTR after the last write                    2,781        2,914
+tRTW after the last read                     515          548
+tCCD_L, tRCD and the column window           1,672        1,695
+Column bus busy                              65.2%        68.9%
+===========================================  ===========  ===========
+
+The largest class is the tail of a batch. At a switch five or six cells are
+active most often, and with the columns taken oldest first the last bank
+group left runs alone at tCCD_L (4 cycles). The cells active at the switches
+held about 650 columns per window that no order could pair with another bank
+group, while about 1,500 columns ran alone. A run with tCCD_L set to 2, in
+simulation only, gave 11.21, 11.45 and 11.22 on seeds 1 to 3, which bounds
+what any column order can gain.
+
+9.3 Attempt 1, Batch Tail Order (T14, kept)
+-------------------------------------------
+
+After a switch, the cells of the old direction in the bank group with the
+most beats left go ahead of older cells, so that the groups run out
+together. The beat sums per bank group and the group choice are registered
+in turn, and the column pick only reads a registered order, so its depth is
+unchanged. It should gain the part of the tail that can be paired, up to
+about 2,500 idle cycles per window. It removed about 1,200 (section 9.7).
+
+The first version failed ``+test=stress +seed=12`` in Verilator:
+
+.. code-block:: text
+
+   ERROR 27282.612 ns (cycle 23200) slice pc1: 6 refresh steps owed at cycle 23200 (at most 4)
+
+That part of the run sets TREFI to 48 and sends most cells to one bank
+group. Two tails of about 100 cycles followed each other, and in the second
+the write cell in the planner's bank went last. The committed design fails
+the same check on other seeds (stress seeds 17, 20, 35 and 36 of 1 to 40 in
+the project's simulator, and 5 and 22 in Verilator). The cell in the
+planner's bank therefore goes first while a refresh step is owed. With both
+orders, stress seeds 1 to 40 pass in both simulators, and workload seeds 1
+to 20 pass in the project's simulator, seed 6 included.
+
+Of the columns picked in the seed 1 workload run, 4,984 were moved ahead by
+the tail order and 1,009 by the owed refresh. The ``refresh`` and ``stress``
+runs exercise both orders (722 columns for a tail and 339 for a refresh in
+the first, 735 and 301 in the second). The pipeline model takes either order
+as a free choice of the first slot, and the three model runs pass
+(read_order 3,485,248 states in 85 s, sched_pipe 228,515 in 10 s,
+sched_refresh 2,090,334 in 120 s).
+
+9.4 Attempt 2, ACT by Bank-Group Load (T15, dropped)
+----------------------------------------------------
+
+The tail that attempt 1 leaves comes from cells of one bank group at the
+switch. ACT then preferred the bank groups with the fewest beats left in
+their cells, instead of a group with no cell, to keep the groups even all
+through the batch. The tail fell by about 7%, and the figure moved from
+11.78 to 11.75, within noise, so the change was dropped.
+
+9.5 Attempt 3, Read Batch Held for a Slot (T16, dropped)
+--------------------------------------------------------
+
+Read batches end on reorder slots, about ten cells each, and every pair of
+batches costs about 60 cycles of turnaround and tail. A read batch was held
+open while a read waited and a reorder cell with all its beats and its
+gather credit was being sent, since its slot returns within eight cycles.
+Read batches grew from 9.8 to 10.6 cells and switches fell by 7%, but the
+bus idled while waiting, and the figure moved to 11.75, within noise. The
+lone-slice figure rose to 12.28, so the change was dropped.
+
+9.6 Not Attempted
+-----------------
+
+A read served from the write buffer removes a wait that is 0.4 cycles per
+read at the top level and saves the DRAM read of 4% of the reads. That is at
+most 0.2 cycles per cell, below the noise of one run, against a 256-bit path
+from the write buffer on the west side to the reorder macros on the east
+side and a second writer on the reorder macros. It was not built. Its cause
+is large only on the lone-slice bench (7.4 cycles per read), whose read
+requests come faster than in the top. The block's delivery waited on a read
+not yet activated in 3.5% of the cycles, for all causes together, so the
+bank waits of the oldest read (7.8 cycles per read) were not attacked.
+
+9.7 Results
+-----------
+
+The workload figures for seeds 1 to 6 are given in the following table. All
+figures are from the project's simulator, except the rows marked Verilator.
+The lone-slice bench is run by ``make throughput-slice``.
+
+==========================  ==============  ===================================  =====
+Design                      Bench           Seeds 1 to 6                         Mean
+==========================  ==============  ===================================  =====
+T13 committed (61e81a9)     top             12.42 12.43 12.42 12.46 12.33 12.34  12.40
+T13 committed (61e81a9)     top, Verilator  12.27 12.27 12.43 12.35 12.19 12.05  12.26
+T13 committed (61e81a9)     lone slice      13.14 13.20 13.10 12.99 13.56 13.37  13.23
+T14 tail, owed refresh      top             11.67 11.61 11.84 11.94 11.90 11.71  11.78
+T14 tail, owed refresh      top, Verilator  11.91 12.01 11.98 11.76 11.58 11.73  11.83
+T14 tail, owed refresh      lone slice      12.08 12.08 11.87 12.25 12.23 12.24  12.12
+T15 T14, ACT by group load  top             11.64 11.75 11.77 11.72 11.87 11.73  11.75
+T15 T14, ACT by group load  lone slice      12.06 12.35 12.08 12.08 12.21 12.16  12.16
+T16 T14, read batch held    top             11.66 11.71 11.87 11.60 12.00 11.68  11.75
+T16 T14, read batch held    lone slice      12.44 12.25 12.43 12.03 12.21 12.30  12.28
+==========================  ==============  ===================================  =====
+
+With T14 the 12 runs of the design file pass in both simulators, with the
+HBM3 checker and the read latency assertion on. The seed 1 run gave the
+following lines.
+
+.. code-block:: text
+
+   window 30000 cycles, cells per slice 2580 2570 2595 2602
+   FIGURE slice_cycles_per_cell 11.67
+   128 batch ends, 6024 read ACTs and 20 waiting writes judged
+
+The synthesized slice grew as shown in the following table. Slack is the
+synthesis estimate before repair, and placed slack is with placement
+parasitics and ideal clocks at SS.
+
+=========================  =========  =========
+Item                       T13        T14
+=========================  =========  =========
+Cells                      22,680     23,317
+Registers                  5,112      5,142
+Area (um2)                 5,356      5,432
+Synthesis worst slack      -50.1 ps   -141.8 ps
+Placed worst slack         +55.0 ps   +80.4 ps
+=========================  =========  =========
+
+The worst synthesis path of T14 is in the write buffer's fill order, which
+did not change, through an inverter that drives 11 loads before repair. The
+worst path of the column pick (to a bank close timer) went from -42.9 ps to
+-24.9 ps, and the new sums are not among the 20 worst paths.
+
+9.8 Status
+----------
+
+The target is still missed. The best figure is 11.78 cycles per cell (T14,
+mean of seeds 1 to 6), and three attempts have been made inside the slice.
+The remaining cause is the cost of a pair of batches, about 60 cycles of
+tWTR, tRTW and tail for about 20 cells, while the 16 reorder slots, held
+about 290 cycles each, limit a read batch to about ten cells.
+
+The slice was not taken past placement, so the 1,176 ps target after
+routing, the sign-off run and the equivalence check of the new netlist are
+still to be run. The lone-slice bench gives 12.12 with T14, still above
+the top's 11.78, so delivery by pseudo-channel stays unbuilt.

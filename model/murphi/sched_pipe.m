@@ -217,6 +217,15 @@ begin
   return exists c : CellId do c < cell_count & cell[c].write != write_batch endexists;
 end;
 
+function column_legal(c : CellId) : boolean;
+begin
+  return cell[c].rcd = 0
+         & group_allowed[group_of(cell[c].bank)]
+         & window_allowed
+         & (cell[c].write ? write_allowed : read_allowed)
+         & !(leftover() & cell[c].write = write_batch);
+end;
+
 -- Banks left in the round: idle with no request, no request, idle, any.
 function plan_bank(done : array [BankId] of boolean) : BankId;
 begin
@@ -356,8 +365,9 @@ end;
 -- priority the RTL uses among eligible banks. Requests queued or in a cell
 -- slot are limited to OUTSTANDING to bound the state space.
 -- early stands for the slice's drain rules, which may end a batch before
--- its limit whenever the other direction waits.
-ruleset arrival : 0..ARRIVALS; due : boolean; act_choice : BankId; early : boolean do
+-- its limit whenever the other direction waits. col_first stands for the
+-- slot that a batch tail or an owed refresh puts ahead of older ones.
+ruleset arrival : 0..ARRIVALS; due : boolean; act_choice : BankId; early : boolean; col_first : CellId do
 rule "cycle"
   (arrival = 0
    | !head[(arrival - 1) % BANKS].valid & outstanding() < OUTSTANDING)
@@ -372,7 +382,6 @@ var act_go          : boolean;
     col_bank        : BankId;
     col_write       : boolean;
     col_last        : boolean;
-    legal           : boolean;
     b               : BankId;
     g               : GroupId;
     busy            : 0..FAW_COMMANDS;
@@ -400,16 +409,18 @@ begin
     row.refresh := false;
   end;
 
-  -- column pick, oldest legal cell slot
+  -- column pick, oldest legal cell slot, except that a batch tail or an
+  -- owed refresh may put any legal slot first
   col_go := false;
+  if (leftover() | ref_due) & col_first < cell_count then
+    if column_legal(col_first) then
+      col_go := true;
+      col_cell := col_first;
+    end;
+  end;
   for c : CellId do
     if !col_go & c < cell_count then
-      legal := cell[c].rcd = 0
-               & group_allowed[group_of(cell[c].bank)]
-               & window_allowed
-               & (cell[c].write ? write_allowed : read_allowed)
-               & !(leftover() & cell[c].write = write_batch);
-      if legal then
+      if column_legal(c) then
         col_go := true;
         col_cell := c;
       end;

@@ -197,6 +197,55 @@ module hbmc_sched (
   assign slot_room = !(&slot_valid);
 
   // --------------------------------------------------------------------------
+  // Batch tail
+  // --------------------------------------------------------------------------
+  // After a switch, the old direction's cells in the bank group with the
+  // most beats left go ahead of older cells, so the groups run out together
+  // and fewer columns are left alone at tCCD_L. The sums and the choice are
+  // registered in turn, two cycles behind the columns, to keep them off the
+  // column pick.
+  logic [5:0]       group_count [4];
+  logic [5:0]       group_left  [4];
+  logic [3:0]       group_most;
+  logic [CELLS-1:0] finish_first;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_count[g] = '0;
+      for (int i = 0; i < CELLS; i++) begin
+        if (slot_valid[i] && (slot_write[i] != write_batch) && (slot_bank[i][3:2] == 2'(g))) begin
+          group_count[g] = group_count[g] + 6'(4'd8 - 4'(slot_beat[i]));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_left <= group_count;
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_most[g] = 1'b1;
+      for (int h = 0; h < 4; h++) begin
+        if ((group_left[h] > group_left[g]) || ((h < g) && (group_left[h] == group_left[g]))) begin
+          group_most[g] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // While a refresh step is owed, the cell in the planner's bank goes ahead
+  // instead. A tail in one bank group could otherwise hold that bank until
+  // more steps are owed than the planner allows.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CELLS; i++) begin
+      finish_first[i] <= ref_due ? (slot_bank[i] == refresh_target)
+                                 : (leftover && group_most[slot_bank[i][3:2]]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Row pick
   // --------------------------------------------------------------------------
   logic [BANKS-1:0] act_candidates;
@@ -251,9 +300,10 @@ module hbmc_sched (
   // --------------------------------------------------------------------------
   // Column pick
   // --------------------------------------------------------------------------
-  // The oldest slot that may issue this cycle goes. When the oldest cell is
-  // held by tCCD_L, a younger cell of another group fills the gap, so two
-  // cells in different groups alternate at tCCD_S.
+  // The oldest slot that may issue this cycle goes, after any slot marked in
+  // finish_first. When the oldest cell is held by tCCD_L, a younger cell of
+  // another group fills the gap, so two cells in different groups alternate
+  // at tCCD_S.
   logic [CELLS-1:0] col_legal;
   logic [CELLS-1:0] col_onehot;
   logic             col_go;
@@ -263,6 +313,17 @@ module hbmc_sched (
   logic [2:0]       col_beat;
   logic [3:0]       col_buffer;
   logic             col_last;
+  logic [CELLS-1:0] col_ahead [CELLS];
+
+  // Column order, from registers only so that it settles before col_legal
+  always_comb begin
+    for (int i = 0; i < CELLS; i++) begin
+      for (int j = 0; j < CELLS; j++) begin
+        col_ahead[i][j] = (finish_first[j] && !finish_first[i])
+                          || ((finish_first[j] == finish_first[i]) && slot_older[i][j]);
+      end
+    end
+  end
 
   // After a batch switch the new direction waits until the cells of the old
   // one have finished, so the bus turns around once.
@@ -279,7 +340,7 @@ module hbmc_sched (
                      && !(leftover && (slot_write[i] == write_batch));
     end
     for (int i = 0; i < CELLS; i++) begin
-      col_onehot[i] = col_legal[i] && ((col_legal & slot_older[i]) == '0);
+      col_onehot[i] = col_legal[i] && ((col_legal & col_ahead[i]) == '0);
     end
   end
 
