@@ -14,25 +14,16 @@ read_views SS
 read_verilog $build_dir/synth.v
 link_design $level
 
-# Scan flops are swapped before sizing, so that utilization counts them.
+# Scan flops are swapped first, so that the reported utilization counts them.
 set swapped [swap_scan_flops scan_en]
 puts "scan flops: $swapped"
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core is sized for the starting utilization of the partition. Its
-# shape follows from the top: with four slices across a 3:1 die, the slice
-# height is 4/3 of its width plus a constant K, set by the north strip, the
-# band, the channels and the margins, which gives a quadratic in the width.
 lassign [cell_areas] cell_area macro_area
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set edge        [expr {2 * $core_margin}]
-set shape_k     [expr {(3 * $top_channel + 2 * $top_edge + 4 * $edge) / 3.0 - $top_band - $top_strip - $top_margin - $edge}]
-set core_width  [snap_up [expr {(-$shape_k + sqrt($shape_k * $shape_k + 16.0 / 3 * $core_area)) / (8.0 / 3)}] 0.432]
-set core_height [snap_up [expr {$core_area / $core_width}] 2.16]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set core_left   $core_margin
 set core_right  [expr {$core_margin + $core_width}]
 

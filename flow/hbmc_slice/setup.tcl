@@ -6,18 +6,12 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set utilization    0.54
 set core_margin    0.54
 
-# The top puts four slices side by side under a north strip of this height,
-# in a 3:1 die, with these channels, south band and margins. The strip holds
-# the top's first synthesis (12,400 um2, about 16,000 um2 once scanned and
-# repaired) and four free-list macros at about 60% utilization.
-set top_strip      60.0
-set top_channel    6.48
-set top_band       4.32
-set top_margin     0.54
-set top_edge       0.864
+# The outline was sized for a starting utilization of 54% and fixed at RTL
+# freeze, so the die no longer follows the synthesized area.
+set die_width      115.128
+set die_height     96.12
 set macro_master   fakeregfile_128x64
 set lane_gap       4.32
 set stack_gap      1.08

@@ -36,6 +36,13 @@ set core_top     [expr {$die_height - $core_margin}]
 set slice_top    [expr {$band_top + $slice_height}]
 set strip_height [expr {$core_top - $slice_top}]
 
+# The outline was fixed at RTL freeze, so a change of the slice or of the
+# channels that would move it stops the flow here.
+if {abs($die_width - $fixed_die_width) > 0.0005 || abs($die_height - $fixed_die_height) > 0.0005} {
+  error [format "die %.3f x %.3f um is not the fixed outline %.3f x %.3f um" \
+    $die_width $die_height $fixed_die_width $fixed_die_height]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_right $core_top]

@@ -14,6 +14,8 @@ set block_views    build/hbmc_slice/hbmc_slice
 # ----------------------------------------------------------------------------
 set aspect         3.0
 set core_margin    0.54
+set fixed_die_width  482.544
+set fixed_die_height 159.84
 set channel        6.48
 set band_top       4.32
 set slice_halo_x   3.78
