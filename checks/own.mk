@@ -121,6 +121,35 @@ $(foreach corner,$(OWN_CORNERS),$(eval $(call own_flat_rules,flat_clock_$(corner
 $(eval $(call own_flat_rules,slice_budgets,slice_budgets,SS,func))
 
 # ----------------------------------------------------------------------------
+# Slice budgets from the routed top
+# ----------------------------------------------------------------------------
+# Each corner's run measures the top side of every slice pin and splits the
+# worst path of each group into its parts. The corners are then combined
+# into one set, with the margin below added on the slice's side.
+BUDGET_MARGIN := 20
+BUDGET_TABLES := $(foreach corner,$(OWN_CORNERS),$(OWN_RESULTS)/budget_$(corner).table)
+
+define own_budget_rules
+
+$(OWN_RESULTS)/budget_$(1).txt: STAGE = budget_$(1)
+$(OWN_RESULTS)/budget_$(1).txt: $(OWN_PARASITICS_RUNS) FORCE
+	$$(call own_layout_run,$(OWN_SCRIPTS)/budget_derivation.tcl)
+
+$(OWN_RESULTS)/budget_$(1).txt: export OWN_BUDGET_TABLE = $(OWN_RESULTS)/budget_$(1).table
+$(call own_flat_environment,$(OWN_RESULTS)/budget_$(1).txt,$(1),func,constraints,constraints/$(SLICE).func.sdc)
+
+endef
+
+$(foreach corner,$(OWN_CORNERS),$(eval $(call own_budget_rules,$(corner))))
+
+own-budget-derivation: $(foreach corner,$(OWN_CORNERS),$(OWN_RESULTS)/budget_$(corner).txt)
+	@cat $^
+	@[ -z "$$($(call own_failed,$^))" ]
+	OWN_BUDGET_TABLES="$(BUDGET_TABLES)" OWN_BUDGET_MARGIN=$(BUDGET_MARGIN) tclsh $(OWN_SCRIPTS)/budget_derivation.tcl
+
+.PHONY: own-budget-derivation
+
+# ----------------------------------------------------------------------------
 # SLVT share and IR drop
 # ----------------------------------------------------------------------------
 $(OWN_RESULTS)/slvt_share.txt: FORCE

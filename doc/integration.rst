@@ -137,8 +137,9 @@ document, and each vector runs from bit 0 upward.
 =====  ========================================================  =====
 Edge   Order                                                     Pins
 =====  ========================================================  =====
-North  ``tm_wr0_``, ``tm_rd0_``, ``tm_rreq_``, ``tm_rcy_``,      1,170
-       ``tm_rd1_``, ``tm_wr1_``, from west to east
+North  ``tm_wr0_``, the controls of ``tm_rd0_`` and ``tm_rd1_``,  1,170
+       read data bits 0 to 127, ``tm_rreq_``, ``tm_rcy_``, read
+       data bits 128 to 255, ``tm_wr1_``, from west to east
 South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,208
        slice and in bump order, and ``scan_in[4..11]`` and
        ``scan_out[4..11]`` in the channels beside their slices
@@ -147,6 +148,10 @@ West   ``scan_en``, ``scan_in[0..3]``, ``scan_out[0..3]``,       119
        ``axi_*`` ports, from south to north
 East   none                                                      0
 =====  ========================================================  =====
+
+In the read data, the bits of the two read ports alternate, bit b of
+``tm_rd0_data`` lying just west of bit b of ``tm_rd1_data``. Every gather
+slot feeds both ports, so each bit of the two ports is gathered at one place.
 
 The ``dfiN_`` fields follow the bump order of the Ports and Registers
 document, and each ``dfiN_`` group lies directly over the ``dfi_`` pins of

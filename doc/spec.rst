@@ -767,12 +767,19 @@ synthesized area by the same rule. The first placement of the slice held
 Each slice has two macro lanes. The write-buffer macros form a lane on the
 west side and the reorder macros a lane on the east side. Each lane is two
 columns of two macros, because four stacked macros (134.4 um) would not fit
-the slice height. A lane is 21.04 um wide (two 8.36 um columns and a 4.32 um
+the slice height. A lane is 23.2 um wide (two 8.36 um columns and a 6.48 um
 gap) and 69.12 um high (two 33.6 um macros with 1.08 um between them, on the
 2.16 um grid). The pins face the logic that uses them, and the west lane is
 mirrored for that. The macros block M1 to M4, and the outer column reaches
 the logic on M5 and M6 through the gap and over the inner column. The
-scheduler and bank queues lie between the lanes, about 70 um wide.
+scheduler and bank queues lie between the lanes, about 68 um wide.
+
+The macro straps leave few M5 tracks over a macro, so the vertical wires of
+the outer column must run in the gap. The rows are cut across the whole gap,
+and the core beyond both ends of each outer column is a soft placement
+blockage, so that no cell draws these wires over the column's end. With a
+4.32 um gap, or with cells above the outer columns, global routing
+overflowed by 1 to 6 tracks beside the lanes.
 
 A slice has 712 ``xb_`` signal pins on its north edge and 548 ``dfi_`` pins on
 its south edge, both on M5, plus clock, reset and scan. The north pins run
@@ -797,7 +804,10 @@ cells of 0.17 um^2 and its four macros, about 29% utilized. At the recount of
 0.36 um^2 and the rest at 0.17 um^2, it is about 64% utilized. This is an
 estimate, and it is part of the open point on the top's size.
 
-The south band holds one buffer per ``dfiN_`` port in bump order, because
+The south band lies under the slices and reaches the strip only over them
+on M7, so it is blocked for the first placement and then holds only the port
+buffers of the south edge. The band holds one buffer per ``dfiN_`` port in
+bump order, because
 sign-off needs a buffer on each switching port and only a buffer may stand
 between a port and its register. A slice has 548 such ports over about
 113 um. At 0.38 um per ``BUFx4_ASAP7_75t_R`` one row would need 207 um, so the
@@ -904,7 +914,9 @@ least widths tall, which the M4 width rules bar. The top reaches the slices' M6
 pins from M7 straps 5.4 um apart. A mesh of M8 and M9 straps, 2 um wide and
 8.64 um apart for each net, carries the supply from the bumps to M7. One
 ground strap of M8 lies right over the south band, whose port buffers draw
-much of the top's own current.
+much of the top's own current. The top's M5 straps of the two nets stand
+half a pitch (2.7 um) apart, because the via stacks of a closer pair fell
+into one gcell column and cut the strip's east-west routing there.
 
 The bumps stand on a 43.2 um grid for each supply, the ground bumps half a
 pitch off in both directions, 44 for ``VDD`` and 33 for ``VSS``. Each bump

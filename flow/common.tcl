@@ -300,6 +300,30 @@ proc check_constraints {} {
   }
 }
 
+# Global routing in this flow accepts edges over their adjusted capacity
+# while raw tracks are left, and detailed routing then runs into them. The
+# stage therefore sums the overflow of the congestion report itself, which
+# holds one entry per gcell edge over capacity, and stops on more than the
+# level allows.
+proc check_route_overflow {report_file {allowed 0}} {
+  set overflow 0
+  set edges 0
+  if {[file exists $report_file]} {
+    set file [open $report_file]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {congestion:(\d+)} $line -> tracks]} {
+        incr overflow $tracks
+        incr edges
+      }
+    }
+    close $file
+  }
+  puts "global route overflow: $overflow tracks on $edges gcell edges"
+  if {$overflow > $allowed} {
+    error "global route leaves $overflow tracks over capacity (allowed $allowed), see [file tail $report_file]"
+  }
+}
+
 # Macros lie inside the core, on the manufacturing grid, and apart.
 proc check_macros {} {
   set block [ord::get_db_block]

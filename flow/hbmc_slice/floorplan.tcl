@@ -78,6 +78,19 @@ foreach inst $macros {
 }
 check_macros
 
+# The macro straps leave few M5 tracks over a register file, so a cell right
+# above or below an outer column pulls the wires of its pins across the
+# column's end, where global routing overflowed. The core beyond each end of
+# an outer column is therefore kept free of cells, and these wires leave
+# through the gap.
+set core_bottom $core_margin
+set core_top    [expr {$core_margin + $core_height}]
+set lane_end    [expr {$lane_top + $macro_height}]
+foreach x [list $west_outer $east_outer] {
+  create_blockage -soft -region [list $x $core_bottom [expr {$x + $macro_width}] $lane_bottom]
+  create_blockage -soft -region [list $x $lane_end [expr {$x + $macro_width}] $core_top]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -90,10 +103,11 @@ check_all_ports_placed
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
-# The halo cuts the rows around the macros and keeps cells out of the gap
-# between the columns of a lane.
+# The rows are cut around the macros, across the whole gap between the
+# columns of a lane, so that only wires pass there.
+set row_cut_x [expr {max($macro_halo, $lane_gap / 2)}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $row_cut_x -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
 # Report and save

@@ -13,7 +13,10 @@ set core_margin    0.54
 set die_width      115.128
 set die_height     96.12
 set macro_master   fakeregfile_128x64
-set lane_gap       4.32
+# The gap between the columns of a lane carries every wire of the outer
+# column and the write data to its lower macro. At 4.32 um its M3 and M5
+# tracks overflowed in global routing beside the write-buffer lane.
+set lane_gap       6.48
 set stack_gap      1.08
 set macro_halo     2.16
 set macro_phase    0.044

@@ -19,9 +19,14 @@ set_repair_cells
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# The route must end without overflow, or the stage fails here.
+# The route must end without overflow, or the stage fails here. A report
+# of an earlier run is removed first, since the router writes none when
+# nothing overflows.
 file mkdir $build_dir/reports
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+set congestion_report $build_dir/reports/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+check_route_overflow $congestion_report $route_overflow_allowed
 estimate_parasitics -global_routing
 
 puts "global route, before repair"
@@ -37,6 +42,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+check_route_overflow $congestion_report $route_overflow_allowed
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

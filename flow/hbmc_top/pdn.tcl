@@ -25,7 +25,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.300
+# The M5 straps of the two nets stand half a pitch apart. As a pair 0.072 um
+# apart, their via stacks down to the rails fell into one gcell column every
+# 5.4 um, and the strip's east-west routes overflowed in those columns alone.
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing [expr {$strap_pitch / 2 - $m5_strap_width}] \
+  -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.224 -pitch $m7_strap_pitch -offset 2.0
 

@@ -20,6 +20,18 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
+# The south band lies under the slices, so a cell there reaches the strip
+# only over them on M7. It is kept free until its port buffers are in.
+set core          [[ord::get_db_block] getCoreArea]
+set band_box      [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] $band_top]
+set band_blockage [create_blockage -region $band_box]
+
+# Each slice's two gather stages, 512 flops, stand right above its read data
+# pins, and their outputs fan out to the sixteen beats of its slots. Packed
+# there, they left the strip's east-west routes short of tracks, so they
+# are padded.
+set_placement_padding -left $stage_padding -right $stage_padding -instances [get_cells u_rd_gather.g_stage*]
+
 global_placement -density $place_density
 
 # ----------------------------------------------------------------------------
@@ -34,7 +46,26 @@ foreach chain [stitch_scan_chains $scan_chains] {
 # ----------------------------------------------------------------------------
 # The dfiN_ buffers land in the south band, between each port and the slice
 # pin right above it.
+odb::dbBlockage_destroy $band_blockage
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# South band, port buffers only
+set band_region [odb::dbRegion_create [ord::get_db_block] south_band]
+odb::dbBox_create $band_region {*}[lmap value $band_box {dbu $value}]
+set band_group [odb::dbGroup_create $band_region south_band]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [microns [[$bterm getBBox] yMax]] > $band_top} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} {
+      $band_region addInst $inst
+      $band_group addInst $inst
+    }
+  }
+}
+puts "south band: [llength [$band_group getInsts]] port buffers"
 global_placement -density $place_density -incremental -timing_driven
 
 # ----------------------------------------------------------------------------
