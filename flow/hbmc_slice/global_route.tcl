@@ -42,6 +42,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# The incremental route keeps the routes of untouched nets, and it has left
+# a track or two of overflow beside the macros where a full route found
+# none. The repaired design is therefore routed once more in full.
+global_route -congestion_report_file $congestion_report -verbose
 check_route_overflow $congestion_report
 estimate_parasitics -global_routing
 
