@@ -309,6 +309,7 @@ early-$(TOP): $(BUILD)/$(TOP)/synth.v $(SLICE_VIEWS)
 include checks/checks.mk
 include checks/own.mk
 include tb/slice/slice.mk
+include tb/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Size of the top's units

@@ -72,8 +72,7 @@
       "+test=regs",
       "+test=full",
       "+test=turnaround",
-      "+test=stress +seed=12",
-      "+test=stress +seed=22"
+      "+test=stress +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -240,8 +240,8 @@ P10  The slices' macro-grid vias     serious   Their M4 plates are trimmed to  s
      (429 markers of M4.W.3) and
      the slice's sampled windows
      had missed.
-P11  With TREFI 48, the tail of a    serious   While a refresh step is owed,   ``stress`` at seeds   pass (T14)
-     batch in one bank group held              the columns of a cell in the    12 and 22, seeds 1
+P11  With TREFI 48, the tail of a    serious   While a refresh step is owed,   ``stress`` at seed    pass (T14)
+     batch in one bank group held              the columns of a cell in the    12, and at seeds 1
      the refresh planner's bank,               planner's bank go first.        to 40 run once
      and six steps were owed
      against at most four

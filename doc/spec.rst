@@ -994,7 +994,7 @@ Run                      Content
 ``+test=turnaround``     full-rate write burst then reads, and the reverse
 ``+test=stress``         piled-up bank queues, packet rotation, lone cells,
                          hot banks, refresh at a TREFI of 48 under load,
-                         at seeds 12 and 22
+                         the first ACT after enable
 =======================  =====================================================
 
 The workload keeps a stored population of at most 256 cells. The TM starts

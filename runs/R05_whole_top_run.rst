@@ -112,18 +112,95 @@ the rule, and only a check that four ACTs issue early in a full window
 shows it. The bank-queue survivor acted only when a push and a pop reached
 the same queue in one cycle, which credit-limited traffic never brings.
 
-Five survivors remain at the top. By reasoning, not by proof, the write
-buffer's slot-15 free mask changes the outputs only under a seventeenth
-write cell, for which the top never holds a credit, and the reorder
-buffer's second-arrival clear value is overwritten before any use, so no
-test is added for either. The reorder buffer's arrival reset shows only on
-the first use of slot 8 after a reset with the cell's beats still out, the
-queue age rule needs a model of bank eligibility that the bench lacks, and
-the bank queue's write conflict flag matters only for a pointer recycled
-while its read is outstanding, which the specification leaves undefined.
-At the slice, the queue age condition and the column address register's
-load remain; the latter changes ``dfi_col_addr`` only while
-``dfi_col_valid`` is low, where the specification gives it no value.
+Five survivors remained at the top and two at the slice. Each is listed in
+the following table with the way it is now answered. The numbers are those
+of the mutant lists of the two draws.
+
+=====  ===  ==========================================  =========================
+Level  No.  Mutation                                    Answer
+=====  ===  ==========================================  =========================
+top    22   write buffer, free mask bit 15 set by       equivalent, by reasoning
+            every free
+top    31   reorder buffer, bit 1 of the second cell's  equivalent, proved
+            clear value inverted
+top    94   reorder buffer, reset of slot 8's arrived   ``reset_core``
+            beats lost
+top    95   scheduler, age of bank 6 cleared in every   ``stress``
+            cycle
+top    100  bank queue, same-cell conflict of the       ``collide``
+            oldest write ignored
+slice  97   scheduler, age limit compare of bank 7      ``stress``
+            inverted
+slice  100  scheduler, column address loaded in every   equivalent, proved
+            cycle
+=====  ===  ==========================================  =========================
+
+The three runs gained one phase each, and each phase was seen to fail on
+its mutant with the bench built on the mutant lists of the two draws. In
+``reset_core`` twelve fetched cells per slice wait behind stalled read
+ports when the core is reset. After the reset eight reads per slice fill
+reorder slots 0 to 7 behind a full gather, and one more read takes slot 8
+with tRCD at 200. Its slice must not send it before its data arrives::
+
+    ERROR 13909.140 ns (cycle 11828) tm_rd0: read 42 pointer 005aefa9 beat 0: data 57f41ee6831f20b6, expected 6d57816fbdf19bf7
+
+In ``stress`` every bank of every slice in turn holds a write for 64 cycles
+while the enable is off, and a newer write waits in the bank that the
+round robin would take next. The first ACT must go to the old queue::
+
+    ERROR 31669.092 ns (cycle 26930) dfi3: first ACT to bank 14, while bank 6 had waited over 92 cycles, past the age limit of 48
+    ERROR 34667.892 ns (cycle 29480) dfi0: first ACT to bank 7, while bank 15 had waited over 92 cycles, past the age limit of 48
+
+The second line is the slice's mutant, whose bank 7 counts as old at once.
+In ``collide`` a read waits in each bank of pc0 while all reorder slots
+are held, with a write behind it to the same cell of a row whose low four
+bits match. No command may start until the ports are released, and the
+read must then be activated first::
+
+    ERROR 13225.884 ns (cycle 11247) dfi0: ACT to bank 2 row 0133 while every reorder slot was held and its read waited
+
+The earlier reason for this survivor, a pointer recycled while its read is
+outstanding, missed this case. The specification keeps arrival order for
+such a false match, and the ports show it.
+
+The two proved survivors are checked by ``make formal-mutants``, which
+builds each mutant from its unit's source and proves it equivalent to the
+unit by induction over registers matched by name, starting from one reset.
+The logs are ``build/formal/hbmc_sched_col_addr.log`` and
+``build/formal/hbmc_reorder_second.log``. The column address proof covers
+the scheduler with the PHY registers and compares ``dfi_col_addr`` only
+while ``dfi_col_valid`` is high, the write buffer's beat address only
+while it is read, and the returned beat's slot and index only while a read
+is outstanding. Compared in every cycle, ``dfi_col_addr`` fails the proof.
+The reorder proof stands the macros in with models that record each access,
+and compares the second cell's arrived beats only while that cell has not
+finished, because only then are they read. Matched without that condition,
+the register fails the proof.
+
+The write buffer's slot-15 mutant is equivalent by reasoning only. Its mask
+marks slot 15 free early, but the lowest free slot is always taken first,
+so slot 15 is given out only while slots 0 to 14 hold cells. With slot 15's
+own cell that makes 16 cells, and the top then holds no credit for another
+write. A proof by reachability over the buffer and its mutant, with the
+credit limit and frees of whole cells assumed, ran 20 minutes without a
+result and was dropped.
+
+Runs of the bench and mutant checks alone give the new draws in the
+following table, beside the draws that they replace.
+
+=======  =============================  ====================  ====================
+Commit   Bench                          Slice, all / control  Top, all / control
+=======  =============================  ====================  ====================
+59021a7  as above                       30 of 30, 18 of 20    28 of 30, 17 of 20
+--       reset with fetched cells,      30 of 30, 19 of 20    28 of 30, 20 of 20
+         old queues, row match
+=======  =============================  ====================  ====================
+
+The 12 runs now simulate 239 us in place of 220 us and take 8.2 s in
+place of 7.1 s. They also pass in the simulator of the project's own
+checks. A sweep of the ``stress`` run over seeds 1 to 8 fails seed 5, with
+the bench before these phases as well, on six owed refresh steps at TREFI
+48 in the phase of refresh rounds. That is not yet explained.
 
 Still open, each in ``signoff/pending``: the throughput goal (12.27
 cycles per cell), the top's size (56,662 cells), the port-register window

@@ -440,6 +440,25 @@ module hbmc_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // First ACT of each slice
+  // --------------------------------------------------------------------------
+  bit          act_watch    [4];
+  int          watched_bank [4];
+  logic [14:0] watched_row  [4];
+  longint      watched_tick [4];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (act_watch[s] && dfi_row_valid[s] === 1'b1 && dfi_row_cmd[s*2 +: 2] == ROW_ACT) begin
+        watched_bank[s] = {dfi_row_bg[s*2 +: 2], dfi_row_bank[s*2 +: 2]};
+        watched_row[s]  = dfi_row_addr[s*15 +: 15];
+        watched_tick[s] = now_cycle();
+        act_watch[s]    = 0;
+      end
+    end
+  end
+
   task automatic finish_run();
     if (u_tm.cells_read > 0 && u_tm.latency_checked == 0) fail("tb", "the read latency bound was never applicable");
     $display("test %s: %0d cells written, %0d read, %0d latency checks (%0d not applicable), %0d errors",
@@ -676,6 +695,102 @@ module hbmc_tb;
     reg_expect(REG_CTRL, 1, "CTRL after core reset");
     cycles(3000);
     drain();
+    reset_with_fetched_cells();
+  endtask
+
+  // Twelve fetched cells per slice wait behind stalled read ports when the
+  // core is reset, so ten reorder slots of each slice hold arrived beats.
+  // After the reset two reads per slice fill the gather and eight more the
+  // lowest reorder slots. One more read per slice then takes the next slot
+  // with tRCD at 200, and the ports are released at its ACT. It reaches the
+  // head of its slice long before its data, and must wait for it.
+  localparam int FETCHED_BEFORE = 12;
+  localparam int LATE_TRCD      = 200;
+
+  // Reads of count written cells per slice, taken in turn from each slice
+  function automatic void read_per_slice(int count);
+    int unsigned chosen [4][$];
+    foreach (u_tm.readable[i]) begin
+      int unsigned ptr;
+      ptr = u_tm.readable[i];
+      if (chosen[ptr[1:0]].size() < count) chosen[ptr[1:0]].push_back(ptr);
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (chosen[s].size() < count) fail("reset_core", $sformatf("only %0d written cells of pc%0d to read", chosen[s].size(), s));
+    end
+
+    for (int i = 0; i < count; i++) begin
+      for (int s = 0; s < 4; s++) if (i < chosen[s].size()) u_tm.read_next.push_back(chosen[s][i]);
+    end
+  endfunction
+
+  // Every pointer of the pool is listed first. Gaps between cells keep
+  // the allocations of both ports from falling in step with the rotation
+  // of ties, which would leave two slices without cells.
+  task automatic write_cells(int count);
+    int unsigned written_base;
+    longint      start;
+    written_base = u_tm.cells_written;
+    @(negedge clk);
+    u_tm.rcy_on = 1;
+    start = now_cycle();
+    while (u_tm.to_recycle.size() > 0 && now_cycle() - start < 1000) cycles(8);
+    cycles(8);
+    u_tm.rreq_mode  = u_tm.READ_OFF;
+    u_tm.wr_gap_pct = 20;
+    u_tm.wr_budget  = '{count / 2, count - count / 2};
+    u_tm.wr_on      = '{1, 1};
+    start = now_cycle();
+    while (u_tm.cells_written - written_base < count && now_cycle() - start < 3000) cycles(8);
+    if (u_tm.cells_written - written_base < count) begin
+      fail("reset_core", $sformatf("only %0d of %0d cells written", u_tm.cells_written - written_base, count));
+    end
+  endtask
+
+  task automatic reset_with_fetched_cells();
+    longint start;
+    fresh_start();
+    u_tm.pool_random(4, 4'hf, u_tm.ORDER_SHUFFLED);
+    u_tm.packet_max = 1;
+    write_cells(96);
+    @(negedge clk);
+    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
+    u_tm.ready_drop_pct = '{100, 100};
+    read_per_slice(FETCHED_BEFORE);
+    cycles(600);
+
+    @(negedge clk);
+    u_tm.rcy_on = 0;
+    core_reset(20);
+    set_enable(1);
+    @(negedge clk);
+    u_tm.pool_random(4, 4'hf, u_tm.ORDER_SHUFFLED);
+    write_cells(96);
+    set_enable(0);
+    stage(REG_TRCD, LATE_TRCD);
+    set_enable(1, 1);
+
+    @(negedge clk);
+    read_per_slice(2);
+    cycles(400);
+    @(negedge clk);
+    read_per_slice(8);
+    cycles(700);
+    @(negedge clk);
+    act_watch = '{1, 1, 1, 1};
+    read_per_slice(1);
+    start = now_cycle();
+    while ((act_watch[0] || act_watch[1] || act_watch[2] || act_watch[3]) && now_cycle() - start < 300) cycles(1);
+    if (act_watch[0] || act_watch[1] || act_watch[2] || act_watch[3]) begin
+      fail("reset_core", "the last read of a slice was not activated within 300 cycles");
+    end
+    @(negedge clk);
+    act_watch       = '{0, 0, 0, 0};
+    u_tm.ready_mode = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
+    drain();
+    set_enable(0);
+    stage(REG_TRCD, DEF_T_RCD);
+    set_enable(1, 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -804,6 +919,102 @@ module hbmc_tb;
     drain();
     u_tm.reread_pct = 0;
     collide_blocked_read();
+    collide_row_match();
+  endtask
+
+  // A write may not pass an older read in its bank queue whose row has the
+  // same low four bits and whose cell is the same, even though the rows
+  // differ. Eighteen reads of pc0 hold every reorder slot behind stalled
+  // read ports, so no other read can start. A read to each of eight banks
+  // is then queued, and behind it a write to the matching cell of another
+  // row. Nothing may start until the ports are released, and the first ACT
+  // of each bank must then be its read's. Two rounds cover the 16 banks,
+  // within the slice's 32 read credits.
+  localparam int MATCH_ROW  = 12'h123;
+  localparam int HELD_READS = 18;
+  localparam int ROUND_BANKS = 8;
+
+  bit          row_watch;
+  bit [15:0]   row_seen;
+  logic [14:0] first_row [16];
+
+  always @(posedge clk) begin
+    if (!row_watch) row_seen = '0;
+    else if (dfi_row_valid[0] === 1'b1 && dfi_row_cmd[1:0] == ROW_ACT) begin
+      int bank;
+      bank = {dfi_row_bg[1:0], dfi_row_bank[1:0]};
+      if (!row_seen[bank]) first_row[bank] = dfi_row_addr[14:0];
+      row_seen[bank] = 1'b1;
+    end
+  end
+
+  task automatic collide_row_match();
+    for (int first_bank = 0; first_bank < 16; first_bank += ROUND_BANKS) begin
+      int unsigned held [$];
+      int unsigned older [$];
+      int unsigned written_base;
+      int          started;
+      longint      start;
+
+      // eighteen cells to hold and one older cell in each bank of the round
+      fresh_start();
+      u_tm.universe.delete();
+      for (int i = 0; i < HELD_READS; i++) held.push_back(bank_ptr(0, i % 16, 400 + i, i % 4));
+      for (int bank = first_bank; bank < first_bank + ROUND_BANKS; bank++) older.push_back(bank_ptr(0, bank, MATCH_ROW, 2));
+      u_tm.universe = {held, older};
+      u_tm.restart_pool();
+      u_tm.rcy_in_order = 1;
+      u_tm.rcy_on       = 1;
+      u_tm.rreq_mode    = u_tm.READ_OFF;
+      u_tm.packet_max   = 1;
+      u_tm.wr_gap_pct   = 0;
+      u_tm.wr_budget    = '{HELD_READS + ROUND_BANKS, 0};
+      u_tm.wr_on        = '{1, 0};
+      written_base      = u_tm.cells_written;
+      wait_written(written_base + HELD_READS + ROUND_BANKS, 3000, "collide");
+
+      // every reorder slot and both gather slots of pc0 taken
+      @(negedge clk);
+      u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
+      u_tm.ready_drop_pct = '{100, 100};
+      foreach (held[i]) u_tm.read_next.push_back(held[i]);
+      cycles(600);
+      started = 0;
+      foreach (u_tm.requests[0][i]) if (!u_tm.requests[0][i].write && u_tm.requests[0][i].start >= 0) started++;
+      if (started != HELD_READS) fail("collide", $sformatf("%0d of %0d held reads of pc0 started", started, HELD_READS));
+
+      // the reads, then the writes behind them
+      @(negedge clk);
+      foreach (older[i]) u_tm.read_next.push_back(older[i]);
+      cycles(100);
+      @(negedge clk);
+      row_watch = 1;
+      for (int i = 0; i < ROUND_BANKS; i += 2) begin
+        write_pair(bank_ptr(0, first_bank + i, MATCH_ROW + 16, 2), bank_ptr(0, first_bank + i + 1, MATCH_ROW + 16, 2),
+                   "collide");
+      end
+      cycles(300);
+      if (row_seen != '0) begin
+        for (int bank = 0; bank < 16; bank++) begin
+          if (row_seen[bank]) fail("dfi0", $sformatf("ACT to bank %0d row %04h while every reorder slot was held and its read waited",
+                                                     bank, first_row[bank]));
+        end
+      end
+
+      @(negedge clk);
+      u_tm.ready_mode = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
+      start = now_cycle();
+      while (row_seen[first_bank +: ROUND_BANKS] != '1 && now_cycle() - start < 1500) cycles(4);
+      for (int bank = first_bank; bank < first_bank + ROUND_BANKS; bank++) begin
+        if (!row_seen[bank]) fail("collide", $sformatf("no ACT to bank %0d of pc0 within 1500 cycles of releasing the ports", bank));
+        else if (first_row[bank] != 15'(MATCH_ROW)) begin
+          fail("dfi0", $sformatf("first ACT to bank %0d was to row %04h, while the read of row %04h waited ahead of the write to row %04h",
+                                 bank, first_row[bank], MATCH_ROW, MATCH_ROW + 16));
+        end
+      end
+      row_watch = 0;
+      drain();
+    end
   endtask
 
   // The oldest read of pc0 waits on the write to its own cell in bank 15,
@@ -1605,6 +1816,103 @@ module hbmc_tb;
     drain();
     if (u_tm.refresh_order_checks < 20) fail("stress", $sformatf("only %0d REFpb to banks with requests queued",
                                                                  u_tm.refresh_order_checks));
+    aged_queue_first();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // An old bank queue is served first
+  // --------------------------------------------------------------------------
+  // Two slices at a time, with the enable off, a write waits in bank X for
+  // 64 cycles and a newer one in bank X + 8 for about 20. The first ACT
+  // after the enable must take bank X, whose queue has passed the age limit
+  // of 48 cycles. The last ACT of each slice was to bank X + 7, so the round
+  // robin alone would start at bank X + 8. Every bank takes the part of X
+  // once, and TREFI is raised so that no owed refresh step delays the ACT.
+  localparam int AGE_LIMIT = 48;
+  localparam int AGE_WAIT  = 64;
+
+  function automatic int unsigned bank_ptr(int s, int bank, int row, int cell_in_row = 0);
+    return u_tm.make_ptr({2'(bank % 4), 2'(bank / 4), 2'(s)}, row, cell_in_row);
+  endfunction
+
+  // Cells to the given pointers, one per write port, returned once their
+  // last beats are accepted
+  task automatic write_pair(int unsigned first_ptr, int unsigned second_ptr, string test);
+    int unsigned allocated;
+    longint      start;
+    allocated = u_tm.model.count_alloc;
+    @(negedge clk);
+    u_tm.to_recycle.push_back(first_ptr);
+    u_tm.to_recycle.push_back(second_ptr);
+    u_tm.wr_budget = '{1, 1};
+    u_tm.wr_on     = '{1, 1};
+    start = now_cycle();
+    while (!(u_tm.model.count_alloc - allocated == 2 && u_tm.writers_idle())) begin
+      cycles(1);
+      if (now_cycle() - start > 300) begin
+        fail(test, $sformatf("writes of %08h and %08h not taken in 300 cycles", first_ptr, second_ptr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_written(int unsigned target, int limit, string test);
+    longint start;
+    start = now_cycle();
+    while (u_tm.cells_written < target && now_cycle() - start < limit) cycles(4);
+    if (u_tm.cells_written < target) fail(test, $sformatf("%0d cells not written in %0d cycles", target - u_tm.cells_written, limit));
+  endtask
+
+  task automatic aged_queue_first();
+    longint      queued_at;
+    int unsigned written;
+    stage(REG_TREFI, 4095);
+    fresh_start();
+    u_tm.universe.delete();
+    u_tm.restart_pool();
+    u_tm.rreq_mode  = u_tm.READ_OFF;
+    u_tm.packet_max = 1;
+    u_tm.wr_gap_pct = 0;
+    u_tm.rcy_on     = 1;
+
+    // the round robin of every slice after bank 7
+    written = u_tm.cells_written;
+    write_pair(bank_ptr(0, 7, 880), bank_ptr(1, 7, 880), "stress");
+    write_pair(bank_ptr(2, 7, 880), bank_ptr(3, 7, 880), "stress");
+    wait_written(written + 4, 400, "stress");
+
+    for (int aged = 0; aged < 16; aged++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        int fresh;
+        fresh = (aged + 8) % 16;
+        set_enable(0);
+        write_pair(bank_ptr(2 * pair, aged, 900 + aged), bank_ptr(2 * pair + 1, aged, 900 + aged), "stress");
+        cycles(AGE_WAIT);
+        queued_at = now_cycle();
+        write_pair(bank_ptr(2 * pair, fresh, 920 + aged), bank_ptr(2 * pair + 1, fresh, 920 + aged), "stress");
+        @(negedge clk);
+        act_watch[2 * pair]     = 1;
+        act_watch[2 * pair + 1] = 1;
+        written = u_tm.cells_written;
+        set_enable(1);
+        wait_written(written + 4, 400, "stress");
+        for (int s = 2 * pair; s < 2 * pair + 2; s++) begin
+          if (act_watch[s]) begin
+            fail("stress", $sformatf("no ACT on pc%0d after two queued writes", s));
+            act_watch[s] = 0;
+          end
+          else if (watched_bank[s] != aged) begin
+            fail($sformatf("dfi%0d", s), $sformatf("first ACT to bank %0d, while bank %0d had waited over %0d cycles, past the age limit of %0d",
+                                                   watched_bank[s], aged, watched_tick[s] - queued_at + AGE_WAIT, AGE_LIMIT));
+          end
+          else if (watched_tick[s] - queued_at > AGE_LIMIT - 8) begin
+            fail("stress", $sformatf("the newer write to bank %0d of pc%0d may have aged, %0d cycles", fresh, s,
+                                     watched_tick[s] - queued_at));
+          end
+        end
+      end
+    end
+    drain();
   endtask
 
 endmodule
