@@ -767,19 +767,21 @@ synthesized area by the same rule. The first placement of the slice held
 Each slice has two macro lanes. The write-buffer macros form a lane on the
 west side and the reorder macros a lane on the east side. Each lane is two
 columns of two macros, because four stacked macros (134.4 um) would not fit
-the slice height. A lane is 23.2 um wide (two 8.36 um columns and a 6.48 um
+the slice height. A lane is 23.74 um wide (two 8.36 um columns and a 7.02 um
 gap) and 69.12 um high (two 33.6 um macros with 1.08 um between them, on the
 2.16 um grid). The pins face the logic that uses them, and the west lane is
 mirrored for that. The macros block M1 to M4, and the outer column reaches
 the logic on M5 and M6 through the gap and over the inner column. The
-scheduler and bank queues lie between the lanes, about 68 um wide.
+scheduler and bank queues lie between the lanes, about 67 um wide.
 
 The macro straps leave few M5 tracks over a macro, so the vertical wires of
 the outer column must run in the gap. The rows are cut across the whole gap,
 and the core beyond both ends of each outer column is a soft placement
 blockage, so that no cell draws these wires over the column's end. With a
 4.32 um gap, or with cells above the outer columns, global routing
-overflowed by 1 to 6 tracks beside the lanes.
+overflowed by 1 to 9 tracks beside the lanes. With a 6.48 um gap the inner
+west column's pins fell where detailed routing left M5 end-of-line faults,
+and 7.02 um routes clean.
 
 A slice has 712 ``xb_`` signal pins on its north edge and 548 ``dfi_`` pins on
 its south edge, both on M5, plus clock, reset and scan. The north pins run

@@ -324,6 +324,21 @@ proc check_route_overflow {report_file {allowed 0}} {
   }
 }
 
+# The detailed router ends its run with whatever violations it could not
+# repair and writes them to its report, so the stage counts them there.
+proc check_route_drc {report_file} {
+  if {![file exists $report_file]} {
+    error "no detailed route report [file tail $report_file]"
+  }
+  set file [open $report_file]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "detailed route violations: $violations"
+  if {$violations > 0} {
+    error "detailed routing leaves $violations violations, see [file tail $report_file]"
+  }
+}
+
 # Macros lie inside the core, on the manufacturing grid, and apart.
 proc check_macros {} {
   set block [ord::get_db_block]

@@ -36,6 +36,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer $bottom_route_layer \
     -top_routing_layer $top_route_layer -verbose 1
+  check_route_drc $build_dir/reports/eco_drc.rpt
   estimate_parasitics -global_routing
 }
 

@@ -20,6 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $bottom_route_layer \
   -top_routing_layer $top_route_layer -verbose 1
+check_route_drc $build_dir/reports/route_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas

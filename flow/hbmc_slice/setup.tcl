@@ -15,8 +15,10 @@ set die_height     96.12
 set macro_master   fakeregfile_128x64
 # The gap between the columns of a lane carries every wire of the outer
 # column and the write data to its lower macro. At 4.32 um its M3 and M5
-# tracks overflowed in global routing beside the write-buffer lane.
-set lane_gap       6.48
+# tracks overflowed in global routing beside the write-buffer lane. At
+# 6.48 um the inner west column's pins fell where the router left M5
+# end-of-line faults, which 5.94 um did too; 7.02 um routed clean.
+set lane_gap       7.02
 set stack_gap      1.08
 set macro_halo     2.16
 set macro_phase    0.044

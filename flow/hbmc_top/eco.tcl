@@ -58,6 +58,7 @@ if {$padded || $slew_misses || [sta::worst_slack -max] < 0 || [sta::worst_slack 
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer $bottom_route_layer \
     -top_routing_layer $top_route_layer -verbose 1
+  check_route_drc $build_dir/reports/eco_drc.rpt
   estimate_parasitics -global_routing
 } else {
   global_route -end_incremental

@@ -18,11 +18,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Route
 # ----------------------------------------------------------------------------
 file mkdir $build_dir/reports
-# The strip's middle stays over capacity after global routing, so the
-# router's rounds are capped and what is left goes to sign-off.
+# The router's rounds are capped, and the stage stops on any violation
+# that they leave.
 set route_iterations 24
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $bottom_route_layer \
   -top_routing_layer $top_route_layer -droute_end_iter $route_iterations -verbose 1
+check_route_drc $build_dir/reports/route_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas

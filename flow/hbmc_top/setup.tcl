@@ -19,7 +19,10 @@ set fixed_die_height 159.84
 set channel        6.48
 set band_top       4.32
 set slice_halo_x   3.78
-set slice_halo_y   0.54
+# Cells right above a slice's north edge sat on the escape of its 712 pins,
+# and the first rows of the strip overflowed there. At 1.62 um the global
+# route's overflow fell from 21 to 7 tracks; at 2.16 um the route failed.
+set slice_halo_y   1.62
 set macro_master   fakeregfile_128x64
 set lane_gap       4.32
 set macro_halo     2.16
@@ -125,7 +128,12 @@ set hold_margin         0
 # route that overflowed by 18,838 tracks at a reserve of 0.25, so a smaller
 # reserve still leaves it the room that it needs.
 set route_adjustment    0.10
-set route_overflow_allowed 0
+# The strip's east-west cuts are about 84% used (2,193 nets across 2,600
+# tracks east of slice 2), and the overflow left above the slices varied
+# from 3 to 21 tracks with placement changes that did not touch it. The
+# stage stops above this bound, which keeps a run of the size seen before
+# (1,910 tracks) from reaching detailed routing.
+set route_overflow_allowed 25
 set bottom_route_layer  M2
 set top_route_layer     M7
 set rc_rules            rcx_patterns.rules
