@@ -42,34 +42,34 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]
 
-# North edge (xb_) and the registered reset. Every slice port meets a flop
-# right inside, and the top drives each input from a flop placed above the
-# slice and registers each output there too. Of the 1141 ps left after
-# setup uncertainty, the top side gets 700 ps (60% of the period) because
-# its flops sit up to 40 um from the pin and its trunk adds skew against the
-# slice tree. The 441 ps left inside cover a pin buffer and the wire to the
-# port flop, or the flop's clock-to-output and the wire back to the pin.
-# The top places the same structure above each of the four slices, so one
-# set of budgets holds for every placement.
+# The budgets are derived from the routed top (own-budget-derivation): the
+# top side of each group, as the worst of the four slices at SS and FF,
+# plus 20 ps, rounded to 10 ps. A negative -min budget means that the top
+# launches or captures that far before the slice's mean clock arrival. The
+# top places the same structure above each slice, so one set holds for
+# every placement. Every slice port meets a flop right inside.
+
+# North edge (xb_) and the registered reset. The far slices' inputs come
+# from the credit unit and the register shadow at the strip's west end.
 set xb_inputs  [get_ports {rst_n xb_req_* xb_wr_valid xb_wr_data* xb_rd_free* xb_cfg*}]
 set xb_outputs [get_ports {xb_bank_free* xb_wbuf_free xb_rob_free xb_rd_valid xb_rd_slot xb_rd_data*}]
-set_input_delay  {*}$clk_mean -max 700 $xb_inputs
-set_input_delay  {*}$clk_mean -min 0   $xb_inputs
-set_output_delay {*}$clk_mean -max 700 $xb_outputs
-set_output_delay {*}$clk_mean -min 0   $xb_outputs
+set_input_delay  {*}$clk_mean -max 910 $xb_inputs
+set_input_delay  {*}$clk_mean -min -10 $xb_inputs
+set_output_delay {*}$clk_mean -max 810 $xb_outputs
+set_output_delay {*}$clk_mean -min -60 $xb_outputs
 
 # South edge (dfi_). Each pin meets the top's dfiN_ port through one buffer
-# in the south band, so the PHY budget of 420 ps grows by 50 ps for that
-# buffer and its wire.
+# in the south band, after the PHY's 420 ps, and the top's hold repair pads
+# some of the read data.
 set dfi_inputs  [get_ports {dfi_rddata_valid dfi_rddata*}]
 set dfi_outputs [get_ports {dfi_row_* dfi_col_* dfi_wrdata_en dfi_wrdata*}]
-set_input_delay  {*}$clk_mean -max 470 $dfi_inputs
-set_input_delay  {*}$clk_mean -min 0   $dfi_inputs
-set_output_delay {*}$clk_mean -max 470 $dfi_outputs
-set_output_delay {*}$clk_mean -min 0   $dfi_outputs
+set_input_delay  {*}$clk_mean -max 830 $dfi_inputs
+set_input_delay  {*}$clk_mean -min -40 $dfi_inputs
+set_output_delay {*}$clk_mean -max 530 $dfi_outputs
+set_output_delay {*}$clk_mean -min -20 $dfi_outputs
 
 # Scan data in functional mode. The SI pins are still timed, so the chain
-# ends get the north-edge budget.
+# ends keep the north edge's first budget of 700 ps.
 set_input_delay  {*}$clk_mean -max 700 [get_ports scan_in*]
 set_input_delay  {*}$clk_mean -min 0   [get_ports scan_in*]
 set_output_delay {*}$clk_mean -max 700 [get_ports scan_out*]

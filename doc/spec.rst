@@ -842,19 +842,56 @@ for AXI4-Lite.
 Every input goes to a flip-flop, through a holding register or a register
 enable with at most a few gates, and each output comes from a flip-flop.
 
-The slice has one set of port budgets, valid in all four placements, given
-in the following table. The top drives each ``xb_`` input from a flip-flop
-placed above the slice and registers each ``xb_`` output there, up to 40 um
-from the pin, and its trunk adds skew against the slice tree, so the top side
-gets 700 ps. The top's share of a ``dfi_`` path adds 50 ps for the band buffer
-and its wire to the 420 ps of the PHY.
+The slice has one set of port budgets, valid in all four placements, for
+setup and hold at both corners. Each budget is the top's side of a slice
+pin, counted from the mean clock arrival at that slice's registers: for an
+input its arrival at the pin, and for an output the output delay that the
+top's path from the pin to its capture amounts to. The budgets are measured
+on the routed top with its four slices flat and extracted, at SS and FF
+(``make own-budget-derivation``). A ``-max`` budget is the worst figure of
+the four slices and both corners plus 20 ps, rounded up to 10 ps, and a
+``-min`` budget the lowest figure less 20 ps, rounded down. The set of run
+L11 is given in the following table.
 
-=====================  ========  =================
-Slice ports            Budget    Left in the slice
-=====================  ========  =================
-``xb_*`` in and out    700 ps    441 ps
-``dfi_*`` in and out   470 ps    671 ps
-=====================  ========  =================
+=====================  =========  ==========  =========  ==========  ==================
+Slice ports            Setup      Worst       Hold       Worst       Left in the slice
+                       (``-max``) measured    (``-min``) measured    after 35 ps
+=====================  =========  ==========  =========  ==========  ==================
+``xb_*`` inputs        910 ps     880.9 ps    -10 ps     11.8 ps     231 ps
+``xb_*`` outputs       810 ps     790.0 ps    -60 ps     -35.9 ps    331 ps
+``dfi_*`` inputs       830 ps     803.8 ps    -40 ps     -12.5 ps    311 ps
+``dfi_*`` outputs      530 ps     505.7 ps    -20 ps     6.7 ps      611 ps
+=====================  =========  ==========  =========  ==========  ==================
+
+Every slice port meets a flip-flop right inside, through at most a buffer,
+which takes about 150 ps at the slow corner with the flop's setup or
+clock-to-output, so each group keeps at least 80 ps of margin in the slice.
+
+The worst path of each group at SS splits as shown in the following table,
+in ps. Launch is the launching clock's late arrival less the slice mean,
+band is the south band's port buffer, hold is the hold buffers that the
+top's repair added, and repeaters are the other buffers and inverters.
+
+=====================================  =====  ======  =====  ===  ====  ====  =========  =====  ====
+Pin (slice)                            Total  Launch  Clk-Q  PHY  Band  Hold  Repeaters  Logic  Wire
+=====================================  =====  ======  =====  ===  ====  ====  =========  =====  ====
+``xb_cfg[19]`` (3)                     880.9  27.2    107.8  0    0     0     700.1      0      45.8
+``xb_bank_free_id[1]`` (3), to capture 790.0  0       0      0    0     0     376.4      265.4  110.5
+``dfi_rddata[69]`` (3)                 803.8  38.7    0      420  31.8  40.6  260.2      0      12.4
+``dfi_wrdata[229]`` (2)                505.7  0       0      420  36.1  0     46.0       0      3.4
+=====================================  =====  ======  =====  ===  ====  ====  =========  =====  ====
+
+The ``xb_`` figures of slices 2 and 3 are set by distance. The credit unit,
+the register shadow and the allocator stand at the strip's west end, 300 to
+400 um from the pins of slices 2 and 3, and the wire is a chain of 10 to 16
+repeaters; the returning credit bits then pass four to five gates before
+their register. Regions that placed these units in the strip's middle
+raised the global route's overflow to 17,795 tracks (32 tracks for the
+shadow alone), so they were not kept, and the budgets follow the distance
+instead. The ``dfi_`` inputs carry the PHY's 420 ps, the band buffer and
+the hold buffers of the top's repair, and the read data of slice 3 a
+repeater chain of 260 ps whose cause has not been traced. The budgets are
+derived again whenever the top's clock tree, floorplan or repair changes.
 
 7 Clock Tree
 ============

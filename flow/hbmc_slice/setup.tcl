@@ -66,10 +66,10 @@ set macro_grid_halo_y  1.08
 # ----------------------------------------------------------------------------
 set signal_layers  M2-M6
 set clock_layers   M4-M6
-# The core is about 54% full. At a target of 0.62 the placer packed the
-# logic beside the lanes, and repair left a track of global-route overflow
-# there.
-set place_density  0.58
+# The core is about 54% full. At a target of 0.62, and at 0.58 once the
+# derived budgets brought more hold buffers, the placer packed the logic
+# beside the lanes, and repair left a track of global-route overflow there.
+set place_density  0.55
 set port_buffer    BUFx4_ASAP7_75t_R
 set scan_chains    {{clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}}
 
