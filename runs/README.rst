@@ -29,6 +29,8 @@ L08    hbmc_top     876d886  sign-off    -10.2      -89      +6.5       1,910   
 L09    hbmc_top     eb54553  ECO         +40.2      0        +6.3       1,910     0     --               --
 L10    hbmc_slice   11a64a6  sign-off    +54.9      0        +9.4       0         0     28,324           4,040 um2, 58.3%
 L10    hbmc_top     11a64a6  sign-off    +40.2      0        +6.3       1,910     0     115,112          18,541 um2 of cells
+L11    hbmc_slice   d17e306  sign-off    +4.2       0        +11.9      0         0     --               --
+L11    hbmc_top     d17e306  sign-off    +95.4      0        +0.3       12        0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -57,6 +59,13 @@ L10 is both levels rebuilt with the slice's macro-grid vias trimmed
 the top in SIGNOFF OPEN on size, levels and the throughput goal, with DRC
 passing in its 157 windows. Cells are the placed count of each level, the
 slices counting as four blocks at the top.
+
+L11 is both levels after RTL freeze, with the batch-tail RTL, the fixed
+outlines, the changes against global-route overflow, the stop on route
+faults and the derived slice budgets (``R06_closure_l11.rst``). Its slack
+and hold are the flow's own after the ECO, on route estimates, and its
+overflow is the global router's after timing repair. The whole sign-off
+runs of L11 are recorded in ``signoff.csv``.
 
 2 Throughput Runs
 =================
@@ -92,4 +101,4 @@ T16    --       top         T14 with read batch held for a slot (dropped)      1
 
 Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
 ``R03_first_signoff.rst``, ``R04_grid_clock_scan.rst``,
-``R05_whole_top_run.rst``.
+``R05_whole_top_run.rst``, ``R06_closure_l11.rst``.
