@@ -188,6 +188,10 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,6_2_route 6_final,$(eval $(call extract_rule,$(level),$(stage)))))
 
+# The top's ECO extracts its own routed edits the same way.
+$(BUILD)/$(TOP)/6_3_eco.odb: export EXTRACT_COMMAND = $(EXTRACT)
+$(BUILD)/$(TOP)/6_3_eco.odb: export BLOCK_LEFS      = $($(TOP)_BLOCK_LEFS)
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -400,6 +404,7 @@ $(BUILD)/$(TOP)/gds_blocks.txt: $(BUILD)/$(TOP)/6_final.gds scripts/gds_blocks.p
 # with failing slack is delivered as it is, but one that did not reach its
 # slack lines fails the target.
 HANDOFF_TIMING_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.v \
+                           $(BUILD)/$(level)/6_final.spef \
                            $(foreach mode,$(MODES),constraints/$(level).$(mode).sdc)) \
                          $(BUILD)/$(SLICE)/$(SLICE)_SS.lib $(OWN_SCRIPTS)/flat_timing.tcl \
                          $(OWN_SCRIPTS)/flat_design.tcl $(OWN_SCRIPTS)/parasitics.tcl

@@ -66,6 +66,9 @@ own_report = @cat $(1); [ -z "$$($(call own_failed,$(1)))" ]
 # ----------------------------------------------------------------------------
 # Parasitics of each level
 # ----------------------------------------------------------------------------
+# A routed level is timed on the flow's final extraction, the one that the
+# ECO, the views and sign-off read. The layout tool's own extraction puts
+# the top's port registers 13 ps later and would move the clock window.
 define own_parasitics_rules
 
 $(OWN_RESULTS)/parasitics_$(1).txt: STAGE = parasitics_$(1)
@@ -76,6 +79,7 @@ $(OWN_RESULTS)/parasitics_$(1).txt: export OWN_DESIGN     = $(call own_file,$(1)
 $(OWN_RESULTS)/parasitics_$(1).txt: export OWN_SPEF       = $(call own_spef,$(1))
 $(OWN_RESULTS)/parasitics_$(1).txt: export OWN_PARASITICS = $(OWN_PARASITICS)
 $(OWN_RESULTS)/parasitics_$(1).txt: export OWN_BLOCK_LIBS = $(2)
+$(OWN_RESULTS)/parasitics_$(1).txt: export OWN_FLOW_SPEF  = $(BUILD)/$(1)/6_final.spef
 
 endef
 

@@ -917,12 +917,76 @@ A port register of this block that is much earlier would launch data that
 reaches a neighbour's flip-flop before that flip-flop's clock edge has passed,
 which fails hold. The lower bound of 565 ps keeps each port register within
 25 ps of the neighbours' port flip-flops, which a clock-to-output delay and
-the wire between the blocks cover. A slice tree of 250 ps under a 300 ps trunk
-puts the slice port registers near 550 ps, so the flow pads the top trunk
-toward the window, but never so far that the latest routed sink passes the
-590 ps cap (section 12). Macro clock pins are balanced with the flip-flops of the
-same tree. ``aclk`` drives only the AXI4-Lite logic and is balanced to the
-same insertion as ``clk``.
+the wire between the blocks cover. Macro clock pins are balanced with the
+flip-flops of the same tree. ``aclk`` drives only the AXI4-Lite logic and is
+balanced to the same window as ``clk``.
+
+7.1 Port Registers
+------------------
+
+The port registers of both levels are the latest sinks by construction.
+Each level first builds a balanced tree and then moves its port registers
+onto clock branches of their own, one buffer deeper than the rest, sized so
+that their mean arrival lies a fixed offset after the mean of the other
+sinks. A port register is a register that a path from a functional port
+reaches first, or that drives a functional output last. Clock, reset and
+scan ports are left out, and the registers are found from the timing graph
+at each run. A clock gate whose sinks are mostly port registers takes the
+branch at its own clock pin, so that its enable is timed with them. In the
+flat design the slice's ``xb_`` registers are internal, and only its
+``dfi_`` registers are port registers of the block.
+
+The ECO, the views and the flat checks read one extraction, made from the
+routed DEF with the kit's rules. The layout tool's own extraction is not
+used for any figure, because it reads about half of the slice's clock wire
+load and places the top's port registers 13 ps later, so an ECO aimed on
+one and checked on the other missed the cap on a trial layout (617 ps).
+
+The derived figures at SS are given in the following table.
+
+==========================================  ================================
+Figure                                      Value
+==========================================  ================================
+Slice port registers after the slice's      35 ps, at about 183 ps after its
+other sinks                                 clock pin
+Slice ``dfi_`` registers, flat              15 ps earlier than the slice's
+                                            report, which times its pin with
+                                            the SDC's driver
+Top port registers after its other sinks    25 ps
+Mean of all port registers                  575 ps, 2.5 ps below the middle
+                                            of the window, since later
+                                            changes only add delay
+Trunk to each slice clock pin               575 - 168 = 407 ps
+Latest sink allowed                         590 ps
+Earliest sink allowed                       490 ps (skew limit)
+==========================================  ================================
+
+The slice tree stays inside its 250 ps, and the trunk takes about 407 ps
+against the planned 300 ps, because the root is padded to the window.
+
+7.2 ECO Steps
+-------------
+
+The placement estimate of the top's tree reads 50 ps to 100 ps less than
+the routed tree, and the error differs by about 25 ps from branch to
+branch. The clock stage therefore aims the port registers at 470 ps, and
+the ECO sets them on the extracted routed design. It brings every leaf net
+of top port registers up to the latest one, delays each slice clock pin
+until the slice's ``dfi_`` registers meet the mean of the top's own, pads
+each root to the target, then routes and extracts its edits and repairs
+setup and hold on that extraction with a hold margin of 12 ps.
+
+The ECO times its new nets on placement estimates and every other net on
+the extraction, and a leaf net that hands its registers to a new buffer
+keeps its old wires there. The roots are therefore aimed by offsets
+measured between that estimate and the extraction of the routed edits:
+``clk`` 13 ps higher (588 ps) and ``aclk`` 3 ps lower (572 ps). These
+offsets and the 15 ps of the slice pins are constants of this layout and
+do not follow a change of it by themselves.
+
+The band of all port registers is that of the widest group (the top's own,
+about 15 ps) plus the alignment of the slice clock pins to each other
+(about 6 ps), inside the window of 25 ps.
 
 8 Power
 =======

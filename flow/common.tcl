@@ -482,99 +482,25 @@ proc net_reaches_root {net root_net} {
   return 0
 }
 
-# Buffers in series right behind a clock port, to delay the whole tree
-proc pad_clock_root {port cell count} {
-  set added {}
-  for {set index 0} {$index < $count} {incr index} {
-    set net [get_nets -of_objects [get_ports $port]]
-    set buffer [insert_buffer -buffer_cell $cell -net $net -buffer_name ${port}_pad -net_name ${port}_pad]
-    lappend added $buffer
-  }
-  if {[llength $added]} {
-    set_dont_touch $added
-  }
-  return $added
-}
-
 # Register clock pins and macro clock pins reached from a clock
 proc clock_sinks {clock} {
   all_registers -clock_pins -clock [get_clocks $clock]
 }
 
-# Registers on the paths of the ports, clocks and scan enable aside
-proc port_register_clock_pins {} {
-  set ports {}
-  foreach port [get_ports *] {
-    if {[get_name $port] ni {clk aclk scan_en}} {
-      lappend ports $port
-    }
+# Arrival of the rising clock edge at a pin at the slow corner, midway
+# between early and late as sign-off takes it, so that the derates do not
+# count against the port register window. The pin properties would mix the
+# corners of a session that holds two.
+proc clock_arrival {pin} {
+  set scene {}
+  if {[llength [sta::scenes]] > 1} {
+    set scene {-scene SS}
   }
-  set registers {}
-  set inputs [lsearch -all -inline -not -exact [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : ""}}] ""]
-  foreach pin [get_fanout -from $inputs -endpoints_only] {
-    if {![get_property $pin is_port]} {
-      lappend registers [get_name [get_cells -of_objects $pin]]
-    }
+  sta::with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
   }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
-    if {![get_property $pin is_port]} {
-      lappend registers [get_name [get_cells -of_objects $pin]]
-    }
-  }
-  set clock_pins {}
-  foreach cell [lsort -unique $registers] {
-    foreach pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock==1"] {
-      lappend clock_pins $pin
-    }
-  }
-  return $clock_pins
-}
-
-proc arrival_summary {pins} {
-  set late {}
-  set early {}
-  foreach pin $pins {
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
-  }
-  if {![llength $late]} {
-    return {0 0 0 0 0}
-  }
-  set late [lsort -real $late]
-  set early [lsort -real $early]
-  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-  list [llength $late] [lindex $early 0] [lindex $late 0] [lindex $late end] $mean
-}
-
-# Late arrival of a hardened block's port registers behind its clock pin, at
-# one corner, from the block's own clock report
-proc slice_port_latency {views {corner SS}} {
-  set report [open ${views}_clock_$corner.txt]
-  set text [read $report]
-  close $report
-  if {![regexp -line {^port registers\s+\d+\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> mean]} {
-    error "no port register line in ${views}_clock_$corner.txt"
-  }
-  return $mean
-}
-
-# Late arrivals of the port registers of one clock, each block clock pin
-# counted with its block's own port register latency
-proc port_arrivals {clock block_latency} {
-  set own {}
-  set blocks {}
-  foreach pin [port_register_clock_pins] {
-    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[info exists ::block_master] && [get_property [get_cells -of_objects $pin] ref_name] eq $::block_master} {
-      lappend blocks [expr {$arrival + $block_latency}]
-      continue
-    }
-    lappend own $arrival
-  }
-  list $own $blocks
+  expr {($early + $late) / 2.0}
 }
 
 proc mean {values} {
@@ -584,62 +510,393 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Buffers are added at the root of a clock until the mean late arrival of
-# its port registers, at both levels, reaches the target. The parasitics are
-# renewed by the given command after each buffer.
-proc pad_clock_to_arrival {port cell target block_latency refresh} {
-  set clock $port
-  set added 0
-  while {$added < 60} {
-    lassign [port_arrivals $clock $block_latency] own blocks
-    set means {}
-    foreach group [list $own $blocks] {
-      if {[llength $group]} {
-        lappend means [mean $group]
+proc mean_arrival {pins} {
+  mean [lmap pin $pins {clock_arrival $pin}]
+}
+
+# Sets a buffer to the cell, of those given, that brings the figure of the
+# measure command nearest to the target
+proc tune_buffer {buffer cells target measure} {
+  set best ""
+  set best_error inf
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    set error [expr {abs([{*}$measure] - $target)}]
+    if {$error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell $buffer $best
+  return $best
+}
+
+proc is_block_pin {pin} {
+  expr {[info exists ::block_master] && [get_property [get_cells -of_objects $pin] ref_name] eq $::block_master}
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Resets and scan have no port budget, so their registers stay ordinary
+# sinks of the tree. Clock ports are found from the clocks.
+set control_ports {rst_n aresetn scan_*}
+
+proc functional_ports {direction} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach port [get_ports -filter "direction == $direction" *] {
+    set name [get_full_name $port]
+    set control [expr {$name in $clock_ports}]
+    foreach pattern $::control_ports {
+      if {[string match $pattern $name]} {
+        set control 1
       }
     }
-    set reached [mean $means]
-    puts [format "clock %s: port registers at %.1f ps with %d pad buffers" $clock $reached $added]
-    if {$reached >= $target - 8} {
+    if {!$control} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Clock pins of the first registers behind each functional input and the
+# last ones before each output. A few inputs pass gates on the way, and
+# sign-off counts their registers too, so the search is not limited to
+# buffers. Clock gates on those paths are no port registers.
+proc port_register_clock_pins {} {
+  set ends {}
+  set inputs [functional_ports input]
+  if {[llength $inputs]} {
+    lappend ends {*}[get_fanout -from $inputs -endpoints_only]
+  }
+  set outputs [functional_ports output]
+  if {[llength $outputs]} {
+    lappend ends {*}[get_fanin -to $outputs -startpoints_only]
+  }
+  set cells {}
+  foreach pin $ends {
+    if {![get_property $pin is_port]} {
+      set cell [get_cells -of_objects $pin]
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  set clock_pins {}
+  foreach cell [dict values $cells] {
+    if {![get_property $cell is_clock_gate]} {
+      lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_register_clock==1"]
+    }
+  }
+  return $clock_pins
+}
+
+# Mean arrival of the sinks of a clock that are neither port registers nor
+# block clock pins
+proc internal_mean {clock port_names} {
+  set arrivals {}
+  foreach pin [clock_sinks $clock] {
+    if {![dict exists $port_names [get_full_name $pin]] && ![is_block_pin $pin]} {
+      lappend arrivals [clock_arrival $pin]
+    }
+  }
+  mean $arrivals
+}
+
+# Register clock pins below a clock net, through buffers, inverters and
+# clock gates
+proc clock_pins_below {net} {
+  set found {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_lib_cells -of_objects $cell]
+    if {[$master is_buffer] || [$master is_inverter] || [get_property $cell is_clock_gate]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found {*}[clock_pins_below [get_nets -of_objects $output]]
+      }
+    } elseif {[get_property $load is_register_clock]} {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+# Buffers go in front of the load pins, all on one net, until the mean
+# arrival of the measured pins is within the tolerance of the target, and
+# at least the given count. Each buffer takes the cell that brings that
+# mean nearest, and one that does not bring it nearer is taken out again.
+# The parasitics are renewed by the given command after each change.
+proc delay_clock_loads {loads measured cells target tolerance least refresh name} {
+  set added {}
+  while {[llength $added] < 8} {
+    set before [mean_arrival $measured]
+    if {[llength $added] >= $least && $before >= $target - $tolerance} {
       break
     }
-    pad_clock_root $port $cell 1
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads -buffer_name $name -net_name $name]
     {*}$refresh
-    incr added
+    tune_buffer $buffer $cells $target [list mean_arrival $measured]
+    if {[llength $added] >= $least && abs([mean_arrival $measured] - $target) >= abs($before - $target)} {
+      remove_buffers $buffer
+      {*}$refresh
+      break
+    }
+    lappend added $buffer
   }
   return $added
 }
 
-# Arrivals at every sink of each clock and at the port registers, in ps. A
-# block's clock pin counts once in the sinks; its port registers count with
-# the block's own latency.
-proc report_clock_arrivals {file_name {block_latency 0}} {
-  set report [open $file_name w]
-  set row "%-24s %6d %9.1f %9.1f %9.1f %9.1f %9.1f"
-  puts $report [format "%-24s %6s %9s %9s %9s %9s %9s" group sinks early late_min late_max late_mean spread]
-  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-    set sinks [clock_sinks $clock]
-    set macro_pins {}
-    foreach pin $sinks {
-      if {[string match *u_macro/* [get_full_name $pin]]} {
-        lappend macro_pins $pin
+# The port registers get clock branches of their own, later than the other
+# sinks of their clock by the offset. A clock gate whose sinks are mostly
+# port registers takes the branch at its own clock pin, so that its enable
+# is timed with them. Elsewhere each leaf net hands its port registers to a
+# net of their own. The first cell of a branch is set once every branch is
+# in, since moving the registers off the leaf nets speeds up the rest.
+proc delay_port_branches {clock_pins cells offset tolerance refresh} {
+  set port_names {}
+  foreach pin $clock_pins {
+    dict set port_names [get_full_name $pin] 1
+  }
+
+  set groups {}
+  set claimed {}
+  foreach gate [get_cells -filter "is_clock_gate == 1" *] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set below [clock_pins_below [get_nets -of_objects $output]]
+    set ports {}
+    foreach pin $below {
+      if {[dict exists $port_names [get_full_name $pin]] && ![dict exists $claimed [get_full_name $pin]]} {
+        lappend ports $pin
       }
     }
-    foreach {group pins} [list "$clock all" $sinks "$clock macros" $macro_pins] {
-      lassign [arrival_summary $pins] count early late_min late_max mean
-      puts $report [format $row $group $count $early $late_min $late_max $mean [expr {$late_max - $late_min}]]
+    if {2 * [llength $ports] > [llength $below]} {
+      set clock_pin [get_pins -of_objects $gate -filter "direction == input && is_clock == 1"]
+      lappend groups [list $clock_pin $ports]
+      foreach pin $ports {
+        dict set claimed [get_full_name $pin] 1
+      }
     }
-    lassign [port_arrivals $clock $block_latency] own blocks
-    foreach {group values} [list "$clock port registers" $own "$clock block port registers" $blocks] {
+  }
+  set by_net {}
+  foreach pin $clock_pins {
+    if {![dict exists $claimed [get_full_name $pin]]} {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {name pins} $by_net {
+    lappend groups [list $pins $pins]
+  }
+
+  set branches {}
+  foreach group $groups {
+    lassign $group loads measured
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads \
+      -buffer_name port_branch -net_name port_branch]
+    lappend branches [list $buffer $loads $measured]
+  }
+  {*}$refresh
+
+  set targets {}
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    dict set targets $clock [expr {[internal_mean $clock $port_names] + $offset}]
+  }
+  set added {}
+  foreach branch $branches {
+    lassign $branch buffer loads measured
+    set clock [get_name [lindex [get_property [lindex $measured 0] clocks] 0]]
+    set target [dict get $targets $clock]
+    tune_buffer $buffer $cells $target [list mean_arrival $measured]
+    lappend added $buffer
+    lappend added {*}[delay_clock_loads $loads $measured $cells $target $tolerance 0 $refresh port_branch]
+  }
+
+  # Leaf nets below a clock gate keep the skew of the gate's own tree, and
+  # those that still fall short take one more cell.
+  set by_net {}
+  foreach pin $clock_pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {name pins} $by_net {
+    set target [dict get $targets [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]]
+    lappend added {*}[delay_clock_loads $pins $pins $cells $target $tolerance 0 $refresh port_branch]
+  }
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
+  puts [format "port registers: %d, %d behind clock gates, on %d branches of %d cells" \
+    [llength $clock_pins] [dict size $claimed] [llength $branches] [llength $added]]
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+# Mean arrival of a group of sinks behind a hardened block's clock pin, from
+# the block's own clock report at one corner
+proc block_clock_mean {views group {corner SS}} {
+  set file_name ${views}_clock_$corner.txt
+  set report [open $file_name]
+  set text [read $report]
+  close $report
+  if {![regexp -line "^clk $group\\s+\\d+\\s+\\S+\\s+(\\S+)" $text -> value]} {
+    error "no line for $group in $file_name"
+  }
+  return $value
+}
+
+# Mean arrivals and counts of the port registers of one clock, the level's
+# own and its blocks'. A block's clock pin counts with its block's port
+# register latency.
+proc port_arrivals {clock pins block_latency} {
+  set own {}
+  set blocks {}
+  foreach pin $pins {
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {[is_block_pin $pin]} {
+      lappend blocks [expr {$arrival + $block_latency}]
+    } else {
+      lappend own $arrival
+    }
+  }
+  list [mean $own] [llength $own] [mean $blocks] [llength $blocks]
+}
+
+# Mean of the two groups above, each counted once
+proc port_register_mean {clock pins block_latency} {
+  lassign [port_arrivals $clock $pins $block_latency] own_mean own_count block_mean block_count
+  set means {}
+  if {$own_count} {
+    lappend means $own_mean
+  }
+  if {$block_count} {
+    lappend means $block_mean
+  }
+  mean $means
+}
+
+# The leaf nets that carry port registers of a clock are brought up to the
+# latest of them, for a routed tree whose branches stray from their
+# estimates
+proc level_port_leaves {clock pins cells tolerance refresh} {
+  set by_net {}
+  foreach pin $pins {
+    if {![is_block_pin $pin] && $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {![dict size $by_net]} {
+    return 0
+  }
+  set target [tcl::mathfunc::max {*}[lmap group [dict values $by_net] {mean_arrival $group}]]
+  set added {}
+  dict for {name group} $by_net {
+    lappend added {*}[delay_clock_loads $group $group $cells $target $tolerance 0 $refresh port_leaf]
+  }
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
+  puts [format "clock %s: port register leaf nets brought to %.1f ps with %d buffers" $clock $target [llength $added]]
+  return [llength $added]
+}
+
+# Each block clock pin is delayed until the block's port registers reach
+# the mean of the level's own
+proc align_block_clocks {clock pins cells tolerance block_latency refresh} {
+  lassign [port_arrivals $clock $pins $block_latency] own_mean
+  set target [expr {$own_mean - $block_latency}]
+  set added {}
+  foreach pin $pins {
+    if {![is_block_pin $pin] || $clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
+    set buffers [delay_clock_loads [list $pin] [list $pin] $cells $target $tolerance 0 $refresh block_clock]
+    lappend added {*}$buffers
+    puts [format "clock %s: %s port registers at %.1f ps, own at %.1f ps, %d buffers" $clock \
+      [get_full_name $pin] [expr {[clock_arrival $pin] + $block_latency}] $own_mean [llength $buffers]]
+  }
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
+  return [llength $added]
+}
+
+# Buffers are added right behind a clock port until the mean arrival of its
+# port registers, own and blocks' alike, is within the tolerance of the
+# target. The last two buffers are set together to the cells that bring
+# that mean nearest to the target, for steps finer than one cell.
+proc pad_clock_to_arrival {port cells target tolerance pins block_latency refresh} {
+  set measure [list port_register_mean $port $pins $block_latency]
+  set added {}
+  while {[llength $added] < 40} {
+    set reached [{*}$measure]
+    puts [format "clock %s: port registers at %.1f ps with %d pad buffers" $port $reached [llength $added]]
+    if {$reached >= $target - $tolerance} {
+      break
+    }
+    set net [get_nets -of_objects [get_ports $port]]
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net $net -buffer_name ${port}_pad -net_name ${port}_pad]
+    {*}$refresh
+    lappend added $buffer
+    foreach buffer [lreverse [lrange $added end-1 end]] {
+      tune_buffer $buffer $cells $target $measure
+    }
+    tune_buffer [lindex $added end] $cells $target $measure
+  }
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
+  return [llength $added]
+}
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+# Arrivals of each clock's sinks by group, in ps. A block's clock pin counts
+# once in the sinks, and its groups count with the block's own latencies.
+proc report_clock_arrivals {file_name {block_port 0.0} {block_internal 0.0}} {
+  set port_pins {}
+  foreach pin [port_register_clock_pins] {
+    dict set port_pins [get_full_name $pin] 1
+  }
+  set report [open $file_name w]
+  set row "%-28s %6d %9.1f %9.1f %9.1f %9.1f"
+  puts $report [format "%-28s %6s %9s %9s %9s %9s" group sinks min mean max spread]
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set groups [dict create all {} macros {} internal {} "port registers" {} \
+      "block internal" {} "block port registers" {}]
+    foreach pin [clock_sinks $clock] {
+      set arrival [clock_arrival $pin]
+      dict lappend groups all $arrival
+      if {[is_block_pin $pin]} {
+        dict lappend groups "block internal" [expr {$arrival + $block_internal}]
+        dict lappend groups "block port registers" [expr {$arrival + $block_port}]
+        continue
+      }
+      if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        dict lappend groups macros $arrival
+      }
+      if {[dict exists $port_pins [get_full_name $pin]]} {
+        dict lappend groups "port registers" $arrival
+      } else {
+        dict lappend groups internal $arrival
+      }
+    }
+    dict for {group values} $groups {
       if {![llength $values]} {
         continue
       }
-      set values [lsort -real $values]
-      puts $report [format $row $group [llength $values] 0 [lindex $values 0] [lindex $values end] [mean $values] [expr {[lindex $values end] - [lindex $values 0]}]]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $report [format $row "$clock $group" [llength $values] $low [mean $values] $high [expr {$high - $low}]]
     }
   }
-  lassign [arrival_summary [port_register_clock_pins]] count early late_min late_max mean
-  puts $report [format $row "port registers" $count $early $late_min $late_max $mean [expr {$late_max - $late_min}]]
   close $report
 }
 

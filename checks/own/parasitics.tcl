@@ -22,12 +22,16 @@ source $::env(KIT_DIR)/setRC.tcl
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# A placed level gets estimates from its placement and a routed one is
-# extracted from its wires.
+# A placed level gets estimates from its placement. A routed one takes the
+# flow's final extraction, which must be newer than the database.
 file mkdir [file dirname $spef]
 if {$kind eq "routed"} {
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-  write_spef $spef
+  set flow_spef $::env(OWN_FLOW_SPEF)
+  if {![file exists $flow_spef] || [file mtime $flow_spef] < [file mtime $design]} {
+    puts [format "%-4s  %-34s  %-28s  %s" FAIL parasitics/$kind "no extraction of this database" $flow_spef]
+    exit 1
+  }
+  file copy -force $flow_spef $spef
 } else {
   estimate_parasitics -placement -spef_file $spef
 }

@@ -80,13 +80,19 @@ set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew     20
+set clock_delay_cells  {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                        BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_tolerance    2
+set port_branch_offset 35
 set setup_margin       10
 set hold_margin        15
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_adjustment   0.25
+# With the port registers' clock branches in, a reserve of 0.25 left 2 to 4
+# tracks of overflow in the east lane's gap after repair.
+set route_adjustment   0.20
 set bottom_route_layer M2
 set top_route_layer    M6
 set rc_rules           rcx_patterns.rules

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock.tcl
-# Top clock trunk, root padding, timing and hold repair
+# Top clock trunk, port register branches and repair
 # ============================================================================
 
 source flow/common.tcl
@@ -29,24 +29,45 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr root_only
 
 # ----------------------------------------------------------------------------
-# Root padding
+# Port register branches
 # ----------------------------------------------------------------------------
-# Port registers at both levels must arrive in the window of the clock plan
-# at the slow corner, because the neighbouring blocks' port flops sit at its
-# top on the same tree. A shallow tree is delayed at its root, and aclk is
-# padded to the same arrival as clk. The routed tree differs from its
-# placement estimate, so the ECO measures again on the extracted design and
-# adds padding where it falls short.
+# The top's own port registers get branches of their own, as in the slice.
+# Most of them sit behind the clock gates of the write crossbar entries and
+# the read port stages, which take the branch at their own clock pins.
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-set slice_port_mean [slice_port_latency $block_views]
+set port_pins [port_register_clock_pins]
+set own_pins {}
+foreach pin $port_pins {
+  if {![is_block_pin $pin]} {
+    lappend own_pins $pin
+  }
+}
+delay_port_branches $own_pins $clock_delay_cells $port_branch_offset $clock_tolerance \
+  {estimate_parasitics -placement}
+
+# ----------------------------------------------------------------------------
+# Slice clock pins and root
+# ----------------------------------------------------------------------------
+# The slice's own clock report gives the latency of its port registers and
+# of its other sinks. Each slice clock pin is delayed until its port
+# registers meet the top's own, and then each root is padded until all port
+# registers reach a target below the window. The routed tree strays from
+# its placement estimate by branch, so the ECO sets the port registers
+# again on the extracted design.
+set slice_port     [block_clock_mean $block_views "port registers"]
+set slice_internal [block_clock_mean $block_views internal]
+puts "slice latency: port registers $slice_port ps, other sinks $slice_internal ps"
+
+set aligned [align_block_clocks clk $port_pins $clock_delay_cells $clock_tolerance $slice_port \
+  {estimate_parasitics -placement}]
+puts "slice clock pins: $aligned buffers"
+
 foreach port {clk aclk} {
-  set padded [pad_clock_to_arrival $port $clock_pad_cell $port_arrival_target $slice_port_mean \
-    {estimate_parasitics -placement}]
+  set padded [pad_clock_to_arrival $port $clock_delay_cells $port_arrival_placed $clock_tolerance $port_pins \
+    $slice_port {estimate_parasitics -placement}]
   puts "clock $port: $padded pad buffers"
 }
 detailed_placement
@@ -56,7 +77,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 file mkdir $build_dir/reports
-report_clock_arrivals $build_dir/reports/cts_clock.txt $slice_port_mean
+report_clock_arrivals $build_dir/reports/cts_clock_tree.txt $slice_port $slice_internal
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -72,6 +93,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 global_connect
 check_placement -verbose
+report_clock_arrivals $build_dir/reports/cts_clock.txt $slice_port $slice_internal
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Clock padding and timing ECO on the routed top
+# Port register clock and timing ECO on the routed top
 # ============================================================================
 
 source flow/common.tcl
@@ -19,24 +19,83 @@ set_repair_cells
 # Extracted timing
 # ----------------------------------------------------------------------------
 read_spef $build_dir/6_2_route.spef
-set slice_port_mean [slice_port_latency $block_views]
-file mkdir $build_dir/reports
-report_clock_arrivals $build_dir/reports/eco_clock_before.txt $slice_port_mean
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # ----------------------------------------------------------------------------
-# Root padding
+# Port registers on extracted wires
 # ----------------------------------------------------------------------------
-# The tree was padded on placement estimates. Any padding still missing is
-# added here on extracted wires, right behind each clock port, so every
-# register moves by the same amount.
-global_route -start_incremental
-set padded 0
-foreach port {clk aclk} {
-  incr padded [pad_clock_to_arrival $port $clock_pad_cell $port_arrival_target $slice_port_mean {}]
+# The placement estimates of the clock stage read 50 to 100 ps less than
+# the routed tree with the clock port drivers of the SDC, by branch, so the
+# port registers are set again here. Their leaf nets are brought up to the
+# latest one, each slice clock pin follows them, and each root is padded to
+# the target. The clock stage aims low for this, since nothing here can
+# make a register earlier.
+set slice_port     [block_clock_mean $block_views "port registers"]
+set slice_internal [block_clock_mean $block_views internal]
+file mkdir $build_dir/reports
+report_clock_arrivals $build_dir/reports/eco_clock_before.txt $slice_port $slice_internal
+
+# The SPEF holds no wire of the ECO's own nets. Those nets take placement
+# estimates after each step, with clock wires priced on M5 as in the clock
+# stage, and every other net keeps its extracted wires.
+set_wire_rc -clock -layer M5
+set eco_spef $build_dir/6_2_route.spef
+proc estimate_eco_nets {} {
+  estimate_parasitics -placement
+  read_spef $::eco_spef
 }
+
+global_route -start_incremental
+set port_pins [port_register_clock_pins]
+set padded 0
+foreach clock {clk aclk} {
+  incr padded [level_port_leaves $clock $port_pins $clock_delay_cells $clock_tolerance {}]
+}
+estimate_eco_nets
+
+# The slice's clock report times its clock pin with the SDC's driver. In
+# the flat design the top's tree drives that pin, and the slice's dfi
+# registers, the ones that the flat check counts, arrive 15 ps earlier than
+# that report's port registers. The slice pins are set with that latency.
+set slice_port_flat [expr {$slice_port - 15}]
+incr padded [align_block_clocks clk $port_pins $clock_delay_cells $clock_tolerance $slice_port_flat {}]
+estimate_eco_nets
+
+# The estimates count the old wires of every cut leaf net as well as the
+# new ones, so they read the clk port registers later than the extraction
+# of the routed ECO does, and aclk, whose leaf nets are not cut, 3 ps
+# earlier. Each root is padded to the target plus that offset. The clk
+# offset was 13 ps on the first layout with this stage. On L12 that left
+# the latest port register 8 ps over the 590 ps cap in the flat check, so
+# it is 2 ps here. It follows the layout only when it is measured again.
+foreach {port offset} {clk 2 aclk -3} {
+  incr padded [pad_clock_to_arrival $port $clock_delay_cells [expr {$port_arrival_target + $offset}] \
+    $clock_tolerance $port_pins $slice_port_flat estimate_eco_nets]
+}
+report_clock_arrivals $build_dir/reports/eco_clock_set.txt $slice_port_flat $slice_internal
+
+# ----------------------------------------------------------------------------
+# Extraction of the clock edits
+# ----------------------------------------------------------------------------
+# The edits are routed and extracted as the final stage is, so that the
+# clock report shows what the flat check will see and hold repair works on
+# the routed clock.
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_clock_drc.rpt -bottom_routing_layer $bottom_route_layer \
+  -top_routing_layer $top_route_layer -verbose 1
+check_route_drc $build_dir/reports/eco_clock_drc.rpt
+
+set eco_def  $build_dir/6_3_eco_clock.def
+set eco_spef $build_dir/6_3_eco_clock.spef
+write_def $eco_def
+exec env EXTRACT_DEF=$eco_def EXTRACT_SPEF=$eco_spef {*}$::env(EXTRACT_COMMAND) flow/extract.tcl \
+  > $build_dir/extract_6_3_eco_clock.log 2>@1
+read_spef $eco_spef
+report_clock_arrivals $build_dir/reports/eco_clock_routed.txt $slice_port_flat $slice_internal
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -67,7 +126,7 @@ if {$padded || $slew_misses || [sta::worst_slack -max] < 0 || [sta::worst_slack 
 # ----------------------------------------------------------------------------
 # Report and save
 # ----------------------------------------------------------------------------
-report_clock_arrivals $build_dir/reports/eco_clock_after.txt $slice_port_mean
+report_clock_arrivals $build_dir/reports/eco_clock_after.txt $slice_port_flat $slice_internal
 puts [format "after the ECO, on route estimates: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns -digits 1
 check_placement -verbose

@@ -110,14 +110,20 @@ set scan_chains {
 # ----------------------------------------------------------------------------
 set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
-set clock_pad_cell      BUFx4_ASAP7_75t_L
 set clock_cluster_size  24
-set clock_max_skew      40
-# Routing adds about 28 ps to the placed tree's port registers, and the
-# latest sink of clk lies about 55 ps after their mean. The root is padded
-# so that the latest sink stays under the 590 ps cap once routed, which
-# leaves the port registers below the 565 ps floor of the clock plan.
-set port_arrival_target 498
+set clock_max_skew      20
+set clock_delay_cells   {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                         BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_tolerance     2
+set port_branch_offset  25
+# The port registers of both levels must lie in 565 to 590 ps at the slow
+# corner. The routed tree, with the clock port drivers of the SDC, reads 50
+# to 100 ps later than its placement estimate, by branch, so the clock
+# stage aims low and the ECO sets the rest on extracted wires. The ECO aims
+# 2.5 ps below the window's centre, since routing its own nets can only
+# make the registers later.
+set port_arrival_target 575
+set port_arrival_placed 470
 set setup_margin        10
 set hold_margin         0
 
@@ -132,7 +138,8 @@ set route_adjustment    0.10
 # tracks east of slice 2), and the overflow left above the slices varied
 # from 3 to 21 tracks with placement changes that did not touch it. The
 # stage stops above this bound, which keeps a run of the size seen before
-# (1,910 tracks) from reaching detailed routing.
+# (1,910 tracks) from reaching detailed routing. The port registers' clock
+# branches add clock wires to the strip.
 set route_overflow_allowed 25
 set bottom_route_layer  M2
 set top_route_layer     M7
@@ -142,4 +149,6 @@ set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-set eco_hold_margin     5
+# Hold buffers are placed on estimates and routed afterwards, which took
+# 6.4 ps from the input paths into the slices at the fast corner.
+set eco_hold_margin     12
