@@ -130,7 +130,7 @@ $(eval $(call own_flat_rules,slice_budgets,slice_budgets,SS,func))
 # Each corner's run measures the top side of every slice pin and splits the
 # worst path of each group into its parts. The corners are then combined
 # into one set, with the margin below added on the slice's side.
-BUDGET_MARGIN := 20
+BUDGET_MARGIN := 30
 BUDGET_TABLES := $(foreach corner,$(OWN_CORNERS),$(OWN_RESULTS)/budget_$(corner).table)
 
 define own_budget_rules

@@ -44,7 +44,7 @@ set clk_mean [at_mean_arrival clk]
 
 # The budgets are derived from the routed top (own-budget-derivation): the
 # top side of each group, as the worst of the four slices at SS and FF,
-# plus 20 ps, rounded to 10 ps. A negative -min budget means that the top
+# plus 30 ps, rounded to 10 ps. A negative -min budget means that the top
 # launches or captures that far before the slice's mean clock arrival. The
 # top places the same structure above each slice, so one set holds for
 # every placement. Every slice port meets a flop right inside.
@@ -53,19 +53,19 @@ set clk_mean [at_mean_arrival clk]
 # from the credit unit and the register shadow at the strip's west end.
 set xb_inputs  [get_ports {rst_n xb_req_* xb_wr_valid xb_wr_data* xb_rd_free* xb_cfg*}]
 set xb_outputs [get_ports {xb_bank_free* xb_wbuf_free xb_rob_free xb_rd_valid xb_rd_slot xb_rd_data*}]
-set_input_delay  {*}$clk_mean -max 910 $xb_inputs
-set_input_delay  {*}$clk_mean -min -10 $xb_inputs
+set_input_delay  {*}$clk_mean -max 810 $xb_inputs
+set_input_delay  {*}$clk_mean -min -30 $xb_inputs
 set_output_delay {*}$clk_mean -max 810 $xb_outputs
-set_output_delay {*}$clk_mean -min -60 $xb_outputs
+set_output_delay {*}$clk_mean -min -50 $xb_outputs
 
 # South edge (dfi_). Each pin meets the top's dfiN_ port through one buffer
-# in the south band, after the PHY's 420 ps, and the top's hold repair pads
-# some of the read data.
+# in the south band, after the PHY's 420 ps. The outputs leave from the
+# slice's port registers, which the clock tree places late.
 set dfi_inputs  [get_ports {dfi_rddata_valid dfi_rddata*}]
 set dfi_outputs [get_ports {dfi_row_* dfi_col_* dfi_wrdata_en dfi_wrdata*}]
-set_input_delay  {*}$clk_mean -max 830 $dfi_inputs
-set_input_delay  {*}$clk_mean -min -40 $dfi_inputs
-set_output_delay {*}$clk_mean -max 530 $dfi_outputs
+set_input_delay  {*}$clk_mean -max 530 $dfi_inputs
+set_input_delay  {*}$clk_mean -min -60 $dfi_inputs
+set_output_delay {*}$clk_mean -max 640 $dfi_outputs
 set_output_delay {*}$clk_mean -min -20 $dfi_outputs
 
 # Scan data in functional mode. The SI pins are still timed, so the chain

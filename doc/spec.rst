@@ -849,37 +849,41 @@ input its arrival at the pin, and for an output the output delay that the
 top's path from the pin to its capture amounts to. The budgets are measured
 on the routed top with its four slices flat and extracted, at SS and FF
 (``make own-budget-derivation``). A ``-max`` budget is the worst figure of
-the four slices and both corners plus 20 ps, rounded up to 10 ps, and a
-``-min`` budget the lowest figure less 20 ps, rounded down. The set of run
-L11 is given in the following table.
+the four slices and both corners plus 30 ps, rounded up to 10 ps, and a
+``-min`` budget the lowest figure less 30 ps, rounded down. The margin
+covers the movement of the top side between two layouts of the same
+floorplan, which reached 50 ps on single groups. The set measured on run
+L12 is given in the following table.
 
 =====================  =========  ==========  =========  ==========  ==================
 Slice ports            Setup      Worst       Hold       Worst       Left in the slice
                        (``-max``) measured    (``-min``) measured    after 35 ps
 =====================  =========  ==========  =========  ==========  ==================
-``xb_*`` inputs        910 ps     880.9 ps    -10 ps     11.8 ps     231 ps
-``xb_*`` outputs       810 ps     790.0 ps    -60 ps     -35.9 ps    331 ps
-``dfi_*`` inputs       830 ps     803.8 ps    -40 ps     -12.5 ps    311 ps
-``dfi_*`` outputs      530 ps     505.7 ps    -20 ps     6.7 ps      611 ps
+``xb_*`` inputs        810 ps     772.9 ps    -30 ps     3.0 ps      331 ps
+``xb_*`` outputs       810 ps     778.3 ps    -50 ps     -16.7 ps    331 ps
+``dfi_*`` inputs       530 ps     497.6 ps    -60 ps     -23.0 ps    611 ps
+``dfi_*`` outputs      640 ps     608.7 ps    -20 ps     14.3 ps     501 ps
 =====================  =========  ==========  =========  ==========  ==================
 
 Every slice port meets a flip-flop right inside, through at most a buffer,
 which takes about 150 ps at the slow corner with the flop's setup or
-clock-to-output, so each group keeps at least 80 ps of margin in the slice.
+clock-to-output, so each group keeps at least 180 ps of margin in the
+slice, less the 35 ps by which the slice's port registers are clocked late
+(section 7.1).
 
 The worst path of each group at SS splits as shown in the following table,
 in ps. Launch is the launching clock's late arrival less the slice mean,
 band is the south band's port buffer, hold is the hold buffers that the
 top's repair added, and repeaters are the other buffers and inverters.
 
-=====================================  =====  ======  =====  ===  ====  ====  =========  =====  ====
-Pin (slice)                            Total  Launch  Clk-Q  PHY  Band  Hold  Repeaters  Logic  Wire
-=====================================  =====  ======  =====  ===  ====  ====  =========  =====  ====
-``xb_cfg[19]`` (3)                     880.9  27.2    107.8  0    0     0     700.1      0      45.8
-``xb_bank_free_id[1]`` (3), to capture 790.0  0       0      0    0     0     376.4      265.4  110.5
-``dfi_rddata[69]`` (3)                 803.8  38.7    0      420  31.8  40.6  260.2      0      12.4
-``dfi_wrdata[229]`` (2)                505.7  0       0      420  36.1  0     46.0       0      3.4
-=====================================  =====  ======  =====  ===  ====  ====  =========  =====  ====
+=====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
+Pin (slice)                            Total  Launch  Clk-Q  PHY  Band  Hold   Repeaters  Logic  Wire
+=====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
+``xb_cfg[134]`` (3)                    772.9  2.7     81.5   0    0     0      634.8      0      42.3
+``xb_bank_free_id[3]`` (3), to capture 778.3  0       0      0    0     0      354.6      289.8  57.9
+``dfi_rddata[238]`` (1)                497.6  29.5    0      420  46.7  0      0          0      1.3
+``dfi_wrdata[133]`` (0), to the PHY    608.7  0       0      420  40.9  126.8  0          0      0.6
+=====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
 
 The ``xb_`` figures of slices 2 and 3 are set by distance. The credit unit,
 the register shadow and the allocator stand at the strip's west end, 300 to
@@ -888,10 +892,10 @@ repeaters; the returning credit bits then pass four to five gates before
 their register. Regions that placed these units in the strip's middle
 raised the global route's overflow to 17,795 tracks (32 tracks for the
 shadow alone), so they were not kept, and the budgets follow the distance
-instead. The ``dfi_`` inputs carry the PHY's 420 ps, the band buffer and
-the hold buffers of the top's repair, and the read data of slice 3 a
-repeater chain of 260 ps whose cause has not been traced. The budgets are
-derived again whenever the top's clock tree, floorplan or repair changes.
+instead. The ``dfi_`` outputs carry the PHY's 420 ps, the band buffer and
+the hold buffers that the top's repair adds once the slices' ``dfi_``
+registers are clocked late. The budgets are derived again whenever the
+top's clock tree, floorplan or repair changes.
 
 7 Clock Tree
 ============
@@ -1193,17 +1197,20 @@ Read latency, next in-order cell     8 cycles or less
 The following points are not yet resolved.
 
 - The slice throughput is above its limit of 10 cycles per cell. The
-  top-level ``workload`` run gives 12.05 to 12.43 cycles per cell over six
+  top-level ``workload`` run gives 11.58 to 12.01 cycles per cell over six
   seeds (section 5.4). Delivery in request order across the four slices
   stalls on the oldest read of whichever slice has not yet fetched it, and
-  the reorder and gather slots do not hold enough fetched reads to cover a
-  slice's write batch with certainty.
+  a pair of batches still costs about 60 cycles of turnaround and tail for
+  about 20 cells. Delivery in order per pseudo-channel was measured at
+  13.23 on a lone slice and not built.
 - The top's own logic is 56,662 cells against the size check's ceiling of
-  48,000 (1.5 times the 32,000 planned, section 1.2), mostly because of the
-  gather-slot flip-flops and their muxes. The strip utilization rises from
-  about 29% to about 64% (section 6.3).
-- The routed tree meets the 590 ps cap and the 100 ps skew, but its port
-  registers arrive at 477 ps to 515 ps, under the 565 ps floor of the window
-  (section 7). The top's tree spreads its sinks over about 55 ps beyond the
-  port registers, so the window and the cap cannot both be met by padding
-  the root, and the cap is kept.
+  48,000 (section 1.2), mostly because of the gather-slot flip-flops and
+  their muxes.
+- The top's global route ends with 9 to 12 tracks over capacity in the
+  strip's lowest rows, bounded at 25, and its detailed routing ends with
+  no violation (section 6.3).
+- The slice budgets must be measured again on every new layout, because
+  the top side of a group moved by up to 50 ps between two layouts of the
+  same floorplan (section 6.5).
+- The clock stage's ECO aims its roots by offsets measured on one layout
+  (section 7.2).

@@ -67,9 +67,11 @@ estimate_eco_nets
 # new ones, so they read the clk port registers later than the extraction
 # of the routed ECO does, and aclk, whose leaf nets are not cut, 3 ps
 # earlier. Each root is padded to the target plus that offset. The clk
-# offset was 13 ps on the first layout with this stage. On L12 that left
-# the latest port register 8 ps over the 590 ps cap in the flat check, so
-# it is 2 ps here. It follows the layout only when it is measured again.
+# offset was 13 ps on the first layout with this stage, which left L12's
+# latest port register 8 ps over the 590 ps cap in the flat check. At 2 ps
+# L13's port registers span 564.6 to 588.5 ps, and at 3 ps 566.2 to 590.1
+# ps, so the band of 24 ps leaves no offset that meets both ends; the cap
+# is kept. The offset follows the layout only when it is measured again.
 foreach {port offset} {clk 2 aclk -3} {
   incr padded [pad_clock_to_arrival $port $clock_delay_cells [expr {$port_arrival_target + $offset}] \
     $clock_tolerance $port_pins $slice_port_flat estimate_eco_nets]
