@@ -53,7 +53,7 @@ R5   ``tm_rreq_ready`` depended on   serious   Holding registers on the        t
      which left 81 ps for a decode             recycle ports, each ``ready``   timing
      and a 64-way select of about              a flip-flop of state.
      270 ps.
-R6   The plan's tWTR had no source   serious   tWTR taken from the reference,  ``workload``          open, 12.27 (T11)
+R6   The plan's tWTR had no source   serious   tWTR taken from the reference,  ``workload``          open, 11.91 (T14)
      and its throughput sum left               the batch size derived, and
      out turnarounds. At 32 ns,                the batch limits are
      batches need 11 or more cells             registers.
@@ -96,7 +96,7 @@ R14  A lane of four stacked macros   moderate  Each lane is two columns of     s
 R15  One scan pair could not serve   minor     12 chains, chain 0 on           scan shift            pass
      separate ``clk`` and ``aclk``             ``aclk``.                       simulation
      chains.
-R16  In block-wide order a read      serious   Refresh once per round of 16    ``workload``,         open, 12.27 (T11)
+R16  In block-wide order a read      serious   Refresh once per round of 16    ``workload``,         open, 11.91 (T14)
      behind a 16-cell write batch              steps, preferring idle banks,   ``refresh``
      or a refreshing bank stalls               batches end when their own
      all slices, and one slice out             requests run out, per-slice
@@ -149,14 +149,14 @@ S2   After a full-rate column        serious   tWTR 29 and tRTW 6. A round     `
      up to 1.66 ns, so tWTR of 28              so batches need N of 12 or
      and tRTW of 5 reach the DRAM              more.
      as 31.875 ns and 4.375 ns.
-S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      missed, 477 to 515 ps under the 590 ps cap (L10)
-     insertion, a port register at             590 ps at the slow corner,      insertion and skew
-     350 ps launches data 240 ps               with the top trunk padded.      script, flat timing
+S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      564.6 to 588.5 ps, 0.4 ps under the floor (L13)
+     insertion, a port register at             590 ps at the slow corner, on   insertion and skew
+     350 ps launches data 240 ps               late branches of their own.     script, flat timing
      before a neighbour's port
      flip-flop at 590 ps is
      clocked, which fails hold
      there.
-S4   Two cells in a row from one     serious   Gather slots filled ahead and   ``workload``,         slots pass, throughput open (T11)
+S4   Two cells in a row from one     serious   Gather slots filled ahead and   ``workload``,         slots pass, throughput open (T14)
      slice must leave on both ports            readable by either port, with   ``backpressure``
      at once from a slice that                 a planned delivery of 0.212
      sends one beat per cycle,                 cells per cycle against 0.2.
@@ -210,15 +210,15 @@ P4   The gather sent read requests   serious   The gather sends {bank group,   `
      so every read went to the                                                 scoreboard
      wrong bank. The testbench
      found it.
-P5   With the plan's in-order bank   serious   Bank queues offer their oldest  slice bench,          open, 12.27 at the
-     queues and two column engines             read and oldest write, six      ``workload``          top (T11)
+P5   With the plan's in-order bank   serious   Bank queues offer their oldest  slice bench,          open, 11.91 at the
+     queues and two column engines             read and oldest write, six      ``workload``          top (T14)
      the slice bench gave 12.2 to              cell slots issue by age, and
      12.7 cycles per cell against              ``BATCHRD`` is 32. The limit
      10, and taking reorder slots              is not yet met.
      at ACT alone gave 12.1 to
      12.4.
-P6   The macros drew 4.6 mW each     serious   Each macro port is clocked      sign-off ``power``    pass, 0.33% at the
-     on free clocks, and the slice             through a clock gate enabled    and ``ir``, both      slice (L10)
+P6   The macros drew 4.6 mW each     serious   Each macro port is clocked      sign-off ``power``    pass, 0.31% at the
+     on free clocks, and the slice             through a clock gate enabled    and ``ir``, both      slice (L11)
      dropped 1.36% against 0.5%.               by its port's enable, and each  levels
                                                macro has M5 straps over it.
 P7   The top's bumps were single     serious   Bump grid over the whole die,   sign-off ``ir`` of    pass, 1.66% and
@@ -228,7 +228,7 @@ P7   The top's bumps were single     serious   Bump grid over the whole die,   s
 P8   The slices' scan ports on the   moderate  Those ports stand in the        sign-off ``slack``    pass (L10)
      west edge left the ``func``               channels beside their slices.   of the top
      paths to slice 3 50 ps short.
-P9   A read in a slice that was in   serious   Batches end by the reads'       ``workload``, bench   open, 12.27 (T11)
+P9   A read in a slice that was in   serious   Batches end by the reads'       ``workload``, bench   open, 11.91 (T14)
      a write batch held delivery               delivery order, writes keep     batch checks
      for every slice, and the                  off the oldest reads' banks,
      allocator's fixed tie order               and the allocator's ties

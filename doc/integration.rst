@@ -13,9 +13,8 @@ RODEZ-HBMC Integration Notes
 ``hbmc_top`` is a hard block of four HBM3 pseudo-channel controllers. The
 switch ASIC places 16 of them along its two HBM3 PHYs, one block per four
 pseudo-channels. The outline is a 3:1 rectangle with its long edge on the
-PHY side, first estimated at 477 x 160 um and fixed at RTL freeze. The top
-logic has synthesized well above its planned size (specification, section
-1.2), so the estimate can still change before then. The block
+PHY side, fixed at RTL freeze at 482.544 x 159.84 um (77,130 um2), with
+each slice at 115.128 x 96.12 um. The block
 has pins on its north edge (traffic manager), south edge (PHY) and west edge
 (AXI4-Lite, clocks, resets and scan), and none on its east edge. It uses all
 metal layers, M1 to M7 for signals and M8 and M9 for its power grid, and no
@@ -32,11 +31,24 @@ within its own clock skew. In ``shift`` mode the tester drives both at
 100 MHz.
 
 The block's insertion delay, from its clock pin to every flip-flop and macro
-clock pin, is 590 ps or less, and its port registers are clocked 565 ps to
-590 ps after the pin at the slow corner. The neighbouring blocks' port
-flip-flops sit at 590 ps on the same chip tree, so the chip must drive this
-block's clock pin at the same point of its tree as the neighbours' clock
-pins.
+clock pin, is 590 ps or less at the slow corner, and its port registers are
+the latest sinks, clocked in a window of 565 ps to 590 ps after the pin.
+The neighbouring blocks' port flip-flops sit at 590 ps on the same chip
+tree, so the chip must drive this block's clock pins at the same point of
+its tree as the neighbours' clock pins. The measured figures of run L13 at
+the slow corner are given in the following table.
+
+===================================  ===================  ===================
+Figure                               ``clk``              ``aclk``
+===================================  ===================  ===================
+Insertion, latest sink               588.5 ps             578.1 ps
+Port registers                       564.6 to 588.5 ps    571.1 to 578.1 ps
+Skew                                 95.0 ps              28.7 ps
+===================================  ===================  ===================
+
+The earliest ``clk`` port register lies 0.4 ps under the window, which is
+an open point of the specification. At the fast corner the insertion is
+351.8 ps for ``clk`` and 310.0 ps for ``aclk``.
 
 3 Resets
 ========

@@ -31,6 +31,10 @@ L10    hbmc_slice   11a64a6  sign-off    +54.9      0        +9.4       0       
 L10    hbmc_top     11a64a6  sign-off    +40.2      0        +6.3       1,910     0     115,112          18,541 um2 of cells
 L11    hbmc_slice   d17e306  sign-off    +4.2       0        +11.9      0         0     --               --
 L11    hbmc_top     d17e306  sign-off    +95.4      0        +0.3       12        0     --               --
+L12    hbmc_slice   fc9c162  route, ECO  -5.1       --       +12.1      0         0     --               --
+L12    hbmc_top     fc9c162  route, ECO  +14.7      --       +11.2      12        0     --               --
+L13    hbmc_slice   9d565b5  route, ECO  +37.9      --       +13.8      0         0     --               --
+L13    hbmc_top     9d565b5  route, ECO  -4.7       --       -3.1       13        0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -66,6 +70,12 @@ faults and the derived slice budgets (``R06_closure_l11.rst``). Its slack
 and hold are the flow's own after the ECO, on route estimates, and its
 overflow is the global router's after timing repair. The whole sign-off
 runs of L11 are recorded in ``signoff.csv``.
+
+L12 adds the scripted clock stage, and L13 the slice budgets derived on
+L12. Their slack and hold are the flow's own after the ECO, on route
+estimates of the ECO's unrouted edits at the top; the flat timing of both
+passes (``R06_closure_l11.rst`` section 7), and neither had a whole
+sign-off run.
 
 2 Throughput Runs
 =================
