@@ -1,11 +1,11 @@
 .. ============================================================================
 .. R06_closure_l11.rst
-.. Closure round after RTL freeze, layouts L11
+.. Closure round after RTL freeze, layouts L11 to L13
 .. ============================================================================
 
-========================================
-R06 Closure Round After RTL Freeze (L11)
-========================================
+==============================================
+R06 Closure Round After RTL Freeze (L11-L13)
+==============================================
 
 1 Scope
 =======
@@ -14,8 +14,9 @@ This round took both levels from the whole runs of L10 through the classes
 that those runs and the project's own checks left open. The RTL changed
 once, for the throughput goal (the batch-tail order of
 ``R02_throughput.rst`` section 9). Layouts L11 are built by make from
-commit d17e306, and the whole sign-off runs of section 7 were made on
-that commit.
+commit d17e306, and the whole sign-off runs of section 7 were made on that
+commit. L12 (commit fc9c162) adds the scripted clock stage of section 6,
+and L13 (commit 9d565b5) the slice budgets derived on L12.
 
 2 Outline
 =========
@@ -112,91 +113,131 @@ same faults and 7.02 um routes clean.
 ``make own-budget-derivation`` measures the top side of every slice port
 group on the routed top at SS and FF and splits each group's worst path
 into its parts. The budgets of the specification (section 6.5) are the
-worst of the four slices plus 20 ps, measured on the layout before L11.
-The figures before and after are given in the following table, as the
-worst top side at SS over the four slices against each budget.
+worst of the four slices plus a margin. They were derived twice in this
+round: on the layout before L11 with 20 ps of margin (used by L11 and
+L12), and on L12 with 30 ps (used by L13). The worst top side at SS over
+the four slices is given in the following table against the budget that
+each layout was built to.
 
-==================  =============  ============  =============  ============
-Group               L10            L10 budget    L11            L11 budget
-==================  =============  ============  =============  ============
-xb inputs           886 ps         700 ps        840.4 ps       910 ps
-xb outputs          845 ps         700 ps        709.4 ps       810 ps
-dfi inputs          584 ps         470 ps        529.9 ps       830 ps
-dfi outputs         583 ps         470 ps        556.0 ps       530 ps
-xb output hold      -30.9 ps       0 ps          -53.7 ps       -60 ps
-dfi input hold      -8.3 ps        0 ps          -11.0 ps       -40 ps
-==================  =============  ============  =============  ============
+==================  ==========  =================  =================  =================
+Group               L10 (700,   L11 (910, 810,     L12 (as L11)       L13 (810, 810,
+                    470)        830, 530)                             530, 640)
+==================  ==========  =================  =================  =================
+xb inputs           886 ps      840.4 ps           772.9 ps           640.1 ps
+xb outputs          845 ps      709.4 ps           778.3 ps           747.7 ps
+dfi inputs          584 ps      529.9 ps           497.6 ps           477.4 ps
+dfi outputs         583 ps      556.0 ps (fail)    608.7 ps (fail)    552.0 ps
+==================  ==========  =================  =================  =================
 
-Every group passes in every slice except the dfi outputs of slice 0, whose
-top side grew from 505.7 ps to 556.0 ps between two layouts of the same
-floorplan, beyond the 20 ps margin. The far slices' xb paths are set by the
-distance to the credit unit and the register shadow at the strip's west
-end, and the regions that would have moved them overflowed the global
-route (section 3.2). The slice's flow slack fell from +141.7 ps to +4.2 ps
-with the wider budgets.
+The top side of single groups moved by up to 50 ps between two layouts of
+the same floorplan, beyond the first margin of 20 ps. With the clock stage
+of L12, the slices' ``dfi_`` registers launch late, and the top's hold
+repair added up to 127 ps of buffers on the dfi outputs. The far slices'
+xb paths are set by the distance to the credit unit and the register
+shadow at the strip's west end, and the regions that would have moved them
+overflowed the global route (section 3.2). With L11's budgets the slice of
+L12 missed setup by 7.7 ps at sign-off (``dfi_rddata[67]``, 130 endpoints),
+since its dfi inputs had only 311 ps inside; L12's measurement gave them
+611 ps.
 
 6 Clock Tree
 ============
 
-A scripted clock stage was built in a separate copy of the flow: it finds
-the port registers of both levels by query, moves them onto clock
-branches one buffer deeper than the rest, aligns each slice's clock pin
-from the slice's own clock report, pads the roots, and levels the port
-registers' leaf nets again on the extracted design in the ECO. On a trial
-layout before the changes of section 3, the project's flat clock check
-gave the figures in the following table, against those of L11 without the
-stage.
+The scripted clock stage finds the port registers of both levels by
+query, moves them onto clock branches one buffer deeper than the rest (35
+ps late in the slice, 25 ps at the top), aligns each slice's clock pin
+from the slice's own clock report, pads the roots, and in the ECO levels
+the port registers' leaf nets again on the extracted routed design, routes
+and extracts its edits, and repairs setup and hold on that extraction. Its
+first version measured in the ECO on the flow's extraction while the flat
+check used the layout tool's own, which places the top's port registers
+13 ps later, and it missed the cap on a trial layout (617 ps). The ECO,
+the views and the flat checks now read one extraction, the flow's. The
+flat clock check at SS gives the figures in the following table.
 
-======================  ===================  ====================
-Figure at SS            L11                  Trial with the stage
-======================  ===================  ====================
-Insertion (590 ps)      524.9 ps             617.0 ps
-Skew (100 ps)           69.7 ps              99.4 ps
-Port registers          458.2 to 510.8 ps    586.0 to 617.0 ps
+======================  ===================  ===================  ===================
+Figure at SS            L11                  L12                  L13
+======================  ===================  ===================  ===================
+Insertion (590 ps)      524.9 ps             587.1 ps             588.5 ps
+Skew (100 ps)           69.7 ps              73.3 ps              95.0 ps
+Port registers          458.2 to 510.8 ps    566.4 to 587.1 ps    564.6 to 588.5 ps
 (565 to 590 ps)
-Spread (25 ps)          26.9 ps              20.8 ps
-======================  ===================  ====================
+Spread (25 ps)          26.9 ps              12.5 ps              12.2 ps
+``aclk`` port           471.8 to 477.9 ps    571.6 to 578.3 ps    571.1 to 578.1 ps
+registers
+======================  ===================  ===================  ===================
 
-The ECO measured on the flow's extraction, which places the port
-registers 13 ps earlier than the check's own, and the new clock nets added
-about 12 ps once routed, so the trial missed the cap. It was not taken in,
-and the window stays open. The spread of L11 is also over its 25 ps limit
-(19.0 ps at L10).
+The ECO aims each root by an offset between its placement estimate and
+the routed extraction. On L12 the ``clk`` offset of 13 ps, measured on the
+trial layout, left the latest port register at 598.3 ps, 8 ps over the
+cap, and an offset of 2 ps then gave the figures above. On L13 an offset of
+2 ps leaves the earliest port register 0.4 ps under the window, and 3 ps
+gives 566.2 to 590.1 ps, over the cap: the band of all port registers is
+24 ps wide, so no offset meets both ends, and the cap is kept. The widest
+group is the slices' ``dfi_`` registers as aligned to each other, and
+narrowing it is the next step. These offsets are constants of a layout.
 
 7 Results
 =========
 
-The flow's own figures and the project's checks on L11 are given in the
-following table.
+The flow's own figures and the project's checks on the three layouts are
+given in the following table. The flow's slack is its own after the ECO,
+on route estimates, and overflow is the global router's after repair.
 
-==============================  ==========================================
-Figure                          L11
-==============================  ==========================================
-Slice, after the ECO            setup +4.2 ps, hold +11.9 ps, 0 overflow,
-                                0 route faults
-Top, after the ECO              setup +95.4 ps, hold +0.3 ps, 12 tracks of
-                                overflow, 0 route faults
-Flat timing, both modes         setup +51.1 ps at SS, hold +7.5 ps at FF
-Flat clock                      see section 6
-SLVT share                      4.18%
-Scan shift                      all 12 chains of the top, both of the slice
-Four-state runs                 pass
-Slice budgets                   see section 5
-==============================  ==========================================
+==========================  ==================  ==================  ==================
+Figure                      L11                 L12                 L13
+==========================  ==================  ==================  ==================
+Slice setup, hold (flow)    +4.2, +11.9 ps      -5.1, +12.1 ps      +37.9, +13.8 ps
+Top setup, hold (flow)      +95.4, +0.3 ps      +14.7, +11.2 ps     -4.7, -3.1 ps
+Overflow, slice and top     0 and 12            0 and 12            0 and 13
+Route faults                0                   0                   0
+Flat setup at SS            +51.1 ps            +45.0 ps            +37.2 ps
+Flat hold at FF             +7.5 ps             +11.9 ps            +12.1 ps
+SLVT share                  4.18%               3.80%               4.58%
+Slice budgets               dfi out, slice 0    dfi out, slice 0    pass
+Flat clock                  window missed       pass                window 0.4 ps under
+==========================  ==================  ==================  ==================
+
+The top's flow figures after the ECO of L12 and L13 are on route estimates
+of the repaired nets, which read the ECO's own edits unrouted; the flat
+timing and the sign-off command read the final extraction. Scan shift
+through all chains and the four-state runs pass on L11 and L13.
+
+The whole sign-off runs of L11 ended as follows.
 
 .. code-block:: text
 
-   PASS  setup/func/SS/wns    51.1 ps    at least 0 ps
-   PASS  hold/func/FF/wns     7.5 ps     at least 0 ps
-   FAIL  port_window/clk/SS   458.2 to 510.8 ps   565 to 590 ps, 3918 registers
-   FAIL  u_slice0/dfi_output/max   556.0 ps   at most 530 ps, 292 pins
+   SIGNOFF OPEN hbmc_slice (not signed off): 27 passed; open: goals
+   hbmc_top: not finished at this record's commit
+
+The slice passes timing at both corners (setup +2.6 ps, hold +12.2 ps),
+IR drop (0.31%), DRC, LVS, equivalence, gate-level simulation, coverage
+(99.0% of lines, 98.8% of branches), its clocks and its mutant draw (28 of
+30, 19 of 20), with power at 34.5 mW. Its draw, new with the batch-tail
+logic, left two survivors without a bench check: a bank-queue entry flag
+of bank 6 stuck at 0, and the inverted constant 8 of the tail's count of
+beats left, which changes only which legal column goes first.
+
+The top's whole run had not finished when this record was written. It had
+passed lock, design, structure, placement, crossings, equivalence, grid,
+RTL comparison, LVS, macros, coverage, bench, power, electrical,
+parasitics, corners, slack, IR drop (1.69% VDD, 1.94% VSS against 2.5%),
+routing, gate-level simulation and the constrained and sdc audits, and
+its size check was open (56,662 cells).
+
+On L12 the slice missed setup at sign-off by 7.7 ps (section 5). L13 was
+judged by the sign-off command's slack and electrical checks at both
+levels and the slice's clock checks: all pass, with slice setup +31.3 ps and hold +13.7 ps,
+and top setup +44.1 ps and hold +11.2 ps, against the slice's -7.7 ps on
+L12.
 
 8 Not Run or Open
 =================
 
 Open: the throughput goal (11.91 cycles per cell), the top's size (56,662
-cells), the top's levels check, the top's global-route overflow (12 tracks,
-bounded at 25), the port-register window and spread, and the dfi outputs
-of slice 0 against their budget. Each of those with a sign-off or own-check
-key is listed in ``signoff/pending``. The budgets, the clock stage and the
-throughput were each attempted three or more times in this round.
+cells), the top's levels check, the top's global-route overflow (13 tracks,
+bounded at 25) and the port-register window's floor (0.4 ps on L13). Each
+of those with a sign-off or own-check key is listed in
+``signoff/pending``. The whole sign-off command has not run on L13. The
+budgets, the clock stage and the throughput were each attempted three or
+more times in this round.

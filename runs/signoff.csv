@@ -1,17 +1,17 @@
 name,figure,value
-hbmc_slice,bench_slice_cycles_per_cell,12.27
-hbmc_slice,cell_area_um2,4039.93
+hbmc_slice,bench_slice_cycles_per_cell,11.91
+hbmc_slice,cell_area_um2,4279.92
 hbmc_slice,core_area_um2,10839.1
 hbmc_slice,die_area_um2,11066.1
 hbmc_slice,excepted_endpoints,0
 hbmc_slice,exceptions,2
-hbmc_slice,hold_slack_ns,0.009368
+hbmc_slice,hold_slack_ns,0.012187
 hbmc_slice,period_ns,1.176
-hbmc_slice,power_mw,33.7021
-hbmc_slice,setup_slack_ns,0.054932
-hbmc_slice,synth_cells,22672
-hbmc_slice,timed_endpoints,22872
-hbmc_slice,wire_length_um,198278
+hbmc_slice,power_mw,34.5331
+hbmc_slice,setup_slack_ns,0.002559
+hbmc_slice,synth_cells,23175
+hbmc_slice,timed_endpoints,22992
+hbmc_slice,wire_length_um,205896
 hbmc_top,bench_slice_cycles_per_cell,12.27
 hbmc_top,cell_area_um2,18541
 hbmc_top,core_area_um2,76437.2
