@@ -208,7 +208,7 @@ The whole sign-off runs of L11 ended as follows.
 .. code-block:: text
 
    SIGNOFF OPEN hbmc_slice (not signed off): 27 passed; open: goals
-   hbmc_top: not finished at this record's commit
+   SIGNOFF OPEN hbmc_top (not signed off): 26 passed; open: size, levels, goals
 
 The slice passes timing at both corners (setup +2.6 ps, hold +12.2 ps),
 IR drop (0.31%), DRC, LVS, equivalence, gate-level simulation, coverage
@@ -218,12 +218,16 @@ logic, left two survivors without a bench check: a bank-queue entry flag
 of bank 6 stuck at 0, and the inverted constant 8 of the tail's count of
 beats left, which changes only which legal column goes first.
 
-The top's whole run had not finished when this record was written. It had
-passed lock, design, structure, placement, crossings, equivalence, grid,
-RTL comparison, LVS, macros, coverage, bench, power, electrical,
-parasitics, corners, slack, IR drop (1.69% VDD, 1.94% VSS against 2.5%),
-routing, gate-level simulation and the constrained and sdc audits, and
-its size check was open (56,662 cells).
+The top passes timing at both corners (setup +94.3 ps, hold +7.2 ps), the
+clock and constraint audits, IR drop (1.69% VDD, 1.94% VSS against 2.5%),
+DRC in 157 of its 784 windows, LVS, routing, gate-level simulation,
+coverage (99.5% of lines, 98.9% of branches) and its mutant draw (28 of 30,
+20 of 20), with power at 174.2 mW, in 2 hours 7 minutes at 4 jobs. Its
+size (56,662 cells), the throughput goal and the slice's open run (levels)
+are open. Its survivors are the write buffer's slot-15 mask, judged
+equivalent by reasoning (``R05_whole_top_run.rst`` section 5), and bit 5 of
+one bank group's beat sum in the batch-tail logic, which again changes only
+which legal column goes first.
 
 On L12 the slice missed setup at sign-off by 7.7 ps (section 5). L13 was
 judged by the sign-off command's slack and electrical checks at both

@@ -12,17 +12,17 @@ hbmc_slice,setup_slack_ns,0.002559
 hbmc_slice,synth_cells,23175
 hbmc_slice,timed_endpoints,22992
 hbmc_slice,wire_length_um,205896
-hbmc_top,bench_slice_cycles_per_cell,12.27
-hbmc_top,cell_area_um2,18541
+hbmc_top,bench_slice_cycles_per_cell,11.91
+hbmc_top,cell_area_um2,17396.2
 hbmc_top,core_area_um2,76437.2
 hbmc_top,die_area_um2,77129.8
 hbmc_top,excepted_endpoints,16
 hbmc_top,exceptions,6
-hbmc_top,hold_slack_ns,0.006302
+hbmc_top,hold_slack_ns,0.007179
 hbmc_top,max_delays_ns,1.176
 hbmc_top,period_ns,1.176
-hbmc_top,power_mw,173.445
-hbmc_top,setup_slack_ns,0.040188
+hbmc_top,power_mw,174.181
+hbmc_top,setup_slack_ns,0.094333
 hbmc_top,synth_cells,56828
 hbmc_top,timed_endpoints,116646
-hbmc_top,wire_length_um,1.37932e+06
+hbmc_top,wire_length_um,1.10566e+06
