@@ -209,17 +209,17 @@ supply pins and the top's own rails. The chip's bump map must match this
 grid, since the drop figures assume a bump at each grid point.
 
 The static drop limit of 3% per rail is shared as 2.5% in the top and 0.5%
-in each slice. The measured drops of run L10 are given in the following
+in each slice. The measured drops of run L11 are given in the following
 table, at the slow corner with the workload run's activity.
 
-=======  =========  =========  =====
+=======  =========  =========  ======
 Rail     Top        Slice      Sum
-=======  =========  =========  =====
-``VDD``  1.66%      0.29%      1.95%
-``VSS``  1.90%      0.33%      2.23%
-=======  =========  =========  =====
+=======  =========  =========  ======
+``VDD``  1.69%      0.31%      2.00%
+``VSS``  1.94%      0.21%      2.15%
+=======  =========  =========  ======
 
-The block draws 173.4 mW at the typical corner in that run. Every figure of
+The block draws 174.2 mW at the typical corner in that run. Every figure of
 power and drop includes 1.5 mW for each of the 36 register-file macros, as
 the requirements assume, because the macros' own Liberty gives typical
 figures only and no internal supply current. These figures, and every

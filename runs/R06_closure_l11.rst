@@ -201,7 +201,8 @@ Flat clock                  window missed       pass                window 0.4 p
 The top's flow figures after the ECO of L12 and L13 are on route estimates
 of the repaired nets, which read the ECO's own edits unrouted; the flat
 timing and the sign-off command read the final extraction. Scan shift
-through all chains and the four-state runs pass on L11 and L13.
+through all chains and the four-state runs pass on L11 and L13, and the
+summed drop of L11 passes (1.999% VDD, 2.147% VSS against 3%).
 
 The whole sign-off runs of L11 ended as follows.
 
