@@ -149,9 +149,10 @@ document, and each vector runs from bit 0 upward.
 =====  ========================================================  =====
 Edge   Order                                                     Pins
 =====  ========================================================  =====
-North  ``tm_wr0_``, the controls of ``tm_rd0_`` and ``tm_rd1_``,  1,170
-       read data bits 0 to 127, ``tm_rreq_``, ``tm_rcy_``, read
-       data bits 128 to 255, ``tm_wr1_``, from west to east
+North  ``tm_wr0_``, the controls of ``tm_rd0_`` and              1,170
+       ``tm_rd1_``, read data bits 0 to 127, ``tm_rreq_``,
+       ``tm_rcy_``, read data bits 128 to 255, ``tm_wr1_``,
+       from west to east
 South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,208
        slice and in bump order, and ``scan_in[4..11]`` and
        ``scan_out[4..11]`` in the channels beside their slices

@@ -855,15 +855,15 @@ covers the movement of the top side between two layouts of the same
 floorplan, which reached 50 ps on single groups. The set measured on run
 L12 is given in the following table.
 
-=====================  =========  ==========  =========  ==========  ==================
-Slice ports            Setup      Worst       Hold       Worst       Left in the slice
-                       (``-max``) measured    (``-min``) measured    after 35 ps
-=====================  =========  ==========  =========  ==========  ==================
-``xb_*`` inputs        810 ps     772.9 ps    -30 ps     3.0 ps      331 ps
-``xb_*`` outputs       810 ps     778.3 ps    -50 ps     -16.7 ps    331 ps
-``dfi_*`` inputs       530 ps     497.6 ps    -60 ps     -23.0 ps    611 ps
-``dfi_*`` outputs      640 ps     608.7 ps    -20 ps     14.3 ps     501 ps
-=====================  =========  ==========  =========  ==========  ==================
+=====================  ==========  ==========  ==========  ==========  ==================
+Slice ports            Setup       Worst       Hold        Worst       Left in the slice
+                       (``-max``)  measured    (``-min``)  measured    after 35 ps
+=====================  ==========  ==========  ==========  ==========  ==================
+``xb_*`` inputs        810 ps      772.9 ps    -30 ps      3.0 ps      331 ps
+``xb_*`` outputs       810 ps      778.3 ps    -50 ps      -16.7 ps    331 ps
+``dfi_*`` inputs       530 ps      497.6 ps    -60 ps      -23.0 ps    611 ps
+``dfi_*`` outputs      640 ps      608.7 ps    -20 ps      14.3 ps     501 ps
+=====================  ==========  ==========  ==========  ==========  ==================
 
 Every slice port meets a flip-flop right inside, through at most a buffer,
 which takes about 150 ps at the slow corner with the flop's setup or
@@ -880,9 +880,9 @@ top's repair added, and repeaters are the other buffers and inverters.
 Pin (slice)                            Total  Launch  Clk-Q  PHY  Band  Hold   Repeaters  Logic  Wire
 =====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
 ``xb_cfg[134]`` (3)                    772.9  2.7     81.5   0    0     0      634.8      0      42.3
-``xb_bank_free_id[3]`` (3), to capture 778.3  0       0      0    0     0      354.6      289.8  57.9
+``xb_bank_free_id[3]`` (3)             778.3  0       0      0    0     0      354.6      289.8  57.9
 ``dfi_rddata[238]`` (1)                497.6  29.5    0      420  46.7  0      0          0      1.3
-``dfi_wrdata[133]`` (0), to the PHY    608.7  0       0      420  40.9  126.8  0          0      0.6
+``dfi_wrdata[133]`` (0)                608.7  0       0      420  40.9  126.8  0          0      0.6
 =====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
 
 The ``xb_`` figures of slices 2 and 3 are set by distance. The credit unit,

@@ -165,7 +165,8 @@ choice, which the model leaves free already. The slice's timing with these
 changes is given by the layout runs (runs table, L07 on).
 
 8 Delivery per Pseudo-Channel, Best Case (T12)
-=======================================
+==============================================
+
 Delivery in request order within each pseudo-channel, instead of one
 order across the block, was proposed to remove the coupling of the slices
 and the top's whole-cell gather slots. Before building it, its best case
@@ -217,9 +218,10 @@ is this channel's), so the free lists hold about 10 of 16 pointers a bank,
 where the top's are mostly full, and the sharing of the write ports among
 slices is not modelled, which is why the write buffer is full far more
 often than in the top. These differences were not measured one by one.
-The top bench figure here (12.42, seed 1) is from the design as it stands;
-the 12.27 of T11 was measured at an earlier commit.
-=======
+The top bench figure here (12.42, seed 1) is the project's simulator's;
+the 12.27 of T11 is Verilator's for the same design and seed, since the
+two draw different traffic from one seed (section 9.1).
+
 9 Attempts Inside the Slice (T13-T16)
 =====================================
 

@@ -104,7 +104,7 @@ T10    --       top         BATCHWR 16, drain rules, write avoidance           1
 T11    4526ed7  top         T10 with rotating allocator ties (committed)       12.26 (1-6)
 T12    61e81a9  lone slice  Best case of delivery per pseudo-channel           13.23 (1-6)
 T13    61e81a9  top         T11's design again, simulator (Verilator 12.26)    12.40 (1-6)
-T14    --       top         Batch tail order by bank group, owed refresh first 11.78 (1-6)
+T14    --       top         Batch tail by bank group, owed refresh first       11.78 (1-6)
 T15    --       top         T14 with ACT by bank-group load (dropped)          11.75 (1-6)
 T16    --       top         T14 with read batch held for a slot (dropped)      11.75 (1-6)
 =====  =======  ==========  =================================================  =============
