@@ -466,6 +466,9 @@ module hbmc_tb;
              error_count);
     $display("%0d batch ends, %0d read ACTs and %0d waiting writes judged", u_tm.batch_checks, u_tm.reserve_checks,
              u_tm.priority_checks);
+    $display("%0d batch tail columns judged", g_channel[0].u_slice_check.tail_checks +
+             g_channel[1].u_slice_check.tail_checks + g_channel[2].u_slice_check.tail_checks +
+             g_channel[3].u_slice_check.tail_checks);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -920,6 +923,7 @@ module hbmc_tb;
     u_tm.reread_pct = 0;
     collide_blocked_read();
     collide_row_match();
+    collide_full_queue();
   endtask
 
   // A write may not pass an older read in its bank queue whose row has the
@@ -1013,6 +1017,115 @@ module hbmc_tb;
         end
       end
       row_watch = 0;
+      drain();
+    end
+  endtask
+
+  // A read as the last entry of a full bank queue. With the enable off,
+  // four banks of every slice each take three writes and then a read of a
+  // cell stored earlier, so the read is the fourth entry of its queue. The
+  // slice is in a read batch with that read eligible, so the first cell of
+  // each bank must be its read. Four rounds cover the 16 banks.
+  localparam int FULL_ROUND_BANKS = 4;
+
+  bit          queue_watch;
+  bit [15:0]   queue_seen  [4];
+  bit [15:0]   queue_write [4];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!queue_watch) queue_seen[s] = '0;
+      else if (dfi_col_valid[s] === 1'b1) begin
+        int bank;
+        bank = {dfi_col_bg[s*2 +: 2], dfi_col_bank[s*2 +: 2]};
+        if (!queue_seen[s][bank]) queue_write[s][bank] = dfi_col_write[s];
+        queue_seen[s][bank] = 1'b1;
+      end
+    end
+  end
+
+  task automatic collide_full_queue();
+    for (int first_bank = 0; first_bank < 16; first_bank += FULL_ROUND_BANKS) begin
+      int unsigned stored [$];
+      int unsigned batch_read [$];
+      int unsigned allocated;
+      int unsigned written_base;
+      longint      start;
+      bit          all_seen;
+
+      // one stored cell in each bank of the round, and one more to read first
+      fresh_start();
+      u_tm.universe.delete();
+      for (int s = 0; s < 4; s++) begin
+        for (int bank = first_bank; bank < first_bank + FULL_ROUND_BANKS; bank++) stored.push_back(bank_ptr(s, bank, 500 + bank));
+        batch_read.push_back(bank_ptr(s, (first_bank + FULL_ROUND_BANKS) % 16, 540));
+      end
+      u_tm.universe = {stored, batch_read};
+      u_tm.restart_pool();
+      u_tm.rcy_on     = 1;
+      u_tm.rreq_mode  = u_tm.READ_OFF;
+      u_tm.packet_max = 1;
+      u_tm.wr_gap_pct = 0;
+      u_tm.wr_budget  = '{10, 10};
+      u_tm.wr_on      = '{1, 1};
+      written_base    = u_tm.cells_written;
+      wait_written(written_base + 20, 2000, "collide");
+
+      // A read batch with nothing waiting. Those cells are not listed again,
+      // so that no write of the round can go to their banks.
+      @(negedge clk);
+      u_tm.rcy_on = 0;
+      foreach (batch_read[i]) u_tm.read_next.push_back(batch_read[i]);
+      start = now_cycle();
+      while (!(u_tm.read_next.size() == 0 && u_tm.reads_idle()) && now_cycle() - start < 1000) cycles(4);
+      cycles(20);
+      set_enable(0);
+      @(negedge clk);
+      u_tm.to_recycle.delete();
+      u_tm.rcy_on = 1;
+
+      // three writes to each bank, then the reads behind them
+      allocated = u_tm.model.count_alloc;
+      @(negedge clk);
+      for (int s = 0; s < 4; s++) begin
+        for (int bank = first_bank; bank < first_bank + FULL_ROUND_BANKS; bank++) begin
+          for (int i = 1; i < 4; i++) u_tm.to_recycle.push_back(bank_ptr(s, bank, 600 + 16 * i + bank, i));
+        end
+      end
+      u_tm.wr_budget = '{24, 24};
+      u_tm.wr_on     = '{1, 1};
+      start = now_cycle();
+      while (!(u_tm.model.count_alloc - allocated == 48 && u_tm.writers_idle()) && now_cycle() - start < 1000) cycles(4);
+      if (u_tm.model.count_alloc - allocated != 48) begin
+        fail("collide", $sformatf("only %0d of 48 writes to full queues allocated", u_tm.model.count_alloc - allocated));
+      end
+      cycles(20);
+      @(negedge clk);
+      foreach (stored[i]) u_tm.read_next.push_back(stored[i]);
+      start = now_cycle();
+      while (!(u_tm.read_next.size() == 0 && !tm_rreq_valid) && now_cycle() - start < 500) cycles(4);
+      cycles(60);
+
+      @(negedge clk);
+      queue_watch = 1;
+      set_enable(1);
+      start = now_cycle();
+      do begin
+        cycles(4);
+        all_seen = 1;
+        for (int s = 0; s < 4; s++) if (queue_seen[s][first_bank +: FULL_ROUND_BANKS] != '1) all_seen = 0;
+      end while (!all_seen && now_cycle() - start < 1500);
+      for (int s = 0; s < 4; s++) begin
+        for (int bank = first_bank; bank < first_bank + FULL_ROUND_BANKS; bank++) begin
+          if (!queue_seen[s][bank]) fail("collide", $sformatf("no column to bank %0d of pc%0d within 1500 cycles of the enable", bank, s));
+          else if (queue_write[s][bank]) begin
+            fail($sformatf("dfi%0d", s), $sformatf("first cell of bank %0d was a write, while a read batch held its eligible read behind three writes",
+                                                   bank));
+          end
+        end
+      end
+      @(negedge clk);
+      queue_watch = 0;
       drain();
     end
   endtask

@@ -85,6 +85,35 @@ module hbmc_tb_slice_check (
   longint   sure_base_due;
   bit       debt_judged;
 
+  // --------------------------------------------------------------------------
+  // Cells for the batch tail order
+  // --------------------------------------------------------------------------
+  // Cells are numbered at their ACT and kept in a ring of CELL_RING. The
+  // direction of a cell is known only at its first column, so each column
+  // is judged once every cell open around it has shown its direction.
+  localparam int CELL_RING = 32;
+
+  typedef struct {
+    longint    cycle;
+    int        pick;
+    bit        write;
+    longint    next_cell;
+    bit [31:0] present;
+    bit [31:0] legal;
+  } tail_column_t;
+
+  longint    cell_next;
+  int        cell_of_bank  [16];
+  int        cell_bank     [CELL_RING];
+  longint    cell_act      [CELL_RING];
+  int        cell_write    [CELL_RING];
+  int        cell_columns  [CELL_RING];
+  longint    cell_col      [CELL_RING][8];
+  bit [31:0] cell_recent;
+  longint    owed_cycle;
+  tail_column_t tail_pending [$];
+  int unsigned  tail_checks;
+
   function automatic void clear();
     for (int b = 0; b < 16; b++) begin
       open_bank[b] = 0;
@@ -121,6 +150,10 @@ module hbmc_tb_slice_check (
     col_times.delete();
     sure_base_due    = 0;
     debt_judged      = 1;
+    cell_recent      = '0;
+    owed_cycle       = NEVER;
+    tail_pending.delete();
+    for (int b = 0; b < 16; b++) cell_of_bank[b] = -1;
   endfunction
 
   initial clear();
@@ -256,6 +289,156 @@ module hbmc_tb_slice_check (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Column order at a batch tail
+  // --------------------------------------------------------------------------
+  // Once a cell of the new direction has been activated, the cells of the
+  // old direction in the bank group with the most beats left go first, then
+  // the rest, each in order of activation. The order lags the columns by one
+  // or two cycles, so a column is judged only when both lags give the same
+  // group. A refresh step that may be owed puts its bank first instead, and
+  // no column near one is judged.
+  function automatic void cell_opened(int bank, longint cycle);
+    int ring;
+    ring = int'(cell_next % CELL_RING);
+    cell_bank[ring]    = bank;
+    cell_act[ring]     = cycle;
+    cell_write[ring]   = -1;
+    cell_columns[ring] = 0;
+    cell_of_bank[bank] = ring;
+    cell_recent[ring]  = 1'b1;
+    cell_next++;
+  endfunction
+
+  function automatic void cell_column(int bank, bit write, longint cycle);
+    int ring;
+    ring = cell_of_bank[bank];
+    if (ring < 0 || cell_columns[ring] >= 8) return;
+    if (cell_columns[ring] == 0) cell_write[ring] = write;
+    cell_col[ring][cell_columns[ring]] = cycle;
+    cell_columns[ring]++;
+  endfunction
+
+  function automatic bit cell_open_at(int ring, longint cycle);
+    return cell_act[ring] < cycle && (cell_columns[ring] < 8 || cell_col[ring][7] >= cycle);
+  endfunction
+
+  function automatic int beats_left(int ring, longint cycle);
+    int left;
+    left = 8;
+    for (int i = 0; i < cell_columns[ring]; i++) if (cell_col[ring][i] < cycle) left--;
+    return left;
+  endfunction
+
+  // Group with the most beats left in cells of one direction, or -1 on a tie
+  function automatic int most_group(tail_column_t column, longint cycle);
+    int left [4];
+    int most;
+    left = '{0, 0, 0, 0};
+    for (int ring = 0; ring < CELL_RING; ring++) begin
+      if (column.present[ring] && cell_write[ring] == int'(column.write) && cell_open_at(ring, cycle)) begin
+        left[cell_bank[ring] / 4] += beats_left(ring, cycle);
+      end
+    end
+    most = 0;
+    for (int g = 1; g < 4; g++) if (left[g] > left[most]) most = g;
+    for (int g = 0; g < 4; g++) if (g != most && left[g] == left[most]) return -1;
+    return (left[most] > 0) ? most : -1;
+  endfunction
+
+  function automatic void tail_record(int bank, bit write, longint cycle);
+    tail_column_t column;
+    bit           waiting;
+    if (cell_of_bank[bank] < 0 || owed_cycle >= cycle - 4 || !enable_allowed || enable_change_cycle > cycle - 8) return;
+
+    // only a cell with no column yet can be of the new direction
+    waiting = 0;
+    for (int ring = 0; ring < CELL_RING; ring++) begin
+      if (cell_recent[ring] && cell_columns[ring] == 0 && cell_act[ring] <= cycle - 2) waiting = 1;
+    end
+    if (!waiting) return;
+    column.cycle     = cycle;
+    column.pick      = cell_of_bank[bank];
+    column.write     = write;
+    column.next_cell = cell_next;
+    column.present   = cell_recent;
+    column.legal     = '0;
+    for (int b = 0; b < 16; b++) begin
+      longint earliest;
+      int     group;
+      if (!open_bank[b] || cell_of_bank[b] < 0) continue;
+      group    = b / 4;
+      earliest = act_cycle[b] + cfg_force.t_rcd;
+      if (col_cycle_bg[group] != NEVER) begin
+        longint spacing_l;
+        spacing_l = cfg_force.t_ccd_l;
+        if (other_between[group] && spacing_l > 2) spacing_l = 2;
+        if (col_cycle_bg[group] + spacing_l > earliest) earliest = col_cycle_bg[group] + spacing_l;
+      end
+      if (earliest <= cycle) column.legal[cell_of_bank[b]] = 1'b1;
+    end
+    tail_pending.push_back(column);
+  endfunction
+
+  function automatic void tail_judge(tail_column_t column);
+    longint cycle;
+    bit     tail;
+    int     group;
+    int     pick;
+    int     ahead;
+    cycle = column.cycle;
+    pick  = column.pick;
+
+    tail = 0;
+    for (int ring = 0; ring < CELL_RING; ring++) begin
+      if (column.present[ring] && cell_write[ring] >= 0 && cell_write[ring] != int'(column.write) &&
+          cell_act[ring] <= cycle - 2) tail = 1;
+    end
+    if (!tail) return;
+    group = most_group(column, cycle - 1);
+    if (group < 0 || most_group(column, cycle - 2) != group) return;
+    tail_checks++;
+
+    // the cell that should have gone
+    ahead = -1;
+    for (int ring = 0; ring < CELL_RING; ring++) begin
+      bit first;
+      bit first_pick;
+      if (!column.legal[ring] || ring == pick || cell_write[ring] != int'(column.write)) continue;
+      first      = (cell_bank[ring] / 4 == group);
+      first_pick = (cell_bank[pick] / 4 == group);
+      if ((first && !first_pick) || (first == first_pick && cell_act[ring] < cell_act[pick])) begin
+        if (ahead < 0 || cell_act[ring] < cell_act[ahead]) ahead = ring;
+      end
+    end
+    if (ahead >= 0) begin
+      error($sformatf("%s: batch tail went to bank group %0d, while the cell of bg %0d bank %0d (ACT at cycle %0d) could issue and bank group %0d had the most beats left",
+                      where_text(column.write ? "WR" : "RD", cell_bank[pick], cycle), cell_bank[pick] / 4,
+                      cell_bank[ahead] / 4, cell_bank[ahead] % 4, cell_act[ahead], group));
+    end
+  endfunction
+
+  // Columns are judged in order, and dropped if a cell never shows its
+  // direction (a reset) or the ring has moved on.
+  function automatic void tail_resolve(longint cycle);
+    while (tail_pending.size() > 0) begin
+      tail_column_t column;
+      bit           known;
+      column = tail_pending[0];
+      if (cell_next - column.next_cell > CELL_RING / 2 || cycle - column.cycle > 2000) begin
+        void'(tail_pending.pop_front());
+        continue;
+      end
+      known = 1;
+      for (int ring = 0; ring < CELL_RING; ring++) begin
+        if (column.present[ring] && cell_write[ring] < 0 && cell_act[ring] < column.cycle) known = 0;
+      end
+      if (!known) break;
+      tail_judge(column);
+      void'(tail_pending.pop_front());
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // ACT and REFpb against the other banks
   // --------------------------------------------------------------------------
   function automatic void row_rules(string kind, int code, int bank, longint cycle);
@@ -329,6 +512,10 @@ module hbmc_tb_slice_check (
 
     if (armed) begin
 
+      // The bench's count of steps leads the slice's, so a step may be owed
+      // whenever it exceeds the REFpb seen.
+      if (!rst_n || steps_refi == 0 || steps_due(cycle) > longint'(refs_since_reset)) owed_cycle = cycle;
+
       // nothing while the slice is held in reset
       if (!rst_n && reset_edges > 8 && (dfi_row_valid || dfi_col_valid)) begin
         error($sformatf("command at cycle %0d while the core is in reset", cycle));
@@ -353,7 +540,10 @@ module hbmc_tb_slice_check (
             open_bank[b] = 0;
             col_count[b] = 0;
             col_beats[b] = '0;
+            cell_of_bank[b] = -1;
           end
+          cell_recent = '0;
+          tail_pending.delete();
           last_row_cycle = cycle;
           last_row_bank  = -1;
         end
@@ -371,6 +561,7 @@ module hbmc_tb_slice_check (
           last_busy_cycle = cycle;
           open_bank[bank] = 1;
           act_cycle[bank] = cycle;
+          cell_opened(bank, cycle);
           col_count[bank] = 0;
           col_beats[bank] = '0;
           last_row_cycle  = cycle;
@@ -425,7 +616,11 @@ module hbmc_tb_slice_check (
                           window_count, cfg_force.col_win));
         end
 
-        if (rst_n && prea_seen) column_issue(bank, dfi_col_write, cycle);
+        if (rst_n && prea_seen) begin
+          column_issue(bank, dfi_col_write, cycle);
+          tail_record(bank, dfi_col_write, cycle);
+        end
+        cell_column(bank, dfi_col_write, cycle);
         last_busy_cycle = cycle;
         col_times.push_back(cycle);
         if (col_times.size() > 16) void'(col_times.pop_front());
@@ -470,6 +665,12 @@ module hbmc_tb_slice_check (
         else rd_cycle = cycle;
       end
       col_window = {col_window[14:0], dfi_col_valid === 1'b1 && (rst_n || reset_edges <= 8)};
+
+      // batch tail columns whose cells are all known
+      for (int ring = 0; ring < CELL_RING; ring++) begin
+        if (cell_recent[ring] && cell_columns[ring] == 8 && cell_col[ring][7] < cycle - 4) cell_recent[ring] = 1'b0;
+      end
+      tail_resolve(cycle);
 
       // refresh steps owed
       if (rst_n && cfg_force.t_refi != 0) begin
