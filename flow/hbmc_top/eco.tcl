@@ -57,9 +57,11 @@ estimate_eco_nets
 
 # The slice's clock report times its clock pin with the SDC's driver. In
 # the flat design the top's tree drives that pin, and the slice's dfi
-# registers, the ones that the flat check counts, arrive 15 ps earlier than
-# that report's port registers. The slice pins are set with that latency.
-set slice_port_flat [expr {$slice_port - 15}]
+# registers, the ones that the flat check counts, arrive earlier than that
+# report's port registers. On L13 they lay 11 to 12 ps earlier (mean 580.5
+# ps in the flat check, 578.0 ps as estimated here with 15 ps), so the
+# slice pins are set with an offset of 11 ps.
+set slice_port_flat [expr {$slice_port - 11}]
 incr padded [align_block_clocks clk $port_pins $clock_delay_cells $clock_tolerance $slice_port_flat {}]
 estimate_eco_nets
 
@@ -69,10 +71,11 @@ estimate_eco_nets
 # earlier. Each root is padded to the target plus that offset. The clk
 # offset was 13 ps on the first layout with this stage, which left L12's
 # latest port register 8 ps over the 590 ps cap in the flat check. At 2 ps
-# L13's port registers span 564.6 to 588.5 ps, and at 3 ps 566.2 to 590.1
-# ps, so the band of 24 ps leaves no offset that meets both ends; the cap
-# is kept. The offset follows the layout only when it is measured again.
-foreach {port offset} {clk 2 aclk -3} {
+# L13's port registers spanned 564.6 to 588.5 ps, the top's own at 564.6
+# to 577.6 ps and the slices' at 577.0 to 588.5 ps. With the slices 4 ps
+# earlier, as set above, 5 ps places the band of about 20 ps in the middle
+# of the window. The offsets follow the layout only when measured again.
+foreach {port offset} {clk 5 aclk -3} {
   incr padded [pad_clock_to_arrival $port $clock_delay_cells [expr {$port_arrival_target + $offset}] \
     $clock_tolerance $port_pins $slice_port_flat estimate_eco_nets]
 }
