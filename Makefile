@@ -111,7 +111,8 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sig
 	$$(LAYOUT_CHECK)
 
 # Power grid
-$(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl FORCE
+$(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl \
+                       $$($(1)_VIEWS) FORCE
 	$$(call signature,$$(LAYOUT))
 
 $(BUILD)/$(1)/3_pdn.odb: STAGE = pdn
@@ -119,9 +120,11 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.sig
 	LEVEL=$(1) BUILD_DIR=$$(@D) $$(LAYOUT) flow/$(1)/pdn.tcl > /dev/null
 	$$(LAYOUT_CHECK)
 
-# Global placement, scan stitching and repair
+# Global placement, scan stitching and repair. Every stage that reads the
+# slice's views signs them, since timing-driven placement times the slices
+# from their Liberty.
 $(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/3_pdn.odb $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
-                         constraints/$(1).func.sdc FORCE
+                         constraints/$(1).func.sdc $$($(1)_VIEWS) FORCE
 	$$(call signature,$$(LAYOUT))
 
 $(BUILD)/$(1)/4_place.odb: STAGE = place

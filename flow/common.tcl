@@ -521,14 +521,35 @@ proc tune_buffer {buffer cells target measure} {
   set best_error inf
   foreach cell $cells {
     replace_cell $buffer $cell
+    if {[clock_slew_over $buffer]} {
+      continue
+    }
     set error [expr {abs([{*}$measure] - $target)}]
     if {$error < $best_error} {
       set best $cell
       set best_error $error
     }
   }
+  if {$best eq ""} {
+    set best [lindex $cells end]
+  }
   replace_cell $buffer $best
   return $best
+}
+
+# A level may bound the slew at the clock pins that a delay cell drives
+# (clock_slew_limit, in ps at the slow corner). Without it, any cell serves.
+proc clock_slew_over {buffer} {
+  if {![info exists ::clock_slew_limit]} {
+    return 0
+  }
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc is_block_pin {pin} {

@@ -47,6 +47,12 @@ proc estimate_eco_nets {} {
   read_spef $::eco_spef
 }
 
+# Sign-off bounds the slew at clock pins to 60 ps at the typical corner,
+# about 92 ps at the slow one, where this stage times. On L14 the weakest
+# delay cell drove leaf nets of 20 to 24 port registers at up to 73 ps
+# typical, so delay cells are held to 80 ps at the slow corner.
+set clock_slew_limit 80
+
 global_route -start_incremental
 set port_pins [port_register_clock_pins]
 set padded 0
