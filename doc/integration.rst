@@ -35,20 +35,20 @@ clock pin, is 590 ps or less at the slow corner, and its port registers are
 the latest sinks, clocked in a window of 565 ps to 590 ps after the pin.
 The neighbouring blocks' port flip-flops sit at 590 ps on the same chip
 tree, so the chip must drive this block's clock pins at the same point of
-its tree as the neighbours' clock pins. The measured figures of run L13 at
+its tree as the neighbours' clock pins. The measured figures of run L15 at
 the slow corner are given in the following table.
 
 ===================================  ===================  ===================
 Figure                               ``clk``              ``aclk``
 ===================================  ===================  ===================
-Insertion, latest sink               588.5 ps             578.1 ps
-Port registers                       564.6 to 588.5 ps    571.1 to 578.1 ps
-Skew                                 95.0 ps              28.7 ps
+Insertion, latest sink               586.6 ps             576.1 ps
+Port registers                       565.6 to 586.6 ps    570.7 to 576.1 ps
+Skew                                 84.1 ps              28.2 ps
 ===================================  ===================  ===================
 
-The earliest ``clk`` port register lies 0.4 ps under the window, which is
-an open point of the specification. At the fast corner the insertion is
-351.8 ps for ``clk`` and 310.0 ps for ``aclk``.
+At the fast corner the insertion is 357.6 ps for ``clk`` and 305.2 ps for
+``aclk``. The slew at every register's clock pin is 60 ps or less at the
+typical corner.
 
 3 Resets
 ========
@@ -210,17 +210,17 @@ supply pins and the top's own rails. The chip's bump map must match this
 grid, since the drop figures assume a bump at each grid point.
 
 The static drop limit of 3% per rail is shared as 2.5% in the top and 0.5%
-in each slice. The measured drops of run L11 are given in the following
+in each slice. The measured drops of run L14 are given in the following
 table, at the slow corner with the workload run's activity.
 
 =======  =========  =========  ======
 Rail     Top        Slice      Sum
 =======  =========  =========  ======
-``VDD``  1.69%      0.31%      2.00%
-``VSS``  1.94%      0.21%      2.15%
+``VDD``  1.71%      0.38%      2.09%
+``VSS``  1.97%      0.27%      2.24%
 =======  =========  =========  ======
 
-The block draws 174.2 mW at the typical corner in that run. Every figure of
+The block draws 177.7 mW at the typical corner in that run. Every figure of
 power and drop includes 1.5 mW for each of the 36 register-file macros, as
 the requirements assume, because the macros' own Liberty gives typical
 figures only and no internal supply current. These figures, and every

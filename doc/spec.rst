@@ -953,7 +953,7 @@ Figure                                      Value
 ==========================================  ================================
 Slice port registers after the slice's      35 ps, at about 183 ps after its
 other sinks                                 clock pin
-Slice ``dfi_`` registers, flat              15 ps earlier than the slice's
+Slice ``dfi_`` registers, flat              11 ps earlier than the slice's
                                             report, which times its pin with
                                             the SDC's driver
 Top port registers after its other sinks    25 ps
@@ -984,13 +984,24 @@ The ECO times its new nets on placement estimates and every other net on
 the extraction, and a leaf net that hands its registers to a new buffer
 keeps its old wires there. The roots are therefore aimed by offsets
 measured between that estimate and the extraction of the routed edits:
-``clk`` 13 ps higher (588 ps) and ``aclk`` 3 ps lower (572 ps). These
-offsets and the 15 ps of the slice pins are constants of this layout and
-do not follow a change of it by themselves.
+``clk`` 5 ps higher (580 ps) and ``aclk`` 3 ps lower (572 ps). The top's
+own port registers read about 5 ps later on those estimates than on the
+extraction, and the slices' about 1 ps earlier, so the ``clk`` offset also
+centres the two groups in the window. These offsets and the 11 ps of the
+slice pins were measured on the layout before the ECO and do not follow a
+change of it by themselves.
 
 The band of all port registers is that of the widest group (the top's own,
-about 15 ps) plus the alignment of the slice clock pins to each other
-(about 6 ps), inside the window of 25 ps.
+about 14 ps) plus the distance between the groups' means (about 5 ps) and
+the alignment of the slice clock pins to each other (about 5 ps), which
+overlap. On L15 it is 21.0 ps wide (565.6 to 586.6 ps), inside the window
+of 25 ps.
+
+Each delay cell of the clock stages is taken only if the clock pins that it
+drives stay within the level's slew bound. The limit is 60 ps at the typical
+corner, and slews at the slow corner are about 1.54 times the typical ones,
+so the top's ECO holds its delay cells to 80 ps at the slow corner (52 ps
+typical). Without the bound a BUFx2 cell drove 24 port registers at 73 ps.
 
 8 Power
 =======
@@ -1088,7 +1099,8 @@ Run                      Content
                          writes, and one bank at a time then multi-cell
                          packets on both ports
 ``+test=collide``        the collision cases of the Ports and Registers
-                         document (section 5)
+                         document (section 5), and a read behind three
+                         writes in each bank queue during a read batch
 ``+test=refresh``        refresh under load, reads forced onto refreshing
                          banks, then idle slices at a TREFI of 100
 ``+test=single``         single cells with gaps, lone cells per bank group,
@@ -1206,11 +1218,12 @@ The following points are not yet resolved.
 - The top's own logic is 56,662 cells against the size check's ceiling of
   48,000 (section 1.2), mostly because of the gather-slot flip-flops and
   their muxes.
-- The top's global route ends with 9 to 12 tracks over capacity in the
-  strip's lowest rows, bounded at 25, and its detailed routing ends with
-  no violation (section 6.3).
+- The top's global route ends with 13 to 24 tracks over capacity after
+  repair, one track on each edge in the strip's horizontal layers, bounded
+  at 25, and its detailed routing ends with no violation (section 6.3).
 - The slice budgets must be measured again on every new layout, because
   the top side of a group moved by up to 50 ps between two layouts of the
   same floorplan (section 6.5).
 - The clock stage's ECO aims its roots by offsets measured on one layout
-  (section 7.2).
+  (section 7.2). On L15 they leave 0.6 ps between the earliest port
+  register and the window's floor.

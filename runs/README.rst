@@ -35,6 +35,9 @@ L12    hbmc_slice   fc9c162  route, ECO  -5.1       --       +12.1      0       
 L12    hbmc_top     fc9c162  route, ECO  +14.7      --       +11.2      12        0     --               --
 L13    hbmc_slice   9d565b5  route, ECO  +37.9      --       +13.8      0         0     --               --
 L13    hbmc_top     9d565b5  route, ECO  -4.7       --       -3.1       13        0     --               --
+L14    hbmc_slice   5647b2c  sign-off    +37.9      --       +13.8      0         0     --               --
+L14    hbmc_top     5647b2c  sign-off    -4.3       --       -4.4       13        0     --               --
+L15    hbmc_top     90818e6  sign-off    +36.2      --       +4.2       24        0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -76,6 +79,15 @@ L12. Their slack and hold are the flow's own after the ECO, on route
 estimates of the ECO's unrouted edits at the top; the flat timing of both
 passes (``R06_closure_l11.rst`` section 7), and neither had a whole
 sign-off run.
+
+L14 is L13 with the top's clock ECO set from L13's flat clock figures, and
+every stage before the top's ECO is the same. Its whole runs ended in
+SIGNOFF OPEN at the slice and in SIGNOFF FAIL at the top, on clock slew.
+L15 bounds that slew and is the first top placed with the slice's current
+views, which the placement's signature had left out since L13; its slice
+is L14's. Slack and hold of L14 and L15 are the flow's own after the ECO,
+on route estimates (``R07_closure_l14_l15.rst``), and ``signoff.csv`` holds
+the slice's run of L14 and the top's of L15.
 
 2 Throughput Runs
 =================

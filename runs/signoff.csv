@@ -1,28 +1,28 @@
 name,figure,value
 hbmc_slice,bench_slice_cycles_per_cell,11.91
-hbmc_slice,cell_area_um2,4279.92
+hbmc_slice,cell_area_um2,4462.7
 hbmc_slice,core_area_um2,10839.1
 hbmc_slice,die_area_um2,11066.1
 hbmc_slice,excepted_endpoints,0
 hbmc_slice,exceptions,2
-hbmc_slice,hold_slack_ns,0.012187
+hbmc_slice,hold_slack_ns,0.013657
 hbmc_slice,period_ns,1.176
-hbmc_slice,power_mw,34.5331
-hbmc_slice,setup_slack_ns,0.002559
-hbmc_slice,synth_cells,23175
+hbmc_slice,power_mw,34.9404
+hbmc_slice,setup_slack_ns,0.031316
+hbmc_slice,synth_cells,23213
 hbmc_slice,timed_endpoints,22992
-hbmc_slice,wire_length_um,205896
+hbmc_slice,wire_length_um,202968
 hbmc_top,bench_slice_cycles_per_cell,11.91
-hbmc_top,cell_area_um2,17396.2
+hbmc_top,cell_area_um2,17783.1
 hbmc_top,core_area_um2,76437.2
 hbmc_top,die_area_um2,77129.8
 hbmc_top,excepted_endpoints,16
 hbmc_top,exceptions,6
-hbmc_top,hold_slack_ns,0.007179
+hbmc_top,hold_slack_ns,0.011652
 hbmc_top,max_delays_ns,1.176
 hbmc_top,period_ns,1.176
-hbmc_top,power_mw,174.181
-hbmc_top,setup_slack_ns,0.094333
+hbmc_top,power_mw,37.2046
+hbmc_top,setup_slack_ns,0.081618
 hbmc_top,synth_cells,56828
 hbmc_top,timed_endpoints,116646
-hbmc_top,wire_length_um,1.10566e+06
+hbmc_top,wire_length_um,1.12985e+06
