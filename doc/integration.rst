@@ -210,7 +210,7 @@ supply pins and the top's own rails. The chip's bump map must match this
 grid, since the drop figures assume a bump at each grid point.
 
 The static drop limit of 3% per rail is shared as 2.5% in the top and 0.5%
-in each slice. The measured drops of run L14 are given in the following
+in each slice. The measured drops of run L15 are given in the following
 table, at the slow corner with the workload run's activity.
 
 =======  =========  =========  ======
@@ -220,7 +220,7 @@ Rail     Top        Slice      Sum
 ``VSS``  1.97%      0.27%      2.24%
 =======  =========  =========  ======
 
-The block draws 177.7 mW at the typical corner in that run. Every figure of
+The block draws 177.0 mW at the typical corner in that run. Every figure of
 power and drop includes 1.5 mW for each of the 36 register-file macros, as
 the requirements assume, because the macros' own Liberty gives typical
 figures only and no internal supply current. These figures, and every

@@ -37,6 +37,7 @@ L13    hbmc_slice   9d565b5  route, ECO  +37.9      --       +13.8      0       
 L13    hbmc_top     9d565b5  route, ECO  -4.7       --       -3.1       13        0     --               --
 L14    hbmc_slice   5647b2c  sign-off    +37.9      --       +13.8      0         0     --               --
 L14    hbmc_top     5647b2c  sign-off    -4.3       --       -4.4       13        0     --               --
+L15    hbmc_slice   90818e6  sign-off    +37.9      --       +13.8      0         0     --               --
 L15    hbmc_top     90818e6  sign-off    +36.2      --       +4.2       24        0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
@@ -86,8 +87,11 @@ SIGNOFF OPEN at the slice and in SIGNOFF FAIL at the top, on clock slew.
 L15 bounds that slew and is the first top placed with the slice's current
 views, which the placement's signature had left out since L13; its slice
 is L14's. Slack and hold of L14 and L15 are the flow's own after the ECO,
-on route estimates (``R07_closure_l14_l15.rst``), and ``signoff.csv`` holds
-the slice's run of L14 and the top's of L15.
+on route estimates (``R07_closure_l14_l15.rst``).
+
+Release 1.0 is L15. Its whole runs of both levels by ``make signoff``, in
+one build folder, are recorded in ``signoff.csv`` and in
+``R08_release_1_0.rst``, with the runs with the release bars.
 
 2 Throughput Runs
 =================
@@ -123,4 +127,5 @@ T16    --       top         T14 with read batch held for a slot (dropped)      1
 
 Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
 ``R03_first_signoff.rst``, ``R04_grid_clock_scan.rst``,
-``R05_whole_top_run.rst``, ``R06_closure_l11.rst``.
+``R05_whole_top_run.rst``, ``R06_closure_l11.rst``,
+``R07_closure_l14_l15.rst``, ``R08_release_1_0.rst``.

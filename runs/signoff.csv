@@ -21,7 +21,7 @@ hbmc_top,exceptions,6
 hbmc_top,hold_slack_ns,0.011652
 hbmc_top,max_delays_ns,1.176
 hbmc_top,period_ns,1.176
-hbmc_top,power_mw,37.2046
+hbmc_top,power_mw,176.966
 hbmc_top,setup_slack_ns,0.081618
 hbmc_top,synth_cells,56828
 hbmc_top,timed_endpoints,116646
