@@ -34,7 +34,7 @@ def main():
             copy = folder / f"{path.stem}_{flavour}{path.suffix}"
             copy.write_text(renamed)
             written.append(copy)
-    (folder / "cells.f").write_text("".join(f"{copy.resolve()}\n" for copy in written))
+    (folder / "cells.f").write_text("".join(f"{copy}\n" for copy in written))
     return 0
 
 
