@@ -37,6 +37,19 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+set routed_names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+repair_design
+
+# Trunk buffers out of the lowest rows
+# The lifted buffers are legalized and their nets routed again before
+# repair goes on. Repair otherwise finds the strip full around them and
+# moves buffers into the south band, from where legalization later throws
+# them 100 um back up.
+puts "lifted [lift_trunk_buffers $routed_names] trunk buffers"
+detailed_placement
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

@@ -71,11 +71,15 @@ global_placement -density $place_density -incremental -timing_driven
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+set placed_names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# Trunk buffers out of the lowest rows
+puts "lifted [lift_trunk_buffers $placed_names] trunk buffers"
 detailed_placement
 optimize_mirroring
 

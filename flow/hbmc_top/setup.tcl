@@ -105,6 +105,76 @@ set scan_chains {
   {clk  {scan_in[1] scan_in[2] scan_in[3]} {scan_out[1] scan_out[2] scan_out[3]}}
 }
 
+# The lowest rows of the strip carry the configuration bus and the
+# crossbar's port data along the slices' pins and have no track to spare.
+# A repair buffer there between two long east-west wires holds such a trunk
+# in those rows, so it is moved up to where the strip has room. A buffer
+# whose new place would fall on a register file's halo or off the core stays.
+set trunk_rows       40
+set trunk_lift_rows  60
+set trunk_min_length 10.0
+
+proc lift_trunk_buffers {old_names} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set low  [tcl::mathfunc::max {*}[lmap inst [macros_of $::block_master] {[$inst getBBox] yMax}]]
+  set high [expr {$low + $::trunk_rows * $row_height}]
+  set lift [expr {$::trunk_lift_rows * $row_height}]
+  set core [$block getCoreArea]
+  set halo [dbu $::macro_halo]
+  set keepouts [lmap inst [macros_of $::macro_master] {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }]
+  set old [dict create]
+  foreach name $old_names {
+    dict set old $name 1
+  }
+
+  set lifted 0
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {$y < $low || $y >= $high || [dict exists $old [$inst getName]]} {
+      continue
+    }
+
+    # Trunk test
+    set trunk 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set span [$net getTermBBox]
+      if {[$span getDX] < [dbu $::trunk_min_length] || [$span getDY] > [$span getDX]} {
+        set trunk 0
+      }
+    }
+    if {!$trunk} {
+      continue
+    }
+
+    # New place, clear of the register files' halos
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [expr {[$box yMin] + $lift}]
+    set y1 [expr {[$box yMax] + $lift}]
+    set clear [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]}]
+    foreach keepout $keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      $inst setLocation $x [expr {$y + $lift}]
+      incr lifted
+    }
+  }
+  return $lifted
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
