@@ -806,6 +806,14 @@ cells of 0.17 um^2 and its four macros, about 29% utilized. At the recount of
 0.36 um^2 and the rest at 0.17 um^2, it is about 64% utilized. This is an
 estimate, and it is part of the open point on the top's size.
 
+The lowest 10.8 um of the strip (40 rows) carry the configuration bus and
+the crossbar's port data along the slices' pins, where all their sinks
+are, and leave no track to spare. A repair buffer there that joins two
+long east-west wires would hold such a trunk in those rows. Such buffers
+are therefore moved 16.2 um (60 rows) up after the repairs of placement
+and global route, which took the overflow after repair from 24 to 13
+tracks (run L16).
+
 The south band lies under the slices and reaches the strip only over them
 on M7, so it is blocked for the first placement and then holds only the port
 buffers of the south edge. The band holds one buffer per ``dfiN_`` port in
@@ -1218,9 +1226,10 @@ The following points are not yet resolved.
 - The top's own logic is 56,662 cells against the size check's ceiling of
   48,000 (section 1.2), mostly because of the gather-slot flip-flops and
   their muxes.
-- The top's global route ends with 13 to 24 tracks over capacity after
-  repair, one track on each edge in the strip's horizontal layers, bounded
-  at 25, and its detailed routing ends with no violation (section 6.3).
+- The top's global route ends with 13 tracks over capacity after repair
+  on L16 (24 on L15, release 1.0), one track on each edge in the strip's
+  horizontal layers, bounded at 25, and its detailed routing ends with no
+  violation (section 6.3).
 - The slice budgets must be measured again on every new layout, because
   the top side of a group moved by up to 50 ps between two layouts of the
   same floorplan (section 6.5).
