@@ -67,7 +67,8 @@ The project's own checks then ran as the last part of ``make signoff``.
 Their scan step failed at first, because the copied build folder held the
 list of cell models from the folder where it had been made, with absolute
 paths into a folder that no longer existed. The list was made again and
-the own checks were run once more, and all passed. The main figures are
+the own checks were run once more, and all passed. The list has named its
+files relative to the project since commit d0adf20. The main figures are
 given in the following table.
 
 ============================  ===================================
@@ -98,7 +99,22 @@ on the fast ones.
 4 Runs with the Release Bars
 ============================
 
-These runs are made from a clean checkout of the release commit.
+The runs with the release bars (``signoff run --release``) were made from
+a clean checkout of the release commit 0a6e680, tagged v1.0, whose
+``signoff.csv`` holds the figures of section 2, on the same build folder.
+Under the release bars the pending list does not apply, so every open item
+fails. The verdicts are shown below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hbmc_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hbmc_top (not signed off): 27 passed; failed: size, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed with the figures of section 2, and the record
+check passed at both levels (15 and 16 figures within their bounds of
+``signoff.csv``). The slice's run took 31 minutes and the top's 1 hour 48
+minutes, side by side. The failures are the items of section 5, each in
+``signoff/pending`` with its cause and attempts.
 
 5 Not Run or Open
 =================
