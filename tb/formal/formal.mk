@@ -28,6 +28,15 @@ $(FORMAL_DIR)/hbmc_sched_mutant.sv: rtl/slice/hbmc_sched.sv
 	@[ "$$(grep -c 'col_addr *<= {col_cell, col_beat};' $@)" = 1 ] && grep -q '^      col_addr       <= {col' $@ \
 	  || { echo "$@: column address load not found"; rm -f $@; exit 1; }
 
+# The write buffer's free mask with one bit set on every free, as a stuck-at
+# 1 on that bit of the free's decoder gives it: bit 15 for the mutant of
+# the sign-off draw, bit 3 for the bad input of its proof.
+$(FORMAL_DIR)/hbmc_wbuf_mutant%.sv: rtl/slice/hbmc_wbuf.sv
+	@mkdir -p $(@D)
+	sed -e 's/^module hbmc_wbuf /module hbmc_wbuf_mutant /' \
+	    -e "s/^\( *\)free_mask_next\[free_slot\] = 1'b1;/&\n\1free_mask_next[$*] = 1'b1;/" $< > $@
+	@[ "$$(grep -c "free_mask_next\[$*\] = 1'b1;" $@)" = 1 ] || { echo "$@: free mask line not found"; rm -f $@; exit 1; }
+
 $(FORMAL_DIR)/hbmc_sched_view_mutant.sv: tb/formal/hbmc_sched_view.sv
 	@mkdir -p $(@D)
 	sed -e 's/^module hbmc_sched_view /module hbmc_sched_view_mutant /' \
@@ -70,4 +79,26 @@ $(FORMAL_DIR)/hbmc_reorder_second.log: tb/formal/hbmc_reorder_second.ys $(FORMAL
 	@mv $@.part $@
 	@grep 'Equivalence successfully proven' $@
 
-formal-mutants: $(FORMAL_DIR)/hbmc_sched_col_addr.log $(FORMAL_DIR)/hbmc_reorder_second.log
+# The slot-15 proof runs by property-directed reachability, since the
+# buffer's order queue holds no invariant that induction finds alone. The
+# bad-input run puts the fault on slot 3 and must end in a counterexample:
+# a proof, an undecided run or an error there fails the rule.
+WBUF_PROOF_INPUTS := tb/formal/hbmc_wbuf_slot15.sby tb/formal/hbmc_wbuf_slot15.sv tb/formal/hbmc_sram_record.sv \
+                     rtl/slice/hbmc_wbuf.sv
+
+$(FORMAL_DIR)/hbmc_wbuf_slot15.log: $(WBUF_PROOF_INPUTS) $(FORMAL_DIR)/hbmc_wbuf_mutant15.sv
+	sby -f --prefix $(FORMAL_DIR)/hbmc_wbuf $< slot15 > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
+	@grep -q 'DONE (PASS, rc=0)' $@.part || { tail -5 $@.part; exit 1; }
+	@mv $@.part $@
+	@grep 'DONE' $@
+
+$(FORMAL_DIR)/hbmc_wbuf_slot3.log: $(WBUF_PROOF_INPUTS) $(FORMAL_DIR)/hbmc_wbuf_mutant3.sv
+	sby -f --prefix $(FORMAL_DIR)/hbmc_wbuf $< slot3 > $@.part 2>&1; status=$$?; \
+	if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $@.part && grep -q 'failed assertion' $@.part; then \
+	  mv $@.part $@; grep 'failed assertion' $@; \
+	else \
+	  echo "$@: the bad input did not fail (status $$status)"; tail -5 $@.part; exit 1; \
+	fi
+
+formal-mutants: $(FORMAL_DIR)/hbmc_sched_col_addr.log $(FORMAL_DIR)/hbmc_reorder_second.log \
+                $(FORMAL_DIR)/hbmc_wbuf_slot3.log $(FORMAL_DIR)/hbmc_wbuf_slot15.log
