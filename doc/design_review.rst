@@ -149,7 +149,7 @@ S2   After a full-rate column        serious   tWTR 29 and tRTW 6. A round     `
      up to 1.66 ns, so tWTR of 28              so batches need N of 12 or
      and tRTW of 5 reach the DRAM              more.
      as 31.875 ns and 4.375 ns.
-S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      pass, 565.6 to 586.6 ps (L15)
+S3   With only an upper bound on     serious   Port registers at 565 ps to     sign-off clocks,      pass, 567.9 to 587.3 ps (L16)
      insertion, a port register at             590 ps at the slow corner, on   insertion and skew
      350 ps launches data 240 ps               late branches of their own.     script, flat timing
      before a neighbour's port

@@ -35,18 +35,18 @@ clock pin, is 590 ps or less at the slow corner, and its port registers are
 the latest sinks, clocked in a window of 565 ps to 590 ps after the pin.
 The neighbouring blocks' port flip-flops sit at 590 ps on the same chip
 tree, so the chip must drive this block's clock pins at the same point of
-its tree as the neighbours' clock pins. The measured figures of run L15 at
+its tree as the neighbours' clock pins. The measured figures of run L16 at
 the slow corner are given in the following table.
 
 ===================================  ===================  ===================
 Figure                               ``clk``              ``aclk``
 ===================================  ===================  ===================
-Insertion, latest sink               586.6 ps             576.1 ps
-Port registers                       565.6 to 586.6 ps    570.7 to 576.1 ps
-Skew                                 84.1 ps              28.2 ps
+Insertion, latest sink               587.3 ps             575.6 ps
+Port registers                       567.9 to 587.3 ps    570.1 to 575.6 ps
+Skew                                 65.0 ps              28.2 ps
 ===================================  ===================  ===================
 
-At the fast corner the insertion is 357.6 ps for ``clk`` and 305.2 ps for
+At the fast corner the insertion is 352.9 ps for ``clk`` and 307.3 ps for
 ``aclk``. The slew at every register's clock pin is 60 ps or less at the
 typical corner.
 
@@ -210,7 +210,7 @@ supply pins and the top's own rails. The chip's bump map must match this
 grid, since the drop figures assume a bump at each grid point.
 
 The static drop limit of 3% per rail is shared as 2.5% in the top and 0.5%
-in each slice. The measured drops of run L15 are given in the following
+in each slice. The measured drops of run L16 are given in the following
 table, at the slow corner with the workload run's activity.
 
 =======  =========  =========  ======
@@ -220,7 +220,7 @@ Rail     Top        Slice      Sum
 ``VSS``  1.97%      0.27%      2.24%
 =======  =========  =========  ======
 
-The block draws 177.0 mW at the typical corner in that run. Every figure of
+The block draws 177.8 mW at the typical corner in that run. Every figure of
 power and drop includes 1.5 mW for each of the 36 register-file macros, as
 the requirements assume, because the macros' own Liberty gives typical
 figures only and no internal supply current. These figures, and every

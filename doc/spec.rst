@@ -1002,7 +1002,7 @@ change of it by themselves.
 The band of all port registers is that of the widest group (the top's own,
 about 14 ps) plus the distance between the groups' means (about 5 ps) and
 the alignment of the slice clock pins to each other (about 5 ps), which
-overlap. On L15 it is 21.0 ps wide (565.6 to 586.6 ps), inside the window
+overlap. On L16 it is 19.4 ps wide (567.9 to 587.3 ps), inside the window
 of 25 ps.
 
 Each delay cell of the clock stages is taken only if the clock pins that it
@@ -1234,5 +1234,5 @@ The following points are not yet resolved.
   the top side of a group moved by up to 50 ps between two layouts of the
   same floorplan (section 6.5).
 - The clock stage's ECO aims its roots by offsets measured on one layout
-  (section 7.2). On L15 they leave 0.6 ps between the earliest port
+  (section 7.2). On L16 they leave 2.9 ps (0.6 ps on L15) between the earliest port
   register and the window's floor.

@@ -39,7 +39,7 @@ L14    hbmc_slice   5647b2c  sign-off    +37.9      --       +13.8      0       
 L14    hbmc_top     5647b2c  sign-off    -4.3       --       -4.4       13        0     --               --
 L15    hbmc_slice   90818e6  sign-off    +37.9      --       +13.8      0         0     --               --
 L15    hbmc_top     90818e6  sign-off    +36.2      --       +4.2       24        0     --               --
-L16    hbmc_top     2a33a2c  route, ECO  +25.5      --       +7.6       13        0     --               --
+L16    hbmc_top     2a33a2c  sign-off    +25.5      --       +7.6       13        0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -97,7 +97,9 @@ one build folder, are recorded in ``signoff.csv`` and in
 L16 changes only the top's placement and global route, which now lift the
 repair buffers of long trunks out of the rows above the slices
 (``R09_overflow_l16.rst``). Its slack and hold are the flow's own after
-the ECO, on route estimates, and it has had no whole sign-off run.
+the ECO, on route estimates. Its whole runs of both levels by ``make
+signoff`` at commit 13b625a, in one build folder with L15's slice, are
+recorded in ``signoff.csv`` and in ``R10_signoff_l16.rst``.
 
 2 Throughput Runs
 =================
@@ -135,4 +137,4 @@ Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
 ``R03_first_signoff.rst``, ``R04_grid_clock_scan.rst``,
 ``R05_whole_top_run.rst``, ``R06_closure_l11.rst``,
 ``R07_closure_l14_l15.rst``, ``R08_release_1_0.rst``,
-``R09_overflow_l16.rst``.
+``R09_overflow_l16.rst``, ``R10_signoff_l16.rst``.

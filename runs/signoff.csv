@@ -13,16 +13,16 @@ hbmc_slice,synth_cells,23213
 hbmc_slice,timed_endpoints,22992
 hbmc_slice,wire_length_um,202968
 hbmc_top,bench_slice_cycles_per_cell,11.91
-hbmc_top,cell_area_um2,17783.1
+hbmc_top,cell_area_um2,18007.6
 hbmc_top,core_area_um2,76437.2
 hbmc_top,die_area_um2,77129.8
 hbmc_top,excepted_endpoints,16
 hbmc_top,exceptions,6
-hbmc_top,hold_slack_ns,0.011652
+hbmc_top,hold_slack_ns,0.011379
 hbmc_top,max_delays_ns,1.176
 hbmc_top,period_ns,1.176
-hbmc_top,power_mw,176.966
-hbmc_top,setup_slack_ns,0.081618
+hbmc_top,power_mw,177.756
+hbmc_top,setup_slack_ns,0.063288
 hbmc_top,synth_cells,56828
 hbmc_top,timed_endpoints,116646
-hbmc_top,wire_length_um,1.12985e+06
+hbmc_top,wire_length_um,1.16592e+06
