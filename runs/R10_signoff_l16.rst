@@ -147,5 +147,18 @@ the strip's middle again after the slots.
 Open: the throughput goal, the top's size, the top's levels check and the
 top's global-route overflow (13 tracks after repair, bounded at 25), each
 in ``signoff/pending``. DRC ran in 36 of the slice's 120 windows and 157
-of the top's 784, drawn by the sign-off command. The runs with the release
-bars were not made on L16 by this record.
+of the top's 784, drawn by the sign-off command.
+
+The runs with the release bars were started on L16 from a clean checkout
+of commit 88100a9, which holds this record's figures. The slice's ended as
+shown below, failing only on its open goal, with the record check passing
+15 of 15 figures, in 22 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hbmc_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run was stopped by the machine's out-of-memory handler about
+four minutes in, after 7 of its checks, while the slice's run and a CI
+run went beside it; it was not repeated, so L16 has no release run of the
+top and release 1.0 (L15) stays the release.
