@@ -37,12 +37,23 @@ OWN_STAGE      := $(if $(filter routed,$(OWN_PARASITICS)),6_final,4_place)
 own_file = $(BUILD)/$(1)/$(OWN_STAGE).$(2)
 own_spef = $(OWN_DIR)/$(OWN_PARASITICS)/$(1).spef
 
+# Files of one level that the checks read. A routed level is also read
+# with the flow's final extraction, which only the views' rules make
+# otherwise.
+own_inputs = $(foreach type,odb def v,$(call own_file,$(1),$(type))) \
+  $(if $(filter routed,$(OWN_PARASITICS)),$(BUILD)/$(1)/6_final.spef)
+
+# The layout stages write their DEF and netlist beside the database.
+$(foreach level,$(LEVELS),$(foreach file,4_place.def 4_place.v 6_final.def, \
+  $(eval $(BUILD)/$(level)/$(file): $(BUILD)/$(level)/$(basename $(file)).odb ;)))
+
 # ----------------------------------------------------------------------------
 # Running a check
 # ----------------------------------------------------------------------------
 # Every command runs under a time limit and leaves its exit code beside its
-# output, so that own-checks reports every check before it fails. The rules
-# depend on no flow output, which make would otherwise rebuild.
+# output, so that own-checks reports every check before it fails. Each rule
+# depends on the flow's files that it reads, so that make builds them from
+# an empty build folder and remakes none whose inputs kept their content.
 define own_run
 	@mkdir -p $(@D)
 	@{ timeout $(OWN_TIMEOUT) $(1); code=$$?; \
@@ -72,7 +83,7 @@ own_report = @cat $(1); [ -z "$$($(call own_failed,$(1)))" ]
 define own_parasitics_rules
 
 $(OWN_RESULTS)/parasitics_$(1).txt: STAGE = parasitics_$(1)
-$(OWN_RESULTS)/parasitics_$(1).txt: FORCE
+$(OWN_RESULTS)/parasitics_$(1).txt: $(call own_inputs,$(1)) $(2) FORCE
 	$$(call own_layout_run,$(OWN_SCRIPTS)/parasitics.tcl)
 
 $(OWN_RESULTS)/parasitics_$(1).txt: export OWN_DESIGN     = $(call own_file,$(1),odb)
@@ -156,7 +167,7 @@ own-budget-derivation: $(foreach corner,$(OWN_CORNERS),$(OWN_RESULTS)/budget_$(c
 # ----------------------------------------------------------------------------
 # SLVT share and IR drop
 # ----------------------------------------------------------------------------
-$(OWN_RESULTS)/slvt_share.txt: FORCE
+$(OWN_RESULTS)/slvt_share.txt: $(foreach level,$(LEVELS),$(call own_file,$(level),def)) FORCE
 	$(call own_run,python3 $(OWN_SCRIPTS)/slvt_share.py $(call own_file,$(SLICE),def) \
 	  $(call own_file,$(TOP),def) $(SLICE_COPIES))
 
@@ -184,13 +195,15 @@ scan_commands = python3 $(OWN_SCRIPTS)/scan_chains.py --top $(1) --chains $(call
 $(OWN_RESULTS)/scan_%.txt: $(MODEL_DIR)/cells.f FORCE
 	$(call own_run,sh -c '$(call scan_commands,$*,$(call scan_netlists,$*),$(@D))')
 
+$(foreach level,$(LEVELS),$(eval $(OWN_RESULTS)/scan_$(level).txt: $(call scan_netlists,$(level))))
+
 # ----------------------------------------------------------------------------
 # Four-state control outputs
 # ----------------------------------------------------------------------------
 # The RTL instantiates the kit's clock gate, whose model comes with it.
 XCHECK_FILES = $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS)) $(MEMORY_MODEL)
 
-$(OWN_RESULTS)/xcheck_%.txt: FORCE
+$(OWN_RESULTS)/xcheck_%.txt: $(TOP_RTL) $(XCHECK_BENCH) FORCE
 	$(call own_run,$(call simulate_rtl,hbmc_xcheck_tb,$(XCHECK_FILES) $(TOP_RTL) $(XCHECK_BENCH) +test=$*))
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,9 @@
 
 include  = "signoff/hbmc_top.limits.toml"
 design   = "design.json"
-patience = 2
+# The constraint audit times the 3,430 ports one at a time on one thread,
+# and ran past two hours on a slower machine.
+patience = 4
 
 [files]
 synth = "build/hbmc_top/synth.v"
