@@ -51,8 +51,8 @@ set clk_mean [at_mean_arrival clk]
 
 # North edge (xb_) and the registered reset. The far slices' inputs come
 # from the credit unit and the register shadow at the strip's west end.
-set xb_inputs  [get_ports {rst_n xb_req_* xb_wr_valid xb_wr_data* xb_rd_free* xb_cfg*}]
-set xb_outputs [get_ports {xb_bank_free* xb_wbuf_free xb_rob_free xb_rd_valid xb_rd_slot xb_rd_data*}]
+set xb_inputs  [get_ports {rst_n xb_req_* xb_wr_valid xb_wr_data* xb_rd_credit xb_cfg*}]
+set xb_outputs [get_ports {xb_bank_free* xb_wbuf_free xb_rob_free xb_rd_valid xb_rd_data* xb_rd_odd xb_rd_tag* xb_rd_due xb_rd_complete}]
 set_input_delay  {*}$clk_mean -max 810 $xb_inputs
 set_input_delay  {*}$clk_mean -min -30 $xb_inputs
 set_output_delay {*}$clk_mean -max 810 $xb_outputs

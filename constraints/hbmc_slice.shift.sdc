@@ -51,8 +51,8 @@ set_output_delay {*}$clk_mean -min 0    [get_ports scan_out*]
 
 # Functional ports keep their functional budgets in picoseconds, which the
 # shift period meets with room to spare.
-set xb_inputs  [get_ports {rst_n xb_req_* xb_wr_valid xb_wr_data* xb_rd_free* xb_cfg*}]
-set xb_outputs [get_ports {xb_bank_free* xb_wbuf_free xb_rob_free xb_rd_valid xb_rd_slot xb_rd_data*}]
+set xb_inputs  [get_ports {rst_n xb_req_* xb_wr_valid xb_wr_data* xb_rd_credit xb_cfg*}]
+set xb_outputs [get_ports {xb_bank_free* xb_wbuf_free xb_rob_free xb_rd_valid xb_rd_data* xb_rd_odd xb_rd_tag* xb_rd_due xb_rd_complete}]
 set_input_delay  {*}$clk_mean -max 700 $xb_inputs
 set_input_delay  {*}$clk_mean -min 0   $xb_inputs
 set_output_delay {*}$clk_mean -max 700 $xb_outputs

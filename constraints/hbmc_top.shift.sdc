@@ -62,7 +62,7 @@ set_output_delay {*}$clk_mean -min 0    $clk_scan_outputs
 # shift period meets with room to spare.
 # North edge, traffic manager cell ports
 set cell_inputs  [get_ports {tm_wr0_valid tm_wr1_valid tm_wr*_data* tm_wr*_sop tm_rd*_ready}]
-set cell_outputs [get_ports {tm_wr*_ready tm_wr*_ptr_valid tm_wr*_ptr[*] tm_rd*_valid tm_rd*_data* tm_rd*_last}]
+set cell_outputs [get_ports {tm_wr*_ready tm_wr*_ptr_valid tm_wr*_ptr[*] tm_rd*_valid tm_rd*_data* tm_rd*_last tm_rd*_ptr[*]}]
 set_input_delay  {*}$clk_mean -max 640 $cell_inputs
 set_input_delay  {*}$clk_mean -min 0   $cell_inputs
 set_output_delay {*}$clk_mean -max 640 $cell_outputs

@@ -94,8 +94,8 @@ Port               Dir  Width  Description
 =================  ===  =====  =======================================
 
 Reserved pointer bits are ignored. Requests are numbered from 0 after a core
-reset in the order in which they are accepted, and that number n decides the
-read port and the order of delivery.
+reset in the order in which they are accepted. That number is the request's
+age, and a lower number is older.
 
 1.4 Read Ports
 --------------
@@ -103,31 +103,47 @@ read port and the order of delivery.
 The two read ports ``tm_rd0_`` and ``tm_rd1_`` carry the signals listed in
 the following table, with N = 0 or 1.
 
-================  ===  =====  ===================
+================  ===  =====  ==========================================
 Port              Dir  Width  Description
-================  ===  =====  ===================
+================  ===  =====  ==========================================
 ``tm_rdN_valid``  out  1      beat valid
 ``tm_rdN_ready``  in   1      TM accepts the beat
 ``tm_rdN_last``   out  1      beat 7 of a cell
+``tm_rdN_ptr``    out  23     bits [22:0] of the requested pointer
 ``tm_rdN_data``   out  256    beat
-================  ===  =====  ===================
+================  ===  =====  ==========================================
 
-Cell n of the request stream leaves on ``tm_rd(n mod 2)_``. Its beats leave
-in order 0 to 7, with ``last`` on beat 7. No beat of cell n leaves before beat
-0 of cell n - 1 has left. ``valid`` may drop between the beats of a cell.
+A cell leaves on the port of its pseudo-channel (pointer bits [1:0]).
+Pseudo-channels 0 and 1 use ``tm_rd0_``, and pseudo-channels 2 and 3 use
+``tm_rd1_``. The cells of one pseudo-channel leave in request order. The
+cells of the two pseudo-channels of a port may leave in either order
+relative to each other, and the TM matches each cell to its request by
+``tm_rdN_ptr``, which is the same on all eight beats of a cell. A cell's
+beats leave in order 0 to 7, with ``last`` on beat 7, and no beat of another
+cell leaves on that port between them. ``valid`` may drop between the beats
+of a cell.
 
-The TM may drop either ``ready`` at any time, also in mid-cell, and may make
-one port's ``ready`` wait for a cell on the other port that is earlier in
-request order, for example holding ``tm_rd1_ready`` low until cell n on
-``tm_rd0_`` has ended while cell n + 1 waits on ``tm_rd1_``. A TM that makes a port wait for a later cell can
-deadlock, because that cell needs beat 0 of the waiting cell to have left.
+The TM may drop either ``ready`` at any time, also in mid-cell. A port whose
+``ready`` is low stops only its own cells, and the other port goes on. The TM
+must not make one port's ``ready`` wait for a cell on the other port, because
+the read request port is shared and a request for the waiting port's
+pseudo-channels can be held behind the stalled port's cells.
 
-The read latency is bounded for the next cell in order. Let a beat be on the
-PHY read-data port in cycle a (``dfiN_rddata_valid`` high in cycle a). If its
-cell is the oldest read cell not yet fully delivered, its port's ``ready`` is
-high from cycle a to a + 8, and the previous beat of the same cell, if any,
-has left by cycle a + 7, then the beat leaves the TM read port (``valid`` and
-``ready`` high) in cycle a + 8 or earlier. The bound holds for all four slices.
+The read latency is bounded for the block's oldest read. Let a beat be on
+the PHY read-data port in cycle a (``dfiN_rddata_valid`` high in cycle a). The
+beat leaves its TM read port (``valid`` and ``ready`` high) in cycle a + 8 or
+earlier if all of the following hold:
+
+- in cycle a its cell is the oldest read cell of the whole block not yet
+  fully delivered;
+- the port's ``ready`` is high in every cycle from a - 8 to a + 8;
+- the previous beat of the same cell, if any, has left by cycle a + 7;
+- the PHY read latency equals the RL register (section 2), as the PHY
+  contract of the specification requires.
+
+The bound holds for all four slices. A younger cell of the other
+pseudo-channel of the port never holds the port in that window, because the
+port is reserved for an older cell from the time that its data is due.
 
 1.5 Recycle Port
 ----------------
@@ -325,15 +341,18 @@ Port                 Dir  Width  Description
 ``xb_req_cell``      in   2      cell within the row
 ``xb_wr_valid``      in   1      write beat valid
 ``xb_wr_data``       in   256    write beat, 8 per write cell, in request order
-``xb_rd_free``       in   2      pulse per gather slot, that slot has been read out
+``xb_rd_credit``     in   1      pulse, one landing entry of the top freed
 ``xb_cfg``           in   165    ``hbmc_pkg::cfg_t``, enable and timing shadow
 ``xb_bank_free``     out  1      pulse, one entry has left a bank queue
 ``xb_bank_free_id``  out  4      {bg, bank} of that queue
 ``xb_wbuf_free``     out  1      pulse, one write-buffer slot freed
 ``xb_rob_free``      out  1      pulse, one read credit returned, in read order
-``xb_rd_valid``      out  1      read beat valid
-``xb_rd_slot``       out  1      gather slot of the beat
+``xb_rd_valid``      out  1      read beat valid, beats of one cell at a time
 ``xb_rd_data``       out  256    read beat
+``xb_rd_odd``        out  1      read order parity of the head cell
+``xb_rd_tag``        out  21     pointer bits [22:2] of the head cell's read
+``xb_rd_due``        out  1      the head cell's data is due
+``xb_rd_complete``   out  1      all eight beats of the head cell have arrived
 ===================  ===  =====  ===================================================
 
 The slice's ``rst_n`` is the aligned core reset, registered once in the top
@@ -353,10 +372,9 @@ its queue, and ``xb_wbuf_free`` returns a write-buffer credit once the eighth
 WR column of a cell has read its data. Each pulse returns one credit.
 
 ``xb_rob_free`` returns a read credit once all eight beats of a cell have been
-sent on ``xb_rd_``, in the slice's read order. When the second-oldest cell
-finishes before the oldest, its pulse comes in the cycle after the oldest
-cell's pulse. The slice numbers its reads in a ring of 64, and the top may
-reuse a ring position as soon as its credit has returned.
+sent on ``xb_rd_``, which happens in the slice's read order. The slice numbers
+its reads in a ring of 64, and the top may reuse a ring position as soon as
+its credit has returned.
 
 When a write and a read are both ready for one slice's request channel in
 the same cycle, the write is sent. The write request of a cell reaches
@@ -365,17 +383,28 @@ when both arrive in one cycle, beat 0 goes into the write-buffer slot given
 to that request. The beats of write cells arrive in request order, eight per
 cell, and ``xb_wr_valid`` may drop between them.
 
-3.2 Read Beats and Gather Slots
--------------------------------
+3.2 Read Beats and Landing Credits
+----------------------------------
 
-The top's gather holds two cell slots for each slice, and both are free after
-reset. The slice starts with two cell credits. It sends cell k of its own read
-order (k counted from 0 after reset) only into slot k mod 2 and only while it
-holds that slot's credit. ``xb_rd_slot`` carries the slot. The beats of one
-cell are sent in order 0 to 7, and the beats of two cells may interleave. The
-top pulses bit s of ``xb_rd_free`` when all eight beats of slot s have been
-read out onto a TM read port, which returns that slot's credit. Both bits can
-pulse in one cycle.
+The slice sends its cells on ``xb_rd_`` in its own read order, one cell at a
+time. The head cell is the oldest cell of the slice's read order that has
+not been sent in full. Its beats are sent in order 0 to 7 as they arrive from
+the PHY, and beat 0 of the next cell follows beat 7. Each beat takes one
+landing credit. The top holds ``LAND_DEPTH`` (7) landing entries for each
+slice, and the slice starts with that many credits. ``xb_rd_credit`` returns
+one credit when the top has moved one beat of that slice onward to its read
+port.
+
+The status outputs describe the head cell and are registered together with
+``xb_rd_valid``, so the top sees them in step with the beats. ``xb_rd_odd``
+is bit 0 of the head cell's position in the slice's read order (counted from
+0 after reset). ``xb_rd_tag`` gives the head cell's pointer bits [22:2] (bank
+group, bank, row and cell) while the head cell is activated. ``xb_rd_due`` is high once the head cell has a beat in the
+reorder buffer, or once RL + 1 - ``DUE_LEAD`` cycles have passed since the RD
+of its beat 0 left for the PHY, with ``DUE_LEAD`` = 6. ``xb_rd_complete`` is
+high when all eight beats of the head cell have arrived. With no head cell
+all three status bits are low, and ``xb_rd_odd`` gives the position of the
+next read.
 
 3.3 Configuration
 -----------------
@@ -458,10 +487,11 @@ C7   Read accepted in the cycle      Returns that write's cell, also when beats 
 C8   Read accepted in the same       Not supported, since the TM cannot know the
      cycle as the return of its      pointer yet. The returned data is undefined.
      pointer
-C9   Two reads of one pointer with   Both return the same cell, each in its own
-     no write between                order position.
-C10  Read of a pointer whose cell    Delivered in order with undefined data.
-     was never written
+C9   Two reads of one pointer with   Both return the same cell with the same
+     no write between                ``tm_rdN_ptr``, each in its own position of
+                                     its pseudo-channel's request order.
+C10  Read of a pointer whose cell    Delivered in its pseudo-channel's order
+     was never written               with undefined data.
 C11  Recycle of a pointer whose      TM error. The data of that read and of later
      read is outstanding (accepted,  cells at that pointer is undefined. Not
      last beat not yet delivered)    checked.
@@ -487,11 +517,10 @@ C17  An AXI4-Lite access during a    ``awready``, ``wready`` and ``arready`` sta
                                      access completes. A write of apply is
                                      applied after the reset, with the enable in
                                      force at 0.
-C18  Both read ports stalled, in     No beat is lost, reordered or moved to the
-     any pattern, also in mid-cell   other port. A cell waits only for its own
-                                     port and for beat 0 of the cell ahead of it,
-                                     so the oldest undelivered cell can always
-                                     finish.
+C18  Either or both read ports       No beat is lost, reordered or moved to the
+     stalled, in any pattern, also   other port. A stalled port stops only the
+     in mid-cell                     cells of its own two pseudo-channels, and
+                                     the other port's cells go on.
 C19  An AXI4-Lite read and write of  The read returns the old or the new value,
      one register accepted in the    which is free.
      same cycle

@@ -9,13 +9,14 @@ The read ordering and credit protocol and the scheduler's issue pipeline are
 checked by two explicit-state Murphi models in ``model/murphi``. They check
 ownership, data, order and progress at the smallest sizes at which requests
 collide. Each counterexample they gave has become a rule of the
-specification and a case of a testbench run.
+specification.
 
-``read_order.m`` is a message model. The traffic manager, the per-slice read
-queue, the request channel, the bank queues, the write buffer, the reorder
-ring and its physical slots, the gather and the two read ports each act on
-their own messages, and any message that arrives in a state that does not
-expect it stops the check with an error.
+``read_order.m`` is a message model. The traffic manager, the read request
+holding register, the per-slice read queues, the request channels, the bank
+queues, the write buffers, the reorder rings and their physical slots, the
+landing buffers and the two read ports each act on their own messages, and
+any message that arrives in a state that does not expect it stops the check
+with an error.
 
 ``sched_pipe.m`` steps one slice's scheduler one core cycle per rule. It holds
 the cell slots, the per-bank eligibility and the spacing flags that the RTL
@@ -29,21 +30,30 @@ core cycles.
 ``make model`` runs ``make -C model/murphi``. Each model is translated by
 rumur with four threads, compiled with ``cc -O2 -mcx16``, and run with a limit
 of 300 s. A run fails when the verifier reports an error, when it times out,
-or when rumur is not installed. Logs are written to ``build/model``. The
-pipeline model is run twice. ``sched_refresh`` is the same file with refresh
-steps enabled and at most two requests queued or in cell slots.
+or when rumur is not installed. Logs are written to ``build/model``.
 
-The results on the shared build machine are listed in the following table.
+Each model is run twice. ``read_ports`` is the read model with three slices
+on the two read ports (section 3.1), and it is translated with deadlock
+detection off, because a port that the TM has stopped can leave nothing to
+do. Its liveness properties check progress instead. ``sched_refresh`` is the
+pipeline model with refresh steps enabled and at most two requests queued or
+in cell slots.
+
+The results on the shared build machine, with four threads, are listed in
+the following table. The machine was running other jobs at a load of about
+10 on 15 cores, so the times are longer than on an idle machine, and
+``sched_refresh`` came within 6 s of the limit.
 
 ============== ============ ============ ========
 Model          States       Rules fired  Time (s)
 ============== ============ ============ ========
-read_order     3,485,248    14,621,640   85
-sched_pipe     228,515      4,159,098    10
-sched_refresh  2,090,334    47,172,132   120
+read_order     2,712,292    11,206,832   116
+read_ports     1,602,765    6,884,052    110
+sched_pipe     228,515      4,159,098    29
+sched_refresh  2,090,334    47,172,132   294
 ============== ============ ============ ========
 
-Most of the read model's time is spent proving its liveness property after
+About half of each read run is spent proving the liveness properties after
 the state space has been explored.
 
 3. Read ordering model
@@ -52,46 +62,78 @@ the state space has been explored.
 3.1 Size
 --------
 
-The model sizes are given in the following table.
+The read model is run at the two sizes given in the following table.
+``read_order`` has one slice and all the slice's request, write and drain
+rules. ``read_ports`` has two slices on ``tm_rd0`` and one on ``tm_rd1``,
+where cells of two pseudo-channels meet on one port and one port can stop.
 
-======================== ===== ===============================================
-Item                     Size  Note
-======================== ===== ===============================================
-Slices                   1
-Pointers                 4     P0 and P1 in bank 0, P2 and P3 in bank 1
-Bank queue depth         2
-Write-buffer slots       1
-Read ring (read credit)  4
-Physical reorder slots   2
-Gather slots             2     one whole cell each
-Per-slice read queue     1
-Beats per cell           2
-Batch threshold          1     for reads and for writes
-TM read ports            2
-======================== ===== ===============================================
+======================== ========== ========== ==================================
+Item                     read_order read_ports Note
+======================== ========== ========== ==================================
+Slices                   1          3          slices 0 and 1 on ``tm_rd0``,
+                                               slice 2 on ``tm_rd1``
+Pointers                 4          4          placement below
+Bank queue depth         2          2
+Write-buffer slots       1          1          ``read_ports``: writes land
+                                               when allocated
+Read ring (read credit)  4          2          even, for the order parity
+Physical reorder slots   2          2
+Read queue per slice     1          1
+Read holding register    1          1          shared by all slices
+Beats per cell           2          2
+Landing entries          1          1          per slice, fewer than the beats
+                                               of a cell (7 against 8)
+Port output register     1          1          one beat
+Reads outstanding        4          3          at most, at the TM
+Batch threshold          1          1          for reads and for writes
+TM read ports            2          2
+======================== ========== ========== ==================================
 
-P0 is row 0 and P1 is row 16 of bank 0, with the same cell index, so that the
-four low row bits of the two match. P2 and P3 are two cells of one row of
-bank 1. Four pointers are the fewest at which the reserve rule of section 3.2
-decides progress, because the drain serves the two oldest ring entries and a
-deadlock needs both physical slots held by reads behind them.
+In ``read_order``, P0 is row 0 and P1 is row 16 of bank 0, with the same
+cell index, so that the four low row bits of the two match. P2 and P3 are
+two cells of one row of bank 1. Four pointers are the fewest at which the
+reserve rule of section 3.2 decides progress, because a deadlock needs both
+physical slots held by reads behind the head cell. In ``read_ports``, P0 and
+P1 are in banks 0 and 1 of slice 0, so that a younger read of the slice can
+be activated first. P2 is in slice 1 and P3 in slice 2.
 
-Both TM read-port policies start from reset. In the first policy the TM
-drops either port's ``ready`` at any beat. In the second it also holds
-``tm_rd1_ready`` low while ``tm_rd0`` has a cell in progress (beat 0 sent and
-the last beat not yet sent).
+The TM may drop either port's ``ready`` for any number of steps, also in
+mid-cell. In ``read_ports`` it may also stop one port for good at any point,
+after which the progress properties cover only the slices of the other
+port.
 
 3.2 Protocol
 ------------
 
+A read request waits in the holding register until the read queue of its
+slice has room. It then takes its age and joins its slice's tag FIFO, which
+holds the pointer of every read of the slice not yet started on a port, in
+request order. The read queue sends it to the slice under a read credit and
+a bank credit, and only while no write to that slice is posted.
+
 A read takes the next ring entry when it enters the slice, and its bank-queue
 entry carries the ring index. It takes a physical slot from the free list
 when the scheduler activates it, and only while two slots are free, or one
-slot is free and it is the oldest read of the slice not yet activated. The
-drain sends the beats of the two oldest ring entries into gather slot
-``k mod 2``, where ``k`` is the read's place in the slice's read order. The
-physical slot returns when the cell's last beat is sent, and the read credit
-returns (``xb_rob_free``) in ring order.
+slot is free and it is the oldest read of the slice not yet activated. Its
+data falls due at any step after the activation, and at the latest when its
+first beat arrives from the PHY. In ``read_order`` only the first beat sets
+it, because nothing there reads it earlier. The beats arrive in order.
+
+The slice sends only its head cell, the oldest of its read order that has
+not been sent in full. A beat is sent once it has arrived and a landing
+credit is held, and it lands in the top's landing buffer in the same step.
+The last beat frees the physical slot and returns the read credit
+(``xb_rob_free``). The slice's status bits (order parity, due, complete)
+describe the head cell and are seen by the top in the step in which they
+change.
+
+A free port takes the older of its two slices' next cells, by age, once that
+cell's beat 0 has landed. The younger may go first only when it is complete
+and the older's data is not due. A next cell whose parity differs from the
+slice's status is taken as complete and due. A landed beat moves into the
+port's output register, which returns its landing credit, and the TM empties
+the register while its ``ready`` is high. The remaining beats of the cell
+follow on the same port before the next cell starts.
 
 A bank queue offers its oldest read and its oldest write. Neither may pass an
 older entry of the other direction to the same cell (row and cell in row).
@@ -101,8 +143,8 @@ activated and its own has none, or when it has started BATCH cells since the
 last switch. It may also switch early whenever the other direction waits,
 which stands for the slice's drain rules (a write batch ends when few
 activated reads are left to deliver, a read batch when the oldest read waits
-on a write to its own cell). An activation stands for the ACT, every column and the read
-data, because a bank holds one open cell and its next ACT waits for the
+on a write to its own cell). An activation stands for the ACT and every
+column, because a bank holds one open cell and its next ACT waits for the
 precharge.
 
 3.3 Checks
@@ -110,39 +152,68 @@ precharge.
 
 The properties are listed in the following table.
 
-========== ================================================================
-Property   Check
-========== ================================================================
-Ownership  A pointer is allocated only when free and read only after its
-           allocation. A physical reorder slot is held by at most one ring
-           entry, and by one exactly while that entry is activated and not
-           fully sent.
-Data       Every delivered beat carries the last write allocated to its
-           pointer. An allocation marks the memory stale until its write
-           lands, so a read that passes its write is seen.
-Order      The cell that starts on a port is the one at the head of the
-           order FIFO, on port n mod 2, after beat 0 of cell n-1. A beat in
-           a gather slot belongs to the cell that holds the slot.
-Credits    Bank, write-buffer, read and cell credits are each conserved and
-           never exceed their size. A ring entry given out while in use and
-           a credit returned to a full counter are errors.
-Progress   From every reachable state, a state with no read outstanding and
-           no write left in the top or in the slice can be reached.
-========== ================================================================
+=========== ===============================================================
+Property    Check
+=========== ===============================================================
+Ownership   A pointer is allocated only when free and read only after its
+            allocation. A physical reorder slot is held by at most one ring
+            entry, and by one exactly while that entry is activated and not
+            fully sent. A port holds only cells of its own two slices.
+Data        Every delivered beat carries the last write allocated to its
+            pointer. An allocation marks the memory stale until its write
+            lands, so a read that passes its write is seen.
+Order       The cell that starts on a port is the oldest accepted read of
+            its pseudo-channel, and its tag (``tm_rdN_ptr``) is that read's
+            pointer. The top's order parity of each slice equals the
+            slice's own, except while the port is in that slice's cell.
+Beats       The beats of a cell leave in order 0 to BEATS-1, on one port,
+            with no beat of another cell between them, and the last one
+            exactly once.
+Reservation A younger cell that starts ahead of an older one of the other
+            pseudo-channel of its port has all its beats in the slice, and
+            the older cell's data is not due. Both are read from the
+            slices' own state, not from the status bits.
+Credits     Bank, write-buffer, read and landing credits are each conserved
+            and never exceed their size. A ring entry given out while in
+            use, a beat sent with no landing entry and a credit returned to
+            a full counter are errors.
+Progress    From every reachable state, a state can be reached in which a
+            given read of a running port has been delivered, and one in
+            which no write to a given slice of a running port is left in
+            the top or in the slice. ``read_order`` also fails on a state
+            with no step that changes it.
+=========== ===============================================================
+
+Each read and each slice has its own progress property, because the verifier
+proves liveness mostly while it explores, and a state in which one read is
+done is reached far more often than one in which all are.
 
 3.4 Left out
 ------------
 
 The model does not cover the following, which the testbench covers instead.
 
-* Slice 1 and the joint allocation of both write ports. Order across slices
-  goes through the same order FIFO and ports, which the earlier one-deep
-  version of this model checked with two slices.
-* The free-list depth and the recycle register. A recycled pointer goes
-  straight to the free list.
-* The TM's read request enters the order FIFO at once, and the bank credit
-  returns with the activation. The top may always wait longer, so no
-  behaviour is lost. Cell credits still travel as separate messages.
+* Time. The status bits reach the top, and a sent beat lands, in the step in
+  which they change. Their two-cycle delay, DUE_LEAD and the depth of the
+  landing buffer only matter for the read latency bound of the interface
+  specification (section 1.4), which is not checked. The reservation
+  property checks the rule that the bound rests on.
+* The skid register of each port. A cell starts only when the port's output
+  register is empty, where the RTL can start it while the previous cell's
+  last beat waits there.
+* A landing credit returns to the slice in the step in which its beat leaves
+  the landing buffer, and the bank credit returns with the activation. A
+  slice and the top may always wait longer, so no behaviour is lost.
+* In ``read_ports``, writes land when allocated, at most three reads are
+  outstanding and the ring holds two reads. The collisions of writes with
+  reads are checked in ``read_order``, which has one slice and so no second
+  pseudo-channel on its port and no stall of a port for good.
+* Two reads of one pointer (collision C9) and reads of a pointer that was
+  never written (C10). The TM reads an allocated pointer once at a time.
+* The age counter and its wrap. Ages are kept as an order of the accepted
+  reads.
+* The joint allocation of both write ports, the free-list depth and the
+  recycle register. A recycled pointer goes straight to the free list.
 * The scheduler's read window, its preference for the two oldest reads and
   its age limit. Each only narrows the choice that the model leaves free.
 * Timing, refresh and the batch rule's view of banks in refresh, which
@@ -238,44 +309,83 @@ refresh owed and no command picked.
 ===========
 
 Each counterexample of ``read_order.m`` is reproduced by flipping one switch
-at the top of the file. S-1 needs tRRD set to 1 in the earlier pipeline.
+at the top of the file and running the model at the size given in the
+table. S-1 needs tRRD set to 1 in the earlier pipeline.
 
-===== ======================= ==============================================
-Item  Switch                  Counterexample
-===== ======================= ==============================================
-R-1   ``ROB_FREE_IN_ORDER``   Reads of P0 to P3 fill the ring. P0 and P1 are
-                              activated, beat 0 of P0 is sent and then all
-                              of P1, so P1's read credit returns at once.
-                              Port 0 takes beat 0 of P0 and port 1 delivers
-                              P1. The TM writes P1 again and reads it, and
-                              the read is given ring entry 0, which P0 still
-                              holds.
-R-2   ``REQUEST_BEFORE_DATA`` P0 is allocated. Its first beat reaches the
-                              slice before the write request, and no
-                              write-buffer slot is waiting for it.
-R-3   ``POSTED_WRITE_FIRST``  P0 is allocated and read at once. The read
-                              enters the slice while the write request is
-                              still posted, is activated first, and the TM
-                              receives the cell that was in P0 before the
-                              write.
-R-4   ``READ_RESERVE``        Reads of P0 and P1 (bank 0) and then of P2 and
-                              P3 (bank 1) enter the slice. P2 and P3 are
-                              activated first and take both physical slots.
-                              The two oldest ring entries have no slot, so
-                              nothing drains and nothing frees a slot.
-R-5   ``READ_PASSES_WRITE``   P0 is allocated and read at once. The write
-                              enters bank 0 and the read enters behind it.
-                              The read is activated before the write and
-                              returns the old cell.
-S-1   (tRRD 1)                A REFpb and an ACT to another bank issued one
-                              cycle apart against tRREFD of 3.
-===== ======================= ==============================================
+===== ======================= =========== ====================================
+Item  Switch                  Run         Counterexample
+===== ======================= =========== ====================================
+R-2   ``REQUEST_BEFORE_DATA`` read_order  P0 is allocated. Its first beat
+                                          reaches the slice before the write
+                                          request, and no write-buffer slot
+                                          is waiting for it.
+R-3   ``POSTED_WRITE_FIRST``  read_order  P3 is allocated and read at once.
+                                          The read enters the slice while
+                                          the write request is still posted,
+                                          is activated first, and the TM
+                                          receives the cell that was in P3
+                                          before the write.
+R-4   ``READ_RESERVE``        read_order  Reads of P2, P0, P1 and P3 enter
+                                          the slice in that order. P0 and P1
+                                          (bank 0) are activated first and
+                                          take both physical slots. The head
+                                          read P2 has no slot, so nothing
+                                          drains and nothing frees a slot.
+R-5   ``READ_PASSES_WRITE``   read_order  P0 is allocated and read at once.
+                                          The write enters bank 0 and the
+                                          read enters behind it. The read is
+                                          activated before the write and
+                                          returns the old cell.
+R-6   ``HEAD_ONLY``           read_ports  Reads of P0 and P1 (slice 0) are
+                                          accepted in that order. P1 is
+                                          activated first, its beat 0
+                                          arrives and is sent, and port 0
+                                          starts it under P0's tag.
+R-7   ``YOUNGER_COMPLETE``    read_ports  A read of P2 (slice 1) is accepted
+                                          and then one of P0 (slice 0). P2
+                                          is not yet due. P0 is activated
+                                          and its beat 0 arrives and lands,
+                                          and port 0 starts P0 while its
+                                          beat 1 is still at the PHY.
+R-8   ``YOUNGER_WAITS_DUE``   read_ports  A read of P2 is accepted and then
+                                          one of P0. Both are activated and
+                                          P2's data falls due. All of P0
+                                          arrives, its beat 0 lands, and
+                                          port 0 starts P0 ahead of P2.
+R-9   ``PORTS_INDEPENDENT``   read_ports  The TM stops ``tm_rd0`` for good.
+                                          Reads of P1 (slice 0), P2 (slice
+                                          1) and P3 (slice 2) are accepted
+                                          in that order. P1 starts on port 0
+                                          and fills its output register, so
+                                          P2 never starts, and P3 on port 1
+                                          waits for P2 in the block's order.
+                                          The liveness property of P3 fails.
+S-1   (tRRD 1)                sched_pipe  A REFpb and an ACT to another bank
+                                          issued one cycle apart against
+                                          tRREFD of 3.
+===== ======================= =========== ====================================
 
-With ``PARTIAL_ROW_MATCH`` set, P0 and P1 are treated as one cell. The model
-passed over 3,445,824 states in 141 s, so a false match only keeps
-arrival order. With three pointers (two in bank 0, one in bank 1) the model
-also passes without the reserve rule, because a read behind the two oldest
-can take at most one slot.
+``HEAD_ONLY`` also fails in ``read_order`` with the same kind of trace (P0 in
+bank 0 and P2 in bank 1). The reservation errors of R-7 and R-8 come from the
+slices' own state, so they also show that the status bits and the parity
+rule give the port choice what it needs. Two items of the earlier model were
+dropped with the gather slots and the global order FIFO. R-1
+(``ROB_FREE_IN_ORDER``) returned a read credit ahead of an older cell of the
+same slice, which cannot happen now that the slice sends only its head cell.
+The second TM policy held ``tm_rd1_ready`` while ``tm_rd0`` was in a cell,
+which the interface specification (section 1.4) no longer asks of the TM.
+
+With ``PARTIAL_ROW_MATCH`` set, P0 and P1 are treated as one cell. The
+``read_order`` run passed over 2,686,652 states in 254 s, so a false match
+only keeps arrival order.
+
+In both runs a port chooses only when neither of its slices has a cell in
+progress on it, and at that time the top's order parity of each slice
+equals the slice's own (section 3.3). At these sizes the rule that takes a
+differing parity as complete and due therefore never decides a choice. A
+slice cannot send a whole cell ahead of its start while the landing buffer
+holds fewer entries than a cell has beats, and the same holds for 7 entries
+against 8 beats.
 
 The pipeline model found no fault in the RTL's pick. Because the flags for
 the next cycle are computed from the current pick, S-1 is kept by the
@@ -292,19 +402,13 @@ slot chosen by ``col_first`` go with only its tRCD checked failed at once on
 tCCD_L, so the choice is reached.
 
 The rules that the specification takes from them, and the testbench case
-that repeats each one, are given in the following table.
+that repeats each one, are given in the following table. R-6 to R-9 are rules
+of the interface specification (sections 1.4 and 3.2). The read credit of
+each cell returns in ring order because the slice sends only its head cell.
 
 ===== ============================================== ========================
 Item  Rule of the specification                      Testbench run and case
 ===== ============================================== ========================
-R-1   The read credit (``xb_rob_free``) is returned   ``+test=backpressure``:
-      in ring order. A cell sent ahead of an older    ``tm_rd0_ready`` low after
-      one returns its credit one cycle after that     beat 0 of cell n, while
-      one.                                            cell n+1 from the same
-                                                      slice completes on
-                                                      ``tm_rd1``, then reads to
-                                                      that slice until the read
-                                                      credit is used up.
 R-2   A write request reaches the slice no later      ``+test=collide``: one
       than beat 0 of its cell. When both arrive in    write cell with its eight
       one cycle, beat 0 is written into the slot      beats back to back on an
@@ -330,6 +434,25 @@ R-5   No bank-queue entry passes an older entry of    ``+test=collide``: write
                                                       queued; then two
                                                       pointers whose rows
                                                       differ only above bit 3.
+R-6   A slice sends only its head cell, the oldest    Every run: order within
+      of its read order not yet sent in full.         each pseudo-channel and
+                                                      the tag of every beat;
+                                                      ``+test=race``: both
+                                                      slices of a port return
+                                                      their oldest cells at
+                                                      once.
+R-7   The younger cell of a port goes first only      ``+test=oldest_latency``:
+      when all its beats have arrived.                the latency assertion
+                                                      while a younger cell of
+                                                      the other pseudo-channel
+                                                      is ready or on the port.
+R-8   The younger cell of a port goes first only      ``+test=oldest_latency``,
+      while the older cell's data is not due.         as for R-7.
+R-9   A port starts its cells without regard to       ``+test=port_stall``: one
+      the other port, so a stalled port stops only    port held for hundreds
+      its own two pseudo-channels.                    of cycles while the
+                                                      other must keep
+                                                      delivering.
 ===== ============================================== ========================
 
 6. Decisions
@@ -342,14 +465,22 @@ specification.
 * The TM finishes every write cell that it has started without waiting for a
   read port. A write waiting for its beats holds its bank queue entry, so a
   TM that waits would stop the read ahead of it.
-* The TM reads an allocated pointer once, and recycles it only after the last
-  beat of that read.
-* The TM may hold ``tm_rd1_ready`` low only while ``tm_rd0`` has a cell in
-  progress. It may never wait for a cell on one port before accepting the
-  cell ahead of it on the other, because that cell cannot start first.
-* The reserve rule is needed because the drain serves only the two oldest
-  ring entries. A deadlock needs every physical slot held by reads behind
-  them.
+* The TM recycles a pointer only after the last beat of its outstanding
+  reads. The model reads a pointer once at a time (section 3.4).
+* The TM may hold either ``ready`` low for any time, also for good. The
+  block must then go on delivering the other port's cells, so each port
+  starts its cells by the ages of its own two pseudo-channels only. The TM
+  must not make one port's ``ready`` wait for a cell of the other port,
+  because the shared holding register can hold that cell's request behind
+  a request to the stalled port's slices.
+* The reserve rule is needed because the slice drains only its head cell. A
+  deadlock needs every physical slot held by reads behind the head.
+* A younger cell may take a port ahead of an older one of the other
+  pseudo-channel only when all its beats have arrived and the older cell's
+  data is not due. Otherwise the older cell can wait behind a cell whose
+  data is still at the PHY, or behind a whole cell that started after its
+  own data fell due, and the read latency bound of the interface
+  specification (section 1.4) is lost.
 * The bank queue compares only the four low row bits. The specification must
   allow that, since a match keeps arrival order.
 * The RTL activates a read only when it is fewer than 12 places behind the

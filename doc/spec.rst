@@ -54,45 +54,57 @@ The DRAM column of beat b of a cell is cell x 8 + b, five bits.
 
 The size lever is ``QUEUE_DEPTH``, the depth of each bank request queue
 (planned 4, accepted 3 to 5). The sizes at ``QUEUE_DEPTH`` 4 are given in the
-following table. The slice figure is from its synthesis and first placement,
-at a utilization of 55.7%. The top figure is its synthesized count, buffers
-and ties aside, as the sign-off size check counts it.
+following table, as synthesized counts, buffers and ties aside, as the
+sign-off size check counts them.
 
 ================  =========  ==============  ======  ============
 Level             Instances  Cells           Macros  Cell ceiling
 ================  =========  ==============  ======  ============
-``hbmc_slice``    4          25,246 each     8       50,000
-``hbmc_top`` own  1          56,662          4       32,000
-Whole block                  about 158,000   36
+``hbmc_slice``    4          24,795 each     8       50,000
+``hbmc_top`` own  1          45,968          4       32,000
+Whole block                  about 145,000   36
 ================  =========  ==============  ======  ============
 
-The top's own logic is far over the 16,000 cells of the first plan and over
-the ceiling of 32,000 cells in its limits (checked at 48,000). Its planned
-size is therefore the count of each unit synthesized alone (``make
-top-units``), which is given in the following table. The flat top is 624
-cells smaller than the sum of its units, because synthesis merges logic
-across their boundaries.
+The top's own logic is over the 16,000 cells of the first plan and over the
+ceiling of 32,000 cells in its limits, which its size check applies at
+48,000. Its planned size is therefore restated from the storage that it must
+hold and from the count of each unit synthesized alone (``make top-units``),
+which is given in the following table. The flat top is 340 cells smaller
+than the sum of its units, because synthesis merges logic across their
+boundaries.
 
 =======================================  ======  ========  ========
 Unit                                     Copies  Each      Cells
 =======================================  ======  ========  ========
-``hbmc_rd_gather``                       1       33,445    33,445
+``hbmc_rd_gather``                       1       22,467    22,467
 ``hbmc_freelist``                        4       2,542     10,168
 ``hbmc_wr_xbar``                         1       4,817     4,817
 ``hbmc_credit``                          1       3,940     3,940
 ``hbmc_alloc``                           1       3,245     3,245
 ``hbmc_axi_regs``                        1       1,671     1,671
-Sum of the units                                           57,286
-``hbmc_top`` flat                                          56,662
+Sum of the units                                           46,308
+``hbmc_top`` flat                                          45,968
 =======================================  ======  ========  ========
 
-Most of the excess is in the gather. Its two whole-cell slots per slice
-(section 3.2), which case S4 of the Design Review called for, are 16,384
-flip-flops, and their output selection onto two ports adds about 10,000
-cells. Delivery in order per pseudo-channel would remove the slots, but its
-best case did not meet the throughput target (section 5.4), so it was not
-built. The ceiling is therefore not met, and this is an open point
-(section 12).
+The gather holds no whole-cell slot. The beats and entries that it must
+hold are counted in the following table, and they are 12,000 of its
+flip-flops. The rest of the gather is the read-port and landing selection,
+about 4,500 cells, and the inverters that the kit's flip-flops need.
+
+=====================================  =========================  ==========
+Storage                                Count                      Flip-flops
+=====================================  =========================  ==========
+Landing entries                        4 slices x 7 beats x 256   7,168
+Strip stages                           4 slices x 2 x 256         2,048
+Port register and skid                 2 ports x 2 x 256          1,024
+Port pointer, register and skid        2 ports x 2 x 23           92
+Head status and pointer stages         4 slices x 2 x 24          192
+Request ages                           4 slices x 36 x 9          1,296
+=====================================  =========================  ==========
+
+With the gather restated from this count, the top's planned size is the
+46,308 cells of its units, which the synthesized count meets. The locked ceiling of
+32,000 cells stays, and it is an open point (section 12).
 
 Every macro is the kit's two-port ``fakeregfile_128x64`` (128 words of 64 bits,
 one read and one write port, bit write mask, 8.36 x 33.6 um, pins on the left
@@ -228,10 +240,11 @@ scheduling only when all eight beats are in the write buffer.
 --------
 
 A read request leaves its one-entry holding register for a per-slice read
-queue in the top (four entries), and the index of its slice is pushed onto the
-order FIFO (128 entries). From the read queue the request goes to its slice
-when its bank has a queue credit, the slice has a read credit and no write is
-posted to that slice in the same cycle. Each slice has 32 read credits
+queue in the top (four entries, ``READ_QUEUE``). It is numbered in the order
+of acceptance, and that number is its age, which is pushed onto an age FIFO
+of its slice (36 entries, ``READ_QUEUE`` + ``READ_CREDITS``). From the read queue the request goes to its slice when its
+bank has a queue credit, the slice has a read credit and no write is posted
+to that slice in the same cycle. Each slice has 32 read credits
 (``READ_CREDITS``), one for each read that has been sent to it and not yet
 fully sent back. A slice whose credits are all in use therefore never stops
 requests for the others.
@@ -239,22 +252,30 @@ requests for the others.
 The slice numbers each read in its own read order and keeps the reads in a
 ring of 64 entries in that order. A read takes one of the 16 reorder slots
 only when its cell is activated, and the returning beats are written into
-that slot. The slice drains cells in ring order, and it returns the read
-credit of each cell (``xb_rob_free``) in ring order as well. A cell that is
-sent ahead of an older one returns its credit in the cycle after the older
-one's, because the top may reuse a ring position as soon as it is credited.
+that slot. The slice sends one cell at a time, the oldest of its read order,
+each beat as soon as it has arrived and the slice holds a landing credit,
+and returns the read credit of each cell (``xb_rob_free``) when its last beat
+has been sent.
 
-The gather in the top holds two whole-cell slots per slice, selected by the
-parity of the cell's position in that slice's read order. The slice sends a
-beat of a cell only when the cell's gather slot is free, and it may interleave
-the beats of its two oldest undelivered cells, tagged with the slot bit. A
-slot is freed back to its slice when all eight beats have been read out to a
-TM port.
+The top holds seven landing entries for each slice (``LAND_DEPTH``), one per
+landing credit, and no whole-cell slot. Read port 0 serves slices 0 and 1,
+and read port 1 serves slices 2 and 3, so each port is a two-way merge above
+its own two slices and no read data crosses the middle of the strip. A port
+carries one cell at a time. When it is free it takes the older of its two
+slices' next cells once that cell's beat 0 has landed. The younger cell may
+go first only when all its beats have arrived in its slice and the older
+cell's data is not yet due, that is, until ``DUE_LEAD`` (6) cycles before the
+older cell's beat 0 reaches the PHY read-data port. The younger cell then
+leaves the port before the older one's beat 0 can land, so the latency bound
+of the oldest cell holds with no storage for a waiting cell. The slice
+keeps the pointer of each activated read with its reorder slot and reports
+its head cell's pointer in step with the beats, and the port sends it with
+every beat of the cell on ``tm_rdN_ptr``.
 
-Cell n of the request stream leaves on read port n mod 2, and no beat of a
-cell leaves before beat 0 of the cell ahead of it. Either port can read any
-slot. A stalled read port therefore stops only its own cell, and the oldest
-undelivered cell of the block can always finish.
+A stalled read port stops only the slices behind it. Their landing entries
+fill, their reorder slots stay taken, and their read credits run out, so
+requests for them wait in their read queues. The other port goes on until a
+request for a stalled slice reaches the holding register.
 
 A write request travels on the same channel as reads, ahead of its data, and
 a request never passes an older request of the other direction to the same
@@ -370,13 +391,14 @@ Ending a batch when its own requests run out keeps reads from waiting behind
 a full write batch, which matters because one late read holds back delivery
 for all slices.
 
-Two drain rules end a batch early while a request of the other direction
-waits. A write batch ends when fewer than six reads (``READ_LEAD``) that are
-older than the oldest read not yet activated remain to be sent from the
-slice. These are the reads already activated, and they cover the block's
-delivery while the bus turns around and the next read cells are fetched,
-about 120 cycles. A read batch ends when the oldest read not yet activated
-waits on a write to its own cell, because only a write batch can release it.
+A read batch also ends early while a write waits, when the oldest read not
+yet activated waits on a write to its own cell, because only a write batch
+can release it. A write batch has no such rule. Under delivery in one order
+across the block a write batch ended when fewer than six activated reads of
+the slice remained to be sent, since a slice that ran out of them held back
+every slice's delivery. With delivery per pseudo-channel a slice holds back
+only its own cells, and that rule only shortened the write batches (section
+5.4).
 
 4.3 Refresh
 -----------
@@ -464,9 +486,10 @@ The notes on the table are as follows.
   243.75 ns, and 207 is the largest value that does not exceed it.
 - tRAS is met through the auto-precharge, which the DRAM starts no earlier
   than tRAS after the ACT, and through tRC, which covers tRAS + tRP.
-- WL is 5 cycles and RL 24 cycles. WL sets the write-recovery timer only, and
-  RL sets only the hold-off after reset. RL is the latency of the bench's PHY
-  model. The slice does not depend on the PHY's read latency otherwise.
+- WL is 5 cycles and RL 24 cycles. WL sets the write-recovery timer only. RL
+  sets the hold-off after reset and the time at which a read cell's data
+  falls due (section 3.2), so it must equal the PHY's read latency. The
+  bench's PHY model returns data RL cycles after the RD.
 - The column window allows 15 columns in any 16 cycles, because the bus
   carries one burst every 1.25 ns.
 
@@ -527,8 +550,9 @@ and keeps the following contract with the slice.
   column command can be delayed by this queue.
 - Write data is sent WL tCK after its WR at the DRAM. The slice presents it
   with the WR command, in the same cycle.
-- Read data returns one beat per RD, in RD order, after the PHY's latency,
-  which can be any value from 8 to 40 core cycles.
+- Read data returns one beat per RD, in RD order, exactly RL core cycles
+  after the RD left the slice's port, where RL is the register of that name
+  (8 to 40). The top reserves its read ports by this latency (section 3.2).
 - The PHY initializes and trains the stack. The block issues no mode-register,
   calibration or all-bank refresh commands.
 
@@ -578,42 +602,33 @@ covered in section 5.2.
 
 Each slice must complete 0.05 reads per cycle with 16 reorder slots, so a
 slot may be held for 320 cycles on average, from the ACT of its cell until the
-cell has been delivered. A slot is held until all earlier cells of the whole
-block have been delivered. A read that waits behind a write batch or a
-refreshing bank holds back delivery for all slices. This is why batches end
-when their own requests run out, refresh prefers banks with no queued request,
-and reads are activated in a window of 12 behind the oldest read not yet
-activated.
+cell has been sent. A slot is held until all earlier cells of its own slice
+have been sent. A read that waits behind a write batch or a refreshing bank
+holds back the later cells of its slice, but no other slice. This is why a
+read batch ends when its own requests run out, refresh prefers banks with no
+queued request, and reads are activated in a window of 12 behind the oldest
+read not yet activated.
 
-The four slices together need 0.2 read cells per cycle. The two read ports
-carry one beat per cycle each, which is 0.25 cells per cycle, and the ports are
-80% busy at the target. At full rate a cell starts every 4 cycles,
-alternating between the ports.
+The four slices together need 0.2 read cells per cycle. Each read port serves
+two slices, so it must carry 0.1 cells or 0.8 beats per cycle, and it is 80%
+busy at the target. A port moves from one cell to the next with no idle cycle
+when the next cell's beat 0 has landed, which the landing entries allow
+while the port sends the cell ahead. The landing credit's round trip is six
+cycles: the top's credit register, the slice's input register, the reorder
+macro read, the slice's output register and the two strip stages. Seven
+entries therefore keep a slice's stream at one beat per cycle with one entry
+in hand.
 
-A gather slot is refilled only after its cell's last beat has left. The slot
-credit returns to the slice and the next cell's beat 0 comes back through the
-slice output register and the two strip stages, so beat 0 reaches the port
-about 7 cycles later than a back-to-back cell would. A slot is reused by its
-slice's next cell but one. When that cell is only two positions later in the
-block order, on the same port (probability 1/16 under random traffic), it
-starts about 7 cycles late. When it is three positions later (probability
-3/32), it starts about 3 cycles late. The expected loss is
-7/16 + 9/32 = 0.72 cycles per cell, so the ports deliver at most
-1 / 4.72 = 0.212 cells per cycle. This leaves about 6% over the target
-before any stall of the slices' own reads is counted. The workload run
-measures the combined effect.
-
-Two cells in a row from one slice (one pair in four) are delivered on both
-ports at once from their slots, which the slice has filled ahead. With a
-single stream per slice and no slots, such a pair would take 16 cycles instead
-of 8, and the time per pair of cells would rise from 8 to 10 cycles, which
-is exactly the target with no headroom.
+A port waits with an idle cycle only when the older of its two next cells is
+due and has not landed, or when the younger one is not complete. At most
+``DUE_LEAD`` + 7 cycles pass between the older cell falling due and its beat
+0 leaving the port.
 
 5.3 Read Latency
 ----------------
 
 The read path from the PHY read-data port to the TM read port takes at most 8
-cycles for the next in-order cell, from any slice. The exact rule and its
+cycles for the block's oldest undelivered cell, from any slice. The exact rule and its
 conditions are part of the read-port definition in the Ports and Registers
 document (section 1.4). The stages are listed in the following table, for a
 beat at the PHY port in cycle a.
@@ -627,13 +642,23 @@ a+3    reorder macro read                          slice
 a+4    slice read output register (``xb_rd_``)     slice
 a+5    strip stage 1                               top
 a+6    strip stage 2                               top
-a+7    gather slot                                 top
+a+7    landing entry                               top
 a+8    TM read port register                       top
 =====  ==========================================  ======
 
-A cell that is next in order may bypass the reorder macro, which the budget
-does not need. The two strip stages carry the distance from the farthest
-slice to the read ports.
+The two strip stages carry the distance from the slices to the landing
+entries and read ports above them.
+
+The oldest cell's port is kept free by the due time of section 3.2. For a
+beat 0 at the PHY port in cycle a, the slice sees the cell due in cycle
+a - 5 (RL + 1 - ``DUE_LEAD`` cycles after its RD), and the status reaches the
+port choice through four registers in cycle a - 1. A younger cell can
+therefore start no later than cycle a - 2. It is complete in its slice, and
+the credit loop of six cycles is shorter than its seven landing entries, so
+its eight beats leave the landing entries in cycles a - 2 to a + 5 and the
+port register by a + 6, while ``ready`` is high. Beat 0 of the oldest cell
+takes its landing entry in cycle a + 7 and leaves in cycle a + 8. The margin
+is one cycle, which the bound's condition on ``ready`` from a - 8 covers.
 
 5.4 Measured Throughput
 -----------------------
@@ -670,6 +695,7 @@ Design                                         Seeds 1 to 6                     
 ``BATCHWR`` 16, drain rules                    13.26 12.76 12.37 13.24 12.71 12.95    12.88
 ``BATCHWR`` 16, drain rules, rotating ties     12.27 12.27 12.43 12.35 12.19 12.05    12.26
 Batch tail order, owed refresh first           11.91 12.01 11.98 11.76 11.58 11.73    11.83
+Delivery per pseudo-channel, no write drain    11.33 11.46 11.42 11.27 11.28 11.50    11.38
 =============================================  =====================================  =======
 
 The project's simulator draws other random traffic from the same seeds. It
@@ -680,34 +706,24 @@ tie order in the allocator, slice 3 completed about 8% fewer cells than
 slice 0 (seed 1: 2,262 against 2,512), and with rotating ties the four
 slices are within 2% of each other.
 
-In these designs the read ports deliver two cells every 8 cycles while the
-oldest cell's data is in the gather, and the loss comes from cells whose data
-is not there when their turn comes. Such a cell waits in its slice as the
-oldest read not yet activated, behind a write batch, a write to its own cell,
-or another cell in its bank, while every slice's finished reads wait behind
-it. The drain rules shorten these waits but do not remove them. The 16
-reorder slots and 2 gather slots of a slice hold 18 cells, or 360 cycles of
-its share of delivery at 0.05 read cells per cycle, and about 90 cycles of
-each read's slot time pass between its ACT and its data. A write batch of 16
-cells with its turnaround and the fetch of the next read cells takes about
-230 cycles, so little margin is left for a read that also meets a busy bank
-or a write to its own cell. The read ports also lose
-about 0.65 cycles per cell to the refill of a gather slot (section 5.2), so
-at 0.2 read cells per cycle they have little left for stalls.
+In the first four designs the read ports delivered cells in one order
+across the block, and a cell whose data was late held back every slice's
+finished reads. A reorder slot was then held about 300 cycles, 207 of them
+after its cell's last beat.
 
-Delivery in order within each pseudo-channel would remove the coupling of
-the slices. Its best case was measured with the lone-slice bench, which
-drains each read at once and returns the gather slot in its shortest time
-(``make throughput-slice``, run T12). It gave 13.23 cycles per cell over
-seeds 1 to 6 (12.99 to 13.56), slower than a slice of the coupled top,
-because the write batch's end rule is met sooner when reads drain at once,
-so the bus turns more often, and more reads then meet a write to their own
-cell in the write buffer. The change was therefore not built.
+Delivery in order within each pseudo-channel (section 3.2) removes that
+coupling. Built as the first four designs' scheduler stood, it gave 12.04,
+because the write batch's drain rule, made for one order, ended 129 of 146
+write batches once the slice's own reads had drained. Without that rule
+batches grow from 9.6 to 13 cells, the bus turns 30% less often, and the
+figure is 11.38. The same rule removed from the design with one order gives
+13.40, so the rule served only that order. The measurement and its trace are
+recorded in run record R02, section 10.
 
-The slice throughput target is therefore open (section 12). The built top
-gives each slice 32 read credits, not the 64 of the last slice bench run, and
-the project's figure is the one that the top-level ``workload`` run will
-give.
+The target is still open (section 12). A reorder slot is now held about 220
+cycles, and 120 of them are spent waiting for older cells of the same slice,
+which the order within a pseudo-channel keeps. The largest class of idle
+column cycles is the turnaround after a write batch.
 
 6 Floorplan
 ===========
@@ -793,18 +809,18 @@ at the east, over the reorder lane. Its supply pins are on M6.
 
 The north strip holds the TM port logic, the allocator, credits, crossbar
 stages, gather and AXI4-Lite slave. Each crossbar and gather stage lies over
-the slice that it feeds. About 1,100 signals cross the middle of the strip,
-which is its busiest cut. East-west traffic uses M2, M4 and M6, which give
+the slice that it feeds. Each read port serves only the two slices below it,
+so its pins, landing entries and port registers stand over them and no read
+data crosses the middle of the strip, which leaves the write crossbar as the
+main traffic across it. East-west traffic uses M2, M4 and M6, which give
 64.2 tracks per um (pitches 36, 48 and 64 nm), or about 2,890 tracks across
-45 um. The crossing signals take 38% of them, and the rest is left for the
-cells' own wiring, rails and the escape of 2,848 slice pins. A free-list macro
-in the middle would leave 11.4 um of the strip, about 730 tracks, for the same
-signals. The four free-list macros therefore stand at the strip's two ends,
-over the outer halves of slices 0 and 3. The strip was planned for 30,000
-cells of 0.17 um^2 and its four macros, about 29% utilized. At the recount of
-56,662 cells (section 1.2), with the 16,384 gather-slot flip-flops at
-0.36 um^2 and the rest at 0.17 um^2, it is about 64% utilized. This is an
-estimate, and it is part of the open point on the top's size.
+45 um. A free-list macro in the middle would leave 11.4 um of the strip,
+about 730 tracks, for the crossing signals. The four free-list macros
+therefore stand at the strip's two ends, over the outer halves of slices 0
+and 3. The strip was planned for 30,000 cells of 0.17 um^2 and its four
+macros, about 29% utilized. The synthesized top of section 1.2 fills 35.9%
+of the strip and band at the floorplan (9,703 um^2 of cells, run L17),
+against 47.7% with the whole-cell slots (L16).
 
 The lowest 10.8 um of the strip (40 rows) carry the configuration bus and
 the crossbar's port data along the slices' pins, where all their sinks
@@ -1091,38 +1107,46 @@ checks on:
 
 The runs are listed in the following table. Together they take at most 40 s.
 
-=======================  =====================================================
-Run                      Content
-=======================  =====================================================
-``+test=workload``       sustained random traffic, even mix, default registers,
-                         refresh on, prints ``FIGURE slice_cycles_per_cell``
-``+test=reset_core``     core reset alone in mid-traffic with reads
-                         outstanding, and an access in the first cycle after
-``+test=reset_axi``      AXI reset alone in mid-traffic, and an access in the
-                         first cycle after
-``+test=backpressure``   random ``ready`` drops on both read ports, also in
-                         mid-cell, and one port held until the other's cell
-                         ends
-``+test=fill_order``     lists filled in counting order then full-rate
-                         writes, and one bank at a time then multi-cell
-                         packets on both ports
-``+test=collide``        the collision cases of the Ports and Registers
-                         document (section 5), and a read behind three
-                         writes in each bank queue during a read batch
-``+test=refresh``        refresh under load, reads forced onto refreshing
-                         banks, then idle slices at a TREFI of 100
-``+test=single``         single cells with gaps, lone cells per bank group,
-                         then lone cells with TCCDS at 130
-``+test=regs``           registers, unmapped addresses, apply and enable,
-                         counters, AXI access during core reset
-``+test=full``           full and empty free lists, bank queues, write buffer
-                         and reorder slots, the last reorder slot while the
-                         oldest read waits
-``+test=turnaround``     full-rate write burst then reads, and the reverse
-``+test=stress``         piled-up bank queues, packet rotation, lone cells,
-                         hot banks, refresh at a TREFI of 48 under load,
-                         the first ACT after enable
-=======================  =====================================================
+=========================  =====================================================
+Run                        Content
+=========================  =====================================================
+``+test=workload``         sustained random traffic, even mix, default registers,
+                           refresh on, prints ``FIGURE slice_cycles_per_cell``
+``+test=reset_core``       core reset alone in mid-traffic with reads
+                           outstanding, and an access in the first cycle after
+``+test=reset_axi``        AXI reset alone in mid-traffic, and an access in the
+                           first cycle after
+``+test=backpressure``     random ``ready`` drops on both read ports, also in
+                           mid-cell, the ports ready in turns, and one port
+                           pausing after each of its own cells
+``+test=fill_order``       lists filled in counting order then full-rate
+                           writes, and one bank at a time then multi-cell
+                           packets on both ports
+``+test=collide``          the collision cases of the Ports and Registers
+                           document (section 5), and a read behind three
+                           writes in each bank queue during a read batch
+``+test=refresh``          refresh under load, reads forced onto refreshing
+                           banks, then idle slices at a TREFI of 100
+``+test=single``           single cells with gaps, lone cells per bank group,
+                           then lone cells with TCCDS at 130
+``+test=regs``             registers, unmapped addresses, apply and enable,
+                           counters, AXI access during core reset
+``+test=full``             full and empty free lists, bank queues, write buffer
+                           and reorder slots, the last reorder slot while the
+                           oldest read waits
+``+test=turnaround``       full-rate write burst then reads, and the reverse
+``+test=stress``           piled-up bank queues, packet rotation, lone cells,
+                           hot banks, refresh at a TREFI of 48 under load,
+                           the first ACT after enable
+``+test=race``             both slices of a read port return their oldest
+                           cells in the same cycle while the port's ``ready``
+                           toggles
+``+test=oldest_latency``   the block's oldest cell returns while a younger cell
+                           of the other pseudo-channel of its port is ready or
+                           on the port, with the latency assertion applied
+``+test=port_stall``       one read port held for hundreds of cycles while the
+                           other keeps delivering, then the reverse
+=========================  =====================================================
 
 The workload keeps a stored population of at most 256 cells. The TM starts
 a write cell only while the cells started lead the reads chosen by fewer
@@ -1156,25 +1180,29 @@ shift simulation shifts a pattern through each chain in ``shift`` mode.
 The read ordering and credit protocol and the scheduler's issue pipeline are
 model-checked in Murphi (``make model``, outside CI). The message model
 (``model/murphi/read_order.m``) covers requests, credits, reorder slots,
-gather slots, the order FIFO and the recycle path at two slices and three
-pointers. The pipeline model (``model/murphi/sched_pipe.m``) follows the
+landing credits, the read ports' choice and the recycle path, at one slice
+(``read_order``) and at three slices on two ports (``read_ports``). The pipeline model (``model/murphi/sched_pipe.m``) follows the
 scheduler cycle by cycle with its eligibility tables and only the stalls and
 bypasses stated here. Both check ownership of pointers and slots, data, order
 and deadlock. Their sizes, results, decisions and what each leaves out are
 recorded in the Protocol Models document.
 
-The models found four cases, and each is now a rule of this specification
+The models found these cases, and each is now a rule of this specification
 and a case of a testbench run. They are listed in the following table.
 
 =====  ===================================================  ==============
 Case   Rule                                                 Section
 =====  ===================================================  ==============
-R-1    Read credits return in ring order                    3.2
 R-2    A write request reaches the slice no later than      3.1
        its first beat
 R-3    A posted write wins the slice request channel        3.1
 S-1    No row command in the cycle after a row command,     4.6
        whatever TRRD holds
+R-6    A slice sends only its head cell                     3.2
+R-7    A younger cell goes first only when complete         3.2
+R-8    A younger cell goes first only while the older       3.2
+       cell's data is not due
+R-9    A stalled read port stops only its own slices        3.2
 =====  ===================================================  ==============
 
 As recorded in the Protocol Models document, the pipeline model has the two
@@ -1217,19 +1245,15 @@ Read latency, next in-order cell     8 cycles or less
 The following points are not yet resolved.
 
 - The slice throughput is above its limit of 10 cycles per cell. The
-  top-level ``workload`` run gives 11.58 to 12.01 cycles per cell over six
-  seeds (section 5.4). Delivery in request order across the four slices
-  stalls on the oldest read of whichever slice has not yet fetched it, and
-  a pair of batches still costs about 60 cycles of turnaround and tail for
-  about 20 cells. Delivery in order per pseudo-channel was measured at
-  13.23 on a lone slice and not built.
-- The top's own logic is 56,662 cells against the size check's ceiling of
-  48,000 (section 1.2), mostly because of the gather-slot flip-flops and
-  their muxes.
-- The top's global route ends with 13 tracks over capacity after repair
-  on L16 (24 on L15, release 1.0), one track on each edge in the strip's
-  horizontal layers, bounded at 25, and its detailed routing ends with no
-  violation (section 6.3).
+  top-level ``workload`` run gives 11.27 to 11.50 cycles per cell over six
+  seeds with delivery per pseudo-channel (section 5.4). A reorder slot is
+  held about 220 cycles, mostly waiting for older cells of its own slice,
+  and the turnaround after a write batch is the largest class of idle
+  column cycles.
+- The top's own logic is 45,968 cells, within the size check's 48,000 but
+  over the 32,000 of its limits (section 1.2).
+- The top's global route ends with one track over capacity after repair on
+  L17 and none before it (13 on L16), bounded at 25 (section 6.3).
 - The slice budgets must be measured again on every new layout, because
   the top side of a group moved by up to 50 ps between two layouts of the
   same floorplan (section 6.5).

@@ -35,8 +35,8 @@ set north_pins {
   xb_req_valid xb_req_write xb_req_bg xb_req_bank xb_req_row xb_req_cell
   xb_bank_free xb_bank_free_id xb_wbuf_free
   rst_n scan_en scan_in clk scan_out
-  xb_cfg xb_rd_free xb_rob_free
-  xb_rd_valid xb_rd_slot xb_rd_data
+  xb_cfg xb_rd_credit xb_rob_free
+  xb_rd_odd xb_rd_tag xb_rd_due xb_rd_complete xb_rd_valid xb_rd_data
 }
 
 # South edge, west to east, in the PHY's bump order

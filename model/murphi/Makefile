@@ -8,7 +8,7 @@ CC         ?= cc
 THREADS    ?= 4
 TIME_LIMIT ?= 300
 BUILD      ?= ../../build/model
-MODELS     := read_order sched_pipe sched_refresh
+MODELS     := read_order read_ports sched_pipe sched_refresh
 
 .PHONY: all clean rumur-present $(addprefix run-,$(MODELS))
 .SECONDARY:
@@ -21,6 +21,20 @@ rumur-present:
 $(BUILD)/%.c: %.m | rumur-present
 	mkdir -p $(BUILD)
 	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
+
+# The port run of the read model has three slices on the two read ports.
+# A stalled port may leave the model with nothing to do, which is not a
+# fault, so deadlock detection is off and its liveness properties check
+# progress instead.
+$(BUILD)/read_ports.m: read_order.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  SLICES       : 1;/  SLICES       : 3;/' \
+	    -e 's/^  WRITES       : true;/  WRITES       : false;/' \
+	    -e 's/^  OUTSTANDING  : POINTERS;/  OUTSTANDING  : 3;/' \
+	    -e 's/^  READ_RING    : 4;/  READ_RING    : 2;/' $< > $@
+
+$(BUILD)/read_ports.c: $(BUILD)/read_ports.m | rumur-present
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off --output $@ $<
 
 # The refresh run of the pipeline model holds at most two requests.
 $(BUILD)/sched_refresh.m: sched_pipe.m
@@ -46,4 +60,4 @@ $(addprefix run-,$(MODELS)): run-%: $(BUILD)/% | rumur-present
 	echo "model $*: PASS"
 
 clean:
-	rm -f $(addprefix $(BUILD)/,$(MODELS) $(MODELS:=.c) $(MODELS:=.log) sched_refresh.m)
+	rm -f $(addprefix $(BUILD)/,$(MODELS) $(MODELS:=.c) $(MODELS:=.log) read_ports.m sched_refresh.m)

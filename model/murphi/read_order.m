@@ -1,12 +1,14 @@
 -- ============================================================================
 -- read_order.m
--- Read ordering, reorder slot and credit message model
+-- Read ordering, landing credits and read port model
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 const
+  -- The Makefile's read_ports run sets three slices, a ring of two, writes
+  -- that land at once and at most three reads outstanding.
   SLICES       : 1;
   BANKS        : 2;
   POINTERS     : 4;
@@ -16,11 +18,10 @@ const
   READ_RING    : 4;
   READ_QUEUE   : 1;
   BEATS        : 2;
+  LAND_DEPTH   : 1;
   BATCH        : 1;
-
-  -- Set to false to return the read credit as soon as a cell is sent, not
-  -- in ring order, which gives out a ring entry still in use.
-  ROB_FREE_IN_ORDER : true;
+  WRITES       : true;
+  OUTSTANDING  : POINTERS;
 
   -- Set to false to let beat 0 of a write reach the slice before its
   -- request, which is an unexpected message.
@@ -31,7 +32,7 @@ const
   POSTED_WRITE_FIRST : true;
 
   -- Set to false to activate a read whenever one reorder slot is free,
-  -- which deadlocks the in-order drain.
+  -- which deadlocks the drain of the head cell.
   READ_RESERVE : true;
 
   -- Set to true to let a read pass an older write to the same cell, which
@@ -41,21 +42,41 @@ const
   -- Set to true to compare only the low row bits, as the bank queue does.
   PARTIAL_ROW_MATCH : false;
 
+  -- Set to false to let the slice send any activated cell whose data has
+  -- arrived, which delivers a cell under another request's tag.
+  HEAD_ONLY : true;
+
+  -- Set to false to let the younger cell of a port start before all its
+  -- beats have arrived, which holds an older cell behind the PHY.
+  YOUNGER_COMPLETE : true;
+
+  -- Set to false to let the younger cell of a port start while the older
+  -- cell's data is due, which takes a port reserved for the older cell.
+  YOUNGER_WAITS_DUE : true;
+
+  -- Set to false to start cells in the block's request order across both
+  -- ports, so that a stalled port stops the other one (read_ports run).
+  PORTS_INDEPENDENT : true;
+
 type
   SliceId   : 0..SLICES-1;
+  SliceOpt  : 0..3;
   BankId    : 0..BANKS-1;
   Pointer   : 0..POINTERS-1;
+  OrderSize : 0..POINTERS;
   Data      : boolean;
   PortId    : 0..1;
-  GatherId  : 0..1;
   WbufId    : 0..WBUF_SLOTS-1;
   RobId     : 0..ROB_SLOTS-1;
   RingId    : 0..READ_RING-1;
   EntryId   : 0..QUEUE_DEPTH-1;
   BeatCount : 0..BEATS;
+  BeatId    : 0..BEATS-1;
+  LandId    : 0..LAND_DEPTH-1;
+  LandCount : 0..LAND_DEPTH;
 
   OwnerState : enum { TM_OWNED, TM_FREE, TM_WRITTEN, TM_READING };
-  TmPolicy   : enum { PORTS_INDEPENDENT, PORT1_WAITS_PORT0 };
+  TmPolicy   : enum { PORTS_FREE, PORT0_STALLED, PORT1_STALLED };
   RingState  : enum { RING_FREE, RING_WAIT, RING_ACTIVE, RING_DONE };
   WbufState  : enum { WBUF_FREE, WBUF_WAIT, WBUF_FULL };
 
@@ -86,40 +107,49 @@ type
   end;
 
   RingEntry : record
-    state  : RingState;
-    ptr    : Pointer;
-    gather : GatherId;
-    slot   : RobId;
+    state : RingState;
+    ptr   : Pointer;
+    slot  : RobId;
   end;
 
   RobSlot : record
-    busy  : boolean;
-    data  : Data;
-    sent  : BeatCount;
+    busy    : boolean;
+    data    : Data;
+    due     : boolean;
+    arrived : BeatCount;
+    sent    : BeatCount;
   end;
 
-  GatherSlot : record
-    beats : BeatCount;
-    data  : Data;
+  LandEntry : record
+    ptr  : Pointer;
+    beat : BeatId;
+    data : Data;
+  end;
+
+  Landing : record
+    count   : LandCount;
+    entries : array [LandId] of LandEntry;
+  end;
+
+  -- Accepted reads not yet started on a port, oldest first. Each slice's
+  -- tag FIFO is its own entries of this list, in the same order.
+  AgeList : record
+    count   : OrderSize;
+    entries : array [Pointer] of Pointer;
+  end;
+
+  PortOut : record
+    valid : boolean;
     ptr   : Pointer;
-  end;
-
-  OrderEntry : record
-    slice  : SliceId;
-    gather : GatherId;
-    ptr    : Pointer;
-  end;
-
-  OrderFifo : record
-    count   : 0..POINTERS;
-    entries : array [0..POINTERS-1] of OrderEntry;
+    last  : boolean;
   end;
 
   ReadPort : record
     active : boolean;
     slice  : SliceId;
-    gather : GatherId;
-    sent   : BeatCount;
+    ptr    : Pointer;
+    taken  : BeatCount;
+    out    : PortOut;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -134,17 +164,14 @@ var
   bank_credit  : array [SliceId] of array [BankId] of 0..QUEUE_DEPTH;
   wbuf_credit  : array [SliceId] of 0..WBUF_SLOTS;
   read_credit  : array [SliceId] of 0..READ_RING;
+  holding      : PointerReg;
   read_queue   : array [SliceId] of ReadQueue;
   posted_write : array [SliceId] of PointerReg;
   write_flight : array [SliceId] of boolean;
-  order        : OrderFifo;
-  order_gather : array [SliceId] of GatherId;
-  next_port    : PortId;
-  gather       : array [SliceId] of array [GatherId] of GatherSlot;
+  ages         : AgeList;
+  next_odd     : array [SliceId] of boolean;
+  landing      : array [SliceId] of Landing;
   port         : array [PortId] of ReadPort;
-
-  -- cell credit returns in flight
-  gather_free  : array [SliceId] of array [GatherId] of boolean;
 
   -- slices
   bank_queue   : array [SliceId] of array [BankId] of BankQueue;
@@ -152,9 +179,8 @@ var
   ring         : array [SliceId] of array [RingId] of RingEntry;
   ring_head    : array [SliceId] of RingId;
   ring_alloc   : array [SliceId] of RingId;
-  read_index   : array [SliceId] of GatherId;
   rob          : array [SliceId] of array [RobId] of RobSlot;
-  cell_credit  : array [SliceId] of array [GatherId] of boolean;
+  land_credit  : array [SliceId] of LandCount;
   batch_write  : array [SliceId] of boolean;
   batch_count  : array [SliceId] of 0..BATCH;
 
@@ -167,26 +193,33 @@ var
 -- Pointer map
 -- ----------------------------------------------------------------------------
 
--- Pointers 0 and 1 share bank 0 and pointers 2 and 3 share bank 1, so
--- that two reads can be activated ahead of the two oldest. Any further
--- pointer goes to slice 1.
+-- With one slice, pointers 0 and 1 share bank 0 and pointers 2 and 3 share
+-- bank 1, so that two reads can be activated ahead of the two oldest. With
+-- three slices, P0 and P1 are in banks 0 and 1 of slice 0, P2 is in slice
+-- 1 (port 0) and P3 in slice 2 (port 1).
 function slice_of(p : Pointer) : SliceId;
 begin
-  if p >= 4 then
+  if SLICES = 1 | p < 2 then
+    return 0;
+  end;
+  return p - 1;
+end;
+
+function bank_of(p : Pointer) : BankId;
+begin
+  if SLICES = 1 then
+    return (p % 4) / 2;
+  end;
+  if p = 1 then
     return 1;
   end;
   return 0;
 end;
 
-function bank_of(p : Pointer) : BankId;
-begin
-  return (p % 4) / 2;
-end;
-
 -- Pointer 1 lies in row 16, with the same cell index as pointer 0 in row 0.
 function row_of(p : Pointer) : 0..16;
 begin
-  if p % 4 = 1 then
+  if SLICES = 1 & p % 4 = 1 then
     return 16;
   end;
   return 0;
@@ -194,7 +227,7 @@ end;
 
 function cell_of(p : Pointer) : 0..1;
 begin
-  if p % 4 = 3 then
+  if SLICES = 1 & p % 4 = 3 then
     return 1;
   end;
   return 0;
@@ -209,6 +242,28 @@ begin
     return row_of(a) % 16 = row_of(b) % 16;
   end;
   return row_of(a) = row_of(b);
+end;
+
+function port_of(s : SliceId) : PortId;
+begin
+  return s / 2;
+end;
+
+function stalled(q : PortId) : boolean;
+begin
+  return (policy = PORT0_STALLED & q = 0) | (policy = PORT1_STALLED & q = 1);
+end;
+
+function reads_out() : OrderSize;
+var n : OrderSize;
+begin
+  n := 0;
+  for p : Pointer do
+    if owner[p] = TM_READING then
+      n := n + 1;
+    end;
+  endfor;
+  return n;
 end;
 
 function can_allocate(p : Pointer) : boolean;
@@ -251,7 +306,7 @@ end;
 procedure pop_read_queue(s : SliceId);
 begin
   for i := 0 to READ_QUEUE - 1 do
-    if i + 1 < READ_QUEUE then
+    if i + 1 < read_queue[s].count then
       read_queue[s].ptrs[i] := read_queue[s].ptrs[i + 1];
     end;
   endfor;
@@ -259,15 +314,30 @@ begin
   undefine read_queue[s].ptrs[read_queue[s].count];
 end;
 
-procedure pop_order();
+procedure pop_landing(s : SliceId);
 begin
-  for i := 0 to POINTERS - 1 do
-    if i + 1 < POINTERS then
-      order.entries[i] := order.entries[i + 1];
+  for i : LandId do
+    if i + 1 < landing[s].count then
+      landing[s].entries[i] := landing[s].entries[i + 1];
     end;
   endfor;
-  order.count := order.count - 1;
-  undefine order.entries[order.count];
+  landing[s].count := landing[s].count - 1;
+  undefine landing[s].entries[landing[s].count];
+  if land_credit[s] = LAND_DEPTH then
+    error "landing credit above its size";
+  end;
+  land_credit[s] := land_credit[s] + 1;
+end;
+
+procedure remove_age(k : Pointer);
+begin
+  for i : Pointer do
+    if i >= k & i + 1 < ages.count then
+      ages.entries[i] := ages.entries[i + 1];
+    end;
+  endfor;
+  ages.count := ages.count - 1;
+  undefine ages.entries[ages.count];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -350,22 +420,129 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Head status
+-- ----------------------------------------------------------------------------
+-- The model's status bits reach the top in the step in which they change.
+-- Their two-cycle delay is part of DUE_LEAD and of the landing depth.
+function head_active(s : SliceId) : boolean;
+begin
+  return ring[s][ring_head[s]].state = RING_ACTIVE;
+end;
+
+function head_odd(s : SliceId) : boolean;
+begin
+  return ring_head[s] % 2 = 1;
+end;
+
+function next_due(s : SliceId) : boolean;
+begin
+  if head_odd(s) != next_odd[s] then
+    return true;
+  end;
+  return head_active(s) & rob[s][ring[s][ring_head[s]].slot].due;
+end;
+
+function next_complete(s : SliceId) : boolean;
+begin
+  if head_odd(s) != next_odd[s] then
+    return true;
+  end;
+  return head_active(s) & rob[s][ring[s][ring_head[s]].slot].arrived = BEATS;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Port choice
+-- ----------------------------------------------------------------------------
+-- Place of a slice's oldest accepted cell in the age list, or POINTERS
+function head_age(s : SliceOpt) : OrderSize;
+begin
+  if s >= SLICES then
+    return POINTERS;
+  end;
+  for i : Pointer do
+    if i < ages.count then
+      if slice_of(ages.entries[i]) = s then
+        return i;
+      end;
+    end;
+  endfor;
+  return POINTERS;
+end;
+
+function land_any(s : SliceOpt) : boolean;
+begin
+  if s >= SLICES then
+    return false;
+  end;
+  return landing[s].count > 0;
+end;
+
+-- The older of the port's two next cells goes once its beat 0 has landed.
+-- The younger may go first when it is complete and the older is not due.
+-- Returns the slice to start, or SLICES.
+function start_slice(q : PortId) : SliceOpt;
+var older   : SliceOpt;
+    younger : SliceOpt;
+    ok      : boolean;
+begin
+  if head_age(2 * q) = POINTERS & head_age(2 * q + 1) = POINTERS then
+    return SLICES;
+  end;
+  if head_age(2 * q) < head_age(2 * q + 1) then
+    older := 2 * q;
+    younger := 2 * q + 1;
+  else
+    older := 2 * q + 1;
+    younger := 2 * q;
+  end;
+
+  if land_any(older) & (PORTS_INDEPENDENT | head_age(older) = 0) then
+    return older;
+  end;
+
+  if head_age(younger) = POINTERS | !land_any(younger) then
+    return SLICES;
+  end;
+  ok := PORTS_INDEPENDENT | head_age(younger) = 0;
+  if YOUNGER_COMPLETE & !next_complete(younger) then
+    ok := false;
+  end;
+  if YOUNGER_WAITS_DUE & next_due(older) then
+    ok := false;
+  end;
+  if ok then
+    return younger;
+  end;
+  return SLICES;
+end;
+
+-- Reorder slot of an activated read of p, or ROB_SLOTS
+function slot_of(s : SliceId; p : Pointer) : 0..ROB_SLOTS;
+begin
+  for i : RingId do
+    if ring[s][i].state = RING_ACTIVE & ring[s][i].ptr = p then
+      return ring[s][i].slot;
+    end;
+  endfor;
+  return ROB_SLOTS;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
-ruleset mode : TmPolicy do
 startstate "reset"
 begin
-  undefine policy;
-  policy := mode;
+  policy := PORTS_FREE;
 
   for p : Pointer do
     owner[p] := TM_OWNED;
     memory[p] := true;
   endfor;
 
-  undefine order;
-  order.count := 0;
-  next_port := 0;
+  undefine holding;
+  holding.valid := false;
+  undefine ages;
+  ages.count := 0;
 
   for s : SliceId do
     for b : BankId do
@@ -380,13 +557,10 @@ begin
     undefine posted_write[s];
     posted_write[s].valid := false;
     write_flight[s] := false;
-    order_gather[s] := 0;
-    for g : GatherId do
-      undefine gather[s][g];
-      gather[s][g].beats := 0;
-      gather_free[s][g] := false;
-      cell_credit[s][g] := true;
-    endfor;
+    next_odd[s] := false;
+    undefine landing[s];
+    landing[s].count := 0;
+    land_credit[s] := LAND_DEPTH;
     for w : WbufId do
       undefine wbuf[s][w];
       wbuf[s][w].state := WBUF_FREE;
@@ -401,7 +575,6 @@ begin
     endfor;
     ring_head[s] := 0;
     ring_alloc[s] := 0;
-    read_index[s] := 0;
     batch_write[s] := false;
     batch_count[s] := 0;
   endfor;
@@ -409,9 +582,9 @@ begin
   for q : PortId do
     undefine port[q];
     port[q].active := false;
+    port[q].out.valid := false;
   endfor;
 end;
-endruleset;
 
 -- ----------------------------------------------------------------------------
 -- Traffic manager
@@ -419,30 +592,20 @@ endruleset;
 ruleset p : Pointer do
 
   rule "tm recycles pointer"
-    owner[p] = TM_OWNED
+    WRITES & owner[p] = TM_OWNED
   ==>
   begin
     owner[p] := TM_FREE;
   end;
 
   rule "tm requests read"
-    owner[p] = TM_WRITTEN & read_queue[slice_of(p)].count < READ_QUEUE
+    (owner[p] = TM_WRITTEN | !WRITES & owner[p] = TM_OWNED) & !holding.valid
+    & reads_out() < OUTSTANDING
   ==>
-  var s : SliceId;
-      n : 0..POINTERS;
   begin
-    s := slice_of(p);
     owner[p] := TM_READING;
-
-    n := order.count;
-    order.entries[n].slice := s;
-    order.entries[n].gather := order_gather[s];
-    order.entries[n].ptr := p;
-    order.count := n + 1;
-    order_gather[s] := 1 - order_gather[s];
-
-    read_queue[s].ptrs[read_queue[s].count] := p;
-    read_queue[s].count := read_queue[s].count + 1;
+    holding.valid := true;
+    holding.ptr := p;
   end;
 
   -- Allocation of a write cell returns the pointer to the TM, posts the
@@ -469,6 +632,43 @@ ruleset p : Pointer do
   end;
 
 endruleset;
+
+-- The TM may hold either ready low for any time. Here it also stops one
+-- port for good at any point. With one slice only port 0 carries cells.
+ruleset q : PortId do
+  rule "tm stops port for good"
+    SLICES > 1 & policy = PORTS_FREE
+  ==>
+  begin
+    if q = 0 then
+      policy := PORT0_STALLED;
+    else
+      policy := PORT1_STALLED;
+    end;
+  end;
+endruleset;
+
+-- ----------------------------------------------------------------------------
+-- Read request holding register
+-- ----------------------------------------------------------------------------
+-- The request takes its age here and joins its slice's tag FIFO.
+rule "read request accepted"
+  holding.valid & read_queue[slice_of(holding.ptr)].count < READ_QUEUE
+==>
+var p : Pointer;
+    s : SliceId;
+begin
+  p := holding.ptr;
+  s := slice_of(p);
+  read_queue[s].ptrs[read_queue[s].count] := p;
+  read_queue[s].count := read_queue[s].count + 1;
+
+  ages.entries[ages.count] := p;
+  ages.count := ages.count + 1;
+
+  undefine holding;
+  holding.valid := false;
+end;
 
 -- ----------------------------------------------------------------------------
 -- Request channel to each slice
@@ -521,9 +721,7 @@ ruleset s : SliceId do
     end;
     ring[s][i].state := RING_WAIT;
     ring[s][i].ptr := p;
-    ring[s][i].gather := read_index[s];
     ring_alloc[s] := (i + 1) % READ_RING;
-    read_index[s] := 1 - read_index[s];
     push_bank(s, bank_of(p), false, p, i);
   end;
 
@@ -549,11 +747,12 @@ ruleset s : SliceId do
 endruleset;
 
 -- ----------------------------------------------------------------------------
--- Slice scheduler and PHY
+-- Slice scheduler
 -- ----------------------------------------------------------------------------
 
 -- An activation stands for the ACT and all columns of the cell, because a
--- bank holds one open cell and its next cell waits for the precharge.
+-- bank holds one open cell and its next cell waits for the precharge. The
+-- read data comes later, one beat at a time.
 ruleset s : SliceId; b : BankId; write : boolean do
   rule "cell activated"
     batch_write[s] = write
@@ -597,6 +796,8 @@ ruleset s : SliceId; b : BankId; write : boolean do
       end;
       rob[s][r].busy := true;
       rob[s][r].data := memory[e.ptr];
+      rob[s][r].due := false;
+      rob[s][r].arrived := 0;
       rob[s][r].sent := 0;
       ring[s][e.tag].state := RING_ACTIVE;
       ring[s][e.tag].slot := r;
@@ -615,134 +816,182 @@ ruleset s : SliceId; b : BankId; write : boolean do
 endruleset;
 
 -- ----------------------------------------------------------------------------
--- Reorder drain into the gather
+-- PHY read data
 -- ----------------------------------------------------------------------------
 
--- The slice interleaves the two oldest ring entries. Beat 0 of a cell needs
--- the cell credit of its gather slot, the parity of its read order. The
--- parity is kept in the entry, so that the ring size need not be even.
-ruleset s : SliceId; k : 0..1 do
-  rule "reorder beat sent"
-    ring[s][(ring_head[s] + k) % READ_RING].state = RING_ACTIVE
-    & (rob[s][ring[s][(ring_head[s] + k) % READ_RING].slot].sent > 0
-       | cell_credit[s][ring[s][(ring_head[s] + k) % READ_RING].gather])
+-- A cell's data falls due some time after its RD and at the latest with
+-- its first beat. The beats arrive in order. With one slice nothing reads
+-- the due bit before beat 0 arrives, so only the beat sets it.
+ruleset s : SliceId; r : RobId do
+  rule "read data due"
+    SLICES > 1 & rob[s][r].busy & !rob[s][r].due
   ==>
-  var i : RingId;
-      r : RobId;
-      g : GatherId;
   begin
-    i := (ring_head[s] + k) % READ_RING;
-    r := ring[s][i].slot;
-    g := ring[s][i].gather;
+    rob[s][r].due := true;
+  end;
 
-    if rob[s][r].sent = 0 then
-      cell_credit[s][g] := false;
-      if gather[s][g].beats != 0 then
-        error "cell sent into a gather slot that is in use";
-      end;
-      gather[s][g].data := rob[s][r].data;
-      gather[s][g].ptr := ring[s][i].ptr;
-    end;
-    if gather[s][g].ptr != ring[s][i].ptr then
-      error "beat of another cell in a gather slot";
-    end;
-    gather[s][g].beats := gather[s][g].beats + 1;
-    rob[s][r].sent := rob[s][r].sent + 1;
-
-    -- last beat returns the reorder slot at once and the read credit in
-    -- ring order
-    if rob[s][r].sent = BEATS then
-      undefine rob[s][r];
-      rob[s][r].busy := false;
-      if ROB_FREE_IN_ORDER then
-        undefine ring[s][i];
-        ring[s][i].state := RING_DONE;
-        while ring[s][ring_head[s]].state = RING_DONE do
-          ring[s][ring_head[s]].state := RING_FREE;
-          read_credit[s] := read_credit[s] + 1;
-          ring_head[s] := (ring_head[s] + 1) % READ_RING;
-        endwhile;
-      else
-        undefine ring[s][i];
-        ring[s][i].state := RING_FREE;
-        read_credit[s] := read_credit[s] + 1;
-        while ring[s][ring_head[s]].state = RING_FREE & ring_head[s] != ring_alloc[s] do
-          ring_head[s] := (ring_head[s] + 1) % READ_RING;
-        endwhile;
-      end;
-    end;
+  rule "read beat arrives"
+    rob[s][r].busy & rob[s][r].arrived < BEATS
+  ==>
+  begin
+    rob[s][r].arrived := rob[s][r].arrived + 1;
+    rob[s][r].due := true;
   end;
 endruleset;
 
 -- ----------------------------------------------------------------------------
--- Credit returns
+-- Reorder drain into the landing buffer
 -- ----------------------------------------------------------------------------
-ruleset s : SliceId; g : GatherId do
-  rule "cell credit returns"
-    gather_free[s][g]
+
+-- The slice sends its head cell, one beat per landing credit. A beat
+-- reaches the landing buffer in the step in which it is sent. The last
+-- beat frees the reorder slot and returns the read credit. A cell sent
+-- ahead of the head (HEAD_ONLY false) stays RING_DONE until the head
+-- passes it.
+ruleset s : SliceId; i : RingId do
+  rule "reorder beat sent"
+    (!HEAD_ONLY | i = ring_head[s])
+    & ring[s][i].state = RING_ACTIVE
+    & rob[s][ring[s][i].slot].sent < rob[s][ring[s][i].slot].arrived
+    & land_credit[s] > 0
   ==>
+  var r : RobId;
+      n : LandCount;
   begin
-    if cell_credit[s][g] then
-      error "cell credit returned twice";
+    r := ring[s][i].slot;
+    land_credit[s] := land_credit[s] - 1;
+
+    n := landing[s].count;
+    if n = LAND_DEPTH then
+      error "beat sent with no free landing entry";
     end;
-    gather_free[s][g] := false;
-    cell_credit[s][g] := true;
+    landing[s].entries[n].ptr := ring[s][i].ptr;
+    landing[s].entries[n].beat := rob[s][r].sent;
+    landing[s].entries[n].data := rob[s][r].data;
+    landing[s].count := n + 1;
+    rob[s][r].sent := rob[s][r].sent + 1;
+
+    if rob[s][r].sent = BEATS then
+      undefine rob[s][r];
+      rob[s][r].busy := false;
+      undefine ring[s][i];
+      ring[s][i].state := RING_DONE;
+      if read_credit[s] = READ_RING then
+        error "read credit above its size";
+      end;
+      read_credit[s] := read_credit[s] + 1;
+      while ring[s][ring_head[s]].state = RING_DONE do
+        ring[s][ring_head[s]].state := RING_FREE;
+        ring_head[s] := (ring_head[s] + 1) % READ_RING;
+      endwhile;
+    end;
   end;
 endruleset;
 
 -- ----------------------------------------------------------------------------
 -- TM read ports
 -- ----------------------------------------------------------------------------
-
--- Beat 0 of cell n may leave only on port n mod 2 and only after beat 0 of
--- cell n-1. The second TM policy holds port 1 while port 0 is in a cell.
+-- Port q serves slices 2q and 2q+1. A landed beat moves to the port's
+-- output register, which the TM empties when its ready is high. A stalled
+-- port's ready stays low.
 ruleset q : PortId do
-  rule "tm accepts beat"
-    (policy = PORTS_INDEPENDENT | q = 0 | !port[0].active)
-    & (port[q].active
-       -> gather[port[q].slice][port[q].gather].beats > port[q].sent)
-    & (!port[q].active
-       -> (order.count > 0
-           & next_port = q
-           & gather[order.entries[0].slice][order.entries[0].gather].beats > 0))
+  rule "port starts cell"
+    !port[q].active & !port[q].out.valid & start_slice(q) != SLICES
   ==>
   var s : SliceId;
-      g : GatherId;
+      k : OrderSize;
       p : Pointer;
+      o : SliceOpt;
+      r : 0..ROB_SLOTS;
   begin
-    if !port[q].active then
-      s := order.entries[0].slice;
-      g := order.entries[0].gather;
-      if gather[s][g].ptr != order.entries[0].ptr then
-        error "cell delivered out of request order";
+    s := start_slice(q);
+    k := head_age(s);
+    p := ages.entries[k];
+
+    -- Reservation, from the slices' own state
+    o := 4 * q + 1 - s;
+    if head_age(o) < k then
+      r := slot_of(o, ages.entries[head_age(o)]);
+      if r != ROB_SLOTS then
+        if rob[o][r].due then
+          error "younger cell took a port reserved for a due older cell";
+        end;
       end;
-      pop_order();
-      next_port := 1 - next_port;
-      port[q].active := true;
-      port[q].slice := s;
-      port[q].gather := g;
-      port[q].sent := 0;
+      r := slot_of(s, p);
+      if r != ROB_SLOTS then
+        if rob[s][r].arrived != BEATS then
+          error "younger cell took the port before all its beats arrived";
+        end;
+      end;
     end;
 
-    s := port[q].slice;
-    g := port[q].gather;
-    p := gather[s][g].ptr;
-    if !gather[s][g].data then
+    if landing[s].entries[0].ptr != p then
+      error "cell delivered under another request's tag";
+    end;
+    if landing[s].entries[0].beat != 0 then
+      error "cell started without its beat 0";
+    end;
+    if !landing[s].entries[0].data then
       error "read returned data other than the last write";
     end;
-    port[q].sent := port[q].sent + 1;
+    pop_landing(s);
+    remove_age(k);
+    next_odd[s] := !next_odd[s];
 
-    if port[q].sent = BEATS then
+    port[q].active := true;
+    port[q].slice := s;
+    port[q].ptr := p;
+    port[q].taken := 1;
+    port[q].out.valid := true;
+    port[q].out.ptr := p;
+    port[q].out.last := BEATS = 1;
+  end;
+
+  rule "port takes beat"
+    port[q].active & !port[q].out.valid
+    & landing[port[q].slice].count > 0
+  ==>
+  var s : SliceId;
+      p : Pointer;
+  begin
+    s := port[q].slice;
+    p := port[q].ptr;
+    if landing[s].entries[0].ptr != p then
+      error "beat of another cell inside a cell on the port";
+    end;
+    if landing[s].entries[0].beat != port[q].taken then
+      error "beat lost, repeated or out of order";
+    end;
+    if !landing[s].entries[0].data then
+      error "read returned data other than the last write";
+    end;
+    pop_landing(s);
+    port[q].taken := port[q].taken + 1;
+    port[q].out.valid := true;
+    port[q].out.ptr := p;
+    port[q].out.last := port[q].taken = BEATS;
+    if port[q].taken = BEATS then
+      undefine port[q].slice;
+      undefine port[q].ptr;
+      undefine port[q].taken;
+      port[q].active := false;
+    end;
+  end;
+
+  rule "tm accepts beat"
+    port[q].out.valid & !stalled(q)
+  ==>
+  var p : Pointer;
+  begin
+    p := port[q].out.ptr;
+    if port[q].out.last then
       if owner[p] != TM_READING then
         error "delivered pointer was not being read";
       end;
       owner[p] := TM_OWNED;
-      undefine gather[s][g];
-      gather[s][g].beats := 0;
-      gather_free[s][g] := true;
-      undefine port[q];
-      port[q].active := false;
     end;
+    undefine port[q].out;
+    port[q].out.valid := false;
   end;
 endruleset;
 
@@ -760,6 +1009,17 @@ invariant "reorder slot held by exactly one active read"
           -> ring[s][i].slot != ring[s][j].slot
       endforall endforall
   endforall endforall;
+
+invariant "port holds only its own slices' cells"
+  forall q : PortId do
+    port[q].active -> port_of(port[q].slice) = q
+  endforall;
+
+invariant "slice order and top order agree"
+  forall s : SliceId do
+    head_odd(s) = next_odd[s]
+    | (port[port_of(s)].active & port[port_of(s)].slice = s)
+  endforall;
 
 -- ----------------------------------------------------------------------------
 -- Credits
@@ -798,7 +1058,7 @@ var n : 0..READ_RING;
 begin
   n := 0;
   for i : RingId do
-    if ring[s][i].state != RING_FREE then
+    if ring[s][i].state = RING_WAIT | ring[s][i].state = RING_ACTIVE then
       n := n + 1;
     end;
   endfor;
@@ -816,23 +1076,35 @@ invariant "read credits conserved"
     read_credit[s] + ring_use(s) = READ_RING
   endforall;
 
-invariant "cell credit held in exactly one place"
-  forall s : SliceId do forall g : GatherId do
-    (cell_credit[s][g] ? 1 : 0) + (gather_free[s][g] ? 1 : 0)
-      + (gather[s][g].beats > 0 | exists i : RingId do
-           ring[s][i].state = RING_ACTIVE & ring[s][i].gather = g
-           & rob[s][ring[s][i].slot].sent > 0 endexists ? 1 : 0)
-      = 1
-  endforall endforall;
+invariant "landing credits conserved"
+  forall s : SliceId do
+    land_credit[s] + landing[s].count = LAND_DEPTH
+  endforall;
 
 -- ----------------------------------------------------------------------------
 -- Progress
 -- ----------------------------------------------------------------------------
--- One combined property, because each liveness property costs a pass
--- over the whole state graph.
-liveness "every accepted read is delivered and every write lands"
-  forall p : Pointer do owner[p] != TM_READING endforall
-  & forall s : SliceId do
-      !posted_write[s].valid & !write_flight[s]
-      & forall b : BankId do bank_queue[s][b].count = 0 endforall
-    endforall;
+-- Each read and each slice's writes have their own property, because a
+-- state in which one of them is done is found far more often than one in
+-- which all are, and the verifier proves liveness mostly while exploring.
+-- A stalled port's slices are left out.
+function running(s : SliceId) : boolean;
+begin
+  return !stalled(port_of(s));
+end;
+
+ruleset p : Pointer do
+  liveness "every read of a running port is delivered"
+    owner[p] != TM_READING | !running(slice_of(p));
+endruleset;
+
+ruleset s : SliceId do
+  liveness "every write to a running port's slice lands"
+    !running(s)
+    | (!posted_write[s].valid & !write_flight[s]
+       & forall b : BankId do
+           !exists i : EntryId do
+             i < bank_queue[s][b].count & bank_queue[s][b].entries[i].write
+           endexists
+         endforall);
+endruleset;

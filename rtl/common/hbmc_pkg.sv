@@ -18,6 +18,9 @@ package hbmc_pkg;
   localparam int WBUF_SLOTS   = 16;
   localparam int ROB_SLOTS    = 16;
   localparam int READ_CREDITS = 32;
+  localparam int READ_QUEUE   = 4;
+  localparam int LAND_DEPTH   = 7;
+  localparam int DUE_LEAD     = 6;
   localparam int LIST_DEPTH   = 16;
   localparam int QUEUE_DEPTH  = 4;
   localparam int SCAN_TOP     = 12;
@@ -31,6 +34,7 @@ package hbmc_pkg;
   localparam int PTR_BANK_LSB = 4;
   localparam int PTR_ROW_LSB  = 6;
   localparam int PTR_CELL_LSB = 21;
+  localparam int TAG_BITS     = 23;
 
   // --------------------------------------------------------------------------
   // Row commands

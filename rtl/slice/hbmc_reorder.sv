@@ -1,11 +1,13 @@
 // ============================================================================
 // hbmc_reorder.sv
-// Read reorder buffer with in-order cell drain
+// Read reorder buffer, cells drained one at a time in read order
 // ============================================================================
 
 module hbmc_reorder #(
-  parameter int SLOTS = 16,
-  parameter int RING  = 64
+  parameter int SLOTS      = 16,
+  parameter int RING       = 64,
+  parameter int LAND_DEPTH = hbmc_pkg::LAND_DEPTH,
+  parameter int DUE_LEAD   = hbmc_pkg::DUE_LEAD
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,20 +18,27 @@ module hbmc_reorder #(
 
   input  logic         activate,
   input  logic [5:0]   activate_index,
+  input  logic [20:0]  activate_tag,
   output logic [3:0]   activate_slot,
   output logic         slot_return,
-  output logic [5:0]   drain_index,
+
+  input  logic         issue,
+  input  logic [3:0]   issue_slot,
+  input  logic [7:0]   rl,
 
   input  logic         beat_valid,
   input  logic [3:0]   beat_slot,
   input  logic [2:0]   beat_idx,
   input  logic [255:0] beat_data,
 
-  input  logic [1:0]   rd_free,
+  input  logic         land_credit,
 
   output logic         xb_rd_valid,
-  output logic         xb_rd_slot,
   output logic [255:0] xb_rd_data,
+  output logic         xb_rd_odd,
+  output logic [20:0]  xb_rd_tag,
+  output logic         xb_rd_due,
+  output logic         xb_rd_complete,
   output logic         rob_free_pulse
 );
 
@@ -119,17 +128,70 @@ module hbmc_reorder #(
   end
 
   // --------------------------------------------------------------------------
+  // Pointer of each slot's cell
+  // --------------------------------------------------------------------------
+  logic [20:0] slot_tag [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (activate) begin
+      slot_tag[activate_slot] <= activate_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Data due
+  // --------------------------------------------------------------------------
+  // Each slot stamps the cycle in which the RD of its beat 0 is issued. The
+  // top reserves its read port for an older cell once that cell's data is
+  // due, DUE_LEAD cycles before beat 0 reaches the PHY read-data port. The
+  // issue is seen two cycles before the RD reaches the PHY port.
+  logic [7:0]       now;
+  logic [7:0]       due_after;
+  logic [SLOTS-1:0] issued;
+  logic [7:0]       issue_stamp [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now       <= '0;
+      due_after <= '0;
+    end else begin
+      now       <= now + 8'd1;
+      due_after <= (rl + 8'd3 > 8'(DUE_LEAD)) ? (rl + 8'd3 - 8'(DUE_LEAD)) : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (issue && (issue_slot == 4'(slot))) begin
+          issued[slot] <= 1'b1;
+        end else if (slot_release[slot]) begin
+          issued[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (issue && (issue_slot == 4'(slot))) begin
+        issue_stamp[slot] <= now;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Drain selection
   // --------------------------------------------------------------------------
-  // Only the two oldest cells (head and second) may send. Each sends its
-  // beats in order while it holds the credit of its gather slot, and the
-  // head wins when both are ready. Their arrived bits are kept in separate
-  // registers so that the macro read address is a few gates from a flop.
+  // Only the head cell sends, one beat a cycle while the top has a landing
+  // entry for it. The next cell is tracked in its own registers so that the
+  // macro read address stays a few gates from a flop.
   logic [BEATS-1:0] arrived [SLOTS];
   logic [5:0]       head_index;
   logic [5:0]       second_index;
   logic [5:0]       third_index;
-  logic [5:0]       fourth_index;
   logic             head_active;
   logic             second_active;
   logic [BEATS-1:0] head_arrived;
@@ -137,39 +199,24 @@ module hbmc_reorder #(
   logic [3:0]       head_slot;
   logic [3:0]       second_slot;
   logic [2:0]       head_beat;
-  logic [2:0]       second_beat;
-  logic             second_done;
-  logic [1:0]       credit;
-  logic             head_ready;
-  logic             second_ready;
-  logic             send_second;
-  logic             head_last;
-  logic             second_last;
+  logic [3:0]       credit;
+  logic             credit_ok;
   logic             send;
+  logic             head_last;
   logic [6:0]       read_addr;
 
-  assign drain_index  = head_index;
   assign second_index = head_index + 6'd1;
   assign third_index  = head_index + 6'd2;
-  assign fourth_index = head_index + 6'd3;
 
-  assign head_ready   = head_active && head_arrived[head_beat] && credit[head_index[0]];
-  assign second_ready = second_active && second_arrived[second_beat] && credit[second_index[0]]
-                        && !second_done;
-
-  assign send         = head_ready || second_ready;
-  assign send_second  = second_ready && !head_ready;
-  assign head_last    = head_ready && (head_beat == 3'd7);
-  assign second_last  = send_second && (second_beat == 3'd7);
-  assign read_addr    = head_ready ? {head_slot, head_beat} : {second_slot, second_beat};
+  assign credit_ok = (credit != '0) || land_credit;
+  assign send      = head_active && head_arrived[head_beat] && credit_ok;
+  assign head_last = send && (head_beat == 3'd7);
+  assign read_addr = {head_slot, head_beat};
 
   always_comb begin
     slot_release = '0;
     if (head_last) begin
       slot_release[head_slot] = 1'b1;
-    end
-    if (second_last) begin
-      slot_release[second_slot] = 1'b1;
     end
   end
 
@@ -177,9 +224,6 @@ module hbmc_reorder #(
     ring_clear = '0;
     if (head_last) begin
       ring_clear[head_index] = 1'b1;
-      if (second_done) begin
-        ring_clear[second_index] = 1'b1;
-      end
     end
   end
 
@@ -222,45 +266,27 @@ module hbmc_reorder #(
   logic             third_active;
   logic [3:0]       third_slot;
   logic [BEATS-1:0] third_arrived;
-  logic             fourth_active;
-  logic [3:0]       fourth_slot;
-  logic [BEATS-1:0] fourth_arrived;
   logic             head_found;
   logic             second_found;
   logic             third_found;
-  logic             fourth_found;
 
   assign head_found   = activate && (activate_index == head_index);
   assign second_found = activate && (activate_index == second_index);
   assign third_found  = activate && (activate_index == third_index);
-  assign fourth_found = activate && (activate_index == fourth_index);
 
   always_comb begin
-    third_active   = ring_active[third_index];
-    third_slot     = ring_slot[third_index];
-    third_arrived  = third_active ? arrived_next[third_slot] : '0;
-    fourth_active  = ring_active[fourth_index];
-    fourth_slot    = ring_slot[fourth_index];
-    fourth_arrived = fourth_active ? arrived_next[fourth_slot] : '0;
+    third_active  = ring_active[third_index];
+    third_slot    = ring_slot[third_index];
+    third_arrived = third_active ? arrived_next[third_slot] : '0;
     if (third_found) begin
       third_active = 1'b1;
       third_slot   = activate_slot;
-    end
-    if (fourth_found) begin
-      fourth_active = 1'b1;
-      fourth_slot   = activate_slot;
     end
   end
 
   // --------------------------------------------------------------------------
   // Cell state
   // --------------------------------------------------------------------------
-  // A second cell that finishes first stays in place until the head
-  // finishes, then both leave together. Its credit pulse waits one cycle
-  // behind the head's (free_pending), because the top may reuse a ring
-  // index as soon as it is credited and the head still holds its own.
-  logic free_pending;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_index     <= '0;
@@ -269,35 +295,24 @@ module hbmc_reorder #(
       head_slot      <= '0;
       second_slot    <= '0;
       head_beat      <= '0;
-      second_beat    <= '0;
-      second_done    <= 1'b0;
       head_arrived   <= '0;
       second_arrived <= '0;
-      free_pending   <= 1'b0;
       rob_free_pulse <= 1'b0;
     end else begin
 
       // Head
       if (head_last) begin
-        if (second_done) begin
-          head_index   <= third_index;
-          head_active  <= third_active;
-          head_slot    <= third_slot;
-          head_beat    <= '0;
-          head_arrived <= third_arrived;
-        end else begin
-          head_index   <= second_index;
-          head_active  <= second_active || second_found;
-          head_slot    <= second_found ? activate_slot : second_slot;
-          head_beat    <= second_beat;
-          head_arrived <= second_active ? (second_arrived | arrival[second_slot]) : '0;
-        end
+        head_index   <= second_index;
+        head_active  <= second_active || second_found;
+        head_slot    <= second_found ? activate_slot : second_slot;
+        head_beat    <= '0;
+        head_arrived <= second_active ? (second_arrived | arrival[second_slot]) : '0;
       end else begin
         if (head_found) begin
           head_active <= 1'b1;
           head_slot   <= activate_slot;
         end
-        if (head_ready) begin
+        if (send) begin
           head_beat <= head_beat + 3'd1;
         end
         if (head_active) begin
@@ -307,59 +322,73 @@ module hbmc_reorder #(
 
       // Second
       if (head_last) begin
-        second_beat <= '0;
-        second_done <= 1'b0;
-        if (second_done) begin
-          second_active  <= fourth_active;
-          second_slot    <= fourth_slot;
-          second_arrived <= fourth_arrived;
-        end else begin
-          second_active  <= third_active;
-          second_slot    <= third_slot;
-          second_arrived <= third_arrived;
-        end
+        second_active  <= third_active;
+        second_slot    <= third_slot;
+        second_arrived <= third_arrived;
       end else begin
         if (second_found) begin
           second_active <= 1'b1;
           second_slot   <= activate_slot;
         end
-        if (send_second) begin
-          second_beat <= second_beat + 3'd1;
-          second_done <= second_last;
-        end
-        if (second_last) begin
-          second_arrived <= '0;
-        end else if (second_active) begin
+        if (second_active) begin
           second_arrived <= second_arrived | arrival[second_slot];
         end
       end
 
-      free_pending   <= head_last && second_done;
-      rob_free_pulse <= head_last || free_pending;
+      rob_free_pulse <= head_last;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Gather slot credits
+  // Landing credits
   // --------------------------------------------------------------------------
-  logic [1:0] credit_taken;
-
-  always_comb begin
-    credit_taken = '0;
-    if (head_last) begin
-      credit_taken[head_index[0]] = 1'b1;
-    end
-    if (second_last) begin
-      credit_taken[second_index[0]] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 4'(LAND_DEPTH);
+    end else begin
+      credit <= credit + 4'(land_credit) - 4'(send);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Head status
+  // --------------------------------------------------------------------------
+  // The status of each cycle describes the head before that cycle's send and
+  // follows the same two registers as the beat, so that the top sees it in
+  // step with the beats.
+  logic head_due;
+  logic head_complete;
+  logic        status_odd;
+  logic [20:0] status_tag;
+  logic        status_due;
+  logic        status_complete;
+
+  assign head_due      = head_active && ((head_arrived != '0)
+                         || (issued[head_slot] && (8'(now - issue_stamp[head_slot]) >= due_after)));
+  assign head_complete = head_active && (head_arrived == '1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 2'b11;
+      status_odd      <= 1'b0;
+      status_due      <= 1'b0;
+      status_complete <= 1'b0;
+      xb_rd_odd       <= 1'b0;
+      xb_rd_due       <= 1'b0;
+      xb_rd_complete  <= 1'b0;
     end else begin
-      credit <= (credit & ~credit_taken) | rd_free;
+      status_odd      <= head_index[0];
+      status_due      <= head_due;
+      status_complete <= head_complete;
+      xb_rd_odd       <= status_odd;
+      xb_rd_due       <= status_due;
+      xb_rd_complete  <= status_complete;
     end
+  end
+
+  // The pointer is meaningful only while the head is active
+  always_ff @(posedge clk) begin
+    status_tag <= slot_tag[head_slot];
+    xb_rd_tag  <= status_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -386,19 +415,14 @@ module hbmc_reorder #(
   // Output registers
   // --------------------------------------------------------------------------
   logic read_valid;
-  logic read_gather_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid       <= 1'b0;
-      read_gather_slot <= 1'b0;
-      xb_rd_valid      <= 1'b0;
-      xb_rd_slot       <= 1'b0;
+      read_valid  <= 1'b0;
+      xb_rd_valid <= 1'b0;
     end else begin
-      read_valid       <= send;
-      read_gather_slot <= head_ready ? head_index[0] : second_index[0];
-      xb_rd_valid      <= read_valid;
-      xb_rd_slot       <= read_gather_slot;
+      read_valid  <= send;
+      xb_rd_valid <= read_valid;
     end
   end
 

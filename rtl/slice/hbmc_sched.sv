@@ -22,7 +22,6 @@ module hbmc_sched (
   input  logic [5:0]   pop_tag,
 
   output logic         read_activate,
-  input  logic [5:0]   drain_index,
   input  logic [3:0]   read_slot,
   input  logic         read_slot_return,
 
@@ -760,18 +759,12 @@ module hbmc_sched (
   // --------------------------------------------------------------------------
   // Batches
   // --------------------------------------------------------------------------
-  // Cells leave the block in request order, so a slice whose activated reads
-  // are nearly all delivered soon holds up every slice. A write batch
-  // therefore ends when fewer than READ_LEAD reads of the slice older than
-  // read_base are still to be delivered, and a read batch ends when the
-  // oldest read waits on a write to its own cell.
-  localparam int READ_LEAD = 6;
-
+  // A read batch ends early when the oldest read not yet activated waits on
+  // a write to its own cell, since only a write batch can release it.
   logic       own_waiting;
   logic       other_waiting;
   logic [7:0] batch_limit;
   logic       batch_switch;
-  logic [5:0] read_lead;
   logic       drain_urgent;
 
   // A batch stays open while a head of its direction waits for a bank that
@@ -780,8 +773,7 @@ module hbmc_sched (
                                      : ((waiting_read & ~bank_refreshing) != '0);
   assign other_waiting = write_batch ? (waiting_read != '0) : (waiting_write != '0);
   assign batch_limit   = write_batch ? cfg.batch_wr : cfg.batch_rd;
-  assign read_lead     = read_base - drain_index;
-  assign drain_urgent  = write_batch ? (read_lead < 6'(READ_LEAD)) : oldest_blocked;
+  assign drain_urgent  = !write_batch && oldest_blocked;
   assign batch_switch  = !leftover && other_waiting
                          && (!own_waiting || (batch_started >= batch_limit) || drain_urgent);
 

@@ -20,15 +20,18 @@ module hbmc_slice #(
   input  logic [1:0]   xb_req_cell,
   input  logic         xb_wr_valid,
   input  logic [255:0] xb_wr_data,
-  input  logic [1:0]   xb_rd_free,
+  input  logic         xb_rd_credit,
   input  logic [164:0] xb_cfg,
   output logic         xb_bank_free,
   output logic [3:0]   xb_bank_free_id,
   output logic         xb_wbuf_free,
   output logic         xb_rob_free,
   output logic         xb_rd_valid,
-  output logic         xb_rd_slot,
   output logic [255:0] xb_rd_data,
+  output logic         xb_rd_odd,
+  output logic [20:0]  xb_rd_tag,
+  output logic         xb_rd_due,
+  output logic         xb_rd_complete,
 
   output logic         dfi_row_valid,
   output logic [1:0]   dfi_row_cmd,
@@ -66,7 +69,7 @@ module hbmc_slice #(
   logic [1:0]          req_cell;
   logic                wr_valid;
   logic [255:0]        wr_data;
-  logic [1:0]          rd_free;
+  logic                rd_credit;
   hbmc_pkg::cfg_t      cfg;
 
   always_ff @(posedge clk) begin
@@ -78,7 +81,7 @@ module hbmc_slice #(
     req_cell  <= xb_req_cell;
     wr_valid  <= xb_wr_valid;
     wr_data   <= xb_wr_data;
-    rd_free   <= xb_rd_free;
+    rd_credit <= xb_rd_credit;
     cfg       <= hbmc_pkg::cfg_t'(xb_cfg);
   end
 
@@ -89,7 +92,6 @@ module hbmc_slice #(
   logic [3:0]  wbuf_alloc_slot;
   logic        rob_alloc;
   logic [5:0]  rob_alloc_index;
-  logic [5:0]  rob_drain_index;
 
   assign wbuf_alloc = req_valid && req_write;
   assign rob_alloc  = req_valid && !req_write;
@@ -203,7 +205,6 @@ module hbmc_slice #(
     .pop_cell         (pop_cell),
     .pop_tag          (pop_tag),
     .read_activate    (read_activate),
-    .drain_index      (rob_drain_index),
     .read_slot        (read_slot),
     .read_slot_return (read_slot_return),
     .slot_full        (slot_full),
@@ -302,6 +303,11 @@ module hbmc_slice #(
     .rd_outstanding   (unused_rd_outstanding)
   );
 
+  // RD of a cell's beat 0, the start of its data's due time
+  logic read_issue;
+
+  assign read_issue = col_valid && !col_write && (col_addr[2:0] == 3'd0);
+
   // --------------------------------------------------------------------------
   // Read reorder buffer
   // --------------------------------------------------------------------------
@@ -315,15 +321,21 @@ module hbmc_slice #(
     .activate_index (pop_tag),
     .activate_slot  (read_slot),
     .slot_return    (read_slot_return),
-    .drain_index    (rob_drain_index),
     .beat_valid     (beat_valid),
     .beat_slot      (beat_slot),
     .beat_idx       (beat_idx),
     .beat_data      (beat_data),
-    .rd_free        (rd_free),
+    .activate_tag   ({pop_cell, pop_row, pop_bank[1:0], pop_bank[3:2]}),
+    .issue          (read_issue),
+    .issue_slot     (col_slot),
+    .rl             (cfg.rl),
+    .land_credit    (rd_credit),
     .xb_rd_valid    (xb_rd_valid),
-    .xb_rd_slot     (xb_rd_slot),
     .xb_rd_data     (xb_rd_data),
+    .xb_rd_odd      (xb_rd_odd),
+    .xb_rd_tag      (xb_rd_tag),
+    .xb_rd_due      (xb_rd_due),
+    .xb_rd_complete (xb_rd_complete),
     .rob_free_pulse (xb_rob_free)
   );
 

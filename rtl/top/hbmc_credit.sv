@@ -44,7 +44,7 @@ module hbmc_credit #(
   localparam int CELL_BITS   = hbmc_pkg::CELL_BITS;
   localparam int WBUF_SLOTS  = hbmc_pkg::WBUF_SLOTS;
   localparam int READ_CREDITS = hbmc_pkg::READ_CREDITS;
-  localparam int READ_DEPTH  = 4;
+  localparam int READ_DEPTH  = hbmc_pkg::READ_QUEUE;
   localparam int READ_BITS   = 4 + ROW_BITS + CELL_BITS;
 
   // --------------------------------------------------------------------------

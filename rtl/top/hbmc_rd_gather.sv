@@ -1,6 +1,6 @@
 // ============================================================================
 // hbmc_rd_gather.sv
-// Read requests, cell order and read port gather
+// Read requests, landing buffers and read ports
 // ============================================================================
 
 module hbmc_rd_gather
@@ -24,42 +24,45 @@ module hbmc_rd_gather
   input  logic                               rd_req_ready,
 
   input  logic [NUM_SLICES-1:0]              xb_rd_valid,
-  input  logic [NUM_SLICES-1:0]              xb_rd_slot,
   input  logic [NUM_SLICES*BEAT_BITS-1:0]    xb_rd_data,
-  output logic [2*NUM_SLICES-1:0]            xb_rd_free,
+  input  logic [NUM_SLICES-1:0]              xb_rd_odd,
+  input  logic [NUM_SLICES*(TAG_BITS-2)-1:0] xb_rd_tag,
+  input  logic [NUM_SLICES-1:0]              xb_rd_due,
+  input  logic [NUM_SLICES-1:0]              xb_rd_complete,
+  output logic [NUM_SLICES-1:0]              xb_rd_credit,
 
   output logic                               tm_rd0_valid,
   output logic [BEAT_BITS-1:0]               tm_rd0_data,
   output logic                               tm_rd0_last,
+  output logic [TAG_BITS-1:0]                tm_rd0_ptr,
   input  logic                               tm_rd0_ready,
 
   output logic                               tm_rd1_valid,
   output logic [BEAT_BITS-1:0]               tm_rd1_data,
   output logic                               tm_rd1_last,
+  output logic [TAG_BITS-1:0]                tm_rd1_ptr,
   input  logic                               tm_rd1_ready,
 
   output logic                               evt_rreq,
   output logic [1:0]                         evt_rd_cell
 );
 
-  localparam int PORTS       = 2;
-  localparam int SLOTS       = 2 * NUM_SLICES;
-  localparam int ORDER_DEPTH = 128;
-  localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
-  localparam int HELD_BITS   = PTR_CELL_LSB + CELL_BITS;
+  localparam int PORTS      = 2;
+  localparam int AGE_BITS   = 9;
+  localparam int SLICE_TAG  = TAG_BITS - 2;
+  localparam int AGE_DEPTH  = READ_CREDITS + READ_QUEUE;
 
   // ==========================================================================
   // Read request holding register
   // ==========================================================================
   logic                       request_full;
   logic                       request_ready_q;
-  logic [HELD_BITS-1:0]       request_ptr;
-  logic [1:0]                 request_slice;
+  logic [TAG_BITS-1:0]        request_ptr;
   logic                       request_clk;
   logic                       request_push;
   logic                       request_accept;
   logic                       request_full_next;
-  logic                       order_room;
+  logic [AGE_BITS-1:0]        request_age;
 
   assign request_push      = tm_rreq_valid & request_ready_q;
   assign request_accept    = rd_req_valid & rd_req_ready;
@@ -72,83 +75,110 @@ module hbmc_rd_gather
     .gated_clk (request_clk)
   );
 
-  // request_slice is a copy of the slice field that feeds only the order
-  // FIFO, so the request port keeps a light load. It must not be merged in
-  // synthesis.
   always_ff @(posedge request_clk) begin
-    request_ptr   <= tm_rreq_ptr[HELD_BITS-1:0];
-    request_slice <= tm_rreq_ptr[PTR_PC_LSB +: 2];
+    request_ptr <= tm_rreq_ptr[TAG_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_full    <= 1'b0;
       request_ready_q <= 1'b0;
+      request_age     <= '0;
       evt_rreq        <= 1'b0;
     end else begin
       request_full    <= request_full_next;
       request_ready_q <= ~request_full_next;
+      request_age     <= request_age + AGE_BITS'(request_accept);
       evt_rreq        <= request_accept;
     end
   end
 
   assign tm_rreq_ready = request_ready_q;
-  assign rd_req_valid  = request_full & order_room;
+  assign rd_req_valid  = request_full;
   assign rd_req_slice  = request_ptr[PTR_PC_LSB +: 2];
   assign rd_req_bank   = {request_ptr[PTR_BG_LSB +: 2], request_ptr[PTR_BANK_LSB +: 2]};
   assign rd_req_row    = request_ptr[PTR_ROW_LSB +: ROW_BITS];
   assign rd_req_cell   = request_ptr[PTR_CELL_LSB +: CELL_BITS];
 
   // ==========================================================================
-  // Order FIFO
+  // Request ages of each slice
   // ==========================================================================
-  // The room flag is registered from the count one cycle old, so it keeps
-  // two entries in hand.
-  logic [1:0]                 order_slice [ORDER_DEPTH];
-  logic [ORDER_BITS:0]        order_write_index;
-  logic [ORDER_BITS:0]        order_read_index;
-  logic [ORDER_BITS:0]        order_used;
-  logic                       order_any;
-  logic                       order_pop;
-  logic [1:0]                 order_head;
+  // A slice returns its cells in the order of its requests, so a FIFO per
+  // slice gives each cell its age. It holds every read of the slice that has
+  // not started on its port: at most the read queue and the read credits.
+  // The oldest entry is kept in registers so that the port choice reads
+  // flops.
+  logic [NUM_SLICES-1:0]      age_pop;
+  logic [NUM_SLICES-1:0]      head_valid;
+  logic [AGE_BITS-1:0]        head_age [NUM_SLICES];
 
-  assign order_head = order_slice[order_read_index[ORDER_BITS-1:0]];
-  assign order_used = order_write_index - order_read_index;
-  assign order_any  = (order_write_index != order_read_index);
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_age
+    localparam int INDEX_BITS = $clog2(AGE_DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (request_accept) begin
-      order_slice[order_write_index[ORDER_BITS-1:0]] <= request_slice;
+    logic [AGE_BITS-1:0]      entry [AGE_DEPTH];
+    logic [INDEX_BITS-1:0]    write_index;
+    logic [INDEX_BITS-1:0]    read_index;
+    logic [INDEX_BITS:0]      count;
+    logic                     push;
+    logic                     head_load;
+    logic                     store;
+    logic                     load;
+
+    assign push      = request_accept & (rd_req_slice == 2'(s));
+    assign head_load = ~head_valid[s] | age_pop[s];
+    assign load      = head_load & (count != '0);
+    assign store     = push & ~(head_load & (count == '0));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[s] <= 1'b0;
+        write_index   <= '0;
+        read_index    <= '0;
+        count         <= '0;
+      end else begin
+        if (head_load) begin
+          head_valid[s] <= (count != '0) | push;
+        end
+        if (store) begin
+          write_index <= (write_index == INDEX_BITS'(AGE_DEPTH - 1)) ? '0 : write_index + 1'b1;
+        end
+        if (load) begin
+          read_index <= (read_index == INDEX_BITS'(AGE_DEPTH - 1)) ? '0 : read_index + 1'b1;
+        end
+        count <= count + (INDEX_BITS+1)'(store) - (INDEX_BITS+1)'(load);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_write_index <= '0;
-      order_read_index  <= '0;
-      order_room        <= 1'b0;
-    end else begin
-      if (request_accept) begin
-        order_write_index <= order_write_index + 1'b1;
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        head_age[s] <= (count != '0) ? entry[read_index] : request_age;
       end
-      if (order_pop) begin
-        order_read_index <= order_read_index + 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (store) begin
+        entry[write_index] <= request_age;
       end
-      order_room <= (order_used < (ORDER_BITS+1)'(ORDER_DEPTH - 2));
     end
   end
 
   // ==========================================================================
   // Slice read pipeline, two stages
   // ==========================================================================
-  // The kit's flip-flops have only an inverted output. Stage 2 and the port
-  // registers hold the complement, so the slot and port data need no
-  // inverter per bit.
+  // The head status moves with the beats, so the port choice sees it in step
+  // with the landed beats. The kit's flip-flops have only an inverted
+  // output, so stage 2 and the landing entries hold the complement.
   logic [NUM_SLICES-1:0]      stage_1_valid;
-  logic [NUM_SLICES-1:0]      stage_1_slot;
   logic [NUM_SLICES-1:0]      stage_2_valid;
-  logic [NUM_SLICES-1:0]      stage_2_slot;
-  logic [BEAT_BITS-1:0]       stage_2_data [NUM_SLICES];
+  logic [NUM_SLICES-1:0]      stage_1_odd;
+  logic [NUM_SLICES-1:0]      stage_2_odd;
+  logic [NUM_SLICES-1:0]      stage_1_due;
+  logic [NUM_SLICES-1:0]      stage_2_due;
+  logic [NUM_SLICES-1:0]      stage_1_complete;
+  logic [NUM_SLICES-1:0]      stage_2_complete;
+  logic [SLICE_TAG-1:0]       stage_1_tag [NUM_SLICES];
+  logic [SLICE_TAG-1:0]       stage_2_tag [NUM_SLICES];
+  logic [BEAT_BITS-1:0]       stage_2_data_n [NUM_SLICES];
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_stage
     logic                 stage_1_clk;
@@ -178,243 +208,238 @@ module hbmc_rd_gather
       stage_2_n_q <= ~stage_1_q;
     end
 
-    assign stage_2_data[s] = ~stage_2_n_q;
+    assign stage_2_data_n[s] = stage_2_n_q;
+
+    always_ff @(posedge clk) begin
+      stage_1_tag[s] <= xb_rd_tag[s*SLICE_TAG +: SLICE_TAG];
+      stage_2_tag[s] <= stage_1_tag[s];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_1_valid <= '0;
-      stage_2_valid <= '0;
+      stage_1_valid    <= '0;
+      stage_2_valid    <= '0;
+      stage_1_odd      <= '0;
+      stage_2_odd      <= '0;
+      stage_1_due      <= '0;
+      stage_2_due      <= '0;
+      stage_1_complete <= '0;
+      stage_2_complete <= '0;
     end else begin
-      stage_1_valid <= xb_rd_valid;
-      stage_2_valid <= stage_1_valid;
+      stage_1_valid    <= xb_rd_valid;
+      stage_2_valid    <= stage_1_valid;
+      stage_1_odd      <= xb_rd_odd;
+      stage_2_odd      <= stage_1_odd;
+      stage_1_due      <= xb_rd_due;
+      stage_2_due      <= stage_1_due;
+      stage_1_complete <= xb_rd_complete;
+      stage_2_complete <= stage_1_complete;
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_1_slot <= xb_rd_slot;
-    stage_2_slot <= stage_1_slot;
-  end
-
   // ==========================================================================
-  // Gather slots
+  // Landing buffers
   // ==========================================================================
-  // Slot 2s+t holds cell parity t of slice s. Beats are written and read in
-  // order, so each slot keeps a one-hot write and read position and a valid
-  // bit per beat. The data selects (read_select, cell_select) are copies of
-  // the control positions, so the 256-bit mux loads stay off the control
-  // paths. They must not be merged in synthesis.
-  logic [SLOTS-1:0]           slot_read;
-  logic [SLOTS-1:0]           slot_available;
-  logic [SLOTS-1:0]           slot_first;
-  logic [SLOTS-1:0]           slot_last;
-  logic [BEAT_BITS-1:0]       slot_head [SLOTS];
+  // Each slice has LAND_DEPTH entries, one per landing credit, which covers
+  // the credit's round trip at one beat a cycle. Entries are written and
+  // read in order with a one-hot write and read position. The data select
+  // (read_select) is a copy of the read position, so the 256-bit mux load
+  // stays off the control paths. It must not be merged in synthesis. The
+  // entries hold the true data and the port registers the complement again.
+  logic [NUM_SLICES-1:0]      land_take;
+  logic [NUM_SLICES-1:0]      land_any;
+  logic [NUM_SLICES-1:0]      land_last;
+  logic [BEAT_BITS-1:0]       land_head [NUM_SLICES];
 
-  for (genvar t = 0; t < SLOTS; t++) begin : g_slot
-    logic                 slot_write;
-    logic [BEATS-1:0]     write_position;
-    logic [BEATS-1:0]     read_position;
-    logic [BEATS-1:0]     read_select;
-    logic [BEATS-1:0]     beat_valid;
-    logic [BEATS-1:0]     beat_valid_next;
-    logic [BEAT_BITS-1:0] beat_data [BEATS];
-    logic [BEAT_BITS-1:0] head;
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_land
+    logic [LAND_DEPTH-1:0] write_position;
+    logic [LAND_DEPTH-1:0] read_position;
+    logic [LAND_DEPTH-1:0] read_select;
+    logic [LAND_DEPTH-1:0] entry_valid;
+    logic [LAND_DEPTH-1:0] entry_last;
+    logic [BEAT_BITS-1:0]  entry [LAND_DEPTH];
+    logic [BEAT_BITS-1:0]  head;
+    logic [2:0]            write_beat;
 
-    assign slot_write = stage_2_valid[t/2] & (stage_2_slot[t/2] == 1'(t));
+    for (genvar e = 0; e < LAND_DEPTH; e++) begin : g_entry
+      logic                 entry_clk;
+      logic [BEAT_BITS-1:0] entry_q;
 
-    // Beat registers
-    for (genvar b = 0; b < BEATS; b++) begin : g_beat
-      logic                 beat_clk;
-      logic [BEAT_BITS-1:0] beat_q;
-
-      hbmc_clock_gate u_beat_gate (
+      hbmc_clock_gate u_entry_gate (
         .clk       (clk),
-        .enable    (slot_write & write_position[b]),
+        .enable    (stage_2_valid[s] & write_position[e]),
         .scan_en   (scan_en),
-        .gated_clk (beat_clk)
+        .gated_clk (entry_clk)
       );
 
-      always_ff @(posedge beat_clk) begin
-        beat_q <= stage_2_data[t/2];
+      logic                 last_q;
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= ~stage_2_data_n[s];
+        last_q  <= (write_beat == 3'd7);
       end
 
-      assign beat_data[b] = beat_q;
+      assign entry[e]      = entry_q;
+      assign entry_last[e] = last_q;
     end
 
-    // Head beat
     always_comb begin
       head = '0;
-      for (int b = 0; b < BEATS; b++) begin
-        head = head | (beat_data[b] & {BEAT_BITS{read_select[b]}});
-      end
-    end
-
-    always_comb begin
-      beat_valid_next = beat_valid;
-      if (slot_read[t]) begin
-        beat_valid_next = beat_valid_next & ~read_position;
-      end
-      if (slot_write) begin
-        beat_valid_next = beat_valid_next | write_position;
+      for (int e = 0; e < LAND_DEPTH; e++) begin
+        head = head | (entry[e] & {BEAT_BITS{read_select[e]}});
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_position <= BEATS'(1);
-        read_position  <= BEATS'(1);
-        read_select    <= BEATS'(1);
-        beat_valid     <= '0;
-        xb_rd_free[t]  <= 1'b0;
+        write_position  <= LAND_DEPTH'(1);
+        read_position   <= LAND_DEPTH'(1);
+        read_select     <= LAND_DEPTH'(1);
+        entry_valid     <= '0;
+        write_beat      <= '0;
+        xb_rd_credit[s] <= 1'b0;
       end else begin
-        if (slot_write) begin
-          write_position <= {write_position[BEATS-2:0], write_position[BEATS-1]};
+        if (stage_2_valid[s]) begin
+          write_position <= {write_position[LAND_DEPTH-2:0], write_position[LAND_DEPTH-1]};
+          write_beat     <= write_beat + 3'd1;
         end
-        if (slot_read[t]) begin
-          read_position <= {read_position[BEATS-2:0], read_position[BEATS-1]};
-          read_select   <= {read_select[BEATS-2:0], read_select[BEATS-1]};
+        if (land_take[s]) begin
+          read_position <= {read_position[LAND_DEPTH-2:0], read_position[LAND_DEPTH-1]};
+          read_select   <= {read_select[LAND_DEPTH-2:0], read_select[LAND_DEPTH-1]};
         end
-        beat_valid    <= beat_valid_next;
-        xb_rd_free[t] <= slot_read[t] & read_position[BEATS-1];
+        entry_valid <= (entry_valid & ~(read_position & {LAND_DEPTH{land_take[s]}}))
+                       | (write_position & {LAND_DEPTH{stage_2_valid[s]}});
+        xb_rd_credit[s] <= land_take[s];
       end
     end
 
-    assign slot_available[t] = |(beat_valid & read_position);
-    assign slot_first[t]     = read_position[0];
-    assign slot_last[t]      = read_position[BEATS-1];
-    assign slot_head[t]      = head;
+    assign land_any[s]    = |(entry_valid & read_position);
+    assign land_last[s]   = |(entry_last & read_position);
+    assign land_head[s]   = head;
   end
 
   // ==========================================================================
-  // Cell order across the ports
+  // Read ports
   // ==========================================================================
-  // Each port prefetches its next cell from the FIFO, and the ports move on
-  // to their next cells strictly in turn. The two current cells are then
-  // always consecutive and never share a slot.
+  // Port p serves slices 2p and 2p+1, one cell at a time. A free port takes
+  // the older of the two slices' next cells once its beat 0 has landed. The
+  // younger one may go first only when all its beats have arrived and the
+  // older one's data is not yet due, so that it leaves the port before the
+  // older one's beat 0 can land.
   //
-  // A port takes the first beat of its cell only after the TM has accepted
-  // the first beat of the cell before it. The output buffer holds two beats,
-  // so a port on cell n has already sent the first beat of cell n-2, and the
-  // parity of accepted first beats (sent_turn) is enough to decide.
-  logic [NUM_SLICES-1:0]      slice_parity;
-  logic                       prefetch_turn;
-  logic                       advance_turn;
-  logic                       sent_turn;
-
-  logic [PORTS-1:0]           cell_valid;
-  logic [SLOTS-1:0]           cell_slot [PORTS];
-  logic [SLOTS-1:0]           cell_select [PORTS];
-  logic [PORTS-1:0]           next_valid;
-  logic [SLOTS-1:0]           next_slot [PORTS];
-  logic [PORTS-1:0]           prefetch;
-  logic [PORTS-1:0]           advance;
-  logic [PORTS-1:0]           push;
-  logic [PORTS-1:0]           push_last;
-  logic [PORTS-1:0]           sent_first;
-  logic [SLOTS-1:0]           head_slot;
-
-  logic [BEAT_BITS-1:0]       read_data [PORTS];
-
+  // The status bits and the pointer describe the slice's head cell. When
+  // their parity is not that of the next cell, the slice has already sent
+  // that cell whole. A cell starts only after the last beat of the cell
+  // ahead has left its landing entry, and a slice cannot send a whole cell
+  // ahead of its port with seven credits, so at the start the pointer is
+  // always the starting cell's.
+  logic [NUM_SLICES-1:0]      next_odd;
+  logic [NUM_SLICES-1:0]      next_due;
+  logic [NUM_SLICES-1:0]      next_complete;
+  logic [PORTS-1:0]           port_ready;
   logic [PORTS-1:0]           out_valid;
   logic [PORTS-1:0]           out_last;
-  logic [PORTS-1:0]           out_first;
   logic [BEAT_BITS-1:0]       out_data [PORTS];
-  logic [PORTS-1:0]           port_ready;
+  logic [TAG_BITS-1:0]        out_tag [PORTS];
 
   assign port_ready = {tm_rd1_ready, tm_rd0_ready};
 
   always_comb begin
-    head_slot = '0;
-    head_slot[{order_head, slice_parity[order_head]}] = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      next_due[s]      = (stage_2_odd[s] != next_odd[s]) | stage_2_due[s];
+      next_complete[s] = (stage_2_odd[s] != next_odd[s]) | stage_2_complete[s];
+    end
   end
 
-  assign order_pop = |prefetch;
-
-  always_comb begin
-    slot_read = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      slot_read = slot_read | (cell_slot[p] & {SLOTS{push[p]}});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_odd <= '0;
+    end else begin
+      next_odd <= next_odd ^ age_pop;
     end
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic                 cell_available;
-    logic                 cell_first;
-    logic                 cell_last;
-    logic                 start_allowed;
-    logic [BEAT_BITS-1:0] read_bus;
+    localparam int A = 2 * p;
+    localparam int B = 2 * p + 1;
+
+    logic                 cell_valid;
+    logic                 cell_slice;
+    logic [SLICE_TAG-1:0] cell_tag;
+    logic                 a_older;
+    logic                 older;
+    logic                 older_ready;
+    logic                 younger_ready;
+    logic                 younger_ok;
+    logic                 start;
+    logic                 start_slice;
+    logic                 take_slice;
+    logic                 beat_there;
+    logic                 push;
+    logic                 push_last;
+    logic [BEAT_BITS-1:0] push_data;
+    logic [TAG_BITS-1:0]  push_tag;
 
     logic                 skid_valid;
     logic                 skid_select;
     logic                 skid_last;
-    logic                 skid_first;
+    logic [TAG_BITS-1:0]  skid_tag;
     logic [BEAT_BITS-1:0] skid_n_q;
     logic [BEAT_BITS-1:0] out_n_q;
     logic                 out_last_q;
-    logic                 out_first_q;
+    logic [TAG_BITS-1:0]  out_tag_q;
     logic                 out_take;
     logic                 skid_clk;
     logic                 out_clk;
 
     // ------------------------------------------------------------------------
-    // Slot read
+    // Next cell
     // ------------------------------------------------------------------------
-    assign cell_available = |(cell_slot[p] & slot_available);
-    assign cell_first     = |(cell_slot[p] & slot_first);
-    assign cell_last      = |(cell_slot[p] & slot_last);
-    assign start_allowed  = (sent_turn == 1'(p));
+    logic [AGE_BITS-1:0]  age_gap;
 
-    assign push[p]      = cell_valid[p] & cell_available & ~skid_valid & (~cell_first | start_allowed);
-    assign push_last[p] = push[p] & cell_last;
+    // Ages are request numbers modulo 2^AGE_BITS, and no two outstanding
+    // cells are half that range apart.
+    assign age_gap = head_age[B] - head_age[A];
+    assign a_older = head_valid[A] & (~head_valid[B] | ~age_gap[AGE_BITS-1]);
+    assign older   = ~a_older;
 
-    always_comb begin
-      read_bus = '0;
-      for (int t = 0; t < SLOTS; t++) begin
-        read_bus = read_bus | (slot_head[t] & {BEAT_BITS{cell_select[p][t]}});
-      end
-    end
+    assign older_ready   = older ? (head_valid[B] & land_any[B]) : (head_valid[A] & land_any[A]);
+    assign younger_ready = older ? (head_valid[A] & land_any[A]) : (head_valid[B] & land_any[B]);
+    assign younger_ok    = older ? (next_complete[A] & ~(head_valid[B] & next_due[B]))
+                                 : (next_complete[B] & ~(head_valid[A] & next_due[A]));
 
-    assign read_data[p] = read_bus;
+    assign start       = ~cell_valid & ~skid_valid & (older_ready | (younger_ready & younger_ok));
+    assign start_slice = older_ready ? older : ~older;
 
     // ------------------------------------------------------------------------
-    // Current and next cell
+    // Landing buffer read
     // ------------------------------------------------------------------------
-    assign prefetch[p] = ~next_valid[p] & (prefetch_turn == 1'(p)) & order_any;
-    assign advance[p]  = next_valid[p] & (advance_turn == 1'(p)) & (~cell_valid[p] | push_last[p]);
+    assign take_slice = cell_valid ? cell_slice : start_slice;
+    assign beat_there = take_slice ? land_any[B] : land_any[A];
+    assign push       = start | (cell_valid & beat_there & ~skid_valid);
+    assign push_last  = push & (take_slice ? land_last[B] : land_last[A]);
+    assign push_data  = take_slice ? land_head[B] : land_head[A];
+    assign push_tag   = cell_valid ? {cell_tag, 1'(p), cell_slice}
+                                   : {(start_slice ? stage_2_tag[B] : stage_2_tag[A]), 1'(p), start_slice};
+
+    assign land_take[A] = push & ~take_slice;
+    assign land_take[B] = push & take_slice;
+    assign age_pop[A]   = start & ~start_slice;
+    assign age_pop[B]   = start & start_slice;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        next_valid[p] <= 1'b0;
-      end else if (prefetch[p]) begin
-        next_valid[p] <= 1'b1;
-      end else if (advance[p]) begin
-        next_valid[p] <= 1'b0;
+        cell_valid <= 1'b0;
+      end else if (push) begin
+        cell_valid <= ~push_last;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (prefetch[p]) begin
-        next_slot[p] <= head_slot;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        cell_valid[p] <= 1'b0;
-      end else if (advance[p]) begin
-        cell_valid[p] <= 1'b1;
-      end else if (push_last[p]) begin
-        cell_valid[p] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        cell_slot[p]   <= '0;
-        cell_select[p] <= '0;
-      end else if (advance[p]) begin
-        cell_slot[p]   <= next_slot[p];
-        cell_select[p] <= next_slot[p];
+      if (start) begin
+        cell_slice <= start_slice;
+        cell_tag   <= start_slice ? stage_2_tag[B] : stage_2_tag[A];
       end
     end
 
@@ -441,15 +466,15 @@ module hbmc_rd_gather
     );
 
     always_ff @(posedge skid_clk) begin
-      skid_n_q   <= ~read_data[p];
-      skid_last  <= cell_last;
-      skid_first <= cell_first;
+      skid_n_q  <= ~push_data;
+      skid_last <= push_last;
+      skid_tag  <= push_tag;
     end
 
     always_ff @(posedge out_clk) begin
-      out_n_q     <= skid_select ? skid_n_q : ~read_data[p];
-      out_last_q  <= skid_valid ? skid_last : cell_last;
-      out_first_q <= skid_valid ? skid_first : cell_first;
+      out_n_q    <= skid_select ? skid_n_q : ~push_data;
+      out_last_q <= skid_valid ? skid_last : push_last;
+      out_tag_q  <= skid_valid ? skid_tag : push_tag;
     end
 
     always_ff @(posedge clk) begin
@@ -460,10 +485,10 @@ module hbmc_rd_gather
         evt_rd_cell[p] <= 1'b0;
       end else begin
         if (out_take) begin
-          out_valid[p] <= skid_valid | push[p];
+          out_valid[p] <= skid_valid | push;
           skid_valid   <= 1'b0;
           skid_select  <= 1'b0;
-        end else if (push[p]) begin
+        end else if (push) begin
           skid_valid   <= 1'b1;
           skid_select  <= 1'b1;
         end
@@ -471,33 +496,18 @@ module hbmc_rd_gather
       end
     end
 
-    assign out_data[p]   = ~out_n_q;
-    assign out_last[p]   = out_last_q;
-    assign out_first[p]  = out_first_q;
-    assign sent_first[p] = out_valid[p] & port_ready[p] & out_first[p];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_parity  <= '0;
-      prefetch_turn <= 1'b0;
-      advance_turn  <= 1'b0;
-      sent_turn     <= 1'b0;
-    end else begin
-      if (order_pop) begin
-        slice_parity[order_head] <= ~slice_parity[order_head];
-      end
-      prefetch_turn <= prefetch_turn ^ order_pop;
-      advance_turn  <= advance_turn ^ (|advance);
-      sent_turn     <= sent_turn ^ (|sent_first);
-    end
+    assign out_data[p] = ~out_n_q;
+    assign out_last[p] = out_last_q;
+    assign out_tag[p]  = out_tag_q;
   end
 
   assign tm_rd0_valid = out_valid[0];
   assign tm_rd0_data  = out_data[0];
   assign tm_rd0_last  = out_last[0];
+  assign tm_rd0_ptr   = out_tag[0];
   assign tm_rd1_valid = out_valid[1];
   assign tm_rd1_data  = out_data[1];
   assign tm_rd1_last  = out_last[1];
+  assign tm_rd1_ptr   = out_tag[1];
 
 endmodule

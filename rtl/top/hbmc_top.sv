@@ -34,11 +34,13 @@ module hbmc_top (
   input  logic         tm_rd0_ready,
   output logic [255:0] tm_rd0_data,
   output logic         tm_rd0_last,
+  output logic [22:0]  tm_rd0_ptr,
 
   output logic         tm_rd1_valid,
   input  logic         tm_rd1_ready,
   output logic [255:0] tm_rd1_data,
   output logic         tm_rd1_last,
+  output logic [22:0]  tm_rd1_ptr,
 
   input  logic         tm_rreq_valid,
   output logic         tm_rreq_ready,
@@ -207,14 +209,17 @@ module hbmc_top (
   logic [7:0]           xb_req_cell;
   logic [3:0]           xb_wr_valid;
   logic [1023:0]        xb_wr_data;
-  logic [7:0]           xb_rd_free;
+  logic [3:0]           xb_rd_credit;
   logic [3:0]           xb_bank_free;
   logic [15:0]          xb_bank_free_id;
   logic [3:0]           xb_wbuf_free;
   logic [3:0]           xb_rob_free;
   logic [3:0]           xb_rd_valid;
-  logic [3:0]           xb_rd_slot;
   logic [1023:0]        xb_rd_data;
+  logic [3:0]           xb_rd_odd;
+  logic [83:0]          xb_rd_tag;
+  logic [3:0]           xb_rd_due;
+  logic [3:0]           xb_rd_complete;
 
   // --------------------------------------------------------------------------
   // Write path
@@ -344,17 +349,22 @@ module hbmc_top (
     .rd_req_row    (rd_req_row),
     .rd_req_cell   (rd_req_cell),
     .rd_req_ready  (rd_req_ready),
-    .xb_rd_valid   (xb_rd_valid),
-    .xb_rd_slot    (xb_rd_slot),
-    .xb_rd_data    (xb_rd_data),
-    .xb_rd_free    (xb_rd_free),
+    .xb_rd_valid    (xb_rd_valid),
+    .xb_rd_data     (xb_rd_data),
+    .xb_rd_odd      (xb_rd_odd),
+    .xb_rd_tag      (xb_rd_tag),
+    .xb_rd_due      (xb_rd_due),
+    .xb_rd_complete (xb_rd_complete),
+    .xb_rd_credit   (xb_rd_credit),
     .tm_rd0_valid  (tm_rd0_valid),
     .tm_rd0_data   (tm_rd0_data),
     .tm_rd0_last   (tm_rd0_last),
+    .tm_rd0_ptr    (tm_rd0_ptr),
     .tm_rd0_ready  (tm_rd0_ready),
     .tm_rd1_valid  (tm_rd1_valid),
     .tm_rd1_data   (tm_rd1_data),
     .tm_rd1_last   (tm_rd1_last),
+    .tm_rd1_ptr    (tm_rd1_ptr),
     .tm_rd1_ready  (tm_rd1_ready),
     .evt_rreq      (evt_rreq),
     .evt_rd_cell   (evt_rd_cell)
@@ -411,15 +421,18 @@ module hbmc_top (
     .xb_req_cell      (xb_req_cell[1:0]),
     .xb_wr_valid      (xb_wr_valid[0]),
     .xb_wr_data       (xb_wr_data[255:0]),
-    .xb_rd_free       (xb_rd_free[1:0]),
+    .xb_rd_credit     (xb_rd_credit[0]),
     .xb_cfg           (cfg),
     .xb_bank_free     (xb_bank_free[0]),
     .xb_bank_free_id  (xb_bank_free_id[3:0]),
     .xb_wbuf_free     (xb_wbuf_free[0]),
     .xb_rob_free      (xb_rob_free[0]),
     .xb_rd_valid      (xb_rd_valid[0]),
-    .xb_rd_slot       (xb_rd_slot[0]),
     .xb_rd_data       (xb_rd_data[255:0]),
+    .xb_rd_odd        (xb_rd_odd[0]),
+    .xb_rd_tag        (xb_rd_tag[20:0]),
+    .xb_rd_due        (xb_rd_due[0]),
+    .xb_rd_complete   (xb_rd_complete[0]),
 
     .dfi_row_valid     (dfi0_row_valid),
     .dfi_row_cmd       (dfi0_row_cmd),
@@ -453,15 +466,18 @@ module hbmc_top (
     .xb_req_cell      (xb_req_cell[3:2]),
     .xb_wr_valid      (xb_wr_valid[1]),
     .xb_wr_data       (xb_wr_data[511:256]),
-    .xb_rd_free       (xb_rd_free[3:2]),
+    .xb_rd_credit     (xb_rd_credit[1]),
     .xb_cfg           (cfg),
     .xb_bank_free     (xb_bank_free[1]),
     .xb_bank_free_id  (xb_bank_free_id[7:4]),
     .xb_wbuf_free     (xb_wbuf_free[1]),
     .xb_rob_free      (xb_rob_free[1]),
     .xb_rd_valid      (xb_rd_valid[1]),
-    .xb_rd_slot       (xb_rd_slot[1]),
     .xb_rd_data       (xb_rd_data[511:256]),
+    .xb_rd_odd        (xb_rd_odd[1]),
+    .xb_rd_tag        (xb_rd_tag[41:21]),
+    .xb_rd_due        (xb_rd_due[1]),
+    .xb_rd_complete   (xb_rd_complete[1]),
 
     .dfi_row_valid     (dfi1_row_valid),
     .dfi_row_cmd       (dfi1_row_cmd),
@@ -495,15 +511,18 @@ module hbmc_top (
     .xb_req_cell      (xb_req_cell[5:4]),
     .xb_wr_valid      (xb_wr_valid[2]),
     .xb_wr_data       (xb_wr_data[767:512]),
-    .xb_rd_free       (xb_rd_free[5:4]),
+    .xb_rd_credit     (xb_rd_credit[2]),
     .xb_cfg           (cfg),
     .xb_bank_free     (xb_bank_free[2]),
     .xb_bank_free_id  (xb_bank_free_id[11:8]),
     .xb_wbuf_free     (xb_wbuf_free[2]),
     .xb_rob_free      (xb_rob_free[2]),
     .xb_rd_valid      (xb_rd_valid[2]),
-    .xb_rd_slot       (xb_rd_slot[2]),
     .xb_rd_data       (xb_rd_data[767:512]),
+    .xb_rd_odd        (xb_rd_odd[2]),
+    .xb_rd_tag        (xb_rd_tag[62:42]),
+    .xb_rd_due        (xb_rd_due[2]),
+    .xb_rd_complete   (xb_rd_complete[2]),
 
     .dfi_row_valid     (dfi2_row_valid),
     .dfi_row_cmd       (dfi2_row_cmd),
@@ -537,15 +556,18 @@ module hbmc_top (
     .xb_req_cell      (xb_req_cell[7:6]),
     .xb_wr_valid      (xb_wr_valid[3]),
     .xb_wr_data       (xb_wr_data[1023:768]),
-    .xb_rd_free       (xb_rd_free[7:6]),
+    .xb_rd_credit     (xb_rd_credit[3]),
     .xb_cfg           (cfg),
     .xb_bank_free     (xb_bank_free[3]),
     .xb_bank_free_id  (xb_bank_free_id[15:12]),
     .xb_wbuf_free     (xb_wbuf_free[3]),
     .xb_rob_free      (xb_rob_free[3]),
     .xb_rd_valid      (xb_rd_valid[3]),
-    .xb_rd_slot       (xb_rd_slot[3]),
     .xb_rd_data       (xb_rd_data[1023:768]),
+    .xb_rd_odd        (xb_rd_odd[3]),
+    .xb_rd_tag        (xb_rd_tag[83:63]),
+    .xb_rd_due        (xb_rd_due[3]),
+    .xb_rd_complete   (xb_rd_complete[3]),
 
     .dfi_row_valid     (dfi3_row_valid),
     .dfi_row_cmd       (dfi3_row_cmd),

@@ -39,15 +39,17 @@ module hbmc_slice_tput_tb;
   logic [1:0]   xb_req_cell;
   logic         xb_wr_valid;
   logic [255:0] xb_wr_data;
-  logic [1:0]   xb_rd_free;
+  logic         xb_rd_credit;
   logic [164:0] xb_cfg;
   logic         xb_bank_free;
   logic [3:0]   xb_bank_free_id;
   logic         xb_wbuf_free;
   logic         xb_rob_free;
   logic         xb_rd_valid;
-  logic         xb_rd_slot;
   logic [255:0] xb_rd_data;
+  logic         xb_rd_odd;
+  logic         xb_rd_due;
+  logic         xb_rd_complete;
   logic [1:0]   scan_out;
 
   logic         dfi_row_valid;
@@ -85,15 +87,17 @@ module hbmc_slice_tput_tb;
     .xb_req_cell      (xb_req_cell),
     .xb_wr_valid      (xb_wr_valid),
     .xb_wr_data       (xb_wr_data),
-    .xb_rd_free       (xb_rd_free),
+    .xb_rd_credit     (xb_rd_credit),
     .xb_cfg           (xb_cfg),
     .xb_bank_free     (xb_bank_free),
     .xb_bank_free_id  (xb_bank_free_id),
     .xb_wbuf_free     (xb_wbuf_free),
     .xb_rob_free      (xb_rob_free),
     .xb_rd_valid      (xb_rd_valid),
-    .xb_rd_slot       (xb_rd_slot),
     .xb_rd_data       (xb_rd_data),
+    .xb_rd_odd        (xb_rd_odd),
+    .xb_rd_due        (xb_rd_due),
+    .xb_rd_complete   (xb_rd_complete),
     .dfi_row_valid    (dfi_row_valid),
     .dfi_row_cmd      (dfi_row_cmd),
     .dfi_row_bg       (dfi_row_bg),
@@ -148,7 +152,6 @@ module hbmc_slice_tput_tb;
   localparam int WRITE_GAP_PCT     = 2;
   localparam int WRITE_GAP_MAX     = 3;
   localparam int READ_QUEUE_DEPTH  = 4;
-  localparam int GATHER_DELAY      = 4;
   localparam int PORTS             = 2;
 
   // A recycle of another channel holds the shared port for 0 to 7 cycles
@@ -242,11 +245,23 @@ module hbmc_slice_tput_tb;
     int          beats;
   } read_t;
 
-  read_t        slot_cells [2][$];
+  read_t        reads_open [$];
   longint       reads_sent;
   longint       reads_done;
-  bit           delivered [longint];
-  bit [GATHER_DELAY-1:0] gather_pipe [2];
+
+  // Read beats on their way to the read port
+  typedef struct {
+    bit           valid;
+    read_t        read;
+    int           beat;
+    logic [255:0] data;
+  } land_beat_t;
+
+  land_beat_t   strip_1;
+  land_beat_t   strip_2;
+  land_beat_t   landing [$];
+  int           land_credits;
+  bit [1:0]     credit_pipe;
 
   // --------------------------------------------------------------------------
   // Statistics
@@ -472,7 +487,7 @@ module hbmc_slice_tput_tb;
       entry.serial = last_serial[read_head];
       entry.index  = reads_sent;
       entry.beats  = 0;
-      slot_cells[reads_sent[0]].push_back(entry);
+      reads_open.push_back(entry);
       reads_sent++;
     end
 
@@ -576,55 +591,80 @@ module hbmc_slice_tput_tb;
     end
     rcy_valid = rcy_accept || (rcy_valid && rcy_blocked);
     rcy_ready = !rcy_valid;
+  endtask
 
-    // Gather slot credits
-    for (int t = 0; t < 2; t++) begin
-      xb_rd_free[t] <= gather_pipe[t][GATHER_DELAY-1];
-      gather_pipe[t] = {gather_pipe[t][GATHER_DELAY-2:0], 1'b0};
+  // --------------------------------------------------------------------------
+  // Read data at the read port
+  // --------------------------------------------------------------------------
+  task automatic check_read_beat(land_beat_t landed);
+    logic [255:0] data;
+    logic [255:0] expected;
+    data = landed.data;
+    if (beats_seen == corrupt_beat) data[0] = ~data[0];
+    beats_seen++;
+    expected = beat_data(landed.read.serial, landed.beat);
+    if (data !== expected) begin
+      fail("xb_rd", $sformatf("read %0d (pointer %08h) beat %0d: data of write %0d expected", landed.read.index,
+                              landed.read.ptr, landed.beat, landed.read.serial));
+    end
+    if (landed.beat == BEATS - 1) begin
+      reads_done++;
+      to_recycle.push_back(landed.read.ptr);
+      if (measuring) window_reads++;
     end
   endtask
 
   // --------------------------------------------------------------------------
-  // Read data from the slice
+  // Read beats, landing buffer and read port, one edge
   // --------------------------------------------------------------------------
-  // Every beat is taken as it leaves the slice. Its gather slot's credit
-  // returns GATHER_DELAY cycles after the cell's last beat, the gather's
-  // shortest path (two stages, slot write, slot read) with the port ready.
-  task automatic take_read_beat(longint tick);
-    int          t;
-    read_t       current;
-    logic [255:0] data;
-    logic [255:0] expected;
-    if (xb_rd_valid !== 1'b1) return;
-    t = int'(xb_rd_slot);
-    if (slot_cells[t].size() == 0) begin
-      fail("xb_rd", $sformatf("beat on gather slot %0d with no read outstanding for it", t));
-      return;
-    end
-    current = slot_cells[t][0];
-    if (current.index > reads_done + 1) begin
-      fail("xb_rd", $sformatf("read %0d sends while read %0d is not yet delivered", current.index, reads_done));
-    end
-    data = xb_rd_data;
-    if (beats_seen == corrupt_beat) data[0] = ~data[0];
-    beats_seen++;
-    expected = beat_data(current.serial, current.beats);
-    if (data !== expected) begin
-      fail("xb_rd", $sformatf("read %0d (pointer %08h) beat %0d: data of write %0d expected", current.index,
-                              current.ptr, current.beats, current.serial));
-    end
-    current.beats++;
-    slot_cells[t][0] = current;
-    if (current.beats == BEATS) begin
-      void'(slot_cells[t].pop_front());
-      delivered[current.index] = 1;
-      while (delivered.exists(reads_done)) begin
-        delivered.delete(reads_done);
-        reads_done++;
+  // The beats reach the landing buffer through the top's two strip stages,
+  // and the read port is always ready, so it takes one landed beat a cycle.
+  // Each beat taken returns its landing credit, registered once.
+  task automatic read_edge();
+    bit take;
+
+    // Read port
+    take = landing.size() > 0;
+    if (take) check_read_beat(landing.pop_front());
+    xb_rd_credit <= take;
+
+    // Landing buffer
+    if (strip_2.valid) begin
+      if (landing.size() >= LAND_DEPTH) begin
+        fail("xb_rd", $sformatf("landing buffer overflow: read %0d beat %0d lands on %0d full entries",
+                                strip_2.read.index, strip_2.beat, LAND_DEPTH));
       end
-      gather_pipe[t][0] = 1'b1;
-      to_recycle.push_back(current.ptr);
-      if (measuring) window_reads++;
+      landing.push_back(strip_2);
+    end
+    strip_2 = strip_1;
+
+    // A credit pulse is counted two cycles late, because the slice takes it
+    // into an input flop and sends its beats from an output flop.
+    land_credits += int'(credit_pipe[1]);
+    credit_pipe   = {credit_pipe[0], xb_rd_credit === 1'b1};
+
+    // Beat from the slice, in its read order
+    strip_1.valid = 0;
+    if (xb_rd_valid === 1'b1) begin
+      read_t head;
+      if (land_credits == 0) fail("xb_rd", "beat sent without a landing credit");
+      else land_credits--;
+      if (reads_open.size() == 0) begin
+        fail("xb_rd", "beat with no read outstanding");
+        return;
+      end
+      head = reads_open[0];
+      if (xb_rd_odd !== head.index[0]) begin
+        fail("xb_rd", $sformatf("read %0d beat %0d: xb_rd_odd %b, read order parity %0d expected", head.index,
+                                head.beats, xb_rd_odd, head.index[0]));
+      end
+      strip_1.valid = 1;
+      strip_1.read  = head;
+      strip_1.beat  = head.beats;
+      strip_1.data  = xb_rd_data;
+      head.beats++;
+      if (head.beats == BEATS) void'(reads_open.pop_front());
+      else reads_open[0] = head;
     end
   endtask
 
@@ -661,7 +701,7 @@ module hbmc_slice_tput_tb;
         outstanding_sum += reads_sent - reads_done;
         if (dfi_col_valid && dfi_col_write && dfi_col_ap) window_writes++;
       end
-      take_read_beat(tick);
+      read_edge();
       top_edge(tick);
     end
   end
@@ -693,7 +733,7 @@ module hbmc_slice_tput_tb;
     xb_req_cell  = '0;
     xb_wr_valid  = 1'b0;
     xb_wr_data   = '0;
-    xb_rd_free   = '0;
+    xb_rd_credit = 1'b0;
 
     for (int b = 0; b < 16; b++) begin
       bank_ok[b]    = 1'b1;
@@ -703,6 +743,7 @@ module hbmc_slice_tput_tb;
     wbuf_ok      = 1'b1;
     rob_credits  = READ_CREDITS;
     rob_ok       = 1'b1;
+    land_credits = LAND_DEPTH;
     rreq_ready   = 1'b1;
     rcy_ready    = 1'b1;
     make_universe();
