@@ -82,13 +82,18 @@ check_macros
 # above or below an outer column pulls the wires of its pins across the
 # column's end, where global routing overflowed. The core beyond each end of
 # an outer column is therefore kept free of cells, and these wires leave
-# through the gap.
+# through the gap. The blockage is hard, because timing repair placed the
+# tie cells of an outer column's write mask inside a soft one, and their
+# wires overflowed M5 over the column's end.
 set core_bottom $core_margin
 set core_top    [expr {$core_margin + $core_height}]
 set lane_end    [expr {$lane_top + $macro_height}]
-foreach x [list $west_outer $east_outer] {
-  create_blockage -soft -region [list $x $core_bottom [expr {$x + $macro_width}] $lane_bottom]
-  create_blockage -soft -region [list $x $lane_end [expr {$x + $macro_width}] $core_top]
+# The row-end cells at the core's edge stay outside the blockage.
+set edge_cell [microns [[[ord::get_db] findMaster $tap_master] getWidth]]
+foreach low [list [expr {$west_outer + $edge_cell}] $east_outer] \
+        high [list [expr {$west_outer + $macro_width}] [expr {$east_outer + $macro_width - $edge_cell}]] {
+  create_blockage -region [list $low $core_bottom $high $lane_bottom]
+  create_blockage -region [list $low $lane_end $high $core_top]
 }
 
 # ----------------------------------------------------------------------------

@@ -145,13 +145,8 @@ foreach entry $slice_order index [lsearch -all $slice_order *] {
   }
 }
 
-set read_data {}
-foreach zero [ordered_ports tm_rd0_data] one [ordered_ports tm_rd1_data] {
-  lappend read_data $zero $one
-}
-set half        [expr {[llength $read_data] / 2}]
-set north_ports [concat [ordered_ports $north_west_pins] [lrange $read_data 0 [expr {$half - 1}]] \
-  [ordered_ports $north_middle_pins] [lrange $read_data $half end] [ordered_ports $north_east_pins]]
+set north_ports [concat [ordered_ports $north_west_pins] [ordered_ports $north_middle_pins] \
+  [ordered_ports $north_east_pins]]
 spread_ports_on_edge $north_ports $edge_layer [expr {$die_height - 0.096}] \
   [expr {$core_left + $pin_inset}] [expr {$core_right - $pin_inset}]
 set west_ports [lmap port [ordered_ports $west_pins] {expr {$port in $channel_ports ? [continue] : $port}}]

@@ -33,21 +33,21 @@ set edge_layer     M5
 set side_layer     M4
 set pin_inset      2.16
 
-# North edge, west to east. Each write port lies over the slices that it
-# reaches first. Every gather slot feeds both read ports, so the data bits
-# of the two read ports alternate (tm_rd0_data[0], tm_rd1_data[0], ...) in
-# the middle of the edge, in two halves on either side of the read-request
-# and recycle ports.
+# North edge, west to east. Each write port lies over the slice that it
+# reaches first, at the ends. Each read port serves only its own two slices,
+# so its pins stand over them: tm_rd0_ over slices 0 and 1, tm_rd1_ over
+# slices 2 and 3, on either side of the read-request and recycle ports in
+# the middle.
 set north_west_pins {
   tm_wr0_valid tm_wr0_ready tm_wr0_sop tm_wr0_data tm_wr0_ptr_valid tm_wr0_ptr
-  tm_rd0_valid tm_rd0_ready tm_rd0_last
-  tm_rd1_valid tm_rd1_ready tm_rd1_last
+  tm_rd0_valid tm_rd0_ready tm_rd0_last tm_rd0_ptr tm_rd0_data
 }
 set north_middle_pins {
   tm_rreq_valid tm_rreq_ready tm_rreq_ptr
   tm_rcy_valid tm_rcy_ready tm_rcy_ptr
 }
 set north_east_pins {
+  tm_rd1_data tm_rd1_ptr tm_rd1_last tm_rd1_ready tm_rd1_valid
   tm_wr1_valid tm_wr1_ready tm_wr1_sop tm_wr1_data tm_wr1_ptr_valid tm_wr1_ptr
 }
 
