@@ -317,6 +317,7 @@ include checks/checks.mk
 include checks/own.mk
 include tb/slice/slice.mk
 include tb/formal/formal.mk
+include tb/trace/trace.mk
 
 # ----------------------------------------------------------------------------
 # Size of the top's units

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===================================
-R02 Slice Throughput (T01-T16)
+R02 Slice Throughput (T01-T18)
 ===================================
 
 1 Symptom
@@ -411,3 +411,118 @@ The slice was not taken past placement, so the 1,176 ps target after
 routing, the sign-off run and the equivalence check of the new netlist are
 still to be run. The lone-slice bench gives 12.12 with T14, still above
 the top's 11.78, so delivery by pseudo-channel stays unbuilt.
+
+10 Delivery per Pseudo-Channel on the Block (T17, T18)
+======================================================
+
+10.1 Change and Reasons
+-----------------------
+
+The sign-off report leaves the throughput goal (11.91 cycles per cell on
+L16) and the top's size check (56,662 cells) open. Section 9.8 names the
+limit that delivery in one order across the block sets: a reorder slot is
+held about 290 cycles, 208 of them after its cell's last beat, and read
+batches end on slots at about ten cells. The lone-slice measurement of
+section 8 gave one slice both write ports and the read-request port, so its
+write buffer had no credit in 20,530 of 30,000 cycles against 3,652 in the
+block, and it was not the change's best case. The change was therefore
+built and measured on the block's own bench (T17), as the specification
+now gives it (section 3.2): cells of one pseudo-channel leave in request
+order, slices 0 and 1 on ``tm_rd0_`` and slices 2 and 3 on ``tm_rd1_``, one
+cell in progress per slice, a port reserved for the older cell once its
+data is due, and seven landing entries per slice in place of the two
+whole-cell slots.
+
+The bench's workload, seeds and figure are unchanged. The TM agent, the
+reference model and the scoreboard follow the new read contract, and their
+changed checks are listed in section 10.5. All figures here are from
+Verilator, the simulator of sign-off's bench, and the trace is made by
+``make trace-workload`` (``tb/trace/hbmc_tb_traced.sv``), which runs the
+bench with hierarchical probes of the slices and prints the means of the
+four slices for seed 1.
+
+10.2 Results
+------------
+
+The workload figures of seeds 1 to 6 are given in the following table. T14
+is the released design. T17 is the change with the slice's scheduler
+unchanged, T18 the change with the write batch's drain rule removed
+(section 10.3), and the last row that rule removed from the released
+design, as a control.
+
+==================================  ===================================  =====
+Design                              Seeds 1 to 6                         Mean
+==================================  ===================================  =====
+T14 released, one order             11.91 12.01 11.98 11.76 11.58 11.73  11.83
+T17 per pseudo-channel              12.09 12.21 11.92 12.11 12.02 11.87  12.04
+T18 T17, no write drain rule        11.33 11.46 11.42 11.27 11.28 11.50  11.38
+T14, no write drain rule (control)  13.21 13.07 13.30 13.53 13.45 13.82  13.40
+==================================  ===================================  =====
+
+The trace of seed 1 is given in the following table, as the mean of the four
+slices. Idle column cycles are classed when the next column comes: after
+writes when it is a read, after reads when it is a write, the old direction
+finishing when it continues the old direction after the batch has switched,
+and inside a batch otherwise.
+
+===========================================  ======  ======  ======  =======
+Seed 1, mean of four slices                  T14     T17     T18     Control
+===========================================  ======  ======  ======  =======
+Reorder slot hold (cycles)                   298     242     219     320
+  ACT to first beat                          74      72      70      75
+  Beats                                      17      17      17      17
+  After the last beat                        207     153     132     228
+  of which as the slice's drain head         25      11      11      26
+Read batches, mean cells                     9.49    8.55    13.08   8.87
+Write batches, mean cells                    9.60    8.71    13.25   8.81
+Batch switches                               265     292     202     261
+Write batches ended by the drain rule        64      129     --      --
+Write batches ended at ``BATCHWR``           25      14      65      26
+Idle column cycles after writes              3,732   4,240   2,844   3,745
+Idle column cycles after reads               675     730     511     764
+Old direction finishing                      3,234   3,280   2,562   3,668
+Idle inside a batch                          2,046   1,616   2,818   3,374
+Column bus busy                              67.7%   67.1%   70.9%   61.5%
+Read ports busy                              67.4%   66.7%   70.4%   61.9%
+===========================================  ======  ======  ======  =======
+
+10.3 Cause and the Drain Rule
+-----------------------------
+
+Delivery per pseudo-channel shortened the slot hold from 298 to 242 cycles,
+and the wait as the slice's drain head from 25 to 11 cycles, but T17 was
+slower than T14. Its write batches were shorter (8.7 cells against 9.6)
+and it turned the bus 10% more often, because 129 of its 146 write batches
+ended on the drain rule: a write batch ended when fewer than six activated
+reads of the slice remained to be sent. That rule was made for one order
+across the block, where a slice that ran out of them held back every
+slice's delivery (section 9.2 and the specification's section 4.2 before
+this change). Once each slice's reads drain at their own pace, the six
+activated reads run out sooner and the rule ends nearly every write batch.
+
+Without the rule, write batches end at ``BATCHWR`` or when no write is
+left, batches grow to 13 cells, the switches fall from 292 to 202 and the
+bus is busy 70.9% of the window, which gives 11.38 (T18). The control row
+shows that the rule is needed under one order: without it the released
+design falls to 13.40, with its slot hold rising to 320 cycles. The rule
+serves only the order that the change removes, so it was removed with the
+change, and the specification's section 4.2 says so.
+
+10.4 Decision
+-------------
+
+The rule for keeping the change was a mean of 11.93 or less over the six
+seeds, against T14's 11.83. T18 gives 11.38, 0.45 below T14, which is about
+six times the standard error of a six-seed mean (the seeds' spread is 0.10
+to 0.17). T17, the change with the scheduler untouched, gives 12.04, and is
+recorded here because the decision took the drain rule's removal as part of
+the change. The change is kept as T18, and with it the top loses its
+whole-cell slots.
+
+The goal of 10 is still missed. The remaining slot hold is mainly the wait
+for older cells of the same slice (121 of the 132 cycles after the last
+beat), which the order within a pseudo-channel keeps, and the idle column
+cycles are led by the turnaround after writes. The lone-slice bench, brought
+to the landing credits, gives 10.59 over seeds 1 to 6 with this RTL (10.37
+to 10.79), against 12.12 for T14; it still gives one slice both write ports.
+
