@@ -16,6 +16,9 @@ SYNTHESIZE := gatesyn tools/synth.tcl
 LAYOUT       = laypnr -exit -no_splash -no_init -threads $(THREADS) -log $(@D)/$(STAGE).log
 LAYOUT_CHECK = tools/log_check.sh $(@D)/$(STAGE).log
 
+# A session that a stage starts for a measurement, with its own output
+LAYOUT_SESSION = laypnr -exit -no_splash -no_init -threads $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
