@@ -75,6 +75,11 @@ $(TOP)_VIEWS    := $(SLICE_VIEWS)
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
+# The top's ECO measures its port registers with the slice's final netlist
+# and extraction and the flat clock check.
+TOP_BAND_INPUTS := $(BUILD)/$(SLICE)/6_final.v $(BUILD)/$(SLICE)/6_final.spef checks/own/flat_clock.tcl \
+                   checks/own/flat_design.tcl
+
 # ----------------------------------------------------------------------------
 # Content signatures
 # ----------------------------------------------------------------------------
@@ -169,7 +174,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),cts,clock,4_place,5_cts,constraints/$(level).func.sdc)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),grt,global_route,5_cts,6_1_grt,constraints/$(level).func.sdc)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,route,6_1_grt,6_2_route,)))
-$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),eco,eco,6_2_route,6_3_eco,constraints/$(level).func.sdc $(BUILD)/$(level)/6_2_route.spef)))
+$(eval $(call layout_stage,$(SLICE),eco,eco,6_2_route,6_3_eco,constraints/$(SLICE).func.sdc $(BUILD)/$(SLICE)/6_2_route.spef))
+$(eval $(call layout_stage,$(TOP),eco,eco,6_2_route,6_3_eco,constraints/$(TOP).func.sdc $(BUILD)/$(TOP)/6_2_route.spef \
+  $(TOP_BAND_INPUTS)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),final,final,6_3_eco,6_final,)))
 
 # ----------------------------------------------------------------------------
@@ -191,9 +198,13 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,6_2_route 6_final,$(eval $(call extract_rule,$(level),$(stage)))))
 
-# The top's ECO extracts its own routed edits the same way.
+# The top's ECO extracts its own routed edits the same way, and measures
+# their port register band flat with the flat clock check.
 $(BUILD)/$(TOP)/6_3_eco.odb: export EXTRACT_COMMAND = $(EXTRACT)
 $(BUILD)/$(TOP)/6_3_eco.odb: export BLOCK_LEFS      = $($(TOP)_BLOCK_LEFS)
+$(BUILD)/$(TOP)/6_3_eco.odb: export MEASURE_COMMAND = $(LAYOUT_SESSION)
+$(BUILD)/$(TOP)/6_3_eco.odb: export SLICE_NETLIST   = $(BUILD)/$(SLICE)/6_final.v
+$(BUILD)/$(TOP)/6_3_eco.odb: export SLICE_SPEF      = $(BUILD)/$(SLICE)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # GDS

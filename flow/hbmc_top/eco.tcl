@@ -72,17 +72,12 @@ incr padded [align_block_clocks clk $port_pins $clock_delay_cells $clock_toleran
 estimate_eco_nets
 
 # The estimates count the old wires of every cut leaf net as well as the
-# new ones, so they read the clk port registers later than the extraction
-# of the routed ECO does, and aclk, whose leaf nets are not cut, 3 ps
-# earlier. Each root is padded to the target plus that offset. The clk
-# offset was 13 ps on the first layout with this stage, which left L12's
-# latest port register 8 ps over the 590 ps cap in the flat check. At 2 ps
-# L13's port registers spanned 564.6 to 588.5 ps, the top's own at 564.6
-# to 577.6 ps and the slices' at 577.0 to 588.5 ps. With the slices 4 ps
-# earlier, as set above, 5 ps places the band of about 20 ps in the middle
-# of the window. The offsets follow the layout only when measured again.
-foreach {port offset} {clk 5 aclk -3} {
-  incr padded [pad_clock_to_arrival $port $clock_delay_cells [expr {$port_arrival_target + $offset}] \
+# new ones, and they have read the port registers from 3 ps earlier to 13 ps
+# later than the extraction of the routed ECO, by clock and layout. The
+# roots are therefore padded short of the target here, and set on the
+# extracted band below.
+foreach port {clk aclk} {
+  incr padded [pad_clock_to_arrival $port $clock_delay_cells [expr {$port_arrival_target - $port_aim_guard}] \
     $clock_tolerance $port_pins $slice_port_flat estimate_eco_nets]
 }
 report_clock_arrivals $build_dir/reports/eco_clock_set.txt $slice_port_flat $slice_internal
@@ -106,7 +101,69 @@ exec env EXTRACT_DEF=$eco_def EXTRACT_SPEF=$eco_spef {*}$::env(EXTRACT_COMMAND) 
   > $build_dir/extract_6_3_eco_clock.log 2>@1
 read_spef $eco_spef
 report_clock_arrivals $build_dir/reports/eco_clock_routed.txt $slice_port_flat $slice_internal
+
+# ----------------------------------------------------------------------------
+# Port register band on the extraction
+# ----------------------------------------------------------------------------
+# The band is measured flat, with both levels' netlists and extractions, as
+# the flat clock check reads it. Each root is padded by the distance of its
+# band's centre below the window's, the edits are routed and extracted
+# again, and the band is measured once more.
+proc measure_port_bands {name} {
+  set netlist $::build_dir/$name.v
+  set log     $::build_dir/reports/${name}_bands.txt
+  write_verilog -remove_cells {TAPCELL* FILLER*} $netlist
+  catch {exec env OWN_CORNER=SS OWN_MODE=func OWN_PARASITICS=routed OWN_SDC_DIR=constraints \
+    OWN_SLICE_NETLIST=$::env(SLICE_NETLIST) OWN_SLICE_SPEF=$::env(SLICE_SPEF) \
+    OWN_TOP_NETLIST=$netlist OWN_TOP_SPEF=$::build_dir/$name.spef \
+    {*}$::env(MEASURE_COMMAND) checks/own/flat_clock.tcl > $log 2>@1}
+  set bands {}
+  set report [open $log]
+  foreach line [split [read $report] \n] {
+    if {[regexp {port_window/(\w+)/SS +([\d.]+) to ([\d.]+) ps} $line -> clock low high]} {
+      dict set bands $clock [list $low $high]
+    }
+  }
+  close $report
+  foreach clock {clk aclk} {
+    if {![dict exists $bands $clock]} {
+      error "no port register band of $clock in $log"
+    }
+    puts [format "%s: %s port registers at %.1f to %.1f ps" $name $clock {*}[dict get $bands $clock]]
+  }
+  return $bands
+}
+
 global_route -start_incremental
+set window_centre [expr {($port_window_low + $port_window_high) / 2.0}]
+set bands   [measure_port_bands 6_3_eco_clock]
+set shifted 0
+foreach port {clk aclk} {
+  lassign [dict get $bands $port] low high
+  set shift [expr {$window_centre - ($low + $high) / 2.0}]
+  if {$shift > $clock_tolerance} {
+    set reached [port_register_mean $port $port_pins $slice_port_flat]
+    incr shifted [pad_clock_to_arrival $port $clock_delay_cells [expr {$reached + $shift}] $clock_tolerance \
+      $port_pins $slice_port_flat estimate_eco_nets]
+  }
+}
+incr padded $shifted
+
+if {$shifted} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_clock_drc.rpt -bottom_routing_layer $bottom_route_layer \
+    -top_routing_layer $top_route_layer -verbose 1
+  check_route_drc $build_dir/reports/eco_clock_drc.rpt
+  set eco_def  $build_dir/6_3_eco_band.def
+  set eco_spef $build_dir/6_3_eco_band.spef
+  write_def $eco_def
+  exec env EXTRACT_DEF=$eco_def EXTRACT_SPEF=$eco_spef {*}$::env(EXTRACT_COMMAND) flow/extract.tcl \
+    > $build_dir/extract_6_3_eco_band.log 2>@1
+  read_spef $eco_spef
+  measure_port_bands 6_3_eco_band
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -189,10 +189,13 @@ set port_branch_offset  25
 # The port registers of both levels must lie in 565 to 590 ps at the slow
 # corner. The routed tree, with the clock port drivers of the SDC, reads 50
 # to 100 ps later than its placement estimate, by branch, so the clock
-# stage aims low and the ECO sets the rest on extracted wires. The ECO aims
-# 2.5 ps below the window's centre, since routing its own nets can only
-# make the registers later.
+# stage aims low and the ECO sets the rest on extracted wires. The ECO first
+# aims 15 ps short of 575 ps on its estimates, then pads each root until
+# the band's centre lies at the window's on the extraction.
+set port_window_low     565
+set port_window_high    590
 set port_arrival_target 575
+set port_aim_guard      15
 set port_arrival_placed 470
 set setup_margin        10
 set hold_margin         0
