@@ -45,11 +45,6 @@ module hbmc_reorder #(
   localparam int LANES = 4;
   localparam int BEATS = 8;
 
-  // No wide register here needs a clock gate
-  logic unused_scan_en;
-
-  assign unused_scan_en = scan_en;
-
   // --------------------------------------------------------------------------
   // Read order
   // --------------------------------------------------------------------------
@@ -130,12 +125,43 @@ module hbmc_reorder #(
   // --------------------------------------------------------------------------
   // Pointer of each slot's cell
   // --------------------------------------------------------------------------
+  // Each slot's pointer and issue stamp sit behind a clock gate of their
+  // own, since a hold mux per bit made the slice miss its utilization.
   logic [20:0] slot_tag [SLOTS];
+  logic [5:0]  issue_stamp [SLOTS];
+  logic [5:0]  now;
 
-  always_ff @(posedge clk) begin
-    if (activate) begin
-      slot_tag[activate_slot] <= activate_tag;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        tag_clk;
+    logic        stamp_clk;
+
+    hbmc_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (activate && (activate_slot == 4'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    hbmc_clock_gate u_stamp_gate (
+      .clk       (clk),
+      .enable    (issue && (issue_slot == 4'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (stamp_clk)
+    );
+
+    logic [20:0] tag_q;
+    logic [5:0]  stamp_q;
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= activate_tag;
     end
+
+    always_ff @(posedge stamp_clk) begin
+      stamp_q <= now;
+    end
+
+    assign slot_tag[slot]    = tag_q;
+    assign issue_stamp[slot] = stamp_q;
   end
 
   // --------------------------------------------------------------------------
@@ -144,19 +170,19 @@ module hbmc_reorder #(
   // Each slot stamps the cycle in which the RD of its beat 0 is issued. The
   // top reserves its read port for an older cell once that cell's data is
   // due, DUE_LEAD cycles before beat 0 reaches the PHY read-data port. The
-  // issue is seen two cycles before the RD reaches the PHY port.
-  logic [7:0]       now;
-  logic [7:0]       due_after;
+  // issue is seen two cycles before the RD reaches the PHY port. A stamp of
+  // six bits serves the PHY contract's RL of at most 40, since a cell has a
+  // beat in the buffer, which makes it due alone, 42 cycles after its RD.
+  logic [5:0]       due_after;
   logic [SLOTS-1:0] issued;
-  logic [7:0]       issue_stamp [SLOTS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now       <= '0;
       due_after <= '0;
     end else begin
-      now       <= now + 8'd1;
-      due_after <= (rl + 8'd3 > 8'(DUE_LEAD)) ? (rl + 8'd3 - 8'(DUE_LEAD)) : 8'd0;
+      now       <= now + 6'd1;
+      due_after <= (rl + 8'd3 > 8'(DUE_LEAD)) ? 6'(rl + 8'd3 - 8'(DUE_LEAD)) : 6'd0;
     end
   end
 
@@ -174,13 +200,6 @@ module hbmc_reorder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (issue && (issue_slot == 4'(slot))) begin
-        issue_stamp[slot] <= now;
-      end
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Drain selection
@@ -364,7 +383,7 @@ module hbmc_reorder #(
   logic        status_complete;
 
   assign head_due      = head_active && ((head_arrived != '0)
-                         || (issued[head_slot] && (8'(now - issue_stamp[head_slot]) >= due_after)));
+                         || (issued[head_slot] && (6'(now - issue_stamp[head_slot]) >= due_after)));
   assign head_complete = head_active && (head_arrived == '1);
 
   always_ff @(posedge clk) begin
@@ -407,7 +426,7 @@ module hbmc_reorder #(
       .wr_en   (beat_valid),
       .wr_addr ({beat_slot, beat_idx}),
       .wr_data (beat_data[64*lane +: 64]),
-      .wr_mask ({64{1'b1}})
+      .wr_mask ({64{beat_valid}})
     );
   end
 
