@@ -72,7 +72,10 @@
       "+test=regs",
       "+test=full",
       "+test=turnaround",
-      "+test=stress +seed=12"
+      "+test=stress +seed=12",
+      "+test=race",
+      "+test=oldest_latency",
+      "+test=port_stall"
     ]
   },
   "spec": "doc/spec.rst",

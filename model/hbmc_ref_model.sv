@@ -37,7 +37,6 @@ package hbmc_ref_model_pkg;
     int unsigned tag;
     bit          undefined;
     int          delivered;
-    longint      first_edge;
     longint      beat_edge[8];
     bit [7:0]    issued;
     bit [7:0]    returned;
@@ -58,7 +57,8 @@ package hbmc_ref_model_pkg;
     read_cell_t  reads[longint];
     longint      next_request;
     longint      oldest;
-    longint      next_on_port[2];
+    longint      channel_order[4][$];
+    longint      port_cell[2];
 
     int unsigned count_alloc;
     int unsigned count_delivered;
@@ -83,10 +83,11 @@ package hbmc_ref_model_pkg;
       requests_of.delete();
       reads.delete();
       foreach (listed_per_bank[b]) listed_per_bank[b] = 0;
+      foreach (channel_order[pc]) channel_order[pc].delete();
       next_request    = 0;
       oldest          = 0;
-      next_on_port[0] = 0;
-      next_on_port[1] = 1;
+      port_cell[0]    = -1;
+      port_cell[1]    = -1;
       count_alloc     = 0;
       count_delivered = 0;
       count_recycle   = 0;
@@ -159,51 +160,99 @@ package hbmc_ref_model_pkg;
       record.undefined  = !cell_tag.exists(ptr);
       record.tag        = record.undefined ? 32'hffff_ffff : cell_tag[ptr];
       record.delivered  = 0;
-      record.first_edge = -1;
       record.issued     = '0;
       record.returned   = '0;
       foreach (record.beat_edge[b]) record.beat_edge[b] = -1;
       reads[next_request] = record;
       requests_of[ptr].push_back(next_request);
+      channel_order[ptr[1:0]].push_back(next_request);
       count_request++;
       next_request++;
       return next_request - 1;
     endfunction
 
+    // Pseudo-channels 0 and 1 leave on tm_rd0_, 2 and 3 on tm_rd1_.
     function int port_of(longint index);
-      return int'(index % 2);
+      return int'(reads[index].ptr[1]);
     endfunction
 
-    function bit outstanding(int port);
-      return next_on_port[port] < next_request;
+    function string read_name(longint index);
+      return $sformatf("read %0d (pointer %08h, pc%0d)", index, reads[index].ptr, reads[index].ptr[1:0]);
     endfunction
 
-    // A beat accepted on read port `port`: returns the request index, or -1.
-    function longint deliver(int port, logic [255:0] data, logic last, longint tick, output bit done);
+    // A beat accepted on read port `port` with tag `tag`: returns the request
+    // index that the beat is charged to, or -1.
+    function longint deliver(int port, logic [22:0] tag, logic [255:0] data, logic last, longint tick,
+                             output bit done);
       longint       index;
       int           beat;
       logic [255:0] expected;
       done  = 0;
-      index = next_on_port[port];
-      if (index >= next_request) begin
-        error = "beat with no read request outstanding for this port";
-        return -1;
+      index = port_cell[port];
+
+      // beat 0: the head of one of the port's two pseudo-channels
+      if (index < 0) begin
+        int pc;
+        pc = int'(tag[1:0]);
+        if ($isunknown(tag)) begin
+          error = $sformatf("tag %06h is unknown on beat 0", tag);
+          pc    = 2 * port;
+        end
+        else if (tag[1] != port[0]) begin
+          error = $sformatf("cell of pc%0d (tag %06h) left on the port of pc%0d and pc%0d", pc, tag, 2 * port,
+                            2 * port + 1);
+        end
+        else if (channel_order[pc].size() == 0) begin
+          error = $sformatf("tag %06h with no read of pc%0d outstanding", tag, pc);
+        end
+        else if (reads[channel_order[pc][0]].ptr[22:0] != tag) begin
+          longint later [$];
+          later = channel_order[pc].find_first with (reads[item].ptr[22:0] == tag);
+          if (later.size() > 0) begin
+            error = $sformatf("%s left ahead of the older %s", read_name(later[0]), read_name(channel_order[pc][0]));
+          end
+          else begin
+            error = $sformatf("tag %06h matches no outstanding read of pc%0d, whose oldest is %s", tag, pc,
+                              read_name(channel_order[pc][0]));
+          end
+        end
+        if (tag[1] != port[0] || $isunknown(tag)) pc = 2 * port;
+        if (channel_order[pc].size() == 0) pc = pc ^ 1;
+        if (channel_order[pc].size() == 0) begin
+          error = {error, (error != "") ? "; " : "", "beat with no read request outstanding for this port"};
+          return -1;
+        end
+        index = channel_order[pc][0];
+        port_cell[port] = index;
       end
+      else if (tag !== reads[index].ptr[22:0]) begin
+        error = $sformatf("beat %0d of %s carries tag %06h, another cell between the beats of this one",
+                          reads[index].delivered, read_name(index), tag);
+      end
+
       beat     = reads[index].delivered;
       expected = beat_data(reads[index].tag, beat);
       if (!reads[index].undefined && data !== expected) begin
-        error = $sformatf("read %0d pointer %08h beat %0d: data %h, expected %h", index, reads[index].ptr,
-                          beat, data[63:0], expected[63:0]);
+        error = {error, (error != "") ? "; " : "",
+                 $sformatf("read %0d pointer %08h beat %0d: data %h, expected %h", index, reads[index].ptr,
+                           beat, data[63:0], expected[63:0])};
       end
       if (last !== (beat == 7)) begin
         error = {error, (error != "") ? "; " : "",
                  $sformatf("read %0d beat %0d: last is %b", index, beat, last)};
       end
       reads[index].beat_edge[beat] = tick;
-      if (beat == 0) reads[index].first_edge = tick;
       reads[index].delivered++;
       if (reads[index].delivered == 8) begin
-        next_on_port[port] += 2;
+        int pc;
+        pc = int'(reads[index].ptr[1:0]);
+        port_cell[port] = -1;
+        foreach (channel_order[pc][i]) begin
+          if (channel_order[pc][i] == index) begin
+            channel_order[pc].delete(i);
+            break;
+          end
+        end
         count_delivered++;
         done = 1;
         void'(requests_of[reads[index].ptr].pop_front());
@@ -214,13 +263,6 @@ package hbmc_ref_model_pkg;
         end
       end
       return index;
-    endfunction
-
-    // Start rule: no beat of cell n before beat 0 of cell n-1 has left.
-    function bit start_rule_ok(longint index, longint tick);
-      if (index == 0) return 1;
-      if (!reads.exists(index - 1)) return 1;
-      return reads[index - 1].first_edge >= 0 && reads[index - 1].first_edge <= tick;
     endfunction
 
     // ------------------------------------------------------------------------

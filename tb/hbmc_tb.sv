@@ -41,10 +41,12 @@ module hbmc_tb;
   logic         tm_rd0_ready;
   logic [255:0] tm_rd0_data;
   logic         tm_rd0_last;
+  logic [22:0]  tm_rd0_ptr;
   logic         tm_rd1_valid;
   logic         tm_rd1_ready;
   logic [255:0] tm_rd1_data;
   logic         tm_rd1_last;
+  logic [22:0]  tm_rd1_ptr;
   logic         tm_rreq_valid;
   logic         tm_rreq_ready;
   logic [31:0]  tm_rreq_ptr;
@@ -121,10 +123,12 @@ module hbmc_tb;
     .tm_rd0_ready      (tm_rd0_ready),
     .tm_rd0_data       (tm_rd0_data),
     .tm_rd0_last       (tm_rd0_last),
+    .tm_rd0_ptr        (tm_rd0_ptr),
     .tm_rd1_valid      (tm_rd1_valid),
     .tm_rd1_ready      (tm_rd1_ready),
     .tm_rd1_data       (tm_rd1_data),
     .tm_rd1_last       (tm_rd1_last),
+    .tm_rd1_ptr        (tm_rd1_ptr),
     .tm_rreq_valid     (tm_rreq_valid),
     .tm_rreq_ready     (tm_rreq_ready),
     .tm_rreq_ptr       (tm_rreq_ptr),
@@ -275,10 +279,12 @@ module hbmc_tb;
     .tm_rd0_ready     (tm_rd0_ready),
     .tm_rd0_data      (tm_rd0_data),
     .tm_rd0_last      (tm_rd0_last),
+    .tm_rd0_ptr       (tm_rd0_ptr),
     .tm_rd1_valid     (tm_rd1_valid),
     .tm_rd1_ready     (tm_rd1_ready),
     .tm_rd1_data      (tm_rd1_data),
     .tm_rd1_last      (tm_rd1_last),
+    .tm_rd1_ptr       (tm_rd1_ptr),
     .tm_rreq_valid    (tm_rreq_valid),
     .tm_rreq_ready    (tm_rreq_ready),
     .tm_rreq_ptr      (tm_rreq_ptr),
@@ -370,6 +376,9 @@ module hbmc_tb;
       "full":        test_full();
       "turnaround":  test_turnaround();
       "stress":      test_stress();
+      "race":        test_race();
+      "oldest_latency": test_oldest_latency();
+      "port_stall":  test_port_stall();
       default:       fail("tb", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -464,8 +473,12 @@ module hbmc_tb;
     $display("test %s: %0d cells written, %0d read, %0d latency checks (%0d not applicable), %0d errors",
              test_name, u_tm.cells_written, u_tm.cells_read, u_tm.latency_checked, u_tm.latency_void,
              error_count);
-    $display("%0d batch ends, %0d read ACTs and %0d waiting writes judged", u_tm.batch_checks, u_tm.reserve_checks,
-             u_tm.priority_checks);
+    $display("latency checks with a younger cell of the other pseudo-channel on the port %0d, with its data back %0d",
+             u_tm.latency_on_port, u_tm.latency_behind_ready);
+    $display("cells per read port %0d %0d, cycles with both pseudo-channels of a port returning their oldest cells %0d %0d",
+             u_tm.cells_on_port[0], u_tm.cells_on_port[1], u_tm.race_events[0], u_tm.race_events[1]);
+    $display("%0d batch ends, %0d read ACTs, %0d ACTs past a waiting oldest read and %0d waiting writes judged", u_tm.batch_checks,
+             u_tm.reserve_checks, u_tm.blocked_checks, u_tm.priority_checks);
     $display("%0d batch tail columns judged", g_channel[0].u_slice_check.tail_checks +
              g_channel[1].u_slice_check.tail_checks + g_channel[2].u_slice_check.tail_checks +
              g_channel[3].u_slice_check.tail_checks);
@@ -611,6 +624,7 @@ module hbmc_tb;
     u_tm.read_min_age = 0;
     u_tm.read_budget  = -1;
     u_tm.reread_pct   = 0;
+    u_tm.read_pc_mask = 4'hf;
     u_tm.rcy_on       = 1;
     start = now_cycle();
     while (!(u_tm.writers_idle() && u_tm.readable.size() == 0 && u_tm.reads_idle())) begin
@@ -702,11 +716,12 @@ module hbmc_tb;
   endtask
 
   // Twelve fetched cells per slice wait behind stalled read ports when the
-  // core is reset, so ten reorder slots of each slice hold arrived beats.
-  // After the reset two reads per slice fill the gather and eight more the
-  // lowest reorder slots. One more read per slice then takes the next slot
-  // with tRCD at 200, and the ports are released at its ACT. It reaches the
-  // head of its slice long before its data, and must wait for it.
+  // core is reset, so at least eleven reorder slots of each slice hold
+  // arrived beats. After the reset ten reads per slice take the lowest
+  // reorder slots, less the one cell of each port that the top holds. One
+  // more read per slice then takes the next slot with tRCD at 200, and the
+  // ports are released at its ACT. It reaches the head of its slice long
+  // before its data, and must wait for it.
   localparam int FETCHED_BEFORE = 12;
   localparam int LATE_TRCD      = 200;
 
@@ -830,21 +845,27 @@ module hbmc_tb;
   // --------------------------------------------------------------------------
   // backpressure: read ports drop ready, in mid-cell too
   // --------------------------------------------------------------------------
+  // The PHY answers after 8 cycles, so RL is set to match.
   task automatic test_backpressure();
     phy_rl = 8;
     u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
-    set_enable(1);
+    stage(REG_RL, 8);
+    set_enable(1, 1);
     traffic_on();
     @(negedge clk);
     u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
     u_tm.ready_drop_pct = '{25, 25};
     cycles(2500);
+
+    // one port at a time, in turns of 1 to 12 cycles
     @(negedge clk);
-    u_tm.ready_mode     = '{u_tm.READY_IN_ORDER, u_tm.READY_IN_ORDER};
+    u_tm.ready_mode     = '{u_tm.READY_ALTERNATE, u_tm.READY_ALTERNATE};
     u_tm.ready_drop_pct = '{10, 10};
     cycles(2000);
+
+    // port 1 pauses after each of its cells
     @(negedge clk);
-    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_IN_ORDER};
+    u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_CELL_GAP};
     u_tm.ready_drop_pct = '{40, 0};
     cycles(1500);
     @(negedge clk);
@@ -928,14 +949,14 @@ module hbmc_tb;
 
   // A write may not pass an older read in its bank queue whose row has the
   // same low four bits and whose cell is the same, even though the rows
-  // differ. Eighteen reads of pc0 hold every reorder slot behind stalled
-  // read ports, so no other read can start. A read to each of eight banks
+  // differ. Seventeen reads of pc0 behind stalled read ports fill the top's
+  // one cell and every reorder slot, so no other read can start. A read to each of eight banks
   // is then queued, and behind it a write to the matching cell of another
   // row. Nothing may start until the ports are released, and the first ACT
   // of each bank must then be its read's. Two rounds cover the 16 banks,
   // within the slice's 32 read credits.
   localparam int MATCH_ROW  = 12'h123;
-  localparam int HELD_READS = 18;
+  localparam int HELD_READS = 17;
   localparam int ROUND_BANKS = 8;
 
   bit          row_watch;
@@ -960,7 +981,7 @@ module hbmc_tb;
       int          started;
       longint      start;
 
-      // eighteen cells to hold and one older cell in each bank of the round
+      // seventeen cells to hold and one older cell in each bank of the round
       fresh_start();
       u_tm.universe.delete();
       for (int i = 0; i < HELD_READS; i++) held.push_back(bank_ptr(0, i % 16, 400 + i, i % 4));
@@ -977,7 +998,7 @@ module hbmc_tb;
       written_base      = u_tm.cells_written;
       wait_written(written_base + HELD_READS + ROUND_BANKS, 3000, "collide");
 
-      // every reorder slot and both gather slots of pc0 taken
+      // every reorder slot of pc0 taken
       @(negedge clk);
       u_tm.ready_mode     = '{u_tm.READY_RANDOM, u_tm.READY_RANDOM};
       u_tm.ready_drop_pct = '{100, 100};
@@ -1021,30 +1042,48 @@ module hbmc_tb;
     end
   endtask
 
-  // A read as the last entry of a full bank queue. With the enable off,
-  // four banks of every slice each take three writes and then a read of a
-  // cell stored earlier, so the read is the fourth entry of its queue. The
-  // slice is in a read batch with that read eligible, so the first cell of
-  // each bank must be its read. Four rounds cover the 16 banks.
+  // A read as the last entry of a full bank queue. With the enable off, a
+  // read of another bank is queued in every slice, and then four banks of
+  // every slice each take three writes and a read of a cell stored earlier,
+  // so that read is the fourth entry of its queue. The slice is in a read
+  // batch with that read eligible, so the first cell of each bank must be its
+  // read. Four rounds cover the 16 banks.
+  //
+  // The first read keeps the slice in a read batch while the writes arrive.
+  // Without it the slice turns to a write batch with the enable off, and a
+  // write batch runs on while its writes are eligible. A slice whose first
+  // column after the enable is a write was not in a read batch, so its
+  // round is counted and not checked.
   localparam int FULL_ROUND_BANKS = 4;
 
   bit          queue_watch;
   bit [15:0]   queue_seen  [4];
   bit [15:0]   queue_write [4];
+  bit [3:0]    slice_seen;
+  bit [3:0]    slice_first_write;
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (!queue_watch) queue_seen[s] = '0;
+      if (!queue_watch) begin
+        queue_seen[s] = '0;
+        slice_seen[s] = 1'b0;
+      end
       else if (dfi_col_valid[s] === 1'b1) begin
         int bank;
         bank = {dfi_col_bg[s*2 +: 2], dfi_col_bank[s*2 +: 2]};
         if (!queue_seen[s][bank]) queue_write[s][bank] = dfi_col_write[s];
         queue_seen[s][bank] = 1'b1;
+        if (!slice_seen[s]) slice_first_write[s] = dfi_col_write[s];
+        slice_seen[s] = 1'b1;
       end
     end
   end
 
   task automatic collide_full_queue();
+    int unsigned checked;
+    int unsigned skipped;
+    checked = 0;
+    skipped = 0;
     for (int first_bank = 0; first_bank < 16; first_bank += FULL_ROUND_BANKS) begin
       int unsigned stored [$];
       int unsigned batch_read [$];
@@ -1071,18 +1110,14 @@ module hbmc_tb;
       written_base    = u_tm.cells_written;
       wait_written(written_base + 20, 2000, "collide");
 
-      // A read batch with nothing waiting. Those cells are not listed again,
-      // so that no write of the round can go to their banks.
-      @(negedge clk);
-      u_tm.rcy_on = 0;
-      foreach (batch_read[i]) u_tm.read_next.push_back(batch_read[i]);
-      start = now_cycle();
-      while (!(u_tm.read_next.size() == 0 && u_tm.reads_idle()) && now_cycle() - start < 1000) cycles(4);
+      // a read of another bank waiting in every slice
       cycles(20);
       set_enable(0);
       @(negedge clk);
-      u_tm.to_recycle.delete();
-      u_tm.rcy_on = 1;
+      foreach (batch_read[i]) u_tm.read_next.push_back(batch_read[i]);
+      start = now_cycle();
+      while (!(u_tm.read_next.size() == 0 && !tm_rreq_valid) && now_cycle() - start < 500) cycles(4);
+      cycles(60);
 
       // three writes to each bank, then the reads behind them
       allocated = u_tm.model.count_alloc;
@@ -1116,6 +1151,11 @@ module hbmc_tb;
         for (int s = 0; s < 4; s++) if (queue_seen[s][first_bank +: FULL_ROUND_BANKS] != '1) all_seen = 0;
       end while (!all_seen && now_cycle() - start < 1500);
       for (int s = 0; s < 4; s++) begin
+        if (slice_seen[s] && slice_first_write[s]) begin
+          skipped++;
+          continue;
+        end
+        checked++;
         for (int bank = first_bank; bank < first_bank + FULL_ROUND_BANKS; bank++) begin
           if (!queue_seen[s][bank]) fail("collide", $sformatf("no column to bank %0d of pc%0d within 1500 cycles of the enable", bank, s));
           else if (queue_write[s][bank]) begin
@@ -1128,6 +1168,10 @@ module hbmc_tb;
       queue_watch = 0;
       drain();
     end
+
+    $display("collide: full queues checked in %0d slice rounds, %0d skipped with a write as the first column", checked,
+             skipped);
+    if (checked == 0) fail("collide", "no slice was in a read batch when the enable set, so no full queue was checked");
   endtask
 
   // The oldest read of pc0 waits on the write to its own cell in bank 15,
@@ -1680,8 +1724,8 @@ module hbmc_tb;
     last_reorder_slot();
   endtask
 
-  // Seventeen reads of pc0 wait at stalled read ports, which leaves one
-  // reorder slot. The next read waits behind a write whose beats are held
+  // Sixteen reads of pc0 wait at stalled read ports, one of them in the
+  // top, which leaves one reorder slot. The next read waits behind a write whose beats are held
   // back, and a younger read to bank 1 of group 0 must not take the slot.
   task automatic last_reorder_slot();
     int unsigned younger;
@@ -1695,7 +1739,7 @@ module hbmc_tb;
     set_enable(1);
     @(negedge clk);
     u_tm.universe.delete();
-    for (int i = 0; i < 17; i++) begin
+    for (int i = 0; i < 16; i++) begin
       int bank;
       bank = 3 + i % 13;
       u_tm.universe.push_back(u_tm.make_ptr({bank[1:0], bank[3:2], 2'd0}, 400 + i, i % 4));
@@ -1709,13 +1753,13 @@ module hbmc_tb;
     u_tm.rreq_mode    = u_tm.READ_OFF;
     u_tm.packet_max   = 1;
     u_tm.wr_gap_pct   = 0;
-    u_tm.wr_budget    = '{18, 0};
+    u_tm.wr_budget    = '{17, 0};
     u_tm.wr_on        = '{1, 0};
     written_base      = u_tm.cells_written;
     start = now_cycle();
-    while (u_tm.cells_written - written_base < 18 && now_cycle() - start < 3000) cycles(8);
-    if (u_tm.cells_written - written_base < 18) begin
-      fail("full", $sformatf("only %0d of 18 cells written to pc0", u_tm.cells_written - written_base));
+    while (u_tm.cells_written - written_base < 17 && now_cycle() - start < 3000) cycles(8);
+    if (u_tm.cells_written - written_base < 17) begin
+      fail("full", $sformatf("only %0d of 17 cells written to pc0", u_tm.cells_written - written_base));
     end
 
     // fill the reorder slots behind stalled read ports
@@ -1726,7 +1770,7 @@ module hbmc_tb;
     u_tm.rreq_mode      = u_tm.READ_RANDOM;
     u_tm.rreq_gap_pct   = 0;
     u_tm.read_min_age   = 0;
-    u_tm.read_budget    = 17;
+    u_tm.read_budget    = 16;
     cycles(600);
 
     // the oldest read waits for the held beats, then the younger read
@@ -2024,6 +2068,293 @@ module hbmc_tb;
           end
         end
       end
+    end
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // race: both pseudo-channels of a port return their oldest cells at once
+  // --------------------------------------------------------------------------
+  // The two slices of the port get the same writes and then the same reads
+  // while the enable is off. After the enable they issue the same columns in
+  // the same cycles, so the beats of their oldest cells reach the port
+  // together while its ready toggles. TREFI is raised so that no refresh
+  // step sets the slices apart.
+  localparam int RACE_BANKS = 8;
+
+  task automatic test_race();
+    stage(REG_TREFI, 4095);
+    for (int port = 0; port < 2; port++) begin
+      for (int round = 0; round < 3; round++) begin
+        int unsigned mark;
+        int unsigned written;
+        longint      start;
+
+        // the same cells in both slices
+        fresh_start();
+        u_tm.universe.delete();
+        u_tm.restart_pool();
+        u_tm.rreq_mode  = u_tm.READ_OFF;
+        u_tm.packet_max = 1;
+        u_tm.wr_gap_pct = 0;
+        u_tm.rcy_on     = 1;
+        written = u_tm.cells_written;
+        for (int bank = 0; bank < RACE_BANKS; bank++) begin
+          write_pair(race_ptr(2 * port, bank), race_ptr(2 * port + 1, bank), "race");
+        end
+        wait_written(written + 2 * RACE_BANKS, 1000, "race");
+        cycles(200);
+
+        // the same reads queued in both slices
+        set_enable(0);
+        @(negedge clk);
+        for (int bank = 0; bank < RACE_BANKS; bank++) begin
+          u_tm.read_next.push_back(race_ptr(2 * port, bank));
+          u_tm.read_next.push_back(race_ptr(2 * port + 1, bank));
+        end
+        start = now_cycle();
+        while (!(u_tm.read_next.size() == 0 && !tm_rreq_valid) && now_cycle() - start < 500) cycles(4);
+        cycles(60);
+
+        @(negedge clk);
+        case (round)
+          0: begin
+            u_tm.ready_mode[port]   = u_tm.READY_TOGGLE;
+            u_tm.ready_period[port] = 1;
+          end
+          1: begin
+            u_tm.ready_mode[port]   = u_tm.READY_TOGGLE;
+            u_tm.ready_period[port] = 3;
+          end
+          default: begin
+            u_tm.ready_mode[port]     = u_tm.READY_RANDOM;
+            u_tm.ready_drop_pct[port] = 50;
+            u_tm.ready_burst_max      = 2;
+          end
+        endcase
+        mark = u_tm.race_events[port];
+        set_enable(1);
+        start = now_cycle();
+        while (!u_tm.reads_idle() && now_cycle() - start < 2000) cycles(4);
+        if (u_tm.race_events[port] == mark) begin
+          fail("race", $sformatf("pc%0d and pc%0d never returned beats of their oldest cells in the same cycle",
+                                 2 * port, 2 * port + 1));
+        end
+        $display("race: tm_rd%0d round %0d, %0d cycles with both oldest cells returning", port, round,
+                 u_tm.race_events[port] - mark);
+
+        @(negedge clk);
+        u_tm.ready_mode[port]     = u_tm.READY_ALWAYS;
+        u_tm.ready_drop_pct[port] = 0;
+        u_tm.ready_burst_max      = 12;
+        drain();
+      end
+    end
+
+    // Random traffic on one port's pseudo-channels. Its ready drops only
+    // briefly, because a port that falls behind its two slices delivers
+    // only cells whose data came back long before.
+    stage(REG_TREFI, DEF_T_REFI);
+    for (int port = 0; port < 2; port++) begin
+      int unsigned mark;
+      fresh_start();
+      u_tm.pool_random(32, (port == 0) ? 4'b0011 : 4'b1100, u_tm.ORDER_SHUFFLED);
+      mark = u_tm.race_events[port];
+      traffic_on();
+      @(negedge clk);
+      u_tm.ready_mode[port]     = u_tm.READY_RANDOM;
+      u_tm.ready_drop_pct[port] = 10;
+      u_tm.ready_burst_max      = 2;
+      cycles(2500);
+      @(negedge clk);
+      u_tm.ready_mode[port]     = u_tm.READY_ALWAYS;
+      u_tm.ready_drop_pct[port] = 0;
+      u_tm.ready_burst_max      = 12;
+      drain();
+      if (u_tm.race_events[port] == mark) begin
+        fail("race", $sformatf("no cycle with both oldest cells of pc%0d and pc%0d returning under random traffic",
+                               2 * port, 2 * port + 1));
+      end
+    end
+  endtask
+
+  function automatic int unsigned race_ptr(int s, int bank);
+    return bank_ptr(s, bank, 300 + bank, 1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // oldest_latency: the block's oldest cell against a busy port
+  // --------------------------------------------------------------------------
+  // The oldest read waits on the write to its own cell, whose beats are held
+  // back, while younger reads of the other pseudo-channel of its port leave
+  // on the port. Once the beats are released, the oldest cell's data reaches
+  // the PHY port while younger cells are back or on the port, and each of its
+  // beats must still leave within the bound.
+  localparam int YOUNG_CELLS = 48;
+
+  task automatic test_oldest_latency();
+    int unsigned on_port;
+    int unsigned behind;
+    for (int round = 0; round < 4; round++) begin
+      int          young_pc;
+      int unsigned young [$];
+      int unsigned oldest_ptr;
+      int unsigned checked;
+      int unsigned written;
+      longint      start;
+      young_pc   = round ^ 1;
+      oldest_ptr = bank_ptr(round, 5, 700, 1);
+
+      // stored cells of the younger pseudo-channel
+      fresh_start();
+      young.delete();
+      u_tm.universe.delete();
+      for (int i = 0; i < YOUNG_CELLS; i++) young.push_back(bank_ptr(young_pc, i % 16, 400 + i, i % 4));
+      u_tm.universe = young;
+      u_tm.restart_pool();
+      u_tm.rcy_in_order = 1;
+      u_tm.rcy_on       = 1;
+      u_tm.rreq_mode    = u_tm.READ_OFF;
+      u_tm.packet_max   = 1;
+      u_tm.wr_gap_pct   = 0;
+      u_tm.wr_budget    = '{YOUNG_CELLS / 2, YOUNG_CELLS / 2};
+      u_tm.wr_on        = '{1, 1};
+      written = u_tm.cells_written;
+      wait_written(written + YOUNG_CELLS, 3000, "oldest_latency");
+      cycles(100);
+
+      // the oldest read waits on its own write, whose beats 1 to 7 are held
+      @(negedge clk);
+      u_tm.to_recycle.push_back(oldest_ptr);
+      u_tm.wr_pause  = '{1, 0};
+      u_tm.wr_budget = '{1, 0};
+      u_tm.wr_on     = '{1, 0};
+      start = now_cycle();
+      while (!u_tm.alloc_cycle.exists(oldest_ptr) && now_cycle() - start < 500) cycles(1);
+      if (!u_tm.alloc_cycle.exists(oldest_ptr)) fail("oldest_latency", $sformatf("%08h not allocated", oldest_ptr));
+      @(negedge clk);
+      u_tm.read_next.push_back(oldest_ptr);
+      foreach (young[i]) u_tm.read_next.push_back(young[i]);
+      cycles(60);
+
+      // release the write while the younger cells leave
+      checked = u_tm.latency_checked;
+      on_port = u_tm.latency_on_port;
+      behind  = u_tm.latency_behind_ready;
+      @(negedge clk);
+      u_tm.wr_pause = '{0, 0};
+      start = now_cycle();
+      while (!(u_tm.reads_idle() && u_tm.read_next.size() == 0) && now_cycle() - start < 3000) cycles(4);
+      $display("oldest_latency: pc%0d oldest, pc%0d younger, %0d latency checks, %0d with a younger cell on the port, %0d with its data back",
+               round, young_pc, u_tm.latency_checked - checked, u_tm.latency_on_port - on_port,
+               u_tm.latency_behind_ready - behind);
+      if (u_tm.latency_on_port == on_port && u_tm.latency_behind_ready == behind) begin
+        fail("oldest_latency", $sformatf("no latency check of %08h on pc%0d applied while pc%0d had a younger cell back or on the port",
+                                         oldest_ptr, round, young_pc));
+      end
+      drain();
+    end
+
+    // random traffic on one port's pseudo-channels
+    fresh_start();
+    u_tm.pool_random(32, 4'b0011, u_tm.ORDER_SHUFFLED);
+    on_port = u_tm.latency_on_port;
+    traffic_on();
+    cycles(3000);
+    drain();
+    if (u_tm.latency_on_port == on_port) begin
+      fail("oldest_latency", "no latency check applied with a younger cell of the other pseudo-channel on the port");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // port_stall: one read port held for hundreds of cycles
+  // --------------------------------------------------------------------------
+  // The held port stops in mid-cell. Reads of every pseudo-channel go on for
+  // a while, and then the TM reads only cells of the other port. That port
+  // must deliver a cell in every window that starts with the oldest cell of
+  // one of its pseudo-channels fully back from the PHY. A younger cell that
+  // is back may wait for an older one of its pseudo-channel, which can sit
+  // in its bank queue behind a write batch. Both ports are then held in turn
+  // while the TM reads every pseudo-channel, so requests for the running port
+  // can wait behind the held one, and every cell must arrive after the
+  // release.
+  localparam int STALL_CYCLES = 800;
+  localparam int STALL_WINDOW = 100;
+  localparam int STALL_FEWEST = 20;
+
+  function automatic bit mid_cell(int port);
+    longint index;
+    index = u_tm.model.port_cell[port];
+    if (index < 0) return 0;
+    return u_tm.model.reads[index].delivered inside {[1:6]};
+  endfunction
+
+  task automatic test_port_stall();
+    u_tm.pool_random(32, 4'hf, u_tm.ORDER_SHUFFLED);
+    set_enable(1);
+    traffic_on();
+    cycles(1500);
+
+    for (int held = 0; held < 2; held++) begin
+      int          running;
+      int unsigned total;
+      longint      start;
+      running = 1 - held;
+
+      // hold the port in mid-cell
+      start = now_cycle();
+      do @(negedge clk);
+      while (!mid_cell(held) && now_cycle() - start < 2000);
+      if (!mid_cell(held)) fail("port_stall", $sformatf("no cell in progress on tm_rd%0d to stop", held));
+      u_tm.ready_mode[held]     = u_tm.READY_RANDOM;
+      u_tm.ready_drop_pct[held] = 100;
+      cycles(100);
+
+      // only the running port's cells are read
+      @(negedge clk);
+      u_tm.read_pc_mask = (running == 0) ? 4'b0011 : 4'b1100;
+      total = 0;
+      for (int window = 0; window < STALL_CYCLES / STALL_WINDOW; window++) begin
+        int unsigned mark;
+        bit          back;
+        back = 0;
+        for (int pc = 2 * running; pc < 2 * running + 2; pc++) begin
+          if (u_tm.model.channel_order[pc].size() > 0
+              && u_tm.model.reads[u_tm.model.channel_order[pc][0]].returned == 8'hff) back = 1;
+        end
+        mark = u_tm.cells_on_port[running];
+        cycles(STALL_WINDOW);
+        total += u_tm.cells_on_port[running] - mark;
+        if (back && u_tm.cells_on_port[running] == mark) begin
+          fail($sformatf("tm_rd%0d", running), $sformatf("no cell left in %0d cycles with the oldest cell of a pseudo-channel fully back from the PHY, while tm_rd%0d was held",
+                                                       STALL_WINDOW, held));
+        end
+      end
+      $display("port_stall: tm_rd%0d held %0d cycles, %0d cells left on tm_rd%0d meanwhile", held, STALL_CYCLES + 100,
+               total, running);
+      if (total < STALL_FEWEST) begin
+        fail($sformatf("tm_rd%0d", running), $sformatf("only %0d cells left in %0d cycles while tm_rd%0d was held", total,
+                                                     STALL_CYCLES, held));
+      end
+
+      @(negedge clk);
+      u_tm.ready_mode[held]     = u_tm.READY_ALWAYS;
+      u_tm.ready_drop_pct[held] = 0;
+      u_tm.read_pc_mask         = 4'hf;
+      cycles(1000);
+    end
+
+    // held while the TM reads every pseudo-channel
+    for (int held = 0; held < 2; held++) begin
+      @(negedge clk);
+      u_tm.ready_mode[held]     = u_tm.READY_RANDOM;
+      u_tm.ready_drop_pct[held] = 100;
+      cycles(600);
+      @(negedge clk);
+      u_tm.ready_mode[held]     = u_tm.READY_ALWAYS;
+      u_tm.ready_drop_pct[held] = 0;
+      cycles(1000);
     end
     drain();
   endtask

@@ -26,10 +26,12 @@ module hbmc_tb_tm (
   output logic          tm_rd0_ready,
   input  logic [255:0]  tm_rd0_data,
   input  logic          tm_rd0_last,
+  input  logic [22:0]   tm_rd0_ptr,
   input  logic          tm_rd1_valid,
   output logic          tm_rd1_ready,
   input  logic [255:0]  tm_rd1_data,
   input  logic          tm_rd1_last,
+  input  logic [22:0]   tm_rd1_ptr,
 
   output logic          tm_rreq_valid,
   input  logic          tm_rreq_ready,
@@ -79,12 +81,16 @@ module hbmc_tb_tm (
   // Pointers to request next, ahead of the read mode
   int unsigned read_next [$];
 
+  // Pseudo-channels that random reads may pick
+  bit [3:0] read_pc_mask = 4'hf;
+
   bit rcy_on              = 1;
   bit rcy_in_order;
 
   int ready_mode      [2];
   int ready_drop_pct  [2];
   int ready_burst_max     = 12;
+  int ready_period    [2] = '{1, 1};
 
   // A port that holds back beats 1 to 7 of its cell
   bit wr_pause        [2];
@@ -113,9 +119,11 @@ module hbmc_tb_tm (
   localparam int ORDER_BANK_MAJOR  = 1;
   localparam int ORDER_INTERLEAVED = 2;
 
-  localparam int READY_ALWAYS   = 0;
-  localparam int READY_RANDOM   = 1;
-  localparam int READY_IN_ORDER = 2;
+  localparam int READY_ALWAYS    = 0;
+  localparam int READY_RANDOM    = 1;
+  localparam int READY_ALTERNATE = 2;
+  localparam int READY_CELL_GAP  = 3;
+  localparam int READY_TOGGLE    = 4;
 
   // --------------------------------------------------------------------------
   // Pointers owned by the TM
@@ -139,6 +147,10 @@ module hbmc_tb_tm (
   int unsigned cells_read;
   int unsigned latency_checked;
   int unsigned latency_void;
+  int unsigned latency_on_port;
+  int unsigned latency_behind_ready;
+  int unsigned race_events [2];
+  int unsigned cells_on_port [2];
   longint      last_progress;
   longint      last_refresh_cycle;
   int          last_refresh_bank = -1;
@@ -156,6 +168,7 @@ module hbmc_tb_tm (
   logic         rd_ready  [2];
   logic [255:0] rd_data   [2];
   logic         rd_last   [2];
+  logic [22:0]  rd_ptr    [2];
 
   bit           cell_active [2];
   int unsigned  cell_tag    [2];
@@ -168,10 +181,15 @@ module hbmc_tb_tm (
   int unsigned  reads_chosen;
 
   int           ready_hold [2];
+  int           cell_gap_left [2];
+  int           ready_turn;
+  int           turn_left;
+  longint       ready_low_last [2];
   logic         prev_rd_valid [2];
   logic         prev_rd_ready [2];
   logic [255:0] prev_rd_data  [2];
   logic         prev_rd_last  [2];
+  logic [22:0]  prev_rd_ptr   [2];
 
   logic [14:0]  open_row [4][16];
   bit           cell_sop_queue [2][$];
@@ -232,13 +250,20 @@ module hbmc_tb_tm (
   longint       judged_reads     [4][$];
   longint       read_acts        [4][$];
   longint       delivered_ticks  [4][$];
-  longint       emptied_ticks    [4][$];
   longint       acts_before      [4];
   longint       delivered_before [4];
   int unsigned  reserve_checks;
 
-  localparam int READ_LEAD = 6;
   localparam int READ_NEAR = 4;
+
+  // Slot accounting from the ports
+  localparam int ACT_DELAY  = 4;  // pick to ACT on the PHY port: stage, row, DFI stage and port registers
+  localparam int RETURN_LAG = 2;  // last beat sent to the slot count: slot_return and slots_left registers
+  localparam int SEND_DELAY = 5;  // last beat sent to its first TM handshake: xb_rd_, two strip stages, landing, port
+  localparam int TOP_CELLS  = 2;  // 9 beats of a slice fit in the top (7 landing, skid, port): a last beat and a whole cell
+
+  int unsigned  blocked_checks;
+  longint       last_write_column [4];
 
   int           reset_edges;
   int           release_edges = 100;
@@ -249,6 +274,8 @@ module hbmc_tb_tm (
     longint arrive;
     int     port;
     bit     voided;
+    bit     on_port;
+    bit     behind_ready;
   } latency_t;
   latency_t latency_pending [$];
 
@@ -273,6 +300,8 @@ module hbmc_tb_tm (
   assign rd_data[1]   = tm_rd1_data;
   assign rd_last[0]   = tm_rd0_last;
   assign rd_last[1]   = tm_rd1_last;
+  assign rd_ptr[0]    = tm_rd0_ptr;
+  assign rd_ptr[1]    = tm_rd1_ptr;
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -475,6 +504,12 @@ module hbmc_tb_tm (
       else high = middle;
     end
     if (low == 0) return -1;
+    if (read_pc_mask != 4'hf) begin
+      int candidates [$];
+      for (int i = 0; i < low; i++) if (read_pc_mask[readable[i][1:0]]) candidates.push_back(i);
+      if (candidates.size() == 0) return -1;
+      return candidates[$urandom_range(candidates.size() - 1, 0)];
+    end
     return $urandom_range(low - 1, 0);
   endfunction
 
@@ -560,13 +595,33 @@ module hbmc_tb_tm (
   // --------------------------------------------------------------------------
   // Read port ready
   // --------------------------------------------------------------------------
-  function automatic void drive_ready(int p);
+  // Every pattern depends on time and on the port's own cells only, because
+  // a TM may not make one port wait for a cell on the other.
+  function automatic void turn_ready();
+    if (ready_mode[0] != READY_ALTERNATE && ready_mode[1] != READY_ALTERNATE) return;
+    if (turn_left > 0) begin
+      turn_left--;
+    end
+    else begin
+      ready_turn = 1 - ready_turn;
+      turn_left  = $urandom_range(ready_burst_max, 1) - 1;
+    end
+  endfunction
+
+  function automatic void drive_ready(int p, longint tick);
     bit ready;
     ready = 1;
-    if (ready_mode[p] == READY_IN_ORDER) begin
-      // Take cell n only once cell n-1 on the other port has ended.
-      ready = model.next_on_port[1-p] >= model.next_on_port[p];
-    end
+    case (ready_mode[p])
+      READY_ALTERNATE: ready = (ready_turn == p);
+      READY_TOGGLE:    ready = ((tick / ready_period[p]) % 2) == 0;
+      READY_CELL_GAP: begin
+        if (cell_gap_left[p] > 0) begin
+          cell_gap_left[p]--;
+          ready = 0;
+        end
+      end
+      default: ;
+    endcase
     if (ready_mode[p] != READY_ALWAYS) begin
       if (ready_hold[p] > 0) begin
         ready_hold[p]--;
@@ -594,6 +649,7 @@ module hbmc_tb_tm (
       packet_left[p]   = 0;
       gap_left[p]      = 0;
       ready_hold[p]    = 0;
+      cell_gap_left[p] = 0;
       prev_rd_valid[p] = 0;
       wr_valid[p]     <= 1'b0;
       rd_ready[p]     <= 1'b1;
@@ -617,13 +673,13 @@ module hbmc_tb_tm (
       judged_reads[s].delete();
       read_acts[s].delete();
       delivered_ticks[s].delete();
-      emptied_ticks[s].delete();
       read_orders[s]      = 0;
       acts_before[s]      = 0;
       delivered_before[s] = 0;
       batch_write[s]      = -1;
       batch_cells[s]      = 0;
       batch_last[s]       = -1000;
+      last_write_column[s] = -1000;
     end
     for (int p = 0; p < 2; p++) begin
       cells_begun[p]   = 0;
@@ -643,6 +699,7 @@ module hbmc_tb_tm (
       reset_edges++;
       release_edges = 0;
       if (reset_edges == 1) reset_traffic();
+      ready_low_last = '{tick, tick};
       if (armed && reset_edges > 4 && (tm_wr0_ready || tm_wr1_ready || tm_rreq_ready || tm_rcy_ready)) begin
         fail("tm", $sformatf("ready high during core reset (wr0 %b wr1 %b rreq %b rcy %b)", tm_wr0_ready,
                              tm_wr1_ready, tm_rreq_ready, tm_rcy_ready));
@@ -656,6 +713,7 @@ module hbmc_tb_tm (
         fail("tm", $sformatf("ready high in cycle %0d after core reset (wr0 %b wr1 %b rreq %b rcy %b)",
                              release_edges, tm_wr0_ready, tm_wr1_ready, tm_rreq_ready, tm_rcy_ready));
       end
+      for (int p = 0; p < 2; p++) if (rd_ready[p] !== 1'b1) ready_low_last[p] = tick;
       monitor_returns(tick);
       monitor_read_ports(tick);
       monitor_latency(tick);
@@ -666,7 +724,8 @@ module hbmc_tb_tm (
       for (int p = 0; p < 2; p++) drive_write(p);
       drive_request(tick);
       drive_recycle(tick);
-      for (int p = 0; p < 2; p++) drive_ready(p);
+      turn_ready();
+      for (int p = 0; p < 2; p++) drive_ready(p, tick);
       just_allocated.delete();
       if (!(writers_idle() && reads_idle() && !tm_rcy_valid)) begin
         if (tick - last_progress > stall_limit) begin
@@ -683,57 +742,82 @@ module hbmc_tb_tm (
   // --------------------------------------------------------------------------
   // PHY read data: start of the read latency bound
   // --------------------------------------------------------------------------
+  // The bound holds for a beat of the block's oldest undelivered cell while
+  // its port's ready has been high for the last eight cycles and the PHY's
+  // read latency is RL.
   function automatic void monitor_returns(longint tick);
+    longint returned [4];
     for (int s = 0; s < 4; s++) begin
+      returned[s] = -1;
       if (dfi_rddata_valid[s] === 1'b1) begin
         longint index;
         index = model.phy_return(return_ptr[s*32 +: 32], return_beat[s*3 +: 3]);
+        returned[s] = index;
         if (index >= 0 && index == model.oldest) begin
           latency_t entry;
-          entry.index  = index;
-          entry.beat   = return_beat[s*3 +: 3];
-          entry.arrive = tick;
-          entry.port   = model.port_of(index);
-          entry.voided = 0;
+          int       port;
+          int       other;
+          port = model.port_of(index);
+          other = s ^ 1;
+          entry.index        = index;
+          entry.beat         = return_beat[s*3 +: 3];
+          entry.arrive       = tick;
+          entry.port         = port;
+          entry.voided       = ready_low_last[port] >= tick - 8 || phy_rl != int'(cfg_force.rl);
+          entry.on_port      = (model.port_cell[port] >= 0 && model.port_cell[port] != index) ||
+                               (rd_valid[port] === 1'b1 && rd_ptr[port][1:0] == 2'(other));
+          entry.behind_ready = 0;
+          foreach (model.channel_order[other][i]) begin
+            if (model.reads[model.channel_order[other][i]].returned != '0) entry.behind_ready = 1;
+          end
           latency_pending.push_back(entry);
         end
+      end
+    end
+
+    // both pseudo-channels of a port return beats of their oldest cells
+    for (int p = 0; p < 2; p++) begin
+      longint first;
+      longint second;
+      first  = returned[2 * p];
+      second = returned[2 * p + 1];
+      if (first >= 0 && second >= 0 && model.channel_order[2 * p].size() > 0 &&
+          model.channel_order[2 * p + 1].size() > 0 && model.channel_order[2 * p][0] == first &&
+          model.channel_order[2 * p + 1][0] == second) begin
+        race_events[p]++;
       end
     end
   endfunction
 
   // --------------------------------------------------------------------------
-  // Read ports: order, data, last, stream rules, start rule
+  // Read ports: binding, order, tag, data, last, stream rules
   // --------------------------------------------------------------------------
   function automatic void monitor_read_ports(longint tick);
-    longint index [2];
     for (int p = 0; p < 2; p++) begin
-      index[p] = -1;
       if (prev_rd_valid[p] === 1'b1 && prev_rd_ready[p] !== 1'b1) begin
-        if (rd_valid[p] !== 1'b1 || rd_data[p] !== prev_rd_data[p] || rd_last[p] !== prev_rd_last[p]) begin
-          fail($sformatf("tm_rd%0d", p), "valid, data or last changed before ready");
+        if (rd_valid[p] !== 1'b1 || rd_data[p] !== prev_rd_data[p] || rd_last[p] !== prev_rd_last[p] ||
+            rd_ptr[p] !== prev_rd_ptr[p]) begin
+          fail($sformatf("tm_rd%0d", p), "valid, data, last or ptr changed before ready");
         end
       end
       if (rd_valid[p] === 1'bx) fail($sformatf("tm_rd%0d", p), "valid is unknown");
 
-      // The port holds two beats, so a cell with six beats taken may have
-      // left its gather slot.
-      if (model.reads.exists(model.next_on_port[p]) && model.reads[model.next_on_port[p]].delivered >= 6) begin
-        int unsigned shown;
-        shown = model.reads[model.next_on_port[p]].ptr;
-        emptied_ticks[shown[1:0]].push_back(tick);
-      end
-
       if (rd_valid[p] === 1'b1 && rd_ready[p] === 1'b1) begin
-        bit done;
+        bit     done;
+        longint index;
         model.error = "";
-        index[p] = model.deliver(p, rd_data[p], rd_last[p], tick, done);
+        index = model.deliver(p, rd_ptr[p], rd_data[p], rd_last[p], tick, done);
         if (model.error != "") fail($sformatf("tm_rd%0d", p), model.error);
         last_progress = tick;
         if (done) begin
           int unsigned ptr;
-          ptr = model.reads[index[p]].ptr;
+          // The model drops a read four places behind its oldest undelivered
+          // one, which can be this cell once the other pseudo-channels are ahead.
+          ptr = model.reads.exists(index) ? model.reads[index].ptr : {9'd0, rd_ptr[p]};
           delivered_ticks[ptr[1:0]].push_back(tick);
           cells_read++;
+          cells_on_port[p]++;
+          if (ready_mode[p] == READY_CELL_GAP) cell_gap_left[p] = $urandom_range(ready_burst_max, 1);
           if (measuring) window_cells[ptr[1:0]]++;
           if (reading.exists(ptr)) begin
             reading[ptr]--;
@@ -749,12 +833,7 @@ module hbmc_tb_tm (
       prev_rd_ready[p] = rd_ready[p];
       prev_rd_data[p]  = rd_data[p];
       prev_rd_last[p]  = rd_last[p];
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (index[p] >= 0 && !model.start_rule_ok(index[p], tick)) begin
-        fail($sformatf("tm_rd%0d", p), $sformatf("beat of read %0d sent before beat 0 of read %0d", index[p],
-                                                 index[p] - 1));
-      end
+      prev_rd_ptr[p]   = rd_ptr[p];
     end
   endfunction
 
@@ -773,8 +852,14 @@ module hbmc_tb_tm (
         remove = 1;
       end
       else if (model.reads[entry.index].beat_edge[entry.beat] >= 0) begin
-        if (!entry.voided) latency_checked++;
-        else latency_void++;
+        if (!entry.voided) begin
+          latency_checked++;
+          if (entry.on_port) latency_on_port++;
+          if (entry.behind_ready) latency_behind_ready++;
+        end
+        else begin
+          latency_void++;
+        end
         remove = 1;
       end
       else begin
@@ -786,9 +871,9 @@ module hbmc_tb_tm (
         if (tick >= entry.arrive + 8) begin
           if (!entry.voided) begin
             fail($sformatf("tm_rd%0d", entry.port),
-                 $sformatf("read %0d beat %0d (pointer %08h) at the PHY in cycle %0d has not left by cycle %0d",
+                 $sformatf("read %0d beat %0d (pointer %08h) at the PHY in cycle %0d has not left by cycle %0d%s",
                            entry.index, entry.beat, model.reads[entry.index].ptr, entry.arrive,
-                           entry.arrive + 8));
+                           entry.arrive + 8, entry.on_port ? ", a younger cell of the other pseudo-channel was on the port" : ""));
           end
           else begin
             latency_void++;
@@ -849,6 +934,7 @@ module hbmc_tb_tm (
         model.error = "";
         if (dfi_col_write[s]) begin
           bit complete;
+          last_write_column[s] = tick;
           if (!model.phy_write(ptr, beat, dfi_wrdata[s*256 +: 256], complete)) fail($sformatf("dfi%0d", s), model.error);
           if (complete) begin
             cells_written++;
@@ -983,20 +1069,27 @@ module hbmc_tb_tm (
       void'(delivered_ticks[s].pop_front());
       delivered_before[s]++;
     end
-    while (emptied_ticks[s].size() > 0 && emptied_ticks[s][0] < tick - 3000) void'(emptied_ticks[s].pop_front());
   endfunction
 
   // A read batch of fewer than BATCHRD cells may end only when no read is
   // waiting, or when the oldest read not yet activated waits on a write to
   // its own cell. A read surely waits under the same terms as a write, once
-  // it has entered the slice, while at least three reorder slots are free
-  // and it is within the read window.
+  // it has entered the slice, while at least two reorder slots are free and
+  // it is within the read window.
+  //
+  // The free slots are judged a cycle before the switch, which is no earlier
+  // than the pick of the last read. Every read activated before the first
+  // write ACT counts as holding a slot, and a cell counts as returned only if
+  // it left a TM port early enough for its slot to be back in the count by
+  // then, so the free count used here is never above the true one.
   function automatic void check_read_batch(int s, longint write_tick);
     longint from;
+    longint returned_by;
     longint oldest;
     longint in_flight;
     if (batch_cells[s] >= cfg_force.batch_rd || enable_change > batch_last[s] - 60 || !enable_allowed) return;
-    from   = batch_last[s] - 30;
+    from        = batch_last[s] - 30;
+    returned_by = batch_last[s] - ACT_DELAY - 1 - RETURN_LAG + SEND_DELAY;
     if (oldest_read_blocked(s, from, write_tick)) return;
     oldest = -1;
     foreach (requests[s][i]) begin
@@ -1005,8 +1098,8 @@ module hbmc_tb_tm (
     end
     in_flight = acts_before[s] - delivered_before[s];
     foreach (read_acts[s][i]) if (read_acts[s][i] <= write_tick) in_flight++;
-    foreach (delivered_ticks[s][i]) if (delivered_ticks[s][i] <= from) in_flight--;
-    if (16 - in_flight < 3) return;
+    foreach (delivered_ticks[s][i]) if (delivered_ticks[s][i] <= returned_by) in_flight--;
+    if (16 - in_flight < 2) return;
     batch_checks++;
     foreach (requests[s][i]) begin
       request_t read;
@@ -1038,15 +1131,17 @@ module hbmc_tb_tm (
 
   // A read batch ends when the oldest read not yet activated waits on a
   // write to its own cell. The write batch that follows keeps that write
-  // while it is eligible, its bank is not in refresh and the slice still has
-  // READ_LEAD reads to send, so no younger read may be activated before it.
-  // The blocked read must have been the oldest for 12 cycles, which covers
-  // the pipeline to the PHY port.
+  // waiting while it is eligible and its bank is not in refresh, so the
+  // batch can end before it only after BATCHWR cells. The blocked read must
+  // have been the oldest for 12 cycles, which covers the pipeline to the PHY
+  // port. Write cells still in their slots hold the read batch open, and so
+  // do those left by a full write batch, so a write column after that point
+  // excuses the read.
   function automatic void check_blocked_read(int s, longint order, longint tick);
     longint from;
     longint oldest;
     from = tick - 12;
-    if (!enable_allowed || read_lead_floor(s, from - 10, tick) < READ_LEAD) return;
+    if (!enable_allowed || last_write_column[s] >= from) return;
     oldest = read_base(s, from);
     if (oldest >= order) return;
     foreach (requests[s][i]) begin
@@ -1063,6 +1158,7 @@ module hbmc_tb_tm (
             !(requests[s][j].start >= 0 && requests[s][j].start <= from)) ahead++;
       end
       if (ahead > 2 || seen_between(refresh_ticks[s][bank], from - cfg_force.t_rfcpb - 20, tick)) return;
+      blocked_checks++;
       foreach (requests[s][j]) begin
         request_t write;
         write = requests[s][j];
@@ -1113,18 +1209,6 @@ module hbmc_tb_tm (
           requests[s][i].order < base) base = requests[s][i].order;
     end
     return base;
-  endfunction
-
-  // Reads older than the read base that the slice may still have to send.
-  // A cell counts as sent from the slice no earlier than its last beat on a
-  // TM port, less the two gather slots of the slice and any cell of the
-  // slice whose slot a port has freed after six beats.
-  function automatic longint read_lead_floor(int s, longint from, longint to);
-    longint sent;
-    sent = delivered_before[s] + 2;
-    foreach (delivered_ticks[s][i]) if (delivered_ticks[s][i] <= to) sent++;
-    foreach (emptied_ticks[s][i]) if (emptied_ticks[s][i] == to) sent++;
-    return read_base(s, from) - sent;
   endfunction
 
   // A read may wait in the top for a bank credit, but reads enter the slice
@@ -1242,10 +1326,15 @@ module hbmc_tb_tm (
   // --------------------------------------------------------------------------
   // Reorder slot reserve and read window
   // --------------------------------------------------------------------------
-  // A read ACT is judged once every older read of its slice has started.
-  // The slots in use are at least the cells activated and not delivered,
-  // less the two that the gather holds and any cell that has left its slot
-  // for a port, so the free count used here is never below the true one.
+  // A read ACT is judged once every older read of its slice has started and
+  // every ACT up to it has shown its direction. ACTs reach the PHY port in
+  // the order of their picks, so the reads activated before it are exactly
+  // those that held or took a slot at its pick. A slot is back in the count
+  // two cycles after its cell's last beat leaves the slice, and that beat
+  // reaches a TM port five cycles later at the earliest, so every cell
+  // delivered by the ACT was sent before the pick and some may still be in
+  // the top. Adding the cells that the top can hold, TOP_CELLS, gives a free
+  // count that is never below the true one.
   function automatic void judge_reads(int s);
     while (judged_reads[s].size() > 0) begin
       longint order;
@@ -1262,7 +1351,7 @@ module hbmc_tb_tm (
         if (requests[s][i].order == order) act = requests[s][i].start;
         if (requests[s][i].order < order && requests[s][i].start < 0) ready = 0;
       end
-      if (!ready) return;
+      if (!ready || (act >= 0 && acts[s].size() > 0 && acts[s][0].tick <= act)) return;
       void'(judged_reads[s].pop_front());
       if (act < 0) continue;
       foreach (requests[s][i]) begin
@@ -1273,9 +1362,8 @@ module hbmc_tb_tm (
       in_flight = acts_before[s] - delivered_before[s];
       foreach (read_acts[s][i]) if (read_acts[s][i] < act) in_flight++;
       foreach (delivered_ticks[s][i]) if (delivered_ticks[s][i] <= act) in_flight--;
-      foreach (emptied_ticks[s][i]) if (emptied_ticks[s][i] == act) in_flight--;
       reserve_checks++;
-      if (18 - in_flight <= 1 && oldest != order) begin
+      if (16 + TOP_CELLS - in_flight <= 1 && oldest != order) begin
         fail($sformatf("dfi%0d", s), $sformatf("read %0d of the slice activated at cycle %0d with at most one reorder slot free, while read %0d waited",
                                                order, act, oldest));
       end
@@ -1287,19 +1375,15 @@ module hbmc_tb_tm (
   endfunction
 
   // A write batch of fewer than BATCHWR cells may end only when no write is
-  // waiting, or when fewer than READ_LEAD activated reads of the slice are
-  // still to be sent. A write surely waits from 30 cycles after its pointer
+  // waiting. A write surely waits from 30 cycles after its pointer
   // and its last beat until its ACT, while every older write of its bank
   // has started, no read of a matching cell may be ahead of it, and its
   // bank is not in refresh. The switch lies between the last write ACT and
   // the first read ACT, less the pipeline to the PHY port.
   function automatic void check_write_batch(int s, longint read_tick);
     longint from;
-    longint lead;
     if (batch_cells[s] >= cfg_force.batch_wr || enable_change > batch_last[s] - 60 || !enable_allowed) return;
     from = batch_last[s] - 30;
-    lead = read_lead_floor(s, from, read_tick);
-    if (lead < READ_LEAD) return;
     batch_checks++;
     foreach (requests[s][i]) begin
       request_t write;
@@ -1322,8 +1406,8 @@ module hbmc_tb_tm (
         if (refresh_ticks[s][bank][k] >= from - cfg_force.t_rfcpb - 20 && refresh_ticks[s][bank][k] <= read_tick + 5) waits = 0;
       end
       if (waits) begin
-        fail($sformatf("dfi%0d", s), $sformatf("write batch ended after %0d cells at cycle %0d, BATCHWR %0d, with at least %0d reads to send, while the write of %08h waited",
-                                               batch_cells[s], read_tick, cfg_force.batch_wr, lead, write.ptr));
+        fail($sformatf("dfi%0d", s), $sformatf("write batch ended after %0d cells at cycle %0d, BATCHWR %0d, while the write of %08h waited",
+                                               batch_cells[s], read_tick, cfg_force.batch_wr, write.ptr));
         return;
       end
     end

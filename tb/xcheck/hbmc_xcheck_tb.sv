@@ -50,9 +50,11 @@ module hbmc_xcheck_tb;
   logic         tm_rd0_valid;
   logic [255:0] tm_rd0_data;
   logic         tm_rd0_last;
+  logic [22:0]  tm_rd0_ptr;
   logic         tm_rd1_valid;
   logic [255:0] tm_rd1_data;
   logic         tm_rd1_last;
+  logic [22:0]  tm_rd1_ptr;
   logic         tm_rreq_valid;
   logic         tm_rreq_ready;
   logic [31:0]  tm_rreq_ptr;
@@ -118,10 +120,12 @@ module hbmc_xcheck_tb;
     .tm_rd0_ready     (1'b1),
     .tm_rd0_data      (tm_rd0_data),
     .tm_rd0_last      (tm_rd0_last),
+    .tm_rd0_ptr       (tm_rd0_ptr),
     .tm_rd1_valid     (tm_rd1_valid),
     .tm_rd1_ready     (1'b1),
     .tm_rd1_data      (tm_rd1_data),
     .tm_rd1_last      (tm_rd1_last),
+    .tm_rd1_ptr       (tm_rd1_ptr),
     .tm_rreq_valid    (tm_rreq_valid),
     .tm_rreq_ready    (tm_rreq_ready),
     .tm_rreq_ptr      (tm_rreq_ptr),
