@@ -257,31 +257,47 @@ At RTL freeze a change of the read contract was proposed: read cells leave
 in request order within each pseudo-channel only, each beat carries its
 pointer as a tag, slices 0 and 1 use read port 0 and slices 2 and 3 port 1,
 and the top keeps no whole-cell slots. It was reviewed independently before
-it was built, and the review required its best case to be measured first.
-That measurement (T12) did not come below the present figure, so the
-change was not built, and the findings on its design stand unresolved with
-it. They are listed in the following table.
+it was built (C1 to C5), and the review required its best case to be
+measured first on a lone slice (T12, 13.23 cycles per cell), after which it
+was not built. A later review of that measurement (C6) found that the lone
+slice was write-bound and not the change's best case, so the change was
+built and judged on the block's own bench. It was kept (run record R02,
+section 10), and the gather slots of cases S1 and S4 were removed with it.
+The findings are listed in the following table.
 
 ===  ==============================  ========  ==============================  ====================  ==================
 No.  Case                            Severity  Fix                             Covered by            Result
 ===  ==============================  ========  ==============================  ====================  ==================
-C1   With no storage in the top,     serious   Slices bound to one port each,  not built             not applicable
-     two slices launching their                ports reserved ahead of the
-     oldest cells onto one free                data, landing beats counted.
-     port leave one cell in flight
-     with no port and no store.
-C2   The 8-cycle bound would hold    serious   The bound stays unconditional   not built; the        the present bound
-     only when no younger cell held            for the oldest undelivered      present bound is      passes in every run
-     the oldest cell's port.                   cell, by reservation.           asserted in every
-                                                                               bench run
-C3   The top would not return to     moderate  Count the top's storage and     ``make top-units``    56,662 cells, open
-     16,000 cells, about 33,600                restate the planned size from   (specification        (size check)
-     before muxes.                             the count.                      section 1.2)
-C4   Age order alone would let one   moderate  At most one cell in progress    not built             not applicable
-     slice hold both ports at half             per slice, age only among
-     rate.                                     idle slices.
-C5   Throughput under 10 had not     moderate  Measure a lone slice with       T12, lone-slice       13.23 (seeds 1 to
-     been shown for the change, and            in-slice order, the present     bench over six        6), not below
-     a deeper workload would move              rules and the top's credits     seeds                 12.27, change not
-     the check.                                first, and keep the workload.                         built
+C1   With no storage in the top,     serious   Slices bound to one port each,  ``race``; the read    pass
+     two slices launching their                seven landing entries per       order model
+     oldest cells onto one free                slice, and a port reserved for  (``read_ports``)
+     port leave one cell in flight             the older cell once its data
+     with no port and no store.                is due.
+C2   The 8-cycle bound would hold    serious   The bound stays for the         ``oldest_latency``,   pass
+     only when no younger cell held            block's oldest undelivered      and the latency
+     the oldest cell's port.                   cell, with ``ready`` high       assertion in every
+                                               from 8 cycles before its data   bench run
+                                               and RL equal to the PHY's
+                                               latency; a younger cell
+                                               starts only before the older
+                                               one is due.
+C3   The top would not return to     moderate  Count the top's storage and     ``make top-units``    45,968 cells, size
+     16,000 cells, about 33,600                restate the planned size from   (specification        check at 48,000
+     before muxes.                             the count.                      section 1.2)          passes, 32,000 open
+C4   Age order alone would let one   moderate  At most one cell in progress    scoreboard in every   pass; any-port not
+     slice hold both ports at half             per slice; slices bound to      run (no other cell    built, so no run
+     rate.                                     ports, so each port serves two  between a cell's      of its own
+                                               slices.                         beats)
+C5   Throughput under 10 had not     moderate  Keep the workload; measure the  T12 lone slice, then  13.23 on the lone
+     been shown for the change, and            change before keeping it.       T17 and T18 on the    slice; 11.38 on the
+     a deeper workload would move                                              block's bench over    block, goal open
+     the check.                                                                six seeds
+C6   The lone-slice measurement of   serious   Build the change and judge it   ``workload`` seeds 1  T14 11.83, T17
+     C5 gave one slice both write              on the block's bench against    to 6 with the trace   12.04, T18 11.38:
+     ports and was write-bound, not            the released design's 11.83,    (``make               kept
+     the change's best case.                   kept at 11.93 or less.          trace-workload``)
 ===  ==============================  ========  ==============================  ====================  ==================
+
+The change also removed the write batch's drain rule, whose only reason was
+delivery in one order across the block: with the rule the change gave 12.04,
+and without it 11.38, while the released design without the rule gave 13.40.

@@ -35,18 +35,19 @@ clock pin, is 590 ps or less at the slow corner, and its port registers are
 the latest sinks, clocked in a window of 565 ps to 590 ps after the pin.
 The neighbouring blocks' port flip-flops sit at 590 ps on the same chip
 tree, so the chip must drive this block's clock pins at the same point of
-its tree as the neighbours' clock pins. The measured figures of run L16 at
-the slow corner are given in the following table.
+its tree as the neighbours' clock pins. The measured figures of run L17 at
+the slow corner (own flat checks, run record R11) are given in the following
+table.
 
 ===================================  ===================  ===================
 Figure                               ``clk``              ``aclk``
 ===================================  ===================  ===================
-Insertion, latest sink               587.3 ps             575.6 ps
-Port registers                       567.9 to 587.3 ps    570.1 to 575.6 ps
-Skew                                 65.0 ps              28.2 ps
+Insertion, latest sink               586.8 ps             580.3 ps
+Port registers                       569.0 to 586.8 ps    577.0 to 580.3 ps
+Skew                                 57.8 ps              33.1 ps
 ===================================  ===================  ===================
 
-At the fast corner the insertion is 352.9 ps for ``clk`` and 307.3 ps for
+At the fast corner the insertion is 349.9 ps for ``clk`` and 305.8 ps for
 ``aclk``. The slew at every register's clock pin is 60 ps or less at the
 typical corner.
 
@@ -99,8 +100,11 @@ Registers document, and the TM's duties are the following.
 - Recycle a pointer only when no read of it is outstanding, and never put a
   pointer into the lists twice. The block does not check either.
 - Write the reserved pointer bits as 0.
-- When stalling a read port, wait only for cells that are earlier in request
-  order. Waiting on a later cell can deadlock.
+- Expect the cells of pseudo-channels 0 and 1 on ``tm_rd0_`` and those of 2
+  and 3 on ``tm_rd1_``, in request order within each pseudo-channel, and
+  match each cell to its request by ``tm_rdN_ptr``.
+- Never make one read port's ``ready`` wait for a cell on the other port.
+  The read request port is shared, so that can deadlock.
 - Send every beat of a write cell once its beat 0 has been sent, without
   waiting for a read port. A read of that cell waits for the write.
 - Keep the enable set while the DRAM holds cells that are still needed,
@@ -111,8 +115,9 @@ Registers document, and the TM's duties are the following.
 
 Each ``dfiN_`` port connects to pseudo-channel N of the PHY, and all four run
 on ``clk``. The PHY must keep the PHY contract of the specification (section
-4.7), which covers the order and spacing of commands, write data and the
-range of the read latency. Initialization, mode-register writes and
+4.7), which covers the order and spacing of commands and write data. Its
+read latency must equal the RL register, which the top uses to reserve a
+read port for the block's oldest cell. Initialization, mode-register writes and
 training are the PHY's and must be done while the block's enable is 0,
 because the block has no way to give up command slots. The block never issues
 all-bank refresh.
@@ -149,10 +154,9 @@ document, and each vector runs from bit 0 upward.
 =====  ========================================================  =====
 Edge   Order                                                     Pins
 =====  ========================================================  =====
-North  ``tm_wr0_``, the controls of ``tm_rd0_`` and              1,170
-       ``tm_rd1_``, read data bits 0 to 127, ``tm_rreq_``,
-       ``tm_rcy_``, read data bits 128 to 255, ``tm_wr1_``,
-       from west to east
+North  ``tm_wr0_``, ``tm_rd0_`` (controls, pointer and           1,216
+       data), ``tm_rreq_``, ``tm_rcy_``, ``tm_rd1_`` (data,
+       pointer and controls), ``tm_wr1_``, from west to east
 South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,208
        slice and in bump order, and ``scan_in[4..11]`` and
        ``scan_out[4..11]`` in the channels beside their slices
@@ -162,9 +166,8 @@ West   ``scan_en``, ``scan_in[0..3]``, ``scan_out[0..3]``,       119
 East   none                                                      0
 =====  ========================================================  =====
 
-In the read data, the bits of the two read ports alternate, bit b of
-``tm_rd0_data`` lying just west of bit b of ``tm_rd1_data``. Every gather
-slot feeds both ports, so each bit of the two ports is gathered at one place.
+Each read port serves only the two slices below it, so its pins stand
+over them: ``tm_rd0_`` over slices 0 and 1, ``tm_rd1_`` over slices 2 and 3.
 
 The ``dfiN_`` fields follow the bump order of the Ports and Registers
 document, and each ``dfiN_`` group lies directly over the ``dfi_`` pins of

@@ -60,7 +60,7 @@ sign-off size check counts them.
 ================  =========  ==============  ======  ============
 Level             Instances  Cells           Macros  Cell ceiling
 ================  =========  ==============  ======  ============
-``hbmc_slice``    4          24,795 each     8       50,000
+``hbmc_slice``    4          23,651 each     8       50,000
 ``hbmc_top`` own  1          45,968          4       32,000
 Whole block                  about 145,000   36
 ================  =========  ==============  ======  ============
@@ -1006,20 +1006,22 @@ setup and hold on that extraction with a hold margin of 12 ps.
 
 The ECO times its new nets on placement estimates and every other net on
 the extraction, and a leaf net that hands its registers to a new buffer
-keeps its old wires there. The roots are therefore aimed by offsets
-measured between that estimate and the extraction of the routed edits:
-``clk`` 5 ps higher (580 ps) and ``aclk`` 3 ps lower (572 ps). The top's
-own port registers read about 5 ps later on those estimates than on the
-extraction, and the slices' about 1 ps earlier, so the ``clk`` offset also
-centres the two groups in the window. These offsets and the 11 ps of the
-slice pins were measured on the layout before the ECO and do not follow a
-change of it by themselves.
+keeps its old wires there, so its estimates have read the port registers
+from 3 ps earlier to 13 ps later than the extraction, by clock and layout.
+It therefore pads each root only to 15 ps below the target on those
+estimates, routes and extracts its edits, and measures the band of port
+registers flat, with both levels' netlists and extractions, as the flat
+clock check does. Each root is then padded by the distance of its band's
+centre below the window's centre (577.5 ps), and the edits are routed,
+extracted and measured again. The 11 ps by which the slice clock pins are
+set early was measured on L13 and is not measured again.
 
 The band of all port registers is that of the widest group (the top's own,
 about 14 ps) plus the distance between the groups' means (about 5 ps) and
 the alignment of the slice clock pins to each other (about 5 ps), which
-overlap. On L16 it is 19.4 ps wide (567.9 to 587.3 ps), inside the window
-of 25 ps.
+overlap. On L17 the ECO measured it at 548.6 to 566.2 ps after the first
+padding and at 569.0 to 586.6 ps after the second, inside the window of
+25 ps.
 
 Each delay cell of the clock stages is taken only if the clock pins that it
 drives stay within the level's slew bound. The limit is 60 ps at the typical
@@ -1252,11 +1254,10 @@ The following points are not yet resolved.
   column cycles.
 - The top's own logic is 45,968 cells, within the size check's 48,000 but
   over the 32,000 of its limits (section 1.2).
-- The top's global route ends with one track over capacity after repair on
+- The top's global route ends with two tracks over capacity after repair on
   L17 and none before it (13 on L16), bounded at 25 (section 6.3).
 - The slice budgets must be measured again on every new layout, because
   the top side of a group moved by up to 50 ps between two layouts of the
   same floorplan (section 6.5).
-- The clock stage's ECO aims its roots by offsets measured on one layout
-  (section 7.2). On L16 they leave 2.9 ps (0.6 ps on L15) between the earliest port
-  register and the window's floor.
+- The clock stage's ECO sets the slice clock pins 11 ps early by an offset
+  measured on L13 (section 7.2).

@@ -40,6 +40,9 @@ L14    hbmc_top     5647b2c  sign-off    -4.3       --       -4.4       13      
 L15    hbmc_slice   90818e6  sign-off    +37.9      --       +13.8      0         0     --               --
 L15    hbmc_top     90818e6  sign-off    +36.2      --       +4.2       24        0     --               --
 L16    hbmc_top     2a33a2c  sign-off    +25.5      --       +7.6       13        0     --               --
+L16    both         fbb7ddc  sign-off    +63.3      --       +11.4      13        0     --               --
+L17    hbmc_slice   c30973d  route, ECO  +23.3      --       +13.4      0         0     --               --
+L17    hbmc_top     c30973d  route, ECO  +45.3      --       +12.0      2         0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -99,7 +102,18 @@ repair buffers of long trunks out of the rows above the slices
 (``R09_overflow_l16.rst``). Its slack and hold are the flow's own after
 the ECO, on route estimates. Its whole runs of both levels by ``make
 signoff`` at commit 13b625a, in one build folder with L15's slice, are
-recorded in ``signoff.csv`` and in ``R10_signoff_l16.rst``.
+recorded in ``signoff.csv`` and in ``R10_signoff_l16.rst``. The build
+folder of the runs of R08 and R10 was a copy of the layout's, so no stage
+ran again in them. The row at fbb7ddc is ``make signoff`` of L16 from an
+empty build folder, both levels laid out again, with the top's sign-off
+slack and the top's overflow; its figures equal R10's
+(``R11_empty_build_and_l17.rst`` section 2).
+
+L17 is both levels with delivery in order per pseudo-channel: the slices'
+hard keep-out beyond their outer macro columns, the read ports' pins over
+their own slices and the clock ECO set on the extracted port register band
+(``R11_empty_build_and_l17.rst``). Its slack and hold are the flow's own
+after the ECO, on route estimates, and it has had no whole sign-off run.
 
 2 Throughput Runs
 =================
@@ -131,10 +145,13 @@ T13    61e81a9  top         T11's design again, simulator (Verilator 12.26)    1
 T14    --       top         Batch tail by bank group, owed refresh first       11.78 (1-6)
 T15    --       top         T14 with ACT by bank-group load (dropped)          11.75 (1-6)
 T16    --       top         T14 with read batch held for a slot (dropped)      11.75 (1-6)
+T17    --       top         Delivery per pseudo-channel, Verilator             12.04 (1-6)
+T18    acffa1c  top         T17 without the write drain rule, Verilator        11.38 (1-6)
 =====  =======  ==========  =================================================  =============
 
 Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
 ``R03_first_signoff.rst``, ``R04_grid_clock_scan.rst``,
 ``R05_whole_top_run.rst``, ``R06_closure_l11.rst``,
 ``R07_closure_l14_l15.rst``, ``R08_release_1_0.rst``,
-``R09_overflow_l16.rst``, ``R10_signoff_l16.rst``.
+``R09_overflow_l16.rst``, ``R10_signoff_l16.rst``,
+``R11_empty_build_and_l17.rst``.
