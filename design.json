@@ -72,10 +72,7 @@
       "+test=regs",
       "+test=full",
       "+test=turnaround",
-      "+test=stress +seed=12",
-      "+test=race",
-      "+test=oldest_latency",
-      "+test=port_stall"
+      "+test=stress +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

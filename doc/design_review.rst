@@ -268,16 +268,16 @@ The findings are listed in the following table.
 ===  ==============================  ========  ==============================  ====================  ==================
 No.  Case                            Severity  Fix                             Covered by            Result
 ===  ==============================  ========  ==============================  ====================  ==================
-C1   With no storage in the top,     serious   Slices bound to one port each,  ``race``; the read    pass
-     two slices launching their                seven landing entries per       order model
-     oldest cells onto one free                slice, and a port reserved for  (``read_ports``)
-     port leave one cell in flight             the older cell once its data
+C1   With no storage in the top,     serious   Slices bound to one port each,  ``backpressure``      pass
+     two slices launching their                seven landing entries per       (race phase); the
+     oldest cells onto one free                slice, and a port reserved for  read order model
+     port leave one cell in flight             the older cell once its data    (``read_ports``)
      with no port and no store.                is due.
-C2   The 8-cycle bound would hold    serious   The bound stays for the         ``oldest_latency``,   pass
-     only when no younger cell held            block's oldest undelivered      and the latency
-     the oldest cell's port.                   cell, with ``ready`` high       assertion in every
-                                               from 8 cycles before its data   bench run
-                                               and RL equal to the PHY's
+C2   The 8-cycle bound would hold    serious   The bound stays for the         ``backpressure``,     pass
+     only when no younger cell held            block's oldest undelivered      (oldest cell phase),
+     the oldest cell's port.                   cell, with ``ready`` high       and the latency
+                                               from 8 cycles before its data   assertion in every
+                                               and RL equal to the PHY's       bench run
                                                latency; a younger cell
                                                starts only before the older
                                                one is due.

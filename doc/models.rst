@@ -437,20 +437,23 @@ R-5   No bank-queue entry passes an older entry of    ``+test=collide``: write
 R-6   A slice sends only its head cell, the oldest    Every run: order within
       of its read order not yet sent in full.         each pseudo-channel and
                                                       the tag of every beat;
-                                                      ``+test=race``: both
+                                                      ``+test=backpressure``,
+                                                      race phase: both
                                                       slices of a port return
                                                       their oldest cells at
                                                       once.
-R-7   The younger cell of a port goes first only      ``+test=oldest_latency``:
-      when all its beats have arrived.                the latency assertion
+R-7   The younger cell of a port goes first only      ``+test=backpressure``,
+      when all its beats have arrived.                oldest cell phase:
+                                                      the latency assertion
                                                       while a younger cell of
                                                       the other pseudo-channel
                                                       is ready or on the port.
-R-8   The younger cell of a port goes first only      ``+test=oldest_latency``,
+R-8   The younger cell of a port goes first only      ``+test=backpressure``,
       while the older cell's data is not due.         as for R-7.
-R-9   A port starts its cells without regard to       ``+test=port_stall``: one
-      the other port, so a stalled port stops only    port held for hundreds
-      its own two pseudo-channels.                    of cycles while the
+R-9   A port starts its cells without regard to       ``+test=backpressure``,
+      the other port, so a stalled port stops only    stall phase: one port
+      its own two pseudo-channels.                    held for hundreds of
+                                                      cycles while the
                                                       other must keep
                                                       delivering.
 ===== ============================================== ========================

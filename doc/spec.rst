@@ -62,7 +62,7 @@ Level             Instances  Cells           Macros  Cell ceiling
 ================  =========  ==============  ======  ============
 ``hbmc_slice``    4          23,651 each     8       50,000
 ``hbmc_top`` own  1          45,968          4       32,000
-Whole block                  about 145,000   36
+Whole block                  about 141,000   36
 ================  =========  ==============  ======  ============
 
 The top's own logic is over the 16,000 cells of the first plan and over the
@@ -1120,7 +1120,14 @@ Run                        Content
                            first cycle after
 ``+test=backpressure``     random ``ready`` drops on both read ports, also in
                            mid-cell, the ports ready in turns, and one port
-                           pausing after each of its own cells
+                           pausing after each of its own cells; then, each
+                           after a core reset, both slices of a read port
+                           returning their oldest cells in the same cycle
+                           under a toggling ``ready``, the block's oldest cell
+                           returning while a younger cell of the other
+                           pseudo-channel of its port is ready or on the
+                           port, and each read port held for 900 cycles in
+                           mid-cell while the other must go on
 ``+test=fill_order``       lists filled in counting order then full-rate
                            writes, and one bank at a time then multi-cell
                            packets on both ports
@@ -1140,14 +1147,6 @@ Run                        Content
 ``+test=stress``           piled-up bank queues, packet rotation, lone cells,
                            hot banks, refresh at a TREFI of 48 under load,
                            the first ACT after enable
-``+test=race``             both slices of a read port return their oldest
-                           cells in the same cycle while the port's ``ready``
-                           toggles
-``+test=oldest_latency``   the block's oldest cell returns while a younger cell
-                           of the other pseudo-channel of its port is ready or
-                           on the port, with the latency assertion applied
-``+test=port_stall``       one read port held for hundreds of cycles while the
-                           other keeps delivering, then the reverse
 =========================  =====================================================
 
 The workload keeps a stored population of at most 256 cells. The TM starts

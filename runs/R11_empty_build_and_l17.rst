@@ -173,9 +173,42 @@ SLVT share                      4.90%               4.33%
 The slice budgets were not derived again: every group of every slice
 meets the one set in the slice's constraints on L17.
 
-6 Not Run
+6 Sign-off Checks Run on L17
+============================
+
+The sign-off command ran on L17 with ``--only`` and folders of their own, on
+the groups that need neither the bench nor the slice's whole run and leave
+out the top's one-thread constraint audit: placement, size, structure,
+design, grid, crossings, equivalence, LVS, RTL, parasitics, electrical,
+slack, corners, macros and routing, and at the slice also clocks and DRC.
+Every group passed except the top's design check, which failed because the
+bench then listed 15 runs against at most 12 (section 7). Their figures are
+given in the following table, beside L16's whole runs.
+
+==========================  ==============  ==============  ==============  ==============
+Figure                      Slice, L16      Slice, L17      Top, L16        Top, L17
+==========================  ==============  ==============  ==============  ==============
+Setup slack, SS             +31.3 ps        +18.2 ps        +63.3 ps        +83.6 ps
+Hold slack, FF              +13.7 ps        +12.8 ps        +11.4 ps        +12.1 ps
+Synthesized cells           23,213          23,651          56,828          45,992
+Top cell area               --              --              18,007.6 um2    13,125.3 um2
+Top wire length             --              --              1,165,922 um    851,837 um
+==========================  ==============  ==============  ==============  ==============
+
+7 Not Run
 =========
 
-L17 has not had a whole sign-off run. ``make signoff`` from an empty build
-folder on L17, and the runs with the release bars on each level, are still
-to be made.
+L17 has not had a whole sign-off run: the bench, coverage, mutants,
+gate-level simulation, power, IR drop, the constraint audits and the top's
+DRC and levels were not run on its layout. ``make signoff`` from an empty
+build folder on L17 and the runs with the release bars on each level are
+still to be made, and release 1.1 has not been cut.
+
+The sign-off's bench check allows at most 12 runs, and the three new read
+runs were first listed as runs of their own (15). A CI dry run of the bench,
+coverage and mutant checks at commit 427192f otherwise passed the bench
+(19 of 19 items, figure 11.33), coverage and the mutant bars. Its draw left
+two survivors: bit 15 of the write buffer's free decoder stuck at 1, proved
+equivalent by ``make formal-mutants``, and bit 8 of ``left`` in the refresh
+planner's quiet term (``rtl/slice/hbmc_refresh.sv``) stuck at 0, which has no
+better test or proof yet.

@@ -362,6 +362,10 @@ module hbmc_tb;
     void'($urandom(seed));
     max_cycles = 60000;
 
+    // backpressure runs four sequences in turn, so its watchdog allows twice
+    // the usual length
+    if (test_name == "backpressure") max_cycles = 120000;
+
     start_up();
     case (test_name)
       "workload":    test_workload();
@@ -881,6 +885,39 @@ module hbmc_tb;
     u_tm.ready_mode     = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
     cycles(500);
     drain();
+
+    // race, oldest cell and port stall sequences
+    default_knobs();
+    test_race();
+    default_knobs();
+    test_oldest_latency();
+    default_knobs();
+    fresh_start();
+    test_port_stall();
+  endtask
+
+  // Knobs and RL back to their values at start-up. The staged RL takes
+  // effect at the next core reset, which each following sequence begins with.
+  task automatic default_knobs();
+    @(negedge clk);
+    phy_rl                 = DEF_RL;
+    u_tm.wr_budget         = '{-1, -1};
+    u_tm.wr_gap_pct        = 10;
+    u_tm.wr_gap_max        = 3;
+    u_tm.packet_min        = 1;
+    u_tm.packet_max        = 4;
+    u_tm.wr_pause          = '{0, 0};
+    u_tm.rreq_gap_pct      = 0;
+    u_tm.read_min_age      = 0;
+    u_tm.reread_pct        = 0;
+    u_tm.read_pc_mask      = 4'hf;
+    u_tm.rcy_in_order      = 0;
+    u_tm.ready_mode        = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
+    u_tm.ready_drop_pct    = '{0, 0};
+    u_tm.ready_burst_max   = 12;
+    u_tm.ready_period      = '{1, 1};
+    u_tm.mix_limit         = 0;
+    stage(REG_RL, DEF_RL);
   endtask
 
   // --------------------------------------------------------------------------
