@@ -211,4 +211,7 @@ coverage and mutant checks at commit 427192f otherwise passed the bench
 two survivors: bit 15 of the write buffer's free decoder stuck at 1, proved
 equivalent by ``make formal-mutants``, and bit 8 of ``left`` in the refresh
 planner's quiet term (``rtl/slice/hbmc_refresh.sv``) stuck at 0, which has no
-better test or proof yet.
+better test or proof yet. With the three runs folded into ``backpressure``,
+the CI dry run at commit a476adb (fresh clone, empty home, four threads)
+passed all nine steps, the longest the bench, coverage and mutant group in
+1,054 s, with the same two survivors.
