@@ -479,8 +479,10 @@ C5   Recycle into an empty list      The pointer can be allocated from a later
 C6   Recycle into a full list        The pointer waits in the holding register
                                      and ``tm_rcy_ready`` stays low, which also
                                      holds recycles for other lists. Allocation
-                                     prefers that bank, and the pointer enters
-                                     once an allocation makes room.
+                                     prefers that bank, a credit that returns
+                                     to it is kept for a write as in C13, and
+                                     the pointer enters once an allocation
+                                     makes room.
 C7   Read accepted in the cycle      Returns that write's cell, also when beats 1
      after its pointer was returned  to 7 have not yet been sent. The read waits
      on a write port                 for them.
@@ -499,8 +501,14 @@ C12  Recycle of a pointer that is    TM error, undefined. Not checked.
      already in a free list
 C13  A read and a write on a bank's  Exactly one takes the credit and the other
      last queue credit in the same   waits until a credit returns. Which one goes
-     cycle                           first is free. A bank queue never holds more
-                                     than ``QUEUE_DEPTH`` entries.
+     cycle                           first is free. While both wait on the bank,
+                                     they take its returning credits in turn, so
+                                     the write gets the first or second credit
+                                     that returns, unless its cell is placed in
+                                     another slice or the slice is closed to
+                                     allocation in that cycle, and the read gets
+                                     the first or second. A bank queue never
+                                     holds more than ``QUEUE_DEPTH`` entries.
 C14  Read request for a slice whose  It waits in that slice's read queue in the
      read credits are all in use     top, and requests for the other slices go
                                      on. When that queue (4 entries) is full, the

@@ -30,6 +30,8 @@ module hbmc_alloc #(
   input  logic [191:0]  bank_occupancy,
   input  logic [3:0]    wbuf_credit_ok,
 
+  output logic [63:0]   credit_wait,
+
   output logic [3:0]    wr_req_valid,
   output logic [15:0]   wr_req_bank,
   output logic [59:0]   wr_req_row,
@@ -149,6 +151,25 @@ module hbmc_alloc #(
       level_valid[s] = |level_mask[s];
     end
   end
+
+  // Banks whose returning credit a write waits for: the recycle register's
+  // bank, and every bank with pointers in a slice that offers none.
+  logic [63:0]          credit_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_wait_q <= '0;
+    end else begin
+      for (int g = 0; g < 64; g++) begin
+        credit_wait_q[g] <= (|head_valid)
+                         && list_head_valid[g]
+                         && !bank_credit_ok[g]
+                         && (recycle_wait[g] || !level_valid[g / BANKS]);
+      end
+    end
+  end
+
+  assign credit_wait = credit_wait_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -25,6 +25,7 @@ module hbmc_credit #(
   input  logic [15:0]  xb_bank_free_id,
   input  logic [3:0]   xb_wbuf_free,
   input  logic [3:0]   xb_rob_free,
+  input  logic [63:0]  credit_wait,
 
   output logic [63:0]  bank_credit_ok,
   output logic [191:0] bank_occupancy,
@@ -111,6 +112,7 @@ module hbmc_credit #(
   logic [CELL_BITS-1:0]  read_cell [SLICES];
   logic [SLICES-1:0]     read_ready;
   logic [BANKS-1:0]      bank_ok_q [SLICES];
+  logic [BANKS-1:0]      bank_kept [SLICES];
   logic [SLICES-1:0]     rob_ok_q;
 
   always_comb begin
@@ -118,8 +120,64 @@ module hbmc_credit #(
       {read_bank[s], read_row[s], read_cell[s]} = read_queue_q[s][read_head_q[s]];
       read_ready[s] = (read_count_q[s] != 3'd0)
                    && bank_ok_q[s][read_bank[s]]
+                   && !bank_kept[s][read_bank[s]]
                    && rob_ok_q[s];
       read_send[s]  = read_ready[s] && !wr_req_valid[s];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits kept for a waiting write
+  // --------------------------------------------------------------------------
+  // The allocator sees a returned credit two cycles after the read queue
+  // does, so a read for the same bank would take every credit first. A
+  // credit that returns while a write waits on its bank is kept from reads
+  // for three cycles. Once a write has taken a kept credit, the next one
+  // goes to a read, so both keep a share of a contended bank.
+  logic [1:0]            keep_count_q [SLICES][BANKS];
+  logic [BANKS-1:0]      write_turn_q [SLICES];
+  logic [BANKS-1:0]      keep_start [SLICES];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        keep_start[s][b] = bank_ok_q[s][b]
+                        && credit_wait[s*BANKS + b]
+                        && !write_turn_q[s][b];
+        bank_kept[s][b]  = keep_start[s][b] || (keep_count_q[s][b] != 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          keep_count_q[s][b] <= 2'd0;
+        end
+        write_turn_q[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          logic write_taken;
+
+          write_taken = wr_req_valid[s] && (wr_req_bank[s*4 +: 4] == 4'(b));
+          if (write_taken) begin
+            keep_count_q[s][b] <= 2'd0;
+          end else if (keep_start[s][b]) begin
+            keep_count_q[s][b] <= 2'd2;
+          end else if (keep_count_q[s][b] != 2'd0) begin
+            keep_count_q[s][b] <= keep_count_q[s][b] - 2'd1;
+          end
+
+          if (write_taken && bank_kept[s][b]) begin
+            write_turn_q[s][b] <= 1'b1;
+          end else if (read_send[s] && (read_bank[s] == 4'(b))) begin
+            write_turn_q[s][b] <= 1'b0;
+          end
+        end
+      end
     end
   end
 

@@ -89,7 +89,7 @@ module hbmc_rd_gather
       request_full    <= request_full_next;
       request_ready_q <= ~request_full_next;
       request_age     <= request_age + AGE_BITS'(request_accept);
-      evt_rreq        <= request_accept;
+      evt_rreq        <= request_push;
     end
   end
 

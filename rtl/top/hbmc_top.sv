@@ -185,6 +185,7 @@ module hbmc_top (
   logic [63:0]          bank_credit_ok;
   logic [191:0]         bank_occupancy;
   logic [3:0]           wbuf_credit_ok;
+  logic [63:0]          credit_wait;
 
   logic [3:0]           list_push_valid;
   logic [3:0]           list_push_bank;
@@ -268,6 +269,7 @@ module hbmc_top (
     .bank_credit_ok   (bank_credit_ok),
     .bank_occupancy   (bank_occupancy),
     .wbuf_credit_ok   (wbuf_credit_ok),
+    .credit_wait      (credit_wait),
     .wr_req_valid     (wr_req_valid),
     .wr_req_bank      (wr_req_bank),
     .wr_req_row       (wr_req_row),
@@ -322,6 +324,7 @@ module hbmc_top (
     .xb_bank_free_id (xb_bank_free_id),
     .xb_wbuf_free    (xb_wbuf_free),
     .xb_rob_free     (xb_rob_free),
+    .credit_wait     (credit_wait),
     .bank_credit_ok  (bank_credit_ok),
     .bank_occupancy  (bank_occupancy),
     .wbuf_credit_ok  (wbuf_credit_ok),
