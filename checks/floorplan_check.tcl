@@ -683,14 +683,12 @@ if {$level eq "hbmc_slice"} {
     report_edge north_pins {tm_*} north
   }
 
-  # The slices' own scan ports (chains 4 to 11) stand in the south channels
-  # beside their slices, the rest of the test and control ports on the west.
   item west_pins {
-    report_edge west_pins {axi_* clk aclk rst_n aresetn scan_en {scan_in\[[0-3]\]} {scan_out\[[0-3]\]}} west
+    report_edge west_pins {axi_* clk aclk rst_n aresetn scan_*} west
   }
 
   item south_pins {
-    report_edge south_pins {dfi* {scan_in\[[4-9]\]} {scan_in\[1[01]\]} {scan_out\[[4-9]\]} {scan_out\[1[01]\]}} south
+    report_edge south_pins {dfi*} south
   }
 
   foreach index {0 1 2 3} {

@@ -133,7 +133,7 @@ FLAT_CLOCK_RUNS  := $(foreach corner,$(OWN_CORNERS),flat_clock_$(corner))
 $(foreach mode,$(MODES),$(foreach corner,$(OWN_CORNERS), \
   $(eval $(call own_flat_rules,flat_timing_$(mode)_$(corner),flat_timing,$(corner),$(mode)))))
 $(foreach corner,$(OWN_CORNERS),$(eval $(call own_flat_rules,flat_clock_$(corner),flat_clock,$(corner),func)))
-$(eval $(call own_flat_rules,slice_budgets,slice_budgets,SS,func))
+$(foreach corner,$(OWN_CORNERS),$(eval $(call own_flat_rules,slice_budgets_$(corner),slice_budgets,$(corner),func)))
 
 # ----------------------------------------------------------------------------
 # Slice budgets from the routed top
@@ -213,13 +213,14 @@ OWN_TIMING_RESULTS := $(foreach run,$(FLAT_TIMING_RUNS),$(OWN_RESULTS)/$(run).tx
 OWN_CLOCK_RESULTS  := $(foreach run,$(FLAT_CLOCK_RUNS),$(OWN_RESULTS)/$(run).txt)
 OWN_SCAN_RESULTS   := $(foreach level,$(LEVELS),$(OWN_RESULTS)/scan_$(level).txt)
 OWN_XCHECK_RESULTS := $(foreach test,$(XCHECK_TESTS),$(OWN_RESULTS)/xcheck_$(test).txt)
+OWN_BUDGET_RESULTS := $(foreach corner,$(OWN_CORNERS),$(OWN_RESULTS)/slice_budgets_$(corner).txt)
 OWN_RESULT_FILES   := $(OWN_PARASITICS_RUNS) $(OWN_TIMING_RESULTS) $(OWN_CLOCK_RESULTS) \
-                      $(OWN_RESULTS)/slice_budgets.txt $(OWN_RESULTS)/slvt_share.txt \
+                      $(OWN_BUDGET_RESULTS) $(OWN_RESULTS)/slvt_share.txt \
                       $(OWN_RESULTS)/ir_sum.txt $(OWN_SCAN_RESULTS) $(OWN_XCHECK_RESULTS)
 
 own-flat-timing:   $(OWN_TIMING_RESULTS)                ; $(call own_report,$^)
 own-flat-clock:    $(OWN_CLOCK_RESULTS)                 ; $(call own_report,$^)
-own-slice-budgets: $(OWN_RESULTS)/slice_budgets.txt     ; $(call own_report,$^)
+own-slice-budgets: $(OWN_BUDGET_RESULTS)                ; $(call own_report,$^)
 own-slvt:          $(OWN_RESULTS)/slvt_share.txt        ; $(call own_report,$^)
 own-ir:            $(OWN_RESULTS)/ir_sum.txt            ; $(call own_report,$^)
 own-scan:          $(OWN_SCAN_RESULTS)                  ; $(call own_report,$^)

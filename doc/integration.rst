@@ -137,7 +137,12 @@ North  ``tm_rreq*``, ``tm_rcy*``   ``clk``   530 ps
 South  ``dfi*``                    ``clk``   420 ps
 West   ``axi_*``                   ``aclk``  1,180 ps
 West   ``scan_*``, in ``shift``    both      5 ns
+West   ``scan_in*``, ``scan_out*``  both     0 ps
+       in ``func``
 =====  ==========================  ========  ========
+
+In ``func`` the scan data ports carry nothing, since ``scan_en`` is 0, so the
+chip side gets no time on them and the block keeps the whole period.
 
 Hold is checked with an external delay of 0 ps on all ports. The block is
 signed off with its inputs driven by ``BUFx4_ASAP7_75t_R`` and its outputs
@@ -157,10 +162,9 @@ Edge   Order                                                     Pins
 North  ``tm_wr0_``, ``tm_rd0_`` (controls, pointer and           1,216
        data), ``tm_rreq_``, ``tm_rcy_``, ``tm_rd1_`` (data,
        pointer and controls), ``tm_wr1_``, from west to east
-South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,208
-       slice and in bump order, and ``scan_in[4..11]`` and
-       ``scan_out[4..11]`` in the channels beside their slices
-West   ``scan_en``, ``scan_in[0..3]``, ``scan_out[0..3]``,       119
+South  ``dfi0_`` to ``dfi3_`` from west to east, each over its   2,192
+       slice and in bump order
+West   ``scan_en``, ``scan_in[0..11]``, ``scan_out[0..11]``,     135
        ``rst_n``, ``clk``, ``aclk``, ``aresetn``, then the
        ``axi_*`` ports, from south to north
 East   none                                                      0
@@ -173,10 +177,8 @@ The ``dfiN_`` fields follow the bump order of the Ports and Registers
 document, and each ``dfiN_`` group lies directly over the ``dfi_`` pins of
 ``u_sliceN``, 548 pins in about 113 um. The north and south pins are on M5
 and the west pins on M4. The west pins all lie beside the north strip, clear
-of slice 0. The scan ports of the slices' chains (chains 4 to 11) stand on
-the south edge in the channel east of their slice, and those of slice 3 in
-the channel west of it, so that their paths reach the slice through the
-channel and not across the strip.
+of slice 0. The scan ports of the slices' chains (chains 4 to 11) are among
+them, so their wires cross the strip to each slice's north edge.
 
 8 Scan
 ======

@@ -63,12 +63,13 @@ output_ns = [0.0, 1.180]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# Scan chain ends, timed through the SI pins in functional mode too
+# Scan chain ends in functional mode, where they carry nothing, held to
+# one period with no outside delay
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

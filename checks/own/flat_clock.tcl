@@ -96,22 +96,23 @@ foreach clock {clk aclk} {
     [format "%.1f ps" $insertion] [format "at most %.0f ps, %d sinks, latest %s" $insertion_limit [llength $arrivals] $latest]
   report [expr {$skew <= $skew_limit}] skew/$clock/$corner [format "%.1f ps" $skew] [format "at most %.0f ps" $skew_limit]
 
-  if {$corner ne "SS"} {
-    continue
-  }
   if {![llength $port_arrivals]} {
     report 0 port_registers/$clock/$corner "none found" "registers on port paths"
     continue
   }
-  lassign $port_window low high
   set earliest [tcl::mathfunc::min {*}$port_arrivals]
   set last     [tcl::mathfunc::max {*}$port_arrivals]
   set average  [mean $port_arrivals]
   set spread   [expr {max($last - $average, $average - $earliest)}]
-  report [expr {$earliest >= $low && $last <= $high}] port_window/$clock/$corner \
-    [format "%.1f to %.1f ps" $earliest $last] [format "%.0f to %.0f ps, %d registers" $low $high [llength $port_arrivals]]
   report [expr {$spread <= $port_spread}] port_spread/$clock/$corner \
     [format "%.1f ps" $spread] [format "at most %.0f ps from the mean %.1f ps" $port_spread $average]
+
+  # The window is the neighbours' port flop depth, given at SS.
+  if {$corner eq "SS"} {
+    lassign $port_window low high
+    report [expr {$earliest >= $low && $last <= $high}] port_window/$clock/$corner \
+      [format "%.1f to %.1f ps" $earliest $last] [format "%.0f to %.0f ps, %d registers" $low $high [llength $port_arrivals]]
+  }
 }
 
 # Every macro has a read and a write clock pin.

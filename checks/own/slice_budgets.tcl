@@ -108,7 +108,7 @@ foreach instance $slice_names {
             }
           }
         }
-        set item $instance/$prefix$direction/$bound
+        set item $instance/$prefix$direction/$bound/$corner
         if {!$count} {
           report 0 $item "no pins" "slice pins of the budget"
           continue

@@ -115,42 +115,11 @@ foreach inst $slices {
   }
 }
 
-# The scan ports of each slice's chains stand on the south edge in the
-# channel beside that slice, so that their paths stay out of the strip. The
-# last slice shares the channel to its west.
-set slice_order [lsort -real -index 0 [lmap inst $slices {list [microns [[$inst getBBox] xMin]] $inst}]]
-set last_slice  [expr {[llength $slice_order] - 1}]
-set channel_ports {}
-foreach entry $slice_order index [lsearch -all $slice_order *] {
-  set inst [lindex $entry 1]
-  if {$index < $last_slice} {
-    set first_x [expr {[microns [[$inst getBBox] xMax]] + 0.864}]
-    set step    0.432
-  } else {
-    set first_x [expr {[microns [[$inst getBBox] xMin]] - 0.864}]
-    set step    -0.432
-  }
-  set placed 0
-  foreach iterm [$inst getITerms] {
-    if {![string match scan_in* [[$iterm getMTerm] getName]] && ![string match scan_out* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    foreach bterm [[$iterm getNet] getBTerms] {
-      set x [expr {[snap_down [expr {$first_x + $placed * $step}] 0.048] + 0.012}]
-      place_pin -pin_name [$bterm getName] -layer $edge_layer -location [list $x 0.096] \
-        -pin_size {0.024 0.192} -force_to_die_boundary
-      lappend channel_ports [$bterm getName]
-      incr placed
-    }
-  }
-}
-
 set north_ports [concat [ordered_ports $north_west_pins] [ordered_ports $north_middle_pins] \
   [ordered_ports $north_east_pins]]
 spread_ports_on_edge $north_ports $edge_layer [expr {$die_height - 0.096}] \
   [expr {$core_left + $pin_inset}] [expr {$core_right - $pin_inset}]
-set west_ports [lmap port [ordered_ports $west_pins] {expr {$port in $channel_ports ? [continue] : $port}}]
-spread_ports_on_side $west_ports $side_layer 0.096 \
+spread_ports_on_side [ordered_ports $west_pins] $side_layer 0.096 \
   [expr {$slice_top + $pin_inset}] [expr {$core_top - $pin_inset}]
 check_all_ports_placed
 
