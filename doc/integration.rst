@@ -64,9 +64,10 @@ The start-up sequence is the following.
 
 1. Start both clocks, assert both resets, and release them.
 2. Let the PHY initialize and train the HBM3 stack. While its enable is 0
-   the block sends only the PREA that follows a core reset, max(tRFCpb, RL)
-   cycles after the reset ends (137 cycles at the defaults). The PHY must
-   drop commands until its own initialization is done.
+   the block sends only the PREA that follows a core reset, which reaches
+   the PHY max(tRFCpb, RL) + 6 cycles after the reset ends (specification,
+   section 4.6). The PHY must drop commands until its own initialization is
+   done.
 3. If the timing defaults do not fit the stack, write the timing registers.
    The defaults cover the DRAM figures listed in the specification (section
    4.5), among them a tRFCpb of up to 160 ns.
@@ -119,8 +120,10 @@ on ``clk``. The PHY must keep the PHY contract of the specification (section
 read latency must equal the RL register, which the top uses to reserve a
 read port for the block's oldest cell. Initialization, mode-register writes and
 training are the PHY's and must be done while the block's enable is 0,
-because the block has no way to give up command slots. The block never issues
-all-bank refresh.
+because the block has no way to give up command slots. After software clears
+the enable, the PHY must not take the DRAM back before the block's last
+command has reached it, which the Ports and Registers document bounds
+(section 2.2). The block never issues all-bank refresh.
 
 6 Port Timing
 =============

@@ -75,10 +75,11 @@ high when it has room.
 The block returns exactly one pointer per cell on the cell's own port, in
 cell order. The pointer is returned with a one-cycle pulse of
 ``tm_wrN_ptr_valid``, which the TM must always take. It is returned after beat
-0 of its cell was accepted and before beat 0 of the next cell on that port is
-accepted, and it can come before beats 1 to 7 have been sent. A read of that
-pointer accepted on ``tm_rreq_`` in any later cycle returns this cell. The
-reserved bits [31:23] of a returned pointer are 0.
+0 of its cell was accepted, no later than the cycle whose closing edge
+accepts beat 0 of the next cell on that port, and it can come before beats 1
+to 7 have been sent. A read of that pointer accepted on ``tm_rreq_`` in any
+later cycle returns this cell. The reserved bits [31:23] of a returned
+pointer are 0.
 
 1.3 Read Request Port
 ---------------------
@@ -164,7 +165,9 @@ pointers. The free lists are empty after a core reset, and the TM fills them
 through this port. A pointer may be recycled at any time except while a read
 of it is outstanding, which is from the read's acceptance until the last beat
 of its cell has left a read port. A pointer whose cell is dropped without
-being read may be recycled.
+being read may be recycled. A read of a pointer that has been recycled and
+not since returned on a write port is a TM error. It is delivered in its
+pseudo-channel's order, with undefined data.
 
 1.6 PHY Ports
 -------------
@@ -260,8 +263,12 @@ Address  Name      Access  Reset  Contents
 0x048    WL        RW      5      [7:0]
 0x04C    RL        RW      24     [7:0]
 0x050    COLWIN    RW      15     [7:0] columns allowed in any 16 cycles
-0x054    BATCHWR   RW      16     [7:0] most write cells in one batch while reads wait
-0x058    BATCHRD   RW      32     [7:0] most read cells in one batch while writes wait
+0x054    BATCHWR   RW      16     [7:0] write cells after which a write batch ends
+                                  while reads wait, once the previous batch's cells
+                                  have finished
+0x058    BATCHRD   RW      32     [7:0] read cells after which a read batch ends
+                                  while writes wait, once the previous batch's cells
+                                  have finished
 0x05C    TREFI     RW      207    [11:0] cycles per refresh step
 0x080    CNT_WR    RO      0      cells allocated on both write ports
 0x084    CNT_RD    RO      0      cells delivered (last beat accepted) on both read
@@ -278,8 +285,11 @@ The access rules are the following.
   write to it changes nothing.
 - A write to a read-only register is ignored and returns OKAY.
 - The register values are used as written and are not checked. A value of 0
-  in COLWIN, BATCHWR, BATCHRD or TREFI is not supported, and a timing value
-  below its default can break the DRAM's timing.
+  in COLWIN, BATCHWR or BATCHRD is not supported, and a timing value below
+  its default can break the DRAM's timing.
+- TREFI must be at least twice the largest of tRFCpb / 16, tFAW / 4, tRREFD
+  and tRRD, each rounded up (18 at the defaults). Below that, refresh can
+  take every row command of a slice, and owed refresh steps can be dropped.
 
 2.1 Timing Registers
 --------------------
@@ -289,7 +299,9 @@ staged copy in the ``aclk`` domain and a shadow in the ``clk`` domain. A write
 goes to the staged copy. A read returns the shadow, which is what the slices
 use. A written value therefore reads back only once it has been applied. The shadow
 is loaded from the staged copy in each cycle of a core reset, and once when
-CTRL is written with apply = 1 while the enable in force is 0.
+CTRL is written with apply = 1 while the enable in force is 0. Which of the
+old and the new value times a gap that is running when an apply changes its
+register is free.
 
 2.2 CTRL and STATUS
 -------------------
@@ -302,6 +314,12 @@ write of apply = 1 while the enable is 1 loads nothing, and its enable bit
 still takes effect. A CTRL write is in force in the ``clk`` domain no later
 than the cycle in which its ``bvalid`` is asserted.
 
+When the enable is cleared, commands already picked still leave. None
+reaches a ``dfiN_`` port more than five cycles after the cycle in which the
+``bvalid`` of the CTRL write that clears the enable is asserted, or, at a
+slice port, more than six cycles after the enable bit of ``xb_cfg`` is first
+0.
+
 STATUS bit 1 is the enable in force. STATUS bit 0 is 1 while the core domain
 is in reset. Because reads are held off during a core reset, it reads 1 only
 when a read accepted just before the reset samples it.
@@ -313,6 +331,9 @@ The four counters are ``clk`` flip-flops, 32 bits wide, that wrap. Only the
 core reset clears them. CNT_WR counts returned pointers and CNT_RD cells whose
 last beat was accepted, up to two per cycle each. CNT_RCY and CNT_RREQ count
 transfers on ``tm_rcy_`` and ``tm_rreq_``.
+
+A read of CTRL, STATUS, a counter or a timing register returns the value
+held in the ``clk`` cycle before the ``aclk`` edge that asserts ``rvalid``.
 
 3 Slice Ports
 =============
@@ -369,12 +390,14 @@ of its bank queue (``QUEUE_DEPTH`` per bank), a write without a write-buffer
 credit (16 per slice), or a read without a read credit (32 per slice,
 ``READ_CREDITS``). ``xb_bank_free`` returns a bank credit when an entry leaves
 its queue, and ``xb_wbuf_free`` returns a write-buffer credit once the eighth
-WR column of a cell has read its data. Each pulse returns one credit.
+WR column of a cell has read its data. Each pulse returns one credit. An
+entry leaves its queue when its cell is activated, and ``xb_bank_free`` is on
+the port two cycles before that ACT is on ``dfi_row_``.
 
-``xb_rob_free`` returns a read credit once all eight beats of a cell have been
-sent on ``xb_rd_``, which happens in the slice's read order. The slice numbers
-its reads in a ring of 64, and the top may reuse a ring position as soon as
-its credit has returned.
+``xb_rob_free`` returns the read credit of a cell in the cycle before the
+eighth beat of that cell is on ``xb_rd_``, and so in the slice's read order.
+The slice numbers its reads in a ring of 64, and the top may reuse a ring
+position as soon as its credit has returned.
 
 When a write and a read are both ready for one slice's request channel in
 the same cycle, the write is sent. The write request of a cell reaches
@@ -399,19 +422,26 @@ The status outputs describe the head cell and are registered together with
 ``xb_rd_valid``, so the top sees them in step with the beats. ``xb_rd_odd``
 is bit 0 of the head cell's position in the slice's read order (counted from
 0 after reset). ``xb_rd_tag`` gives the head cell's pointer bits [22:2] (bank
-group, bank, row and cell) while the head cell is activated. ``xb_rd_due`` is high once the head cell has a beat in the
-reorder buffer, or once RL + 1 - ``DUE_LEAD`` cycles have passed since the RD
-of its beat 0 left for the PHY, with ``DUE_LEAD`` = 6. ``xb_rd_complete`` is
-high when all eight beats of the head cell have arrived. With no head cell
-all three status bits are low, and ``xb_rd_odd`` gives the position of the
-next read.
+group, bank, row and cell) while the head cell is activated.
+
+``xb_rd_due`` rises exactly RL + 3 - ``DUE_LEAD`` cycles after the cycle in
+which the RD of the head cell's beat 0 is on ``dfi_col_``, which is RL - 3
+cycles at ``DUE_LEAD`` = 6. This is the due time of the specification
+(section 5.3) plus the slice's two status registers, which the beats also
+pass. A cell that becomes the head cell after that time is due in its first
+status cycle, and a head cell with a beat in the reorder buffer is always
+due. ``xb_rd_complete`` is high when all eight beats of the head cell have
+arrived. With no head cell all three status bits are low, and ``xb_rd_odd``
+gives the position of the next read.
 
 3.3 Configuration
 -----------------
 
 ``xb_cfg`` carries ``hbmc_pkg::cfg_t``, the enable in force and the timing
-shadow, in the package's field order. Apart from the enable, it changes only
-during a core reset or on an apply while the enable is 0.
+shadow. Bit 164 is the enable and bits [163:152] are TREFI. Each 8-bit
+timing register is at bits [8i+7:8i], with i counted in address order from
+TRCD at [7:0] to BATCHRD at [151:144]. Apart from the enable, ``xb_cfg``
+changes only during a core reset or on an apply while the enable is 0.
 
 4 Resets
 ========
@@ -532,11 +562,16 @@ C18  Either or both read ports       No beat is lost, reordered or moved to the
 C19  An AXI4-Lite read and write of  The read returns the old or the new value,
      one register accepted in the    which is free.
      same cycle
-C20  A counter read in the cycle of  Returns the value before or after the
-     an increment                    increment, which is free.
+C20  A counter read in the cycle of  Returns the value held in the ``clk`` cycle
+     an increment                    that section 2.3 gives, so the increment
+                                     is seen only if it took effect before
+                                     that cycle.
 C21  A read and a write of one cell  They are issued to the DRAM in the order in
      in its bank queue at once       which they were accepted. A request to
                                      another cell of the bank may be issued
                                      ahead of either, which is free and not
                                      seen at the TM ports.
+C22  Read of a pointer that has      TM error. Delivered in its pseudo-channel's
+     been recycled and not since     order with undefined data. Not checked.
+     returned on a write port
 ===  ==============================  ============================================

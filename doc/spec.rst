@@ -47,7 +47,8 @@ Bits       Field       Notes
 [31:23]    reserved    written as 0 by the block, ignored on input
 =========  ==========  ================================================
 
-The DRAM column of beat b of a cell is cell x 8 + b, five bits.
+The DRAM column of beat b of a cell is cell x 8 + b, five bits. The eight
+columns of a cell are issued in beat order, 0 to 7.
 
 1.2 Levels and Size
 -------------------
@@ -268,7 +269,7 @@ only when its cell is activated, and the returning beats are written into
 that slot. The slice sends one cell at a time, the oldest of its read order,
 each beat as soon as it has arrived and the slice holds a landing credit,
 and returns the read credit of each cell (``xb_rob_free``) when its last beat
-has been sent.
+is read from the reorder buffer.
 
 The top holds seven landing entries for each slice (``LAND_DEPTH``), one per
 landing credit, and no whole-cell slot. Read port 0 serves slices 0 and 1,
@@ -367,7 +368,7 @@ columns by one or two cycles.
 A read is activated only while at least two reorder slots are free, or one is
 free and it is the oldest read of the slice not yet activated. Every older
 read then holds a slot, and the in-order drain cannot wait for a read that
-waits for a slot. A read more than 12 places (``READ_WINDOW``) behind the
+waits for a slot. A read 12 or more places (``READ_WINDOW``) behind the
 oldest read not yet activated is not activated, which keeps young reads from
 taking the slots while the oldest ones wait. When one of the two oldest reads
 not yet activated is eligible, only those two are offered.
@@ -406,6 +407,10 @@ Ending a batch when its own requests run out keeps reads from waiting behind
 a full write batch, which matters because one late read holds back delivery
 for all slices.
 
+A batch ends only once the cells of the previous batch have issued their
+last column. While they finish, a batch can start more than ``BATCHWR`` (or
+``BATCHRD``) cells.
+
 A read batch also ends early while a write waits, when the oldest read not
 yet activated waits on a write to its own cell, because only a write batch
 can release it. A write batch has no such rule. Under delivery in one order
@@ -421,11 +426,16 @@ only its own cells, and that rule only shortened the write batches (section
 A refresh step falls due every ``TREFI`` cycles. Each bank is refreshed
 once in each round of 16 steps. Within a round the planner takes the banks
 left in this order of preference: idle with no request queued, no request
-queued, idle, any. A due step may be postponed while its
-bank is busy. At most four steps may be owed at once, after which the owed
-bank has priority and no new ACT is issued to another bank until it has been
-refreshed. While a step is owed, the columns of a cell in the planner's bank
-go first (section 4.1). REFpb goes only to a precharged bank.
+queued, idle, any. A due step may be postponed while its bank is busy. Once
+four steps are owed, the owed bank has priority and no new ACT is issued to
+another bank until it has been refreshed. While a step is owed, the columns
+of a cell in the planner's bank go first (section 4.1). REFpb goes only to a
+precharged bank.
+
+The step timer runs from the end of the slice's reset, also while the enable
+is 0. At most seven steps are kept owed, and a step that falls due with seven
+owed is dropped. The least TREFI that refresh can meet is given with the
+access rules of the registers (Ports and Registers, section 2).
 
 4.4 Enable
 ----------
@@ -546,11 +556,13 @@ model this let a REFpb and an ACT to another bank issue one cycle apart with
 TRRD at 1 (Protocol Models, section 5, case S-1). The rule also covers the
 previous command's bank and the activate window.
 
-After a core reset ends, the slice issues no command for max(tRFCpb, RL)
-cycles (137 cycles at the defaults). It then issues PREA once and no ACT or
-REFpb for tRP cycles after it. Every command issued before the reset has
-then finished at the DRAM, including its tRAS, tRTP, write recovery and
-tRFCpb.
+After a core reset ends, each slice issues one PREA before any other
+command, and no ACT or REFpb for tRP cycles after it. The PREA reaches every
+``dfiN_`` port max(tRFCpb, RL) + 6 cycles after the first cycle that follows
+the core reset (143 cycles at the defaults, 53 with a TRFCPB of 47). The six
+cycles are the two registers of the slice's reset and the four registers of
+the row command path. Every command issued before the reset has then
+finished at the DRAM, including its tRAS, tRTP, write recovery and tRFCpb.
 
 4.7 PHY Contract
 ----------------
@@ -666,9 +678,11 @@ entries and read ports above them.
 
 The oldest cell's port is kept free by the due time of section 3.2. For a
 beat 0 at the PHY port in cycle a, the slice sees the cell due in cycle
-a - 5 (RL + 1 - ``DUE_LEAD`` cycles after its RD), and the status reaches the
-port choice through four registers in cycle a - 1. A younger cell can
-therefore start no later than cycle a - 2. It is complete in its slice, and
+a - 5 (RL + 1 - ``DUE_LEAD`` cycles after its RD is on ``dfi_col_``), and the
+status reaches the port choice in cycle a - 1 through four registers. The
+first two are the slice's status registers, the second of which drives
+``xb_rd_due``, and the other two are the top's strip stages. A younger cell
+can therefore start no later than cycle a - 2. It is complete in its slice, and
 the credit loop of six cycles is shorter than its seven landing entries, so
 its eight beats leave the landing entries in cycles a - 2 to a + 5 and the
 port register by a + 6, while ``ready`` is high. Beat 0 of the oldest cell
