@@ -606,13 +606,8 @@ of N write cells and N read cells, with one turnaround each way, then takes
 for 2N cells. The round meets 10 cycles per cell when 17.07 N + 35 <= 20 N,
 which is N >= 12 (9.99 cycles per cell). With N = 11 it gives 10.12. The
 write buffer holds 16 cells, and a write batch can reach 16, which gives 9.63
-cycles per cell for one slice alone. In the block, however, the four slices
-are coupled by in-order delivery: a read that has finished waits for older
-reads in a slice that is still in a write batch. With write batches of at
-most 8 cells a round takes at least 17.07 x 8 + 35 = 172 cycles for 16
-cells, or 10.7 cycles per cell, so ``BATCHWR`` must stay at 12 or more.
-``BATCHWR`` defaults to 16, and the drain rules of section 4.2 end a write
-batch before the slice's activated reads run out. A read batch is not
+cycles per cell for one slice alone. ``BATCHWR`` must therefore stay at 12 or
+more, and it defaults to 16. A read batch is not
 bounded by the reorder buffer, because a read takes its reorder slot only at
 activation and cells drain while the batch runs. ``BATCHRD`` defaults to 32,
 the value of the last slice bench run (section 5.4).
