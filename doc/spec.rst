@@ -179,7 +179,9 @@ values read back after an AXI reset are still those in force.
 
 The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
 and both clock pins are driven at 100 MHz by the tester. Capture is not a
-timed mode of this block.
+timed mode of this block. In ``func``, ``scan_en`` is 0, so no scan input
+is selected and no scan output is sampled. The scan data ports are then
+held to one period with no outside delay, at both levels.
 
 3 Data Flow
 ===========
@@ -900,50 +902,50 @@ on the routed top with its four slices flat and extracted, at SS and FF
 the four slices and both corners plus 30 ps, rounded up to 10 ps, and a
 ``-min`` budget the lowest figure less 30 ps, rounded down. The margin
 covers the movement of the top side between two layouts of the same
-floorplan, which reached 50 ps on single groups. The set measured on run
-L12 is given in the following table.
+floorplan, which reached 50 ps on single groups. The set derived on the top
+of run L18a, the top of this RTL and floorplan over the previous slice, is
+given in the following table.
 
 =====================  ==========  ==========  ==========  ==========  ==================
 Slice ports            Setup       Worst       Hold        Worst       Left in the slice
                        (``-max``)  measured    (``-min``)  measured    after 35 ps
 =====================  ==========  ==========  ==========  ==========  ==================
-``xb_*`` inputs        810 ps      772.9 ps    -30 ps      3.0 ps      331 ps
-``xb_*`` outputs       810 ps      778.3 ps    -50 ps      -16.7 ps    331 ps
-``dfi_*`` inputs       530 ps      497.6 ps    -60 ps      -23.0 ps    611 ps
-``dfi_*`` outputs      640 ps      608.7 ps    -20 ps      14.3 ps     501 ps
+``xb_*`` inputs        650 ps      618.3 ps    -30 ps      1.6 ps      491 ps
+``xb_*`` outputs       780 ps      741.6 ps    -50 ps      -11.5 ps    361 ps
+``dfi_*`` inputs       530 ps      492.6 ps    -60 ps      -22.5 ps    611 ps
+``dfi_*`` outputs      660 ps      628.8 ps    -20 ps      16.1 ps     481 ps
 =====================  ==========  ==========  ==========  ==========  ==================
 
 Every slice port meets a flip-flop right inside, through at most a buffer,
 which takes about 150 ps at the slow corner with the flop's setup or
 clock-to-output, so each group keeps at least 180 ps of margin in the
 slice, less the 35 ps by which the slice's port registers are clocked late
-(section 7.1).
+(section 7.1). The scan data ports carry no budget in ``func``, since they
+carry nothing there (section 2.3).
 
 The worst path of each group at SS splits as shown in the following table,
 in ps. Launch is the launching clock's late arrival less the slice mean,
-band is the south band's port buffer, hold is the hold buffers that the
-top's repair added, and repeaters are the other buffers and inverters.
+band is the south band's port buffer, repeaters are the buffers and
+inverters of the top's wire and repair, and other is the capture
+register's setup and what the parts leave.
 
-=====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
-Pin (slice)                            Total  Launch  Clk-Q  PHY  Band  Hold   Repeaters  Logic  Wire
-=====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
-``xb_cfg[134]`` (3)                    772.9  2.7     81.5   0    0     0      634.8      0      42.3
-``xb_bank_free_id[3]`` (3)             778.3  0       0      0    0     0      354.6      289.8  57.9
-``dfi_rddata[238]`` (1)                497.6  29.5    0      420  46.7  0      0          0      1.3
-``dfi_wrdata[133]`` (0)                608.7  0       0      420  40.9  126.8  0          0      0.6
-=====================================  =====  ======  =====  ===  ====  =====  =========  =====  ====
+=====================================  =====  ======  =====  ===  ====  =========  =====  ====  =====
+Pin (slice)                            Total  Launch  Clk-Q  PHY  Band  Repeaters  Logic  Wire  Other
+=====================================  =====  ======  =====  ===  ====  =========  =====  ====  =====
+``xb_req_row[14]`` (0)                 618.3  17.6    108.4  0    0     472.8      0      17.5  2.1
+``xb_bank_free_id[2]`` (3)             741.6  0       0      0    0     342.2      341.4  11.9  46.2
+``dfi_rddata[140]`` (2)                492.6  33.4    0      420  37.6  0          0      1.6   0
+``dfi_col_addr[4]`` (0)                628.8  0       0      420  29.5  146.4      0      17.6  15.3
+=====================================  =====  ======  =====  ===  ====  =========  =====  ====  =====
 
-The ``xb_`` figures of slices 2 and 3 are set by distance. The credit unit,
-the register shadow and the allocator stand at the strip's west end, 300 to
-400 um from the pins of slices 2 and 3, and the wire is a chain of 10 to 16
-repeaters; the returning credit bits then pass four to five gates before
-their register. Regions that placed these units in the strip's middle
-raised the global route's overflow to 17,795 tracks (32 tracks for the
-shadow alone), so they were not kept, and the budgets follow the distance
-instead. The ``dfi_`` outputs carry the PHY's 420 ps, the band buffer and
-the hold buffers that the top's repair adds once the slices' ``dfi_``
-registers are clocked late. The budgets are derived again whenever the
-top's clock tree, floorplan or repair changes.
+The ``xb_`` figures are set by distance along the strip. The request
+channel, the credit unit and the allocator send a slice's requests and take
+back its credits over up to 400 um, and the wire is a chain of repeaters;
+the returning credit bits then pass several gates before their register.
+The ``dfi_`` outputs carry the PHY's 420 ps, the band buffer and the
+buffers that the top's repair adds once the slices' ``dfi_`` registers are
+clocked late. The budgets are derived again whenever the top's clock tree,
+floorplan or repair changes.
 
 7 Clock Tree
 ============

@@ -31,8 +31,8 @@ sdc  = ["constraints/hbmc_slice.shift.sdc"]
 # shift mode keeps the same budgets.
 [[timing.port]]
 name      = ["xb_*", "rst_n"]
-input_ns  = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.780]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
@@ -44,12 +44,13 @@ output_ns = [0.0, 0.470]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# Scan chain ends, timed through the SI pins in functional mode too
+# Scan chain ends in functional mode, where they carry nothing, held to
+# one period with no outside delay
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
