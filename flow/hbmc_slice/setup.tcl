@@ -91,8 +91,10 @@ set hold_margin        15
 # Routing
 # ----------------------------------------------------------------------------
 # With the port registers' clock branches in, a reserve of 0.25 left 2 to 4
-# tracks of overflow in the east lane's gap after repair.
-set route_adjustment   0.20
+# tracks of overflow in the east lane's gap after repair, and with the
+# budgets derived on L18a 0.20 left one track at the mouth of the east
+# lane's inner column.
+set route_adjustment   0.15
 set bottom_route_layer M2
 set top_route_layer    M6
 set rc_rules           rcx_patterns.rules
