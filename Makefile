@@ -76,8 +76,8 @@ $(TOP)_VIEWS    := $(SLICE_VIEWS)
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
 # The top's ECO measures its port registers with the slice's final netlist
-# and extraction and the flat clock check.
-TOP_BAND_INPUTS := $(BUILD)/$(SLICE)/6_final.v $(BUILD)/$(SLICE)/6_final.spef checks/own/flat_clock.tcl \
+# and extraction, found as the flat clock check finds them.
+TOP_BAND_INPUTS := $(BUILD)/$(SLICE)/6_final.v $(BUILD)/$(SLICE)/6_final.spef flow/$(TOP)/port_groups.tcl \
                    checks/own/flat_design.tcl
 
 # ----------------------------------------------------------------------------

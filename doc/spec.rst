@@ -1024,30 +1024,33 @@ against the planned 300 ps, because the root is padded to the window.
 The placement estimate of the top's tree reads 50 ps to 100 ps less than
 the routed tree, and the error differs by about 25 ps from branch to
 branch. The clock stage therefore aims the port registers at 470 ps, and
-the ECO sets them on the extracted routed design. It brings every leaf net
-of top port registers up to the latest one, delays each slice clock pin
-until the slice's ``dfi_`` registers meet the mean of the top's own, pads
-each root to the target, then routes and extracts its edits and repairs
-setup and hold on that extraction with a hold margin of 12 ps.
+the ECO sets them on the extracted routed design. It delays each slice
+clock pin until the slice's ``dfi_`` registers meet the mean of the top's
+own, pads each root to the target, then routes and extracts its edits and
+repairs setup and hold on that extraction with a hold margin of 12 ps.
 
 The ECO times its new nets on placement estimates and every other net on
-the extraction, and a leaf net that hands its registers to a new buffer
-keeps its old wires there, so its estimates have read the port registers
-from 3 ps earlier to 13 ps later than the extraction, by clock and layout.
-It therefore pads each root only to 15 ps below the target on those
-estimates, routes and extracts its edits, and measures the band of port
-registers flat, with both levels' netlists and extractions, as the flat
-clock check does. Each root is then padded by the distance of its band's
-centre below the window's centre (577.5 ps), and the edits are routed,
-extracted and measured again. The 11 ps by which the slice clock pins are
-set early was measured on L13 and is not measured again.
+the extraction, so its estimates have read the port registers from 3 ps
+earlier to 13 ps later than the extraction, by clock and layout. It
+therefore pads each root only to 15 ps below the target on those
+estimates, routes and extracts its edits, and measures the port registers
+flat, with both levels' netlists and extractions, as the flat clock check
+finds them, by group: the top's own and each slice's. Each slice clock pin
+whose ``dfi_`` registers lie below the mean of the top's own is delayed by
+that distance, where one delay cell brings it nearer, and the edits are
+routed, extracted and measured again. Each root is then padded by the
+distance of its band's centre below the window's centre (577.5 ps), but
+never so far that its latest register passes 588 ps, and the edits are
+routed, extracted and measured once more. The top's leaf nets of port
+registers are not levelled, since delay cells set on estimates landed 10
+to 14 ps late on the extraction and set the band's top.
 
 The band of all port registers is that of the widest group (the top's own,
-about 14 ps) plus the distance between the groups' means (about 5 ps) and
-the alignment of the slice clock pins to each other (about 5 ps), which
-overlap. On L17 the ECO measured it at 548.6 to 566.2 ps after the first
-padding and at 569.0 to 586.6 ps after the second, inside the window of
-25 ps.
+about 11 ps, or a slice's, 10 ps) plus the distance between the groups'
+means. On L18a the slices' means lay 0.8 to 11.4 ps below the top's after
+the first padding, and slice 2 took one delay cell (16 ps on the
+extraction). The band was then 551.8 to 571.2 ps, and 567.9 to 587.3 ps
+after the second padding, inside the window of 25 ps.
 
 Each delay cell of the clock stages is taken only if the clock pins that it
 drives stay within the level's slew bound. The limit is 60 ps at the typical

@@ -802,31 +802,6 @@ proc port_register_mean {clock pins block_latency} {
   mean $means
 }
 
-# The leaf nets that carry port registers of a clock are brought up to the
-# latest of them, for a routed tree whose branches stray from their
-# estimates
-proc level_port_leaves {clock pins cells tolerance refresh} {
-  set by_net {}
-  foreach pin $pins {
-    if {![is_block_pin $pin] && $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
-      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  if {![dict size $by_net]} {
-    return 0
-  }
-  set target [tcl::mathfunc::max {*}[lmap group [dict values $by_net] {mean_arrival $group}]]
-  set added {}
-  dict for {name group} $by_net {
-    lappend added {*}[delay_clock_loads $group $group $cells $target $tolerance 0 $refresh port_leaf]
-  }
-  if {[llength $added]} {
-    set_dont_touch $added
-  }
-  puts [format "clock %s: port register leaf nets brought to %.1f ps with %d buffers" $clock $target [llength $added]]
-  return [llength $added]
-}
-
 # Each block clock pin is delayed until the block's port registers reach
 # the mean of the level's own
 proc align_block_clocks {clock pins cells tolerance block_latency refresh} {

@@ -22,49 +22,9 @@ set port_spread     25.0
 set macro_count     36
 
 # ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-# Scan ends are left out, since they are ordinary chain flops timed at the
-# shift clock, and the resets reach only the synchronizers.
-set skipped {clk aclk rst_n aresetn scan_en scan_in* scan_out*}
-proc functional_ports {direction} {
-  set ports {}
-  foreach port [get_ports -filter "direction == $direction" *] {
-    set name [get_full_name $port]
-    set keep 1
-    foreach pattern $::skipped {
-      if {[string match $pattern $name]} {
-        set keep 0
-      }
-    }
-    if {$keep} {
-      lappend ports $port
-    }
-  }
-  return $ports
-}
-
-# Both lists come from timing paths, one per register that a port reaches
-# and up to eight per output, so that no connectivity command is needed.
-set port_instances {}
-foreach path_end [find_timing_paths -from [functional_ports input] -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_instances [get_full_name [get_property $pin instance]] 1
-  }
-}
-foreach path_end [find_timing_paths -to [functional_ports output] -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 8] {
-  set pin [get_property $path_end startpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_instances [get_full_name [get_property $pin instance]] 1
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Insertion and skew per clock
 # ----------------------------------------------------------------------------
+set port_instances [port_register_instances]
 set macro_pins 0
 foreach clock {clk aclk} {
   set arrivals {}

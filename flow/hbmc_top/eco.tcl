@@ -28,10 +28,12 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 # ----------------------------------------------------------------------------
 # The placement estimates of the clock stage read 50 to 100 ps less than
 # the routed tree with the clock port drivers of the SDC, by branch, so the
-# port registers are set again here. Their leaf nets are brought up to the
-# latest one, each slice clock pin follows them, and each root is padded to
-# the target. The clock stage aims low for this, since nothing here can
-# make a register earlier.
+# port registers are set again here. Each slice clock pin follows the
+# top's own port registers, and each root is padded to the target. The
+# clock stage aims low for this, since nothing here can make a register
+# earlier. The top's leaf nets are not levelled: delay cells set on these
+# estimates landed 10 to 14 ps late once extracted on L18a and set the
+# band's top.
 set slice_port     [block_clock_mean $block_views "port registers"]
 set slice_internal [block_clock_mean $block_views internal]
 file mkdir $build_dir/reports
@@ -56,10 +58,6 @@ set clock_slew_limit 80
 global_route -start_incremental
 set port_pins [port_register_clock_pins]
 set padded 0
-foreach clock {clk aclk} {
-  incr padded [level_port_leaves $clock $port_pins $clock_delay_cells $clock_tolerance {}]
-}
-estimate_eco_nets
 
 # The slice's clock report times its clock pin with the SDC's driver. In
 # the flat design the top's tree drives that pin, and the slice's dfi
@@ -88,59 +86,105 @@ report_clock_arrivals $build_dir/reports/eco_clock_set.txt $slice_port_flat $sli
 # The edits are routed and extracted as the final stage is, so that the
 # clock report shows what the flat check will see and hold repair works on
 # the routed clock.
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_clock_drc.rpt -bottom_routing_layer $bottom_route_layer \
-  -top_routing_layer $top_route_layer -verbose 1
-check_route_drc $build_dir/reports/eco_clock_drc.rpt
+proc route_and_extract {name} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/reports/eco_clock_drc.rpt -bottom_routing_layer $::bottom_route_layer \
+    -top_routing_layer $::top_route_layer -verbose 1
+  check_route_drc $::build_dir/reports/eco_clock_drc.rpt
+  set def $::build_dir/$name.def
+  set ::eco_spef $::build_dir/$name.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$::eco_spef {*}$::env(EXTRACT_COMMAND) flow/extract.tcl \
+    > $::build_dir/extract_$name.log 2>@1
+  read_spef $::eco_spef
+}
 
-set eco_def  $build_dir/6_3_eco_clock.def
-set eco_spef $build_dir/6_3_eco_clock.spef
-write_def $eco_def
-exec env EXTRACT_DEF=$eco_def EXTRACT_SPEF=$eco_spef {*}$::env(EXTRACT_COMMAND) flow/extract.tcl \
-  > $build_dir/extract_6_3_eco_clock.log 2>@1
-read_spef $eco_spef
+route_and_extract 6_3_eco_clock
 report_clock_arrivals $build_dir/reports/eco_clock_routed.txt $slice_port_flat $slice_internal
 
 # ----------------------------------------------------------------------------
 # Port register band on the extraction
 # ----------------------------------------------------------------------------
-# The band is measured flat, with both levels' netlists and extractions, as
-# the flat clock check reads it. Each root is padded by the distance of its
-# band's centre below the window's, the edits are routed and extracted
-# again, and the band is measured once more.
-proc measure_port_bands {name} {
+# The port registers are measured flat, with both levels' netlists and
+# extractions, and found as the flat clock check finds them. Each group is
+# the top's own or one slice's, with its count, least, mean and latest
+# arrival.
+proc measure_port_groups {name} {
   set netlist $::build_dir/$name.v
   set log     $::build_dir/reports/${name}_bands.txt
   write_verilog -remove_cells {TAPCELL* FILLER*} $netlist
   catch {exec env OWN_CORNER=SS OWN_MODE=func OWN_PARASITICS=routed OWN_SDC_DIR=constraints \
     OWN_SLICE_NETLIST=$::env(SLICE_NETLIST) OWN_SLICE_SPEF=$::env(SLICE_SPEF) \
     OWN_TOP_NETLIST=$netlist OWN_TOP_SPEF=$::build_dir/$name.spef \
-    {*}$::env(MEASURE_COMMAND) checks/own/flat_clock.tcl > $log 2>@1}
-  set bands {}
+    {*}$::env(MEASURE_COMMAND) flow/hbmc_top/port_groups.tcl > $log 2>@1}
+  set groups {}
   set report [open $log]
   foreach line [split [read $report] \n] {
-    if {[regexp {port_window/(\w+)/SS +([\d.]+) to ([\d.]+) ps} $line -> clock low high]} {
-      dict set bands $clock [list $low $high]
+    if {[lindex $line 0] eq "port_group" && [llength $line] == 7} {
+      lassign $line -> clock group count low average high
+      dict set groups $clock $group [list $count $low $average $high]
     }
   }
   close $report
   foreach clock {clk aclk} {
-    if {![dict exists $bands $clock]} {
-      error "no port register band of $clock in $log"
+    if {![dict exists $groups $clock top]} {
+      error "no port registers of $clock in $log"
     }
-    puts [format "%s: %s port registers at %.1f to %.1f ps" $name $clock {*}[dict get $bands $clock]]
+    lassign [port_band $groups $clock] low high
+    puts [format "%s: %s port registers at %.1f to %.1f ps" $name $clock $low $high]
+    dict for {group figures} [dict get $groups $clock] {
+      puts [format "%s: %s %s, %d registers at %.1f to %.1f ps, mean %.1f ps" $name $clock $group \
+        [lindex $figures 0] [lindex $figures 1] [lindex $figures 3] [lindex $figures 2]]
+    }
   }
-  return $bands
+  return $groups
 }
 
+proc port_band {groups clock} {
+  set lows  [lmap figures [dict values [dict get $groups $clock]] {lindex $figures 1}]
+  set highs [lmap figures [dict values [dict get $groups $clock]] {lindex $figures 3}]
+  list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]
+}
+
+# The slice's own report times its clock pin with the SDC's driver, so its
+# dfi registers lie a distance below that report which differs by slice and
+# layout. Each slice clock pin is therefore delayed by the flat distance of
+# its dfi registers below the mean of the top's port registers.
 global_route -start_incremental
+set groups [measure_port_groups 6_3_eco_clock]
+set top_flat [lindex [dict get $groups clk top] 2]
+set slice_buffers {}
+foreach pin $port_pins {
+  if {![is_block_pin $pin]} {
+    continue
+  }
+  set slice [get_full_name [get_property $pin instance]]
+  set distance [expr {$top_flat - [lindex [dict get $groups clk $slice] 2]}]
+  set buffers {}
+  if {$distance > $clock_tolerance} {
+    set buffers [delay_clock_loads [list $pin] [list $pin] $clock_delay_cells \
+      [expr {[clock_arrival $pin] + $distance}] $clock_tolerance 0 estimate_eco_nets block_clock]
+    lappend slice_buffers {*}$buffers
+  }
+  puts [format "clock clk: %s dfi registers %.1f ps below the top's, %d buffers" $slice $distance [llength $buffers]]
+}
+if {[llength $slice_buffers]} {
+  set_dont_touch $slice_buffers
+  incr padded [llength $slice_buffers]
+  route_and_extract 6_3_eco_level
+  set groups [measure_port_groups 6_3_eco_level]
+  global_route -start_incremental
+}
+
+# Each root is then padded by the distance of its band's centre below the
+# window's, but never so far that the latest register passes the window's
+# top less the guard, since the insertion cap binds and the floor does not.
 set window_centre [expr {($port_window_low + $port_window_high) / 2.0}]
-set bands   [measure_port_bands 6_3_eco_clock]
 set shifted 0
 foreach port {clk aclk} {
-  lassign [dict get $bands $port] low high
-  set shift [expr {$window_centre - ($low + $high) / 2.0}]
+  lassign [port_band $groups $port] low high
+  set shift [expr {min($window_centre - ($low + $high) / 2.0, $port_window_high - $port_band_guard - $high)}]
   if {$shift > $clock_tolerance} {
     set reached [port_register_mean $port $port_pins $slice_port_flat]
     incr shifted [pad_clock_to_arrival $port $clock_delay_cells [expr {$reached + $shift}] $clock_tolerance \
@@ -150,18 +194,8 @@ foreach port {clk aclk} {
 incr padded $shifted
 
 if {$shifted} {
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_clock_drc.rpt -bottom_routing_layer $bottom_route_layer \
-    -top_routing_layer $top_route_layer -verbose 1
-  check_route_drc $build_dir/reports/eco_clock_drc.rpt
-  set eco_def  $build_dir/6_3_eco_band.def
-  set eco_spef $build_dir/6_3_eco_band.spef
-  write_def $eco_def
-  exec env EXTRACT_DEF=$eco_def EXTRACT_SPEF=$eco_spef {*}$::env(EXTRACT_COMMAND) flow/extract.tcl \
-    > $build_dir/extract_6_3_eco_band.log 2>@1
-  read_spef $eco_spef
-  measure_port_bands 6_3_eco_band
+  route_and_extract 6_3_eco_band
+  measure_port_groups 6_3_eco_band
   global_route -start_incremental
 }
 

@@ -191,11 +191,13 @@ set port_branch_offset  25
 # to 100 ps later than its placement estimate, by branch, so the clock
 # stage aims low and the ECO sets the rest on extracted wires. The ECO first
 # aims 15 ps short of 575 ps on its estimates, then pads each root until
-# the band's centre lies at the window's on the extraction.
+# the band's centre lies at the window's on the extraction, with its latest
+# register at least 2 ps inside the window's top.
 set port_window_low     565
 set port_window_high    590
 set port_arrival_target 575
 set port_aim_guard      15
+set port_band_guard     2
 set port_arrival_placed 470
 set setup_margin        10
 set hold_margin         0
