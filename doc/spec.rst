@@ -1122,7 +1122,7 @@ checks on:
 - the read-latency assertion of the Ports and Registers document (section 1.4)
 - the scoreboard against the reference model in ``model/``.
 
-The runs are listed in the following table. Together they take at most 40 s.
+The runs are listed in the following table. Together they take at most 45 s.
 
 =========================  =====================================================
 Run                        Content
@@ -1147,17 +1147,21 @@ Run                        Content
                            writes, and one bank at a time then multi-cell
                            packets on both ports
 ``+test=collide``          the collision cases of the Ports and Registers
-                           document (section 5), and a read behind three
-                           writes in each bank queue during a read batch
+                           document (section 5), a read behind three
+                           writes in each bank queue during a read batch,
+                           and both write ports against a read every 40
+                           cycles of the one bank with free pointers
 ``+test=refresh``          refresh under load, reads forced onto refreshing
                            banks, then idle slices at a TREFI of 100
 ``+test=single``           single cells with gaps, lone cells per bank group,
                            then lone cells with TCCDS at 130
 ``+test=regs``             registers, unmapped addresses, apply and enable,
-                           counters, AXI access during core reset
+                           counters, AXI access during core reset, and
+                           ``CNT_RREQ`` with a read in the holding register
 ``+test=full``             full and empty free lists, bank queues, write buffer
                            and reorder slots, the last reorder slot while the
-                           oldest read waits
+                           oldest read waits, and a recycle held on a full
+                           list while its bank is read every 40 cycles
 ``+test=turnaround``       full-rate write burst then reads, and the reverse
 ``+test=stress``           piled-up bank queues, packet rotation, lone cells,
                            hot banks, refresh at a TREFI of 48 under load,
@@ -1184,6 +1188,18 @@ divided by the fewest cells that any one slice completed in it. A completed
 cell is a write issued to the PHY or a read delivered on a TM read port. The
 limit is 10, checked as ``bench_slice_cycles_per_cell``. The run also writes
 the activity for the power analysis.
+
+The ``collide`` and ``full`` runs judge the credits of the bank that is
+read every 40 cycles from its ACTs. An entry leaves its bank queue at its
+ACT, so each ACT returns one credit, and two ACTs of one bank are at least
+tRC apart, which is far longer than an allocation takes. While a cell waits
+on a write port and the bank's slice is open, with no cell allocated to it
+and a free write-buffer slot, a third ACT of the bank with no cell allocated
+to it breaks the bound of section 3.1. A held recycle of the bank must enter
+within 16 cycles of the allocation that makes room. Because the turns give
+each direction half of the bank's cells, the reads must take at least half
+of the ACTs less ``QUEUE_DEPTH`` + 1. A cell on a write port and a held
+recycle each have no stated bound, and the bench allows 2,000 cycles.
 
 A short four-state simulation checks that no control output (``ready``,
 ``valid``, the ``dfi`` command valids and the AXI4-Lite handshakes) is unknown

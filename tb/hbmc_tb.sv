@@ -982,6 +982,7 @@ module hbmc_tb;
     collide_blocked_read();
     collide_row_match();
     collide_full_queue();
+    collide_bank_share();
   endtask
 
   // A write may not pass an older read in its bank queue whose row has the
@@ -1211,6 +1212,42 @@ module hbmc_tb;
     if (checked == 0) fail("collide", "no slice was in a read batch when the enable set, so no full queue was checked");
   endtask
 
+  // Writes keep a share of one bank against its reads (C13). Only one list
+  // has free pointers, so the slice has no other bank to offer, and both
+  // write ports send cells back to back until the bank queue is full. A cell
+  // of the bank is then read every 40 cycles, about the bank's cell rate at
+  // a tRC of 41, so a read waits on the bank throughout.
+  localparam int SHARE_BANK   = 6'h10;
+  localparam int SHARE_PERIOD = 40;
+  localparam int SHARE_CYCLES = 5000;
+
+  task automatic collide_bank_share();
+    fresh_start();
+    u_tm.pool_one_bank(SHARE_BANK, 96);
+    u_tm.rcy_in_order = 1;
+    u_tm.rcy_on       = 1;
+    u_tm.rreq_mode    = u_tm.READ_OFF;
+    u_tm.wr_gap_pct   = 0;
+    u_tm.wr_budget    = '{-1, -1};
+    u_tm.wr_on        = '{1, 1};
+    cycles(600);
+
+    // reads of the bank against both write ports
+    @(negedge clk);
+    credit_bank   = SHARE_BANK;
+    credit_watch  = 1;
+    bank_reads_on = 1;
+    fork
+      read_bank(SHARE_BANK, SHARE_PERIOD);
+    join_none
+    cycles(SHARE_CYCLES);
+    @(negedge clk);
+    bank_reads_on = 0;
+    judge_bank_share("collide", SHARE_CYCLES);
+    credit_watch = 0;
+    drain();
+  endtask
+
   // The oldest read of pc0 waits on the write to its own cell in bank 15,
   // with younger reads of other banks behind it. Both read ports are held,
   // so the slice keeps enough activated reads to send.
@@ -1293,6 +1330,247 @@ module hbmc_tb;
     u_tm.ready_mode     = '{u_tm.READY_ALWAYS, u_tm.READY_ALWAYS};
     u_tm.ready_drop_pct = '{0, 0};
     drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes and reads on the credits of one bank
+  // --------------------------------------------------------------------------
+  // A write that waits on a bank gets the first or second credit that the
+  // bank returns while it waits. An entry leaves its bank queue at its ACT,
+  // so each ACT of the bank returns one credit, and two ACTs of one bank are
+  // at least tRC (41) apart, far more than the allocator needs to take a
+  // credit. A third ACT of the bank after the write began to wait, with no
+  // cell allocated to the bank, therefore breaks the bound.
+  //
+  // An ACT counts only when a cell has waited on a write port from 8 cycles
+  // before it to 12 cycles after it, and the bank's slice was open from 20
+  // cycles before it to 12 after: no cell allocated to it and a free slot in
+  // its write buffer (16 cells, a slot held from allocation to the cell's
+  // eighth WR column). The margins cover the few cycles between the queue
+  // and the PHY port and the return of a write-buffer credit. A bank whose
+  // free list was empty in the last 200 cycles is left out, because a
+  // pointer recycled into an empty list has no stated latency.
+  localparam int CREDIT_LEAD       = 8;
+  localparam int CREDIT_LAG        = 12;
+  localparam int CREDIT_SLICE_GAP  = 20;
+  localparam int CREDIT_LIST_GAP   = 200;
+  localparam int CREDITS_TO_WRITE  = 2;
+  localparam int RECYCLE_ENTRY_MAX = 16;
+  localparam int WBUF_SLOTS        = 16;
+
+  // Neither a cell that lost its bank to the other port (C1) nor a held
+  // recycle that waits for room (C6) has a stated bound. Both must go on,
+  // and 2,000 cycles are about 25 cell times of a bank shared by reads and
+  // writes.
+  localparam int WAIT_LIMIT = 2000;
+
+  function automatic string bank_name(int bank6);
+    return $sformatf("bank %0d of group %0d of pc%0d", bank6 / 16, (bank6 / 4) % 4, bank6 % 4);
+  endfunction
+
+  bit          credit_watch;
+  int          credit_bank;
+  longint      credit_waiting  [2];
+  longint      credit_slice_cell;
+  longint      credit_wbuf_full;
+  int          wbuf_cells [4];
+  longint      credit_list_empty;
+  longint      credit_acts_open [$];
+  int          credit_missed;
+  int          credit_missed_worst;
+  int unsigned credit_judged;
+  int unsigned credit_acts;
+  int unsigned credit_read_cells;
+  int unsigned credit_write_cells;
+  int unsigned credit_allocated [2];
+  int unsigned credit_failures;
+  longint      recycle_held;
+  longint      recycle_room;
+  int unsigned recycle_holds;
+  bit          recycle_reported;
+  bit          wait_reported [2];
+
+  always @(posedge clk) begin
+    longint cycle;
+    int     pc;
+    cycle = now_cycle();
+    pc    = credit_bank % 4;
+
+    // write-buffer slots in use per slice
+    for (int s = 0; s < 4; s++) begin
+      if (rst_n !== 1'b1) wbuf_cells[s] = 0;
+      else begin
+        if (tm_wr0_ptr_valid === 1'b1 && tm_wr0_ptr[1:0] == 2'(s)) wbuf_cells[s]++;
+        if (tm_wr1_ptr_valid === 1'b1 && tm_wr1_ptr[1:0] == 2'(s)) wbuf_cells[s]++;
+        if (dfi_col_valid[s] === 1'b1 && dfi_col_write[s] === 1'b1 && dfi_col_ap[s] === 1'b1) wbuf_cells[s]--;
+      end
+    end
+
+    if (!credit_watch) begin
+      credit_waiting      = '{-1, -1};
+      credit_slice_cell   = -1000;
+      credit_wbuf_full    = -1000;
+      credit_list_empty   = -1000;
+      credit_acts_open.delete();
+      credit_missed       = 0;
+      credit_missed_worst = 0;
+      credit_judged       = 0;
+      credit_acts         = 0;
+      credit_read_cells   = 0;
+      credit_write_cells  = 0;
+      credit_allocated    = '{0, 0};
+      credit_failures     = 0;
+      recycle_held        = -1;
+      recycle_room        = -1;
+      recycle_holds       = 0;
+      recycle_reported    = 0;
+      wait_reported       = '{0, 0};
+    end
+    else begin
+      logic [1:0]  valid;
+      logic [31:0] ptr [2];
+      valid = {tm_wr1_ptr_valid === 1'b1, tm_wr0_ptr_valid === 1'b1};
+      ptr   = '{tm_wr0_ptr, tm_wr1_ptr};
+      if (u_tm.model.listed_per_bank[credit_bank] == 0) credit_list_empty = cycle;
+      if (wbuf_cells[pc] >= WBUF_SLOTS) credit_wbuf_full = cycle;
+
+      // allocations and waiting cells
+      for (int p = 0; p < 2; p++) begin
+        if (valid[p]) begin
+          if (ptr[p][1:0] == 2'(pc)) credit_slice_cell = cycle;
+          if (ptr[p][5:0] == 6'(credit_bank)) begin
+            credit_allocated[p]++;
+            credit_missed = 0;
+            if (recycle_held >= 0 && recycle_room < 0) recycle_room = cycle;
+          end
+          credit_waiting[p] = -1;
+          wait_reported[p]  = 0;
+        end
+        else if (u_tm.model.pending[p].size() == 0) begin
+          credit_waiting[p] = -1;
+          wait_reported[p]  = 0;
+        end
+        else if (credit_waiting[p] < 0) begin
+          credit_waiting[p] = cycle;
+        end
+        if (credit_waiting[p] >= 0 && cycle - credit_waiting[p] > WAIT_LIMIT && !wait_reported[p]) begin
+          fail($sformatf("tm_wr%0d", p), $sformatf("cell waiting since cycle %0d not allocated in %0d cycles, while %s had free pointers",
+                                                 credit_waiting[p], WAIT_LIMIT, bank_name(credit_bank)));
+          wait_reported[p] = 1;
+        end
+      end
+
+      // ACTs of the bank, and the direction of each cell from its first column
+      if (dfi_row_valid[pc] === 1'b1 && dfi_row_cmd[pc*2 +: 2] == ROW_ACT &&
+          {dfi_row_bank[pc*2 +: 2], dfi_row_bg[pc*2 +: 2]} == 4'(credit_bank / 4)) begin
+        credit_acts_open.push_back(cycle);
+        credit_acts++;
+      end
+      if (dfi_col_valid[pc] === 1'b1 && dfi_col_addr[pc*5 +: 3] == 3'd0 &&
+          {dfi_col_bank[pc*2 +: 2], dfi_col_bg[pc*2 +: 2]} == 4'(credit_bank / 4)) begin
+        if (dfi_col_write[pc]) credit_write_cells++;
+        else credit_read_cells++;
+      end
+
+      // credits returned while a write waited with its slice open
+      while (credit_acts_open.size() > 0 && credit_acts_open[0] + CREDIT_LAG <= cycle) begin
+        longint act;
+        bit     waited;
+        act    = credit_acts_open.pop_front();
+        waited = 0;
+        for (int p = 0; p < 2; p++) begin
+          if (credit_waiting[p] >= 0 && credit_waiting[p] <= act - CREDIT_LEAD) waited = 1;
+        end
+        if (waited && credit_slice_cell < act - CREDIT_SLICE_GAP && credit_wbuf_full < act - CREDIT_SLICE_GAP &&
+            credit_list_empty < act - CREDIT_LIST_GAP) begin
+          credit_judged++;
+          credit_missed++;
+          if (credit_missed > credit_missed_worst) credit_missed_worst = credit_missed;
+          if (credit_missed > CREDITS_TO_WRITE) begin
+            credit_failures++;
+            if (credit_failures == 1) begin
+              fail($sformatf("dfi%0d", pc), $sformatf("ACT at cycle %0d returned credit %0d of %s while a write waited on it, and no cell was allocated to it",
+                                                      act, credit_missed, bank_name(credit_bank)));
+            end
+          end
+        end
+      end
+
+      // a recycle held on the bank's full list enters once an allocation makes room
+      if (u_tm.model.listed_per_bank[credit_bank] > 16) begin
+        if (recycle_held < 0) begin
+          recycle_held = cycle;
+          recycle_holds++;
+        end
+      end
+      else if (recycle_room < 0) begin
+        recycle_held = -1;
+      end
+      if (recycle_room >= 0 && tm_rcy_ready === 1'b1) begin
+        recycle_held = -1;
+        recycle_room = -1;
+      end
+      if (recycle_held >= 0 && !recycle_reported) begin
+        if (recycle_room >= 0 && cycle - recycle_room > RECYCLE_ENTRY_MAX) begin
+          fail("tm_rcy", $sformatf("recycle held on the full list of %s since cycle %0d did not enter within %0d cycles of the allocation at cycle %0d",
+                                   bank_name(credit_bank), recycle_held, RECYCLE_ENTRY_MAX, recycle_room));
+          recycle_reported = 1;
+        end
+        else if (cycle - recycle_held > WAIT_LIMIT) begin
+          fail("tm_rcy", $sformatf("recycle held on the full list of %s since cycle %0d, %0d cycles, while reads of the bank went on",
+                                   bank_name(credit_bank), recycle_held, WAIT_LIMIT));
+          recycle_reported = 1;
+        end
+      end
+    end
+  end
+
+  // One read of the bank every period cycles: a stored cell not yet read,
+  // or else one whose read is outstanding, which no recycle can take (C9).
+  bit bank_reads_on;
+
+  task automatic read_bank(int bank6, int period);
+    while (bank_reads_on) begin
+      @(negedge clk);
+      if (u_tm.read_next.size() == 0 && tm_rreq_valid !== 1'b1) begin
+        int unsigned ptr;
+        bit          found;
+        found = 0;
+        foreach (u_tm.readable[i]) begin
+          if (!found && u_tm.readable[i][5:0] == 6'(bank6)) begin
+            ptr   = u_tm.readable[i];
+            found = 1;
+          end
+        end
+        if (!found) begin
+          foreach (u_tm.reading[key]) begin
+            if (!found && key[5:0] == 6'(bank6)) begin
+              ptr   = key;
+              found = 1;
+            end
+          end
+        end
+        if (found) u_tm.read_next.push_back(ptr);
+      end
+      cycles(period - 1);
+    end
+  endtask
+
+  // Share of the bank's cells and credits over one phase. Reads and writes
+  // take returning credits in turn while both wait, so each direction gets
+  // at least half of the cells, less one credit and the four entries that
+  // the queue held at the start or holds at the end.
+  task automatic judge_bank_share(string test, int cycles_run);
+    int unsigned fewest;
+    $display("%s: %s, %0d cycles, %0d ACTs, %0d read and %0d write cells, %0d+%0d cells allocated, %0d credits judged, at most %0d between allocations, %0d recycles held",
+             test, bank_name(credit_bank), cycles_run, credit_acts, credit_read_cells, credit_write_cells,
+             credit_allocated[0], credit_allocated[1], credit_judged, credit_missed_worst, recycle_holds);
+    if (credit_judged == 0) fail(test, "no credit of the bank returned while a write waited, so the bound was never applied");
+    fewest = (credit_acts > 2 * (QUEUE_DEPTH + 1)) ? (credit_acts - 2 * (QUEUE_DEPTH + 1)) / 2 : 0;
+    if (credit_read_cells < fewest) begin
+      fail(test, $sformatf("%0d read cells of %0d on %s, while reads of it waited throughout", credit_read_cells, credit_acts,
+                           bank_name(credit_bank)));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1571,6 +1849,74 @@ module hbmc_tb;
     traffic_on();
     cycles(1500);
     activate_window();
+    count_held_requests();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A read request in the holding register is counted
+  // --------------------------------------------------------------------------
+  // With the enable off, 37 reads of stored cells of pc0 spread over its 16
+  // banks. The slice's 32 read credits take the first 32, its read queue in
+  // the top the next four, and the 37th is accepted into the holding
+  // register (C14). A 38th must then wait on the port, and CNT_RREQ counts
+  // every transfer on tm_rreq, the held one included.
+  localparam int SLICE_READ_CREDITS = 32;
+  localparam int SLICE_READ_QUEUE   = 4;
+  localparam int HELD_REQUESTS      = SLICE_READ_CREDITS + SLICE_READ_QUEUE + 1;
+  localparam int HELD_WAIT          = 300;
+
+  task automatic count_held_requests();
+    int unsigned stored [$];
+    int unsigned written;
+    longint      start;
+    bit          ready_seen;
+
+    // three stored cells in each bank of pc0, at the default timing
+    for (int i = 0; i < 20; i++) stage(timing_addr[i], timing_default[i]);
+    fresh_start();
+    u_tm.universe.delete();
+    for (int i = 0; i < 48; i++) u_tm.universe.push_back(bank_ptr(0, i % 16, 800 + i, i % 4));
+    u_tm.restart_pool();
+    u_tm.rcy_in_order = 1;
+    u_tm.rcy_on       = 1;
+    u_tm.rreq_mode    = u_tm.READ_OFF;
+    u_tm.packet_max   = 1;
+    u_tm.wr_gap_pct   = 0;
+    u_tm.wr_budget    = '{24, 24};
+    u_tm.wr_on        = '{1, 1};
+    written = u_tm.cells_written;
+    wait_written(written + 48, 3000, "regs");
+    stored = u_tm.readable;
+
+    // requests with nothing issued
+    set_enable(0);
+    @(negedge clk);
+    for (int i = 0; i < HELD_REQUESTS; i++) u_tm.read_next.push_back(stored[i]);
+    start = now_cycle();
+    while (u_tm.model.count_request < HELD_REQUESTS && now_cycle() - start < 500) cycles(1);
+    if (u_tm.model.count_request != HELD_REQUESTS) begin
+      fail("tm_rreq", $sformatf("%0d of %0d read requests accepted with the enable off", u_tm.model.count_request,
+                                HELD_REQUESTS));
+    end
+    @(negedge clk);
+    u_tm.read_next.push_back(stored[HELD_REQUESTS]);
+    ready_seen = 0;
+    repeat (HELD_WAIT) begin
+      @(posedge clk);
+      if (tm_rreq_ready !== 1'b0) ready_seen = 1;
+    end
+    if (ready_seen) fail("tm_rreq", $sformatf("ready high with %0d reads of pc0 held and the enable off", HELD_REQUESTS));
+    reg_expect(REG_CNT_RREQ, HELD_REQUESTS, "CNT_RREQ with a read in the holding register");
+
+    // every request served in order
+    set_enable(1);
+    start = now_cycle();
+    while (!u_tm.reads_idle() && now_cycle() - start < 3000) cycles(8);
+    if (!u_tm.reads_idle()) begin
+      fail("regs", $sformatf("%0d of %0d held reads open 3000 cycles after the enable", u_tm.model.next_request - u_tm.model.oldest,
+                             HELD_REQUESTS + 1));
+    end
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1759,6 +2105,7 @@ module hbmc_tb;
     end
     drain();
     last_reorder_slot();
+    full_held_recycle();
   endtask
 
   // Sixteen reads of pc0 wait at stalled read ports, one of them in the
@@ -1834,6 +2181,70 @@ module hbmc_tb;
     u_tm.read_budget = -1;
     drain();
     u_tm.packet_max = 4;
+  endtask
+
+  // Every list full, and a recycle of one more pointer of a bank held in the
+  // holding register while that bank is read every 40 cycles (C6). The held
+  // recycle stops the recycles of every other list, so a returning credit of
+  // the bank must reach a write, which makes room for it.
+  localparam int HELD_BANK   = 6'h25;
+  localparam int HELD_CYCLES = 4000;
+
+  task automatic full_held_recycle();
+    int unsigned written;
+    int unsigned recycled;
+    int          queued;
+    longint      start;
+
+    // stored cells of the bank to read
+    fresh_start();
+    u_tm.pool_one_bank(HELD_BANK, 12);
+    u_tm.rcy_in_order = 1;
+    u_tm.rcy_on       = 1;
+    u_tm.rreq_mode    = u_tm.READ_OFF;
+    u_tm.wr_gap_pct   = 0;
+    u_tm.wr_budget    = '{6, 6};
+    u_tm.wr_on        = '{1, 1};
+    written = u_tm.cells_written;
+    wait_written(written + 12, 2000, "full");
+
+    // all 64 lists full
+    @(negedge clk);
+    for (int i = 0; i < 16; i++) begin
+      for (int bank6 = 0; bank6 < 64; bank6++) u_tm.to_recycle.push_back(u_tm.make_ptr(bank6, 1000 + i, 0));
+    end
+    start = now_cycle();
+    while (u_tm.listed_total() < 1024 && now_cycle() - start < 4000) cycles(8);
+    if (u_tm.listed_total() != 1024) fail("full", $sformatf("%0d of 1024 pointers listed", u_tm.listed_total()));
+
+    // reads of the bank and cells on both ports, then its list topped up and one more
+    @(negedge clk);
+    credit_bank   = HELD_BANK;
+    credit_watch  = 1;
+    bank_reads_on = 1;
+    fork
+      read_bank(HELD_BANK, SHARE_PERIOD);
+    join_none
+    u_tm.wr_budget = '{-1, -1};
+    u_tm.wr_on     = '{1, 1};
+    cycles(300);
+    @(negedge clk);
+    for (int i = u_tm.model.listed_per_bank[HELD_BANK]; i <= 16; i++) u_tm.to_recycle.push_back(u_tm.make_ptr(HELD_BANK, 3000 + i, 0));
+    for (int i = 0; i < 16; i++) u_tm.to_recycle.push_back(u_tm.make_ptr((HELD_BANK + 4 * i + 1) % 64, 3100 + i, 0));
+    queued   = u_tm.to_recycle.size() + int'(tm_rcy_valid);
+    recycled = u_tm.model.count_recycle;
+    cycles(HELD_CYCLES);
+
+    @(negedge clk);
+    bank_reads_on = 0;
+    judge_bank_share("full", HELD_CYCLES);
+    if (recycle_holds == 0) fail("full", $sformatf("no recycle was held on the full list of %s", bank_name(HELD_BANK)));
+    if (u_tm.model.count_recycle - recycled < queued) begin
+      fail("tm_rcy", $sformatf("%0d of %0d pointers queued behind the held recycle entered in %0d cycles",
+                               u_tm.model.count_recycle - recycled, queued, HELD_CYCLES));
+    end
+    credit_watch = 0;
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
