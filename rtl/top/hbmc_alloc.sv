@@ -29,6 +29,7 @@ module hbmc_alloc #(
   input  logic [63:0]   bank_credit_ok,
   input  logic [191:0]  bank_occupancy,
   input  logic [3:0]    wbuf_credit_ok,
+  input  logic [3:0]    wbuf_spare,
 
   output logic [63:0]   credit_wait,
 
@@ -126,6 +127,17 @@ module hbmc_alloc #(
   logic [SLICES-1:0]    level_valid;
   logic [BANKS-1:0]     level_mask [SLICES];
   logic [2:0]           level_best [SLICES];
+  logic [SLICES-1:0]    recycle_slice;
+
+  // While the recycle register waits on a full list of a slice, the slice's
+  // other banks are offered only while its write buffer has two free slots.
+  // Its other banks would otherwise fill the buffer, and the waiting bank's
+  // credits would return only while the slice can take no cell.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      recycle_slice[s] = |recycle_wait[s*BANKS +: BANKS];
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -140,6 +152,7 @@ module hbmc_alloc #(
           end else begin
             hits[b] = eligible[s*BANKS + b]
                    && !recycle_wait[s*BANKS + b]
+                   && (!recycle_slice[s] || wbuf_spare[s])
                    && (bank_occupancy[(s*BANKS + b)*3 +: 3] == 3'(l - 1));
           end
         end
@@ -153,7 +166,8 @@ module hbmc_alloc #(
   end
 
   // Banks whose returning credit a write waits for: the recycle register's
-  // bank, and every bank with pointers in a slice that offers none.
+  // bank, and, while a cell waits on a write port, every bank with pointers
+  // in a slice that offers none.
   logic [63:0]          credit_wait_q;
 
   always_ff @(posedge clk) begin
@@ -161,10 +175,9 @@ module hbmc_alloc #(
       credit_wait_q <= '0;
     end else begin
       for (int g = 0; g < 64; g++) begin
-        credit_wait_q[g] <= (|head_valid)
-                         && list_head_valid[g]
+        credit_wait_q[g] <= list_head_valid[g]
                          && !bank_credit_ok[g]
-                         && (recycle_wait[g] || !level_valid[g / BANKS]);
+                         && (recycle_wait[g] || ((|head_valid) && !level_valid[g / BANKS]));
       end
     end
   end

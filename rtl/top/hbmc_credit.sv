@@ -30,6 +30,7 @@ module hbmc_credit #(
   output logic [63:0]  bank_credit_ok,
   output logic [191:0] bank_occupancy,
   output logic [3:0]   wbuf_credit_ok,
+  output logic [3:0]   wbuf_spare,
 
   output logic [3:0]   xb_req_valid,
   output logic [3:0]   xb_req_write,
@@ -253,6 +254,7 @@ module hbmc_credit #(
   logic [4:0]            wbuf_free_q [SLICES];
   logic [6:0]            rob_free_q [SLICES];
   logic [SLICES-1:0]     wbuf_ok_q;
+  logic [SLICES-1:0]     wbuf_spare_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,8 +262,9 @@ module hbmc_credit #(
         wbuf_free_q[s] <= 5'(WBUF_SLOTS);
         rob_free_q[s]  <= 7'(READ_CREDITS);
       end
-      wbuf_ok_q <= '1;
-      rob_ok_q  <= '1;
+      wbuf_ok_q    <= '1;
+      wbuf_spare_q <= '1;
+      rob_ok_q     <= '1;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         logic [4:0] wbuf_next;
@@ -283,7 +286,8 @@ module hbmc_credit #(
 
         wbuf_free_q[s] <= wbuf_next;
         rob_free_q[s]  <= rob_next;
-        wbuf_ok_q[s]   <= (wbuf_next != 5'd0);
+        wbuf_ok_q[s]    <= (wbuf_next != 5'd0);
+        wbuf_spare_q[s] <= (wbuf_next > 5'd1);
         rob_ok_q[s]    <= (rob_next != 7'd0);
       end
     end
@@ -302,5 +306,6 @@ module hbmc_credit #(
   end
 
   assign wbuf_credit_ok = wbuf_ok_q;
+  assign wbuf_spare     = wbuf_spare_q;
 
 endmodule

@@ -185,6 +185,7 @@ module hbmc_top (
   logic [63:0]          bank_credit_ok;
   logic [191:0]         bank_occupancy;
   logic [3:0]           wbuf_credit_ok;
+  logic [3:0]           wbuf_spare;
   logic [63:0]          credit_wait;
 
   logic [3:0]           list_push_valid;
@@ -269,6 +270,7 @@ module hbmc_top (
     .bank_credit_ok   (bank_credit_ok),
     .bank_occupancy   (bank_occupancy),
     .wbuf_credit_ok   (wbuf_credit_ok),
+    .wbuf_spare       (wbuf_spare),
     .credit_wait      (credit_wait),
     .wr_req_valid     (wr_req_valid),
     .wr_req_bank      (wr_req_bank),
@@ -328,6 +330,7 @@ module hbmc_top (
     .bank_credit_ok  (bank_credit_ok),
     .bank_occupancy  (bank_occupancy),
     .wbuf_credit_ok  (wbuf_credit_ok),
+    .wbuf_spare      (wbuf_spare),
     .xb_req_valid    (xb_req_valid),
     .xb_req_write    (xb_req_write),
     .xb_req_bg       (xb_req_bg),
