@@ -225,9 +225,10 @@ P7   The top's bumps were single     serious   Bump grid over the whole die,   s
      points on thin straps, with               each bump on a strap of its     the top               1.90% (L10)
      none at the east end, and the             own net, M8 and M9 mesh, M7 at
      top dropped 15.8%.                        the M6 pitch.
-P8   The slices' scan ports on the   moderate  Those ports stand in the        sign-off ``slack``    pass (L10)
-     west edge left the ``func``               channels beside their slices.   of the top
-     paths to slice 3 50 ps short.
+P8   The slices' scan ports on the   moderate  Replaced by P14: the ports      sign-off ``slack``    see P14
+     west edge left the ``func``               stand on the west edge and      of the top
+     paths to slice 3 50 ps short.             carry no outside delay in
+                                               ``func``.
 P9   A read in a slice that was in   serious   Batches end by the reads'       ``workload``, bench   open, 11.91 (T14)
      a write batch held delivery               delivery order, writes keep     batch checks
      for every slice, and the                  off the oldest reads' banks,
@@ -248,6 +249,32 @@ P11  With TREFI 48, the tail of a    serious   While a refresh step is owed,   `
      (``stress``, seeds 5 and 22
      in Verilator, 17, 20, 35 and
      36 in the simulator).
+P12  Free pointers in one bank       serious   A credit that returns while a   ``collide`` (bank     pass (T19)
+     only, its queue full of                   write waits on its bank is      share phase),
+     writes, and a read of that                kept from reads for three       ``full`` (held
+     bank every 40 cycles: no cell             cycles, and after a write has   recycle phase)
+     was allocated in 5,000                    taken one no credit of the
+     cycles, because the read                  bank is kept until a read has
+     queue saw every returned                  been sent to it (specification
+     credit two cycles before the              section 3.1). While a recycle
+     allocator. With a recycle                 waits on a full list, its
+     held on a full list of that               slice keeps a write-buffer
+     bank, allocation stopped for              slot for that bank (section
+     every list.                               3.3).
+P13  ``CNT_RREQ`` left out a read    moderate  The counter counts transfers    ``regs`` (held read   pass (T19)
+     request held in the holding               on ``tm_rreq``.                 phase)
+     register (36 for 37).
+P14  The slices' scan ports stood    moderate  Every scan port on the west     floorplan check of    see R12
+     on the south edge, against the            edge. In ``func`` the scan      the top, sign-off
+     pin sides of the requirements,            data ports carry no outside     ``sdc`` and
+     because ``func`` timed them at            delay at both levels, since     ``slack``
+     half a period although                    ``scan_en`` is 0 there.
+     ``scan_en`` is 0 there.
+P15  The slice budgets were checked  moderate  The budget check runs at SS     own checks            see R12
+     at SS only and not derived                and FF, the port register       ``slice_budgets``
+     again after the clock ECO                 spread is checked at every      and ``flat_clock``
+     changed, and the port                     corner, and the budgets were    at SS and FF
+     register spread at SS only.               derived again on L18a.
 ===  ==============================  ========  ==============================  ====================  ==================
 
 4 Change at RTL Freeze

@@ -510,9 +510,10 @@ C6   Recycle into a full list        The pointer waits in the holding register
                                      and ``tm_rcy_ready`` stays low, which also
                                      holds recycles for other lists. Allocation
                                      prefers that bank, a credit that returns
-                                     to it is kept for a write as in C13, and
-                                     the pointer enters once an allocation
-                                     makes room.
+                                     to it is kept for a write as in C13, a
+                                     write-buffer slot of its slice is kept
+                                     for it, and the pointer enters once an
+                                     allocation makes room.
 C7   Read accepted in the cycle      Returns that write's cell, also when beats 1
      after its pointer was returned  to 7 have not yet been sent. The read waits
      on a write port                 for them.
@@ -534,11 +535,11 @@ C13  A read and a write on a bank's  Exactly one takes the credit and the other
      cycle                           first is free. While both wait on the bank,
                                      they take its returning credits in turn, so
                                      the write gets the first or second credit
-                                     that returns, unless its cell is placed in
-                                     another slice or the slice is closed to
-                                     allocation in that cycle, and the read gets
-                                     the first or second. A bank queue never
-                                     holds more than ``QUEUE_DEPTH`` entries.
+                                     that returns, except in the cases of
+                                     specification section 3.1, and the read
+                                     gets the first or second. A bank queue
+                                     never holds more than ``QUEUE_DEPTH``
+                                     entries.
 C14  Read request for a slice whose  It waits in that slice's read queue in the
      read credits are all in use     top, and requests for the other slices go
                                      on. When that queue (4 entries) is full, the

@@ -229,14 +229,18 @@ The read queue sees a returned bank credit two cycles before the allocator
 can use it, so a read waiting on the same bank would take every credit. A
 credit that returns while a write waits on its bank is therefore kept from
 reads for three cycles, which is the time the allocator needs to take it. A
-write waits on a bank when a cell is at the head of a write holding buffer,
-the bank has a free pointer and no credit, and either the recycle register
-waits on the bank's full list or the slice has no eligible bank. Once a
+write waits on a bank that has a free pointer and no credit when the
+recycle register waits on the bank's full list, or when a cell is at the
+head of a write holding buffer and the slice has no eligible bank. Once a
 write has taken a kept credit, no credit of that bank is kept again until a
 read has been sent to it. While both wait, writes and reads take the bank's
 returning credits in turn, and a waiting write gets the first or the second
-of them. It can miss a kept credit only when the allocator places the cell
-in another slice or the slice is closed in that cycle.
+of them. It can miss a kept credit only when no cell is at the head of a
+write holding buffer in the allocation cycle, when the allocator places the
+cell in another slice or in another bank of the slice that became eligible
+in the same cycle, or when the slice is closed in that cycle (allocated in
+either of the two previous cycles, receiving a cell, or with a full write
+buffer).
 
 The allocator pops the prefetched head pointer of the chosen bank, returns it
 on ``tm_wrN_ptr``, and posts the write request to the slice on its in-order
@@ -310,8 +314,10 @@ the 17-bit pair of row and cell. A pointer that is recycled into the word
 being read out in the same cycle is forwarded. While a recycle
 waits because its list is full, the allocator prefers that bank, and a credit
 that returns to it is kept for a write (section 3.1), also while reads of the
-bank wait. This keeps the recycle port from waiting on a write that waits on
-the recycle port.
+bank wait. The slice's other banks are then offered only while its write
+buffer has two free slots, so that the slice's other cells cannot fill the
+buffer while the bank's credits return. This keeps the recycle port from
+waiting on a write that waits on the recycle port.
 
 4 Slice
 =======
