@@ -53,14 +53,14 @@ set_output_delay {*}$clk_mean -min 0    [get_ports scan_out*]
 # shift period meets with room to spare.
 set xb_inputs  [get_ports {rst_n xb_req_* xb_wr_valid xb_wr_data* xb_rd_credit xb_cfg*}]
 set xb_outputs [get_ports {xb_bank_free* xb_wbuf_free xb_rob_free xb_rd_valid xb_rd_data* xb_rd_odd xb_rd_tag* xb_rd_due xb_rd_complete}]
-set_input_delay  {*}$clk_mean -max 650 $xb_inputs
+set_input_delay  {*}$clk_mean -max 690 $xb_inputs
 set_input_delay  {*}$clk_mean -min 0   $xb_inputs
 set_output_delay {*}$clk_mean -max 780 $xb_outputs
 set_output_delay {*}$clk_mean -min 0   $xb_outputs
 
 set dfi_inputs  [get_ports {dfi_rddata_valid dfi_rddata*}]
 set dfi_outputs [get_ports {dfi_row_* dfi_col_* dfi_wrdata_en dfi_wrdata*}]
-set_input_delay  {*}$clk_mean -max 530 $dfi_inputs
+set_input_delay  {*}$clk_mean -max 550 $dfi_inputs
 set_input_delay  {*}$clk_mean -min 0   $dfi_inputs
 set_output_delay {*}$clk_mean -max 660 $dfi_outputs
 set_output_delay {*}$clk_mean -min 0   $dfi_outputs

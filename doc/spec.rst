@@ -908,19 +908,21 @@ on the routed top with its four slices flat and extracted, at SS and FF
 the four slices and both corners plus 30 ps, rounded up to 10 ps, and a
 ``-min`` budget the lowest figure less 30 ps, rounded down. The margin
 covers the movement of the top side between two layouts of the same
-floorplan, which reached 50 ps on single groups. The set derived on the top
-of run L18a, the top of this RTL and floorplan over the previous slice, is
-given in the following table.
+floorplan, which reached 50 ps on single groups. The current set is the
+worst of two tops of this RTL and floorplan: L18a, over the previous slice
+with the previous clock ECO, and L18. On L18 alone the input group of slice
+0 had moved 38 ps from L18a, past the set derived on L18a. The set is given
+in the following table.
 
-=====================  ==========  ==========  ==========  ==========  ==================
-Slice ports            Setup       Worst       Hold        Worst       Left in the slice
-                       (``-max``)  measured    (``-min``)  measured    after 35 ps
-=====================  ==========  ==========  ==========  ==========  ==================
-``xb_*`` inputs        650 ps      618.3 ps    -30 ps      1.6 ps      491 ps
-``xb_*`` outputs       780 ps      741.6 ps    -50 ps      -11.5 ps    361 ps
-``dfi_*`` inputs       530 ps      492.6 ps    -60 ps      -22.5 ps    611 ps
-``dfi_*`` outputs      660 ps      628.8 ps    -20 ps      16.1 ps     481 ps
-=====================  ==========  ==========  ==========  ==========  ==================
+=====================  ==========  ==============  ==========  ==============  ==================
+Slice ports            Setup       Worst, L18a     Hold        Worst, L18a     Left in the slice
+                       (``-max``)  and L18         (``-min``)  and L18         after 35 ps
+=====================  ==========  ==============  ==========  ==============  ==================
+``xb_*`` inputs        690 ps      618.3, 655.9    -30 ps      1.6, 10.0       451 ps
+``xb_*`` outputs       780 ps      741.6, 713.3    -50 ps      -11.5, -19.7    361 ps
+``dfi_*`` inputs       550 ps      492.6, 510.6    -60 ps      -22.5, -14.6    591 ps
+``dfi_*`` outputs      660 ps      628.8, 503.6    -20 ps      16.1, 16.3      481 ps
+=====================  ==========  ==============  ==========  ==============  ==================
 
 Every slice port meets a flip-flop right inside, through at most a buffer,
 which takes about 150 ps at the slow corner with the flop's setup or
@@ -929,8 +931,8 @@ slice, less the 35 ps by which the slice's port registers are clocked late
 (section 7.1). The scan data ports carry no budget in ``func``, since they
 carry nothing there (section 2.3).
 
-The worst path of each group at SS splits as shown in the following table,
-in ps. Launch is the launching clock's late arrival less the slice mean,
+The worst path of each group at SS on L18a splits as shown in the
+following table, in ps. Launch is the launching clock's late arrival less the slice mean,
 band is the south band's port buffer, repeaters are the buffers and
 inverters of the top's wire and repair, and other is the capture
 register's setup and what the parts leave.

@@ -31,7 +31,7 @@ sdc  = ["constraints/hbmc_slice.shift.sdc"]
 # shift mode keeps the same budgets.
 [[timing.port]]
 name      = ["xb_*", "rst_n"]
-input_ns  = [0.0, 0.650]
+input_ns  = [0.0, 0.690]
 output_ns = [0.0, 0.780]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
