@@ -1209,8 +1209,8 @@ cell is a write issued to the PHY or a read delivered on a TM read port. The
 limit is 10, checked as ``bench_slice_cycles_per_cell``. The run also writes
 the activity for the power analysis.
 
-The ``collide`` and ``full`` runs judge the credits of the bank that is
-read every 40 cycles from its ACTs. An entry leaves its bank queue at its
+The ``collide`` run judges the credits of the bank that is read every 40
+cycles from its ACTs. An entry leaves its bank queue at its
 ACT, so each ACT returns one credit, and two ACTs of one bank are at least
 tRC apart, which is far longer than an allocation takes. While a cell waits
 on a write port and the bank's slice is open, with no cell allocated to it
@@ -1220,6 +1220,14 @@ within 16 cycles of the allocation that makes room. Because the turns give
 each direction half of the bank's cells, the reads must take at least half
 of the ACTs less ``QUEUE_DEPTH`` + 1. A cell on a write port and a held
 recycle each have no stated bound, and the bench allows 2,000 cycles.
+
+The ``full`` run holds a recycle on the full list of the bank that is read
+every 40 cycles while every other list has pointers. A cell at the head of a
+write holding buffer is then placed in another slice within a few cycles,
+which section 3.1 allows, so no credit of the bank can be judged there. The
+run checks that the held recycle enters and that no cell goes to another bank
+of that slice with fewer than two free write-buffer slots while the recycle
+waits.
 
 A short four-state simulation checks that no control output (``ready``,
 ``valid``, the ``dfi`` command valids and the AXI4-Lite handshakes) is unknown
