@@ -1144,7 +1144,7 @@ checks on:
 - the read-latency assertion of the Ports and Registers document (section 1.4)
 - the scoreboard against the reference model in ``model/``.
 
-The runs are listed in the following table. Together they take at most 45 s.
+The runs are listed in the following table. Run one after another in Verilator, they take about 45 s.
 
 =========================  =====================================================
 Run                        Content
