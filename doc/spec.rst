@@ -1045,8 +1045,10 @@ estimates, routes and extracts its edits, and measures the port registers
 flat, with both levels' netlists and extractions, as the flat clock check
 finds them, by group: the top's own and each slice's. Each slice clock pin
 whose ``dfi_`` registers lie below the mean of the top's own is delayed by
-that distance, where one delay cell brings it nearer, and the edits are
-routed, extracted and measured again. Each root is then padded by the
+that distance, where one delay cell brings it nearer and the band of all
+port registers comes out narrower with that slice's group moved by the
+cell's delay, since one cell moves a slice by about 15 ps. The edits are
+then routed, extracted and measured again. Each root is then padded by the
 distance of its band's centre below the window's centre (577.5 ps), but
 never so far that its latest register passes 588 ps, and the edits are
 routed, extracted and measured once more. The top's leaf nets of port

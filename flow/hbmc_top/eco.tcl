@@ -150,24 +150,59 @@ proc port_band {groups clock} {
 # The slice's own report times its clock pin with the SDC's driver, so its
 # dfi registers lie a distance below that report which differs by slice and
 # layout. Each slice clock pin is therefore delayed by the flat distance of
-# its dfi registers below the mean of the top's port registers.
+# its dfi registers below the mean of the top's port registers, the most
+# distant first. One delay cell moves a slice by about 15 ps, more than the
+# distance of most slices, so a cell is kept only if the band of all port
+# registers, with the slice's group moved by the cell's delay, comes out
+# narrower. On L19 a cell at slice 3, 9.7 ps below, widened the band from
+# 25.1 to 26.1 ps.
+proc port_band_width {ranges} {
+  set lows  [lmap range [dict values $ranges] {lindex $range 0}]
+  set highs [lmap range [dict values $ranges] {lindex $range 1}]
+  expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}
+}
+
 global_route -start_incremental
 set groups [measure_port_groups 6_3_eco_clock]
 set top_flat [lindex [dict get $groups clk top] 2]
-set slice_buffers {}
+set ranges {}
+dict for {group figures} [dict get $groups clk] {
+  dict set ranges $group [list [lindex $figures 1] [lindex $figures 3]]
+}
+set slice_pins {}
 foreach pin $port_pins {
-  if {![is_block_pin $pin]} {
-    continue
+  if {[is_block_pin $pin]} {
+    set slice [get_full_name [get_property $pin instance]]
+    lappend slice_pins [list [expr {$top_flat - [lindex [dict get $groups clk $slice] 2]}] $slice $pin]
   }
-  set slice [get_full_name [get_property $pin instance]]
-  set distance [expr {$top_flat - [lindex [dict get $groups clk $slice] 2]}]
+}
+set slice_buffers {}
+foreach entry [lsort -real -decreasing -index 0 $slice_pins] {
+  lassign $entry distance slice pin
   set buffers {}
+  set delay 0.0
   if {$distance > $clock_tolerance} {
+    set before [clock_arrival $pin]
     set buffers [delay_clock_loads [list $pin] [list $pin] $clock_delay_cells \
-      [expr {[clock_arrival $pin] + $distance}] $clock_tolerance 0 estimate_eco_nets block_clock]
-    lappend slice_buffers {*}$buffers
+      [expr {$before + $distance}] $clock_tolerance 0 estimate_eco_nets block_clock]
+    set delay [expr {[clock_arrival $pin] - $before}]
   }
-  puts [format "clock clk: %s dfi registers %.1f ps below the top's, %d buffers" $slice $distance [llength $buffers]]
+  if {[llength $buffers]} {
+    lassign [dict get $ranges $slice] low high
+    set trial [dict replace $ranges $slice [list [expr {$low + $delay}] [expr {$high + $delay}]]]
+    if {[port_band_width $trial] < [port_band_width $ranges]} {
+      set ranges $trial
+      lappend slice_buffers {*}$buffers
+    } else {
+      foreach buffer $buffers {
+        remove_buffers $buffer
+      }
+      estimate_eco_nets
+      set buffers {}
+    }
+  }
+  puts [format "clock clk: %s dfi registers %.1f ps below the top's, %d buffers of %.1f ps" $slice $distance \
+    [llength $buffers] $delay]
 }
 if {[llength $slice_buffers]} {
   set_dont_touch $slice_buffers
