@@ -69,10 +69,10 @@ set_output_delay {*}$clk_mean -max 660 $dfi_outputs
 set_output_delay {*}$clk_mean -min -20 $dfi_outputs
 
 # Scan data in functional mode. With scan_en at 0 no SI pin is selected,
-# and nothing samples a scan output, so the chain ends carry no outside
-# delay. They keep one period, only so that no path from or to them is left
+# and nothing samples a scan output, so the chain ends need no time of the
+# top. They are held to 100 ps, only so that no path from or to them is left
 # unbounded.
-set_input_delay  {*}$clk_mean -max 0 [get_ports scan_in*]
+set_input_delay  {*}$clk_mean -max 100 [get_ports scan_in*]
 set_input_delay  {*}$clk_mean -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_mean -max 0 [get_ports scan_out*]
+set_output_delay {*}$clk_mean -max 100 [get_ports scan_out*]
 set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]

@@ -80,17 +80,18 @@ set_output_delay {*}$aclk_mean -min 0    $axi_outputs
 
 # West edge, scan data in functional mode. With scan_en at 0 no SI pin is
 # selected, and nothing outside samples a scan output, so the chain ends
-# carry no outside delay. They keep one period, only so that no path from
-# or to them is left unbounded. Chain 0 runs on aclk and the others on clk.
-set_input_delay  {*}$aclk_mean -max 0 [get_ports {scan_in[0]}]
+# need no time of the chip. They are held to 100 ps, the chip's wire to a
+# neighbouring block, only so that no path from or to them is left
+# unbounded. Chain 0 runs on aclk and the others on clk.
+set_input_delay  {*}$aclk_mean -max 100 [get_ports {scan_in[0]}]
 set_input_delay  {*}$aclk_mean -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$aclk_mean -max 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$aclk_mean -max 100 [get_ports {scan_out[0]}]
 set_output_delay {*}$aclk_mean -min 0 [get_ports {scan_out[0]}]
 set clk_scan_inputs  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set clk_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay  {*}$clk_mean -max 0 $clk_scan_inputs
+set_input_delay  {*}$clk_mean -max 100 $clk_scan_inputs
 set_input_delay  {*}$clk_mean -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_mean -max 0 $clk_scan_outputs
+set_output_delay {*}$clk_mean -max 100 $clk_scan_outputs
 set_output_delay {*}$clk_mean -min 0 $clk_scan_outputs
 
 # ----------------------------------------------------------------------------

@@ -140,12 +140,12 @@ North  ``tm_rreq*``, ``tm_rcy*``   ``clk``   530 ps
 South  ``dfi*``                    ``clk``   420 ps
 West   ``axi_*``                   ``aclk``  1,180 ps
 West   ``scan_*``, in ``shift``    both      5 ns
-West   ``scan_in*``, ``scan_out*``  both     0 ps
-       in ``func``
+West   ``scan_in*``,               both      100 ps
+       ``scan_out*``, in ``func``
 =====  ==========================  ========  ========
 
 In ``func`` the scan data ports carry nothing, since ``scan_en`` is 0, so the
-chip side gets no time on them and the block keeps the whole period.
+chip side gets only 100 ps for its wire on them.
 
 Hold is checked with an external delay of 0 ps on all ports. The block is
 signed off with its inputs driven by ``BUFx4_ASAP7_75t_R`` and its outputs

@@ -181,7 +181,8 @@ The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
 and both clock pins are driven at 100 MHz by the tester. Capture is not a
 timed mode of this block. In ``func``, ``scan_en`` is 0, so no scan input
 is selected and no scan output is sampled. The scan data ports are then
-held to one period with no outside delay, at both levels.
+held only to an outside delay of 100 ps, at both levels, so that no path
+from or to them is left unbounded.
 
 3 Data Flow
 ===========
@@ -928,8 +929,8 @@ Every slice port meets a flip-flop right inside, through at most a buffer,
 which takes about 150 ps at the slow corner with the flop's setup or
 clock-to-output, so each group keeps at least 180 ps of margin in the
 slice, less the 35 ps by which the slice's port registers are clocked late
-(section 7.1). The scan data ports carry no budget in ``func``, since they
-carry nothing there (section 2.3).
+(section 7.1). The scan data ports carry only a bound of 100 ps in ``func``,
+since they carry nothing there (section 2.3).
 
 The worst path of each group at SS on L18a splits as shown in the
 following table, in ps. Launch is the launching clock's late arrival less the slice mean,

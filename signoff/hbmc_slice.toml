@@ -45,12 +45,12 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 # Scan chain ends in functional mode, where they carry nothing, held to
-# one period with no outside delay
+# 100 ps outside
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
