@@ -215,34 +215,23 @@ if {[llength $slice_buffers]} {
 # Each root is then padded by the distance of its band's centre below the
 # window's, but never so far that the latest register passes the window's
 # top less the guard, since the insertion cap binds and the floor does not.
-# A root buffer moves the band by about 15 ps, so buffers that move it
-# further than that room on the estimates are taken out again, and the band
-# then stays below the window's floor. On L19 the room was 9.6 ps, and one
-# buffer of 15 ps took the latest register to 593.5 ps.
+# A root buffer moves the band by about 15 ps, so a root is padded only
+# where it has that much room, and the band otherwise stays below the
+# window's floor. On L19 the room was 9.6 ps, and one buffer of 15 ps took
+# the latest register to 593.5 ps.
+set port_pad_step 15
 set window_centre [expr {($port_window_low + $port_window_high) / 2.0}]
 set shifted 0
 foreach port {clk aclk} {
   lassign [port_band $groups $port] low high
   set room  [expr {$port_window_high - $port_band_guard - $high}]
   set shift [expr {min($window_centre - ($low + $high) / 2.0, $room)}]
-  if {$shift > $clock_tolerance} {
+  if {$shift > $clock_tolerance && $room >= $port_pad_step} {
     set reached [port_register_mean $port $port_pins $slice_port_flat]
-    set pads_before [lmap cell [get_cells -quiet ${port}_pad*] {get_full_name $cell}]
-    set count [pad_clock_to_arrival $port $clock_delay_cells [expr {$reached + $shift}] $clock_tolerance \
+    incr shifted [pad_clock_to_arrival $port $clock_delay_cells [expr {$reached + $shift}] $clock_tolerance \
       $port_pins $slice_port_flat estimate_eco_nets]
-    set rise [expr {[port_register_mean $port $port_pins $slice_port_flat] - $reached}]
-    if {$count && $rise > $room} {
-      foreach cell [get_cells -quiet ${port}_pad*] {
-        if {[get_full_name $cell] ni $pads_before} {
-          unset_dont_touch $cell
-          remove_buffers $cell
-        }
-      }
-      estimate_eco_nets
-      puts [format "clock %s: %d pad buffers of %.1f ps taken out, %.1f ps of room" $port $count $rise $room]
-      set count 0
-    }
-    incr shifted $count
+  } elseif {$shift > $clock_tolerance} {
+    puts [format "clock %s: not padded, %.1f ps of room below the cap" $port $room]
   }
 }
 incr padded $shifted
