@@ -3,4 +3,4 @@
 # Deliberate bad input: a west free-list macro left unmirrored
 # ============================================================================
 
-/^    - g_fl\\\[0\\\]\.u_freelist\.u_macro fakeregfile_128x64 /s/) FN ;/) N ;/
+/^    - g_list\\\[0\\\]\.u_freelist\.u_sram\.u_macro fakeregfile_128x64 /s/) FN ;/) N ;/
