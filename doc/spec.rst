@@ -1051,8 +1051,10 @@ port registers comes out narrower with that slice's group moved by the
 cell's delay, since one cell moves a slice by about 15 ps. The edits are
 then routed, extracted and measured again. Each root is then padded by the
 distance of its band's centre below the window's centre (577.5 ps), but
-never so far that its latest register passes 588 ps, and the edits are
-routed, extracted and measured once more. The top's leaf nets of port
+never so far that its latest register passes 588 ps. One root buffer moves
+the band by about 15 ps, so a root with less room than that is not padded,
+and the band then stays below the window's floor. The edits are routed,
+extracted and measured once more. The top's leaf nets of port
 registers are not levelled, since delay cells set on estimates landed 10
 to 14 ps late on the extraction and set the band's top.
 
