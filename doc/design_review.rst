@@ -249,7 +249,7 @@ P11  With TREFI 48, the tail of a    serious   While a refresh step is owed,   `
      (``stress``, seeds 5 and 22
      in Verilator, 17, 20, 35 and
      36 in the simulator).
-P12  Free pointers in one bank       serious   A credit that returns while a   ``collide`` (bank     pass (T19)
+P12  Free pointers in one bank       serious   A credit that returns while a   ``collide`` (bank     pass (T20)
      only, its queue full of                   write waits on its bank is      share phase),
      writes, and a read of that                kept from reads for three       ``full`` (held
      bank every 40 cycles: no cell             cycles, and after a write has   recycle phase)
@@ -261,20 +261,21 @@ P12  Free pointers in one bank       serious   A credit that returns while a   `
      held on a full list of that               slice keeps a write-buffer
      bank, allocation stopped for              slot for that bank (section
      every list.                               3.3).
-P13  ``CNT_RREQ`` left out a read    moderate  The counter counts transfers    ``regs`` (held read   pass (T19)
+P13  ``CNT_RREQ`` left out a read    moderate  The counter counts transfers    ``regs`` (held read   pass (T20)
      request held in the holding               on ``tm_rreq``.                 phase)
      register (36 for 37).
-P14  The slices' scan ports stood    moderate  Every scan port on the west     floorplan check of    see R12
+P14  The slices' scan ports stood    moderate  Every scan port on the west     floorplan check of    pass (L19)
      on the south edge, against the            edge. In ``func`` the scan      the top, sign-off
      pin sides of the requirements,            data ports carry no outside     ``sdc`` and
      because ``func`` timed them at            delay at both levels, since     ``slack``
      half a period although                    ``scan_en`` is 0 there.
      ``scan_en`` is 0 there.
-P15  The slice budgets were checked  moderate  The budget check runs at SS     own checks            see R12
-     at SS only and not derived                and FF, the port register       ``slice_budgets``
-     again after the clock ECO                 spread is checked at every      and ``flat_clock``
-     changed, and the port                     corner, and the budgets were    at SS and FF
-     register spread at SS only.               derived again on L18a.
+P15  The slice budgets were checked  moderate  The budget check runs at SS     own checks            budgets pass, port
+     at SS only and not derived                and FF, the port register       ``slice_budgets``     spread passes,
+     again after the clock ECO                 spread is checked at every      and ``flat_clock``    window floor missed
+     changed, and the port                     corner, and the budgets were    at SS and FF          by 8.3 ps (L19)
+     register spread at SS only.               derived again on L18a and
+                                               L18.
 ===  ==============================  ========  ==============================  ====================  ==================
 
 4 Change at RTL Freeze

@@ -61,30 +61,30 @@ sign-off size check counts them.
 ================  =========  ==============  ======  ============
 Level             Instances  Cells           Macros  Cell ceiling
 ================  =========  ==============  ======  ============
-``hbmc_slice``    4          23,651 each     8       50,000
-``hbmc_top`` own  1          45,968          4       32,000
-Whole block                  about 141,000   36
+``hbmc_slice``    4          23,730 each     8       50,000
+``hbmc_top`` own  1          46,926          4       32,000
+Whole block                  about 142,000   36
 ================  =========  ==============  ======  ============
 
 The top's own logic is over the 16,000 cells of the first plan and over the
 ceiling of 32,000 cells in its limits, which its size check applies at
 48,000. Its planned size is therefore restated from the storage that it must
 hold and from the count of each unit synthesized alone (``make top-units``),
-which is given in the following table. The flat top is 340 cells smaller
+which is given in the following table. The flat top is 366 cells smaller
 than the sum of its units, because synthesis merges logic across their
 boundaries.
 
 =======================================  ======  ========  ========
 Unit                                     Copies  Each      Cells
 =======================================  ======  ========  ========
-``hbmc_rd_gather``                       1       22,467    22,467
+``hbmc_rd_gather``                       1       22,455    22,455
 ``hbmc_freelist``                        4       2,542     10,168
 ``hbmc_wr_xbar``                         1       4,817     4,817
-``hbmc_credit``                          1       3,940     3,940
-``hbmc_alloc``                           1       3,245     3,245
+``hbmc_credit``                          1       4,825     4,825
+``hbmc_alloc``                           1       3,356     3,356
 ``hbmc_axi_regs``                        1       1,671     1,671
-Sum of the units                                           46,308
-``hbmc_top`` flat                                          45,968
+Sum of the units                                           47,292
+``hbmc_top`` flat                                          46,926
 =======================================  ======  ========  ========
 
 The gather holds no whole-cell slot. The beats and entries that it must
@@ -718,7 +718,7 @@ slots remove both, and they brought the slice to 10.97 cycles per cell, which
 is still above the limit.
 
 The top-level ``workload`` run gives the project's figure. Its results for
-four designs are given in the following table, for seeds 1 to 6 of the
+six designs are given in the following table, for seeds 1 to 6 of the
 testbench in Verilator.
 
 =============================================  =====================================  =======
@@ -729,6 +729,7 @@ Design                                         Seeds 1 to 6                     
 ``BATCHWR`` 16, drain rules, rotating ties     12.27 12.27 12.43 12.35 12.19 12.05    12.26
 Batch tail order, owed refresh first           11.91 12.01 11.98 11.76 11.58 11.73    11.83
 Delivery per pseudo-channel, no write drain    11.33 11.46 11.42 11.27 11.28 11.50    11.38
+Kept credits and write-buffer slot             11.39 11.47 11.44 11.52 11.28 11.47    11.43
 =============================================  =====================================  =======
 
 The project's simulator draws other random traffic from the same seeds. It
@@ -751,7 +752,9 @@ write batches once the slice's own reads had drained. Without that rule
 batches grow from 9.6 to 13 cells, the bus turns 30% less often, and the
 figure is 11.38. The same rule removed from the design with one order gives
 13.40, so the rule served only that order. The measurement and its trace are
-recorded in run record R02, section 10.
+recorded in run record R02, section 10. The kept credits and the kept
+write-buffer slot of section 3.1 and 3.3 move the figure within the spread
+of the seeds (run record R12).
 
 The target is still open (section 12). A reorder slot is now held about 220
 cycles, and 120 of them are spent waiting for older cells of the same slice,
@@ -1312,15 +1315,18 @@ Read latency, next in-order cell     8 cycles or less
 The following points are not yet resolved.
 
 - The slice throughput is above its limit of 10 cycles per cell. The
-  top-level ``workload`` run gives 11.27 to 11.50 cycles per cell over six
+  top-level ``workload`` run gives 11.28 to 11.52 cycles per cell over six
   seeds with delivery per pseudo-channel (section 5.4). A reorder slot is
   held about 220 cycles, mostly waiting for older cells of its own slice,
   and the turnaround after a write batch is the largest class of idle
   column cycles.
-- The top's own logic is 45,968 cells, within the size check's 48,000 but
+- The top's own logic is 46,926 cells, within the size check's 48,000 but
   over the 32,000 of its limits (section 1.2).
-- The top's global route ends with two tracks over capacity after repair on
-  L17 and none before it (13 on L16), bounded at 25 (section 6.3).
+- The top's global route ends with three tracks over capacity after repair
+  on L19 and none before it (2 on L17, 13 on L16), bounded at 25 (section
+  6.3).
+- The ``clk`` port registers lie 8.3 ps below the window's floor of 565 ps
+  on L19, with the insertion cap met (section 7.2).
 - The slice budgets must be measured again on every new layout, because
   the top side of a group moved by up to 50 ps between two layouts of the
   same floorplan (section 6.5).
