@@ -1152,7 +1152,7 @@ checks on:
 - the read-latency assertion of the Ports and Registers document (section 1.4)
 - the scoreboard against the reference model in ``model/``.
 
-The runs are listed in the following table. Run one after another in Verilator, they take about 45 s.
+The runs are listed in the following table. Run one after another in Verilator, they take about 60 s.
 
 =========================  =====================================================
 Run                        Content
@@ -1180,7 +1180,9 @@ Run                        Content
                            document (section 5), a read behind three
                            writes in each bank queue during a read batch,
                            and both write ports against a read every 40
-                           cycles of the one bank with free pointers
+                           cycles of the one bank with free pointers, first
+                           on one bank for 5,000 cycles, then on each of the
+                           64 banks in turn for 400 cycles
 ``+test=refresh``          refresh under load, reads forced onto refreshing
                            banks, then idle slices at a TREFI of 100
 ``+test=single``           single cells with gaps, lone cells per bank group,
@@ -1190,8 +1192,10 @@ Run                        Content
                            ``CNT_RREQ`` with a read in the holding register
 ``+test=full``             full and empty free lists, bank queues, write buffer
                            and reorder slots, the last reorder slot while the
-                           oldest read waits, and a recycle held on a full
-                           list while its bank is read every 40 cycles
+                           oldest read waits, a recycle held on a full
+                           list while its bank is read every 40 cycles, and
+                           a recycle held on each full list in turn while
+                           one cell is placed
 ``+test=turnaround``       full-rate write burst then reads, and the reverse
 ``+test=stress``           piled-up bank queues, packet rotation, lone cells,
                            hot banks, refresh at a TREFI of 48 under load,
@@ -1231,13 +1235,25 @@ each direction half of the bank's cells, the reads must take at least half
 of the ACTs less ``QUEUE_DEPTH`` + 1. A cell on a write port and a held
 recycle each have no stated bound, and the bench allows 2,000 cycles.
 
+One bank cannot show a fault in another bank's copy of the credit logic,
+so the run then sweeps every bank of every slice. Each bank in turn
+holds the only free pointers, its queue is filled with writes, and it is
+read every 40 cycles for 400 cycles. The credit bound is applied to every
+bank, and every bank must have a credit judged. A waiting read also gets
+the first or the second returning credit, and when it is accepted the
+queue can hold ``QUEUE_DEPTH`` writes and one activated write. More than
+``QUEUE_DEPTH`` + 2 write cells of the bank in a row while a read of it
+waits therefore break the turns.
+
 The ``full`` run holds a recycle on the full list of the bank that is read
 every 40 cycles while every other list has pointers. A cell at the head of a
 write holding buffer is then placed in another slice within a few cycles,
 which section 3.1 allows, so no credit of the bank can be judged there. The
 run checks that the held recycle enters and that no cell goes to another bank
 of that slice with fewer than two free write-buffer slots while the recycle
-waits.
+waits. Then, with all 64 lists full and nothing queued, one recycle is held
+on each list in turn and one cell is sent. The held bank is eligible, so the
+cell must be allocated to it, and the recycle must then enter.
 
 A short four-state simulation checks that no control output (``ready``,
 ``valid``, the ``dfi`` command valids and the AXI4-Lite handshakes) is unknown

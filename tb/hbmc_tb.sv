@@ -362,9 +362,9 @@ module hbmc_tb;
     void'($urandom(seed));
     max_cycles = 60000;
 
-    // backpressure runs four sequences in turn, so its watchdog allows twice
-    // the usual length
-    if (test_name == "backpressure") max_cycles = 120000;
+    // backpressure runs four sequences in turn, and collide ends with a sweep
+    // of all 64 banks, so their watchdog allows twice the usual length
+    if (test_name == "backpressure" || test_name == "collide") max_cycles = 120000;
 
     start_up();
     case (test_name)
@@ -983,6 +983,7 @@ module hbmc_tb;
     collide_row_match();
     collide_full_queue();
     collide_bank_share();
+    collide_bank_sweep();
   endtask
 
   // A write may not pass an older read in its bank queue whose row has the
@@ -1246,6 +1247,72 @@ module hbmc_tb;
     judge_bank_share("collide", SHARE_CYCLES, 1);
     credit_watch = 0;
     drain();
+  endtask
+
+  // Every bank of every slice in turn as the one bank with free pointers,
+  // with the queue full of writes and a read of the bank every 40 cycles.
+  // Each bank is judged on the credit bound of section 3.1 and on the
+  // longest run of write cells while a read of it waits.
+  localparam int SWEEP_FILL   = 150;
+  localparam int SWEEP_CYCLES = 400;
+
+  task automatic collide_bank_sweep();
+    int unsigned unjudged;
+    int unsigned judged;
+    int          worst_credit;
+    int          worst_run;
+    longint      start;
+    unjudged     = 0;
+    judged       = 0;
+    worst_credit = 0;
+    worst_run    = 0;
+    for (int bank6 = 0; bank6 < 64; bank6++) begin
+      fresh_start();
+      u_tm.pool_one_bank(bank6, 32);
+      u_tm.rcy_in_order = 1;
+      u_tm.rcy_on       = 1;
+      u_tm.rreq_mode    = u_tm.READ_OFF;
+      u_tm.wr_gap_pct   = 0;
+      u_tm.wr_budget    = '{-1, -1};
+      u_tm.wr_on        = '{1, 1};
+      cycles(SWEEP_FILL);
+
+      @(negedge clk);
+      credit_bank   = bank6;
+      credit_watch  = 1;
+      run_watch     = 1;
+      bank_reads_on = 1;
+      fork
+        read_bank(bank6, SHARE_PERIOD);
+      join_none
+      cycles(SWEEP_CYCLES);
+      @(negedge clk);
+      bank_reads_on = 0;
+      if (credit_judged == 0) unjudged++;
+      if (credit_judged == 0 && unjudged == 1) begin
+        fail("collide", $sformatf("no credit of %s returned while a write waited, so the bound was never applied", bank_name(bank6)));
+      end
+      if (run_accepted == 0) fail("collide", $sformatf("no read of %s accepted in the sweep", bank_name(bank6)));
+      judged += credit_judged;
+      if (credit_missed_worst > worst_credit) worst_credit = credit_missed_worst;
+      if (run_writes_worst > worst_run) worst_run = run_writes_worst;
+      credit_watch = 0;
+      run_watch    = 0;
+
+      // The stored cells of the bank are not read back, because the next
+      // bank's pool starts after a core reset and a full drain would double
+      // the sweep.
+      @(negedge clk);
+      u_tm.wr_on = '{0, 0};
+      start = now_cycle();
+      while (!(u_tm.writers_idle() && u_tm.reads_idle()) && now_cycle() - start < WAIT_LIMIT) cycles(8);
+      if (!(u_tm.writers_idle() && u_tm.reads_idle())) begin
+        fail("collide", $sformatf("writes and reads of %s not finished in %0d cycles", bank_name(bank6), WAIT_LIMIT));
+      end
+    end
+    drain();
+    $display("collide: 64 banks swept, %0d credits judged, at most %0d between allocations, at most %0d write cells while a read waited, %0d banks unjudged",
+             judged, worst_credit, worst_run, unjudged);
   endtask
 
   // The oldest read of pc0 waits on the write to its own cell in bank 15,
@@ -1548,6 +1615,56 @@ module hbmc_tb;
           fail("tm_rcy", $sformatf("recycle held on the full list of %s since cycle %0d, %0d cycles, while reads of the bank went on",
                                    bank_name(credit_bank), recycle_held, WAIT_LIMIT));
           recycle_reported = 1;
+        end
+      end
+    end
+  end
+
+  // While a read of the bank waits, it takes the first or second returning
+  // credit (C13). The queue may hold four writes and one activated write
+  // when the read is accepted, so more than QUEUE_DEPTH + 2 write cells of
+  // the bank in a row, with a read of it waiting, break the turns. Every read
+  // of the phase goes to the watched bank.
+  localparam int WRITE_RUN_MAX = QUEUE_DEPTH + CREDITS_TO_WRITE;
+
+  bit          run_watch;
+  int unsigned run_accepted;
+  int unsigned run_read_cells;
+  int          run_writes;
+  int          run_writes_worst;
+  int unsigned run_failures;
+
+  always @(posedge clk) begin
+    int pc;
+    pc = credit_bank % 4;
+    if (!credit_watch || !run_watch) begin
+      run_accepted     = 0;
+      run_read_cells   = 0;
+      run_writes       = 0;
+      run_writes_worst = 0;
+      run_failures     = 0;
+    end
+    else begin
+      if (tm_rreq_valid === 1'b1 && tm_rreq_ready === 1'b1) begin
+        if (run_accepted == run_read_cells) run_writes = 0;
+        run_accepted++;
+      end
+      if (dfi_col_valid[pc] === 1'b1 && dfi_col_addr[pc*5 +: 3] == 3'd0 &&
+          {dfi_col_bank[pc*2 +: 2], dfi_col_bg[pc*2 +: 2]} == 4'(credit_bank / 4)) begin
+        if (dfi_col_write[pc] !== 1'b1) begin
+          run_read_cells++;
+          run_writes = 0;
+        end
+        else if (run_accepted > run_read_cells) begin
+          run_writes++;
+          if (run_writes > run_writes_worst) run_writes_worst = run_writes;
+          if (run_writes > WRITE_RUN_MAX) begin
+            run_failures++;
+            if (run_failures == 1) begin
+              fail($sformatf("dfi%0d", pc), $sformatf("%0d write cells of %s in a row while a read of it waited, at most %0d allowed",
+                                                      run_writes, bank_name(credit_bank), WRITE_RUN_MAX));
+            end
+          end
         end
       end
     end
@@ -2134,6 +2251,7 @@ module hbmc_tb;
     drain();
     last_reorder_slot();
     full_held_recycle();
+    full_recycle_preference();
   endtask
 
   // Sixteen reads of pc0 wait at stalled read ports, one of them in the
@@ -2281,6 +2399,87 @@ module hbmc_tb;
                                u_tm.model.count_recycle - recycled, queued, HELD_CYCLES));
     end
     credit_watch = 0;
+    drain();
+  endtask
+
+  // Every list full, then for each bank in turn one recycle held on its list
+  // and one cell on port 0. The held bank is eligible, because nothing else
+  // is queued, so the cell must go to it (C6) and the recycle must enter.
+  localparam int PREFER_WAIT = 100;
+
+  task automatic full_recycle_preference();
+    longint      start;
+    int unsigned missed;
+    int unsigned written;
+    logic [31:0] taken;
+    bit          seen;
+    missed = 0;
+
+    fresh_start();
+    u_tm.universe.delete();
+    u_tm.restart_pool();
+    u_tm.rcy_in_order = 1;
+    u_tm.rcy_on       = 1;
+    u_tm.rreq_mode    = u_tm.READ_OFF;
+    u_tm.wr_gap_pct   = 0;
+    u_tm.wr_on        = '{0, 0};
+    u_tm.packet_max   = 1;
+    @(negedge clk);
+    for (int i = 0; i < 16; i++) begin
+      for (int bank6 = 0; bank6 < 64; bank6++) u_tm.to_recycle.push_back(u_tm.make_ptr(bank6, 1000 + i, 0));
+    end
+    start = now_cycle();
+    while (u_tm.listed_total() < 1024 && now_cycle() - start < 4000) cycles(8);
+    if (u_tm.listed_total() != 1024) fail("full", $sformatf("%0d of 1024 pointers listed", u_tm.listed_total()));
+
+    for (int bank6 = 0; bank6 < 64; bank6++) begin
+      @(negedge clk);
+      u_tm.to_recycle.push_back(u_tm.make_ptr(bank6, 2000 + bank6, 0));
+      start = now_cycle();
+      while (u_tm.model.listed_per_bank[bank6] <= 16 && now_cycle() - start < PREFER_WAIT) cycles(1);
+      if (u_tm.model.listed_per_bank[bank6] <= 16) begin
+        fail("full", $sformatf("recycle to the full list of %s not held", bank_name(bank6)));
+        break;
+      end
+      cycles(HOLD_SETTLE);
+
+      @(negedge clk);
+      written          = u_tm.cells_written;
+      u_tm.wr_budget   = '{1, 0};
+      u_tm.wr_on       = '{1, 0};
+      seen             = 0;
+      start            = now_cycle();
+      while (!seen && now_cycle() - start < PREFER_WAIT) begin
+        @(posedge clk);
+        if (tm_wr0_ptr_valid === 1'b1) begin
+          seen  = 1;
+          taken = tm_wr0_ptr;
+        end
+      end
+      if (!seen) begin
+        fail("full", $sformatf("cell not allocated in %0d cycles while a recycle waited on %s", PREFER_WAIT, bank_name(bank6)));
+        break;
+      end
+      if (taken[5:0] != 6'(bank6)) begin
+        missed++;
+        if (missed == 1) begin
+          fail("tm_wr0", $sformatf("cell allocated to %s while a recycle waited on the full list of %s, which was eligible",
+                                   bank_name(int'(taken[5:0])), bank_name(bank6)));
+        end
+      end
+
+      start = now_cycle();
+      while ((u_tm.model.listed_per_bank[bank6] > 16 || tm_rcy_valid === 1'b1) && now_cycle() - start < WAIT_LIMIT) cycles(1);
+      if (u_tm.model.listed_per_bank[bank6] > 16) begin
+        fail("tm_rcy", $sformatf("recycle held on the full list of %s did not enter in %0d cycles", bank_name(bank6), WAIT_LIMIT));
+        break;
+      end
+      wait_written(written + 1, WAIT_LIMIT, "full");
+      @(negedge clk);
+      u_tm.wr_on = '{0, 0};
+    end
+    $display("full: recycle preference swept over 64 banks, %0d cells placed elsewhere", missed);
+    u_tm.packet_max = 4;
     drain();
   endtask
 
