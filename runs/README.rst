@@ -43,6 +43,11 @@ L16    hbmc_top     2a33a2c  sign-off    +25.5      --       +7.6       13      
 L16    both         fbb7ddc  sign-off    +63.3      --       +11.4      13        0     --               --
 L17    hbmc_slice   c30973d  route, ECO  +23.3      --       +13.4      0         0     --               --
 L17    hbmc_top     c30973d  route, ECO  +45.3      --       +12.0      2         0     --               --
+L18a   hbmc_top     f49ca95  route, ECO  +36.9      --       +12.9      1         0     --               --
+L18    hbmc_slice   2324622  route, ECO  +45.8      --       +11.7      0         0     --               --
+L18    hbmc_top     fcb02e7  route, ECO  +40.0      --       +11.9      2         0     --               --
+L19    hbmc_slice   53a1b42  sign-off    +47.6      --       +13.3      0         0     32,917           4,602 um2, 63.5%
+L19    hbmc_top     fcd2b88  route, ECO  +35.3      --       +12.1      3         0     --               --
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -115,6 +120,19 @@ their own slices and the clock ECO set on the extracted port register band
 (``R11_empty_build_and_l17.rst``). Its slack and hold are the flow's own
 after the ECO, on route estimates, and it has had no whole sign-off run.
 
+L18a is the top of the RTL that keeps bank credits for waiting writes, with
+every scan port on the west edge, over L17's slice and with L17's clock ECO.
+L18 is both levels with the slice budgets derived on L18a and the clock ECO
+that aligns the slice clock pins on the flat extraction, and the top of the
+RTL that also keeps a write-buffer slot for a held recycle's bank. L19 is
+both levels with the budgets of L18a and L18 together, the scan data ports
+at 100 ps in ``func`` and the final clock ECO, laid out by ``make`` in one
+build folder that started empty, each stage run again where its inputs
+changed. The slack and hold of L18a and L18 are the flow's own
+after the ECO, on route estimates, as are the top's of L19, whose whole
+sign-off had not finished when this table was written; the slice's of L19
+are the sign-off's (``R12_l18_credits_scan_budgets.rst``).
+
 2 Throughput Runs
 =================
 
@@ -147,6 +165,9 @@ T15    --       top         T14 with ACT by bank-group load (dropped)          1
 T16    --       top         T14 with read batch held for a slot (dropped)      11.75 (1-6)
 T17    --       top         Delivery per pseudo-channel, Verilator             12.04 (1-6)
 T18    acffa1c  top         T17 without the write drain rule, Verilator        11.38 (1-6)
+T19    b549ad7  top         Credits kept for a waiting write, Verilator        11.40 (1-6)
+T20    fcb02e7  top         T19 with a write-buffer slot kept for a held       11.43 (1-6)
+                            recycle's bank, Verilator
 =====  =======  ==========  =================================================  =============
 
 Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
@@ -154,4 +175,4 @@ Records: ``R01_first_placement.rst``, ``R02_throughput.rst``,
 ``R05_whole_top_run.rst``, ``R06_closure_l11.rst``,
 ``R07_closure_l14_l15.rst``, ``R08_release_1_0.rst``,
 ``R09_overflow_l16.rst``, ``R10_signoff_l16.rst``,
-``R11_empty_build_and_l17.rst``.
+``R11_empty_build_and_l17.rst``, ``R12_l18_credits_scan_budgets.rst``.

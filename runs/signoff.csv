@@ -1,17 +1,17 @@
 name,figure,value
-hbmc_slice,bench_slice_cycles_per_cell,11.91
-hbmc_slice,cell_area_um2,4462.7
+hbmc_slice,bench_slice_cycles_per_cell,11.39
+hbmc_slice,cell_area_um2,4601.61
 hbmc_slice,core_area_um2,10839.1
 hbmc_slice,die_area_um2,11066.1
 hbmc_slice,excepted_endpoints,0
 hbmc_slice,exceptions,2
-hbmc_slice,hold_slack_ns,0.013657
+hbmc_slice,hold_slack_ns,0.013336
 hbmc_slice,period_ns,1.176
-hbmc_slice,power_mw,34.9404
-hbmc_slice,setup_slack_ns,0.031316
-hbmc_slice,synth_cells,23213
-hbmc_slice,timed_endpoints,22992
-hbmc_slice,wire_length_um,202968
+hbmc_slice,power_mw,35.9661
+hbmc_slice,setup_slack_ns,0.047637
+hbmc_slice,synth_cells,23730
+hbmc_slice,timed_endpoints,25622
+hbmc_slice,wire_length_um,206444
 hbmc_top,bench_slice_cycles_per_cell,11.91
 hbmc_top,cell_area_um2,18007.6
 hbmc_top,core_area_um2,76437.2
