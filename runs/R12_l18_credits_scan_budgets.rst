@@ -206,14 +206,13 @@ slice's mutant runs were still going. The verdicts are shown below.
 
    SIGNOFF OPEN hbmc_slice (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's run had passed all of the 20 checks that it had finished (lock,
-size, structure, design, grid, crossings, equivalence, placement, LVS, RTL,
-parasitics, electrical, slack in 42 items, corners, bench, macros,
-routing, power, coverage, IR drop with 1.76% on VDD and 2.02% on VSS, and
-gate simulation) when this record was written, 2 hours 15 minutes into the
-run. The constraint audit of ``func`` (1 hour 25 minutes on one thread by
-then), DRC of its last windows and the mutant runs were still going, so
-its verdict is not given.
+   SIGNOFF OPEN hbmc_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run took 2 hours 27 minutes. Its setup slack is +76.4 ps and its
+hold slack +11.8 ps, with 46,950 synthesized cells, 179.8 mW at TT, IR drop
+of 1.76% on VDD and 2.02% on VSS, clock-pin slew of 34.4 ps at TT and
+mutants 27 of 30 and 18 of 20. The own IR drop sum gives 2.19% on VDD and
+2.28% on VSS against 3%.
 
 The slice's figures are listed in the following table with L16's.
 
@@ -230,8 +229,8 @@ Lines, branches          --                99.0%, 98.4%
 =======================  ================  ================
 
 The project's own checks on L19, run by their make targets before the
-incident of section 8 and all but the IR drop sum, which needs the top's
-finished report, gave the results below. Flat timing passes in both modes at SS and FF (setup +51.2 ps, hold
+incident of section 8, and the IR drop sum run directly after the top's
+run, gave the results below. Flat timing passes in both modes at SS and FF (setup +51.2 ps, hold
 +12.4 ps at FF), the slice budgets pass in every group of every slice at SS
 and FF, SLVT is 3.31% of the block, and the flat clock check passes
 everything but the window's floor.
@@ -281,9 +280,7 @@ with no better test yet.
 8 Not Run and Noticed
 =====================
 
-- The top's whole sign-off had not finished at landing, and the own IR drop
-  sum, which reads its report, was not run. The runs with the release
-  bars, ``make handoff`` and the hand-off excerpts were not run on L19, and
+- The runs with the release bars, ``make handoff`` and the hand-off excerpts were not run on L19, and
   release 1.1 was not cut.
 - While the top's sign-off ran, a picture target called with 2 threads
   made ``make`` lay the slice out again and the top through detailed route,

@@ -47,7 +47,7 @@ L18a   hbmc_top     f49ca95  route, ECO  +36.9      --       +12.9      1       
 L18    hbmc_slice   2324622  route, ECO  +45.8      --       +11.7      0         0     --               --
 L18    hbmc_top     fcb02e7  route, ECO  +40.0      --       +11.9      2         0     --               --
 L19    hbmc_slice   53a1b42  sign-off    +47.6      --       +13.3      0         0     32,917           4,602 um2, 63.5%
-L19    hbmc_top     fcd2b88  route, ECO  +35.3      --       +12.1      3         0     --               --
+L19    hbmc_top     fcd2b88  sign-off    +76.4      --       +11.8      3         0     --               13,165 um2 of cells
 =====  ===========  =======  ==========  =========  =======  =========  ========  ====  ===============  =============================
 
 L01 and L02 placed the top from a netlist edited by hand to drop the
@@ -129,9 +129,8 @@ both levels with the budgets of L18a and L18 together, the scan data ports
 at 100 ps in ``func`` and the final clock ECO, laid out by ``make`` in one
 build folder that started empty, each stage run again where its inputs
 changed. The slack and hold of L18a and L18 are the flow's own
-after the ECO, on route estimates, as are the top's of L19, whose whole
-sign-off had not finished when this table was written; the slice's of L19
-are the sign-off's (``R12_l18_credits_scan_budgets.rst``).
+after the ECO, on route estimates, and those of L19 are the sign-off's
+(``R12_l18_credits_scan_budgets.rst``).
 
 2 Throughput Runs
 =================

@@ -12,17 +12,17 @@ hbmc_slice,setup_slack_ns,0.047637
 hbmc_slice,synth_cells,23730
 hbmc_slice,timed_endpoints,25622
 hbmc_slice,wire_length_um,206444
-hbmc_top,bench_slice_cycles_per_cell,11.91
-hbmc_top,cell_area_um2,18007.6
+hbmc_top,bench_slice_cycles_per_cell,11.39
+hbmc_top,cell_area_um2,13164.8
 hbmc_top,core_area_um2,76437.2
 hbmc_top,die_area_um2,77129.8
 hbmc_top,excepted_endpoints,16
 hbmc_top,exceptions,6
-hbmc_top,hold_slack_ns,0.011379
+hbmc_top,hold_slack_ns,0.011846
 hbmc_top,max_delays_ns,1.176
 hbmc_top,period_ns,1.176
-hbmc_top,power_mw,177.756
-hbmc_top,setup_slack_ns,0.063288
-hbmc_top,synth_cells,56828
-hbmc_top,timed_endpoints,116646
-hbmc_top,wire_length_um,1.16592e+06
+hbmc_top,power_mw,179.779
+hbmc_top,setup_slack_ns,0.076393
+hbmc_top,synth_cells,46950
+hbmc_top,timed_endpoints,86034
+hbmc_top,wire_length_um,854532
